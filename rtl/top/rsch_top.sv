@@ -28,6 +28,8 @@ module rsch_top (
 
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
+  logic event_ready;
+  logic release_valid;
 
   // mesh links, indexed by router
   logic [3:0] x_valid;                 // router output towards its X neighbour
@@ -95,13 +97,19 @@ module rsch_top (
     .rst_sync_n(ring_rst_sync_n)
   );
 
+  // VALID/READY PORTS IN RESET
+  // The synchronizer output falls with the reset port, so both handshakes close before the first
+  // edge at which the logic behind them is reset; no transfer is accepted or offered from reset.
+  assign evt_ready = event_ready && core_rst_sync_n;
+  assign rel_valid = release_valid && core_rst_sync_n;
+
   // INGRESS
   rsch_ingress u_ingress (
     .clk(core_clk),
     .rst_sync_n(core_rst_sync_n),
     .scan_en(scan_en),
     .evt_valid(evt_valid),
-    .evt_ready(evt_ready),
+    .evt_ready(event_ready),
     .evt_data(evt_data),
     .cmp_valid(cmp_valid),
     .cmp_data(cmp_data[20:0]),
@@ -268,7 +276,7 @@ module rsch_top (
     .dsp_valid(dsp_valid),
     .dsp_data(dsp_data),
     .dsp_credit(dsp_credit),
-    .rel_valid(rel_valid),
+    .rel_valid(release_valid),
     .rel_ready(rel_ready),
     .rel_data(rel_data),
     .inject_valid({inject_valid[3], inject_valid[1]}),
