@@ -4,7 +4,6 @@
     "rtl/common/rsch_pkg.sv",
     "rtl/common/rsch_clock_gate.sv",
     "rtl/common/rsch_fifo.sv",
-    "rtl/common/rsch_ram_256x128.sv",
     "rtl/common/rsch_regfile_128x64.sv",
     "rtl/common/rsch_reset_sync.sv",
     "rtl/common/rsch_ring_bridge.sv",
@@ -46,6 +45,7 @@
   "bench": {
     "top": "rsch_tb",
     "files": [
+      "rtl/common/rsch_ram_256x128.sv",
       "rtl/top/rsch_egress.sv",
       "rtl/top/rsch_ingress.sv",
       "rtl/top/rsch_round_robin.sv",

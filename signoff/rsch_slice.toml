@@ -10,6 +10,15 @@ gds = "build/rsch_slice/results/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.sv"]
 
+# Models for the rest of the top, which the bench builds around the slice
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+[[macro]]
+name = "tv_sensor"
+model = ["views/tv_sensor.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/rsch_slice.sdc"]

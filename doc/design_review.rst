@@ -1,0 +1,186 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed by engineers who had no part in it and had only the
+specification and the plan to go on. They read the plan against the specification and worked concrete cases
+through it by hand: ordinary operation, limits, errors and resets, and the budgets of area, pins, timing, clocks
+and power. Only faults that could be shown with a failing case were reported. Rows R1 to R10 come from that
+review. The plan changed afterwards where parked events restart and where a core reset meets the cores, and that
+change was reviewed in the same way. Rows S1 to S3 come from the second round.
+
+Before the slice RTL was written, the ordering and handshake rules were checked with the two Murphi models of
+``make model``. They found six faults in the rules as first written. Rows M1 to M6 give the failing case of
+each, with the block initialized and idle and ``rel_ready`` high unless stated.
+
+Each fix is now part of *Rectorite-SCH specification* or *Rectorite-SCH interface*. The last column names the
+testbench run (``+test=NAME``) or other run that covers the row. For rows M1 to M6 it names the model that
+found the case and the run that replays it, or the closest run where none does yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - R1
+     - Two ADMITs on queue 5 (next 4, outstanding 4) in consecutive cycles. With one bypass entry for the whole
+       operation the second reads stale rows and takes sequence 4 again or writes outstanding 5 instead of 6. Two
+       COMPLETEs (sequence 0, then 2, with bit 1 set) lose the head update or write bit 1 back. The same happens
+       for queues 4 and 5, which share a row.
+     - serious
+     - One bypass entry for each memory, holding the full row, keyed by bank and row.
+     - ``same_queue``, ``make model`` (pipeline model)
+   * - R2
+     - Queue 7 at limit 4 among events spread at one a cycle. Its fifth ADMIT waits at the head of slice 0's
+       class, slice 0 and R0 fill, and ``evt_ready`` falls. The block admits about 0.13 events a cycle.
+     - serious
+     - A parking buffer of 8 in each slice. The ADMIT class stalls only when it is full.
+     - ``hot_queue``, ``credit_limit``
+   * - R3
+     - Queue 5 with head = next = 12 gets a completion for sequence 12. It releases an event never admitted, and
+       the CREDIT drives outstanding below zero. A repeated completion for sequence 11 after its release sets the
+       bit for sequence 75, which is released early.
+     - serious
+     - 16-bit head and next. A completion outside [head, next) or on a bit already set is dropped and counted.
+       Outstanding stops at zero and an underflow is counted.
+     - ``stray_completion``
+   * - R4
+     - A core reset while the cores hold 10 of 16 dispatch entries. The counter restarts at 16 and 10 old credit
+       pulses return, so 26 dispatches can go into 16 entries. Completion credits are returned twice over in the
+       same way.
+     - serious
+     - ``core_rst_n`` also resets the link partners' credit state. Transfers in flight are discarded, and a
+       leftover completion is dropped by the R3 check.
+     - ``core_reset``
+   * - R5
+     - After power-up or a core reset the flow table holds random data. Flow 0x009 goes to a random queue without
+       a miss, and unknown values reach control outputs in a four-state simulation.
+     - serious
+     - Both banks are written to zero after ``core_rst_n`` (256 cycles), with ``evt_ready`` low and ring errors
+       meanwhile.
+     - ``core_reset`` (event for an unwritten flow), four-state simulation
+   * - R6
+     - A ring write of limit 0 never admits and wedges the queue's slice. Limit 100 lets a 65th event alias in
+       the window, and two dispatches carry one queue and sequence.
+     - serious
+     - A limit outside 1 to 64 is answered with error 2 and not written.
+     - ``config`` (writes 0, 65 and 127, reads back)
+   * - R7
+     - A write performed at core cycle 21, then a core reset at cycle 22 for 2 cycles. The held request looks like a
+       new edge, the write is performed again after initialization while the ring was told it failed, and the late
+       acknowledge is taken for the next access.
+     - serious
+     - The core side's edge detector resets to "seen". The ring side waits for the acknowledge to fall after an
+       error, and "core ready" stays low through initialization.
+     - ``ring_core_reset``, ``ring_reset``, ``make model`` (message model)
+   * - R8
+     - The 4,096 flow entries at two a word fill all 2,048 addresses of the top node, leaving none for the
+       default queue and the counters.
+     - minor
+     - The flow table gets its own node code (1). Slices are told apart by a tied ``slice_id`` input.
+     - ``config`` (flow 4,095, default queue, each slice node)
+   * - R9
+     - The platform Liberty of ``fakeregfile_128x64`` at 800 MHz gives about 4.4 mW against the stated 1.5 mW.
+     - minor
+     - Run-time Liberty copies without internal power. The stated figures enter the power analysis separately.
+     - sign-off power report of both levels
+   * - R10
+     - The platform's register-file model is single-ported against its LEF, and both memory models OR the write
+       data, so a cleared window bit stays set.
+     - minor
+     - Our own behavioural models behind the wrappers, with the LEF pin names and old data on a read during a
+       write.
+     - all runs on RTL and on the netlists
+   * - S1
+     - Queue 7 at limit 2 with two events outstanding and events 3 and 4 parked. A CREDIT of count 1 reissues
+       event 3 as an ADMIT, which finds queue 7 parked and parks event 3 again behind event 4. The order breaks,
+       and with the parking buffer full the reissue cannot start at all.
+     - serious
+     - REISSUE is its own operation. It skips the parked test, needs no free parking entry and removes the event
+       only when it is sequenced.
+     - ``hot_queue``, ``credit_limit``, ``make model`` (pipeline model)
+   * - S2
+     - Queue 7 at limit 8 with 8 outstanding and 8 parked. One release of count 8 returns 8 credits in one CREDIT,
+       which reissues one event. The queue then runs with one event in flight instead of eight while events stay
+       parked, and a limit raised over the ring wakes nothing.
+     - serious
+     - After a CREDIT, a limit write or a REISSUE, the oldest parked event is woken while parked events remain and
+       outstanding is below the limit, one event of a queue at a time.
+     - ``hot_queue``, ``config`` (raised limit)
+   * - S3
+     - Event A of queue 5 is dispatched with sequence 0, then a core reset. Queue 5 restarts at 0 and event B gets
+       sequence 0. A's completion, sent after the reset, is taken for B, which is released before the cores have
+       finished it. The block cannot tell the two apart, because a dispatch has no spare bits.
+     - serious
+     - An interface rule. A core reset requires the cores to discard all dispatched events and pending
+       completions before new dispatches. The testbench models compliant cores.
+     - ``core_reset`` (compliant cores, and a directed case that breaks the rule and shows the early release),
+       ``make model`` (message model)
+   * - M1
+     - Queue 5 of slice 0 at limit 2. Events A, B and C enter back to back, A and B are dispatched and C parks.
+       The release of A and B returns a CREDIT of 2, which wakes C. In the cycle after C's REISSUE is chosen, C
+       is in cycle 2 and its woken mark is still set, so the arbiter chooses C again, and the second REISSUE
+       dispatches C a second time with sequence 3.
+     - serious
+     - The REISSUE arbiter and the parking lookups skip the entry whose REISSUE is in cycle 2.
+     - ``make model`` (pipeline model), ``hot_queue`` (every REISSUE of the run, and the bursts of four to a
+       queue at limit 2 follow this case)
+   * - M2
+     - ``core_rst_n`` falls at ring cycle r0. In cycle r0 + 1 a write of a slice limit reaches the slice node,
+       whose ring side still sees "core ready" high and the acknowledge low, and raises the request. The core
+       reset ends while the synchronized request is high, so the edge detector, which leaves reset as "seen",
+       starts no access. The node never answers and the ring stops.
+     - serious
+     - While the request is high and the synchronized acknowledge is low, a low "core ready" ends the request
+       and the node answers error 1.
+     - ``make model`` (message model), ``ring_core_reset`` (short core resets swept across a ring write to
+       nodes 0, 1 and 4, each access answered once)
+   * - M3
+     - A slice performs a ring read of queue 3's limit (value 5) and raises the acknowledge. ``core_rst_n`` falls
+       before the ring side samples the synchronized acknowledge, and the reset clears the result register. The
+       ring side still sees the acknowledge high and answers kind 2 with data 0, which is not a legal limit.
+     - serious
+     - The core side's result register has no reset and is written only when an access completes.
+     - ``make model`` (message model), ``ring_core_reset`` comes closest (a write's answer would carry the same
+       reset value). The read and the sweep of the reset from 0 to 12 cycles after the access are not replayed
+       in the bench yet.
+   * - M4
+     - The slice performs write A (queue 3's limit to 7) and raises the acknowledge. ``ring_rst_n`` falls for
+       one ring cycle before the ring side reports A. In the first ring cycle after the ring reset, read B of
+       queue 4's limit (value 2) arrives, the ring side raises its request, takes the stale acknowledge and
+       answers B with 7. B is then performed and nobody takes its acknowledge.
+     - serious
+     - The ring side raises its request only while the synchronized acknowledge is low, also right after a ring
+       reset.
+     - ``make model`` (message model). ``ring_reset`` comes closest, but its access after the reset reads the
+       register of the cut write, so a stale answer carries an accepted value and only the misplaced answer
+       that follows can fail the run. Not replayed in the bench yet.
+   * - M5
+     - Write A of queue 3's limit gives ``access_valid`` while CREDIT and COMPLETE traffic at full rate keeps the
+       CONFIG waiting for its 16 cycles. A ring reset in the next ring cycle clears the ring node's request
+       fields, and the CONFIG then writes from the cleared fields.
+     - serious
+     - The core side registers the access fields when the access starts, and CONFIG uses that copy.
+     - ``make model`` (message model). ``ring_reset`` comes closest (ring resets cut writes during traffic and
+       the registers are read back), but it does not hold CONFIG off for 16 cycles. Not replayed in the bench
+       yet.
+   * - M6
+     - As in M5, write A waits for its CONFIG slot when a ring reset drops the request. In the first ring cycle
+       after the reset, read B of queue 4's limit (value 2) arrives and the request rises again. The CONFIG then
+       performs A and raises the acknowledge, which the ring side takes as B's. B is answered with 7 and never
+       performed.
+     - serious
+     - If the synchronized request falls during an access, the access completes without an acknowledge and the
+       edge detector is armed again, so the next request starts its own access.
+     - ``make model`` (message model). ``ring_reset`` comes closest, but it uses a ring reset of 9 cycles and
+       does not hold CONFIG off for 16 cycles. Not replayed in the bench yet.
+
+The first round also checked these points and found them sound: one class on each directional mesh link and
+routes of at most two hops, freedom from deadlock among the three classes, dispatch and release with either east
+port held, the window and the 7-bit counts at 64 outstanding, the release latency of 11 planned cycles, the
+completion credit loop against 8 entries, the top and slice outlines with the sensor and flow-table placement and
+the pin counts of channels and slice edges, the port budgets, the window update after a registered read at SS,
+ring and sensor timing at 200 MHz and the split of IR drop between the levels.

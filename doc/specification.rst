@@ -1,0 +1,1353 @@
+Rectorite-SCH specification
+===========================
+
+Rectorite-SCH is the ordered event scheduler of our 32-core DPU. It keeps 1,024 ordered queues for the cores.
+An event that enters gets the next sequence number of its queue and goes to the cores as a dispatch. The cores
+return completions in any order, and the scheduler releases the events of each queue strictly in sequence. The
+chip carries one instance.
+
+We build it in ASAP7 at 800 MHz in two levels. The slice ``rsch_slice`` is hardened once and placed four times.
+Each slice owns 256 queues and keeps their state in four 128x64 register files. The top ``rsch_top`` holds the
+ingress with the 4,096-entry flow table, a 2x2 mesh of routers in a vertical spine, the egress, the top node of
+the configuration ring and the thermal group's sensor. The specification puts the block at about 120,000 cells
+as placed, with 18 memories and the sensor macro.
+
+The ports, formats and registers are specified bit by bit in *Rectorite-SCH interface*. This document gives the
+design behind them, its budgets and its floorplan.
+
+Normal operation
+----------------
+
+Data flow
+~~~~~~~~~
+
+An event takes this path:
+
+- It arrives on the west edge as a 64-bit descriptor on a valid/ready link and waits in a two-entry skid buffer.
+- The ingress looks its flow (descriptor bits [11:0]) up in the flow table, which gives the queue. Queue bits
+  [9:8] name the home slice and bits [7:0] the queue inside it.
+- The ingress injects an ADMIT flit at router R0, and the mesh carries it to the home slice.
+- The slice gives the event the queue's next sequence number, counts it as outstanding and puts {descriptor,
+  queue, sequence} into its dispatch buffer.
+- The egress merges the four dispatch links and sends the event out on the east edge, one for each dispatch
+  credit from the cores.
+
+A completion takes this path:
+
+- The cores send {queue, sequence, core} on the west completion link, one for each completion credit they hold.
+- The ingress injects a COMPLETE flit at router R2, and the mesh carries it to the home slice.
+- The slice sets the sequence's bit in the queue's 64-bit window. If the bit at the queue's head is now set, it
+  takes the run of set bits from the head, clears them, advances the head and writes one release {queue, first
+  sequence, count} into its release buffer.
+- The egress merges the four release links and sends each run out on the east release link.
+- For each release accepted on the east port, the egress sends a CREDIT flit with the run's count to the home
+  slice, which lowers the queue's outstanding count by that much.
+
+The outstanding count covers an event from its sequencing until its release has left the east port. No event
+is sequenced while outstanding is at the queue's limit (1 to 64), so outstanding never exceeds 64, the distance
+from head to next is at most 64 and the window cannot alias.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Unit
+     - Module
+     - Level
+     - Contents
+   * - Ingress
+     - ``rsch_ingress``
+     - top
+     - event input register and skid buffer, flow lookup, flow-table banks ``u_bank0`` and ``u_bank1``
+       (``fakeram_256x128``), ADMIT injection, completion input register and buffer of 8, completion credits
+   * - Top registers
+     - ``rsch_top_registers``
+     - top
+     - ring input register, the ring node of codes 0 and 1 with its bridge, ``default_queue``,
+       ``flow_miss_count`` and ``status``
+   * - Routers R0 to R3
+     - ``rsch_router``, ``rsch_router_arbiter``, ``rsch_round_robin``
+     - top
+     - one router per slice, four-flit buffers on the injection port and on each neighbour input, a register at
+       each output, a credit counter for each class of the slice link
+   * - Egress
+     - ``rsch_egress``
+     - top
+     - four-entry buffers for each slice's dispatch and release links, round-robin merges, dispatch credit
+       counter, four-entry release staging, CREDIT queues and injection
+   * - Ring
+     - ``rsch_ring_node``, ``rsch_ring_bridge``
+     - both
+     - daisy-chained configuration ring on ``ring_clk`` and its crossing into ``core_clk``
+   * - Sensor
+     - ``tv_sensor``, ``rsch_sensor_node``
+     - top
+     - the thermal group's temperature and voltage sensor (black box, 30 x 24 um) and its ring node
+   * - Slice
+     - ``rsch_slice`` and its units ``rsch_slice_input``, ``rsch_slice_pipeline``, ``rsch_slice_table``,
+       ``rsch_slice_window``, ``rsch_slice_parking``, ``rsch_slice_output``
+     - slice
+     - input register and class buffers, operation pipeline, four ``fakeregfile_128x64`` with their bypasses,
+       window update, parking buffer, dispatch and release buffers with their output registers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 12 14
+
+   * - Slice
+     - Position
+     - Queues
+     - Router
+     - Orientation
+   * - ``u_slice0``
+     - NW
+     - 0 to 255
+     - R0
+     - R0
+   * - ``u_slice1``
+     - NE
+     - 256 to 511
+     - R1
+     - MY
+   * - ``u_slice2``
+     - SW
+     - 512 to 767
+     - R2
+     - MX
+   * - ``u_slice3``
+     - SE
+     - 768 to 1023
+     - R3
+     - R180
+
+Formats
+~~~~~~~
+
+An event descriptor is 64 bits and carries its flow in bits [11:0]. The rest is opaque and reaches the cores
+unchanged. A dispatch is {descriptor 64, queue 10, sequence 6}. A completion carries {queue 10, sequence 6,
+core 5} and reserved bits. A release is {queue 10, first sequence 6, count 7} and covers a run of consecutive
+events of one queue. Reserved output bits are driven to zero. Flits in the mesh are 80 bits {class 2,
+destination slice 2, payload 76}. Ring words are 48 bits {kind 2, node 3, address 11, data 32}. The bit
+positions of all formats are in *Rectorite-SCH interface*, section Formats.
+
+Ingress and flow table
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow table has 4,096 entries of 16 bits {valid, reserved 5, queue 10} in two ``fakeram_256x128`` banks.
+Flow bit 11 picks the bank, bits [10:3] the row and bits [2:0] the entry in the 128-bit row.
+
+An accepted event is registered at the port and looked up straight from that register when the skid buffer is
+empty, otherwise from the buffer's head. The read is registered, so a lookup takes two cycles, and the ingress
+starts one each cycle. A lookup starts only when its bank is free and the two-entry ADMIT queue behind it has
+room for every lookup in flight, because nothing stalls after the read. An event whose entry is not valid goes
+to the queue held in the ``default_queue`` register. The miss is registered and counted one cycle later. The
+ADMIT queue feeds the flit register that injects into R0, against four credits for R0's injection buffer.
+
+A ring access to the flow table reads the row in one cycle and, for a write, writes the merged row in the next.
+The bank is busy for one cycle on a read and two on a write. Events are looked up in order, so an event whose
+bank is busy holds back the events behind it as well. A write takes effect for events accepted after its
+response has been sent. An event already in the ingress may see either value.
+
+The completion link has an input register and an eight-entry buffer, which is bypassed when empty. The
+COMPLETE flit register injects into R2. The block returns one credit pulse for each completion that it sends
+into the mesh and sends eight pulses on consecutive cycles after initialization. A completion that arrives
+before initialization has ended is dropped and not counted.
+
+Mesh
+~~~~
+
+Routers R0 to R3 stand at the corners of the sensor and serve slices 0 to 3. Routing is dimension ordered, X
+first (R0 with R1, R2 with R3), then Y (R0 with R2, R1 with R3). The ingress injects ADMIT flits at R0 and
+COMPLETE flits at R2. The egress injects CREDIT flits at R1 for the north slices and at R3 for the south slices.
+With these injection points each directional link between routers carries one class, the routes of each class
+form a tree, and no route is longer than two hops.
+
+Each router has three inputs (injection, X neighbour, Y neighbour), each with a four-flit buffer, and three
+output registers (X, Y and slice). A flit that finds its input buffer empty and its output free goes straight to
+the output register, so an uncontended hop takes one cycle. Following X then Y, a flit from the injection port
+can take any output, a flit from the X neighbour only the Y output or the slice, and a flit from the Y neighbour
+only the slice.
+
+Where two inputs compete for an output, the injection port wins, and the neighbour inputs take turns round
+robin. An injected stream of one flit a cycle cannot make up a lost cycle, while a neighbour's stream is slower
+and can. A neighbour input that has lost to the injection port for 8 cycles in a row wins the next cycle, so no
+input waits longer than that.
+
+All links use credit flow control, and every credit returned upstream is registered. The router-to-slice link
+carries all three classes, with a separate buffer and credit counter for each class in the slice, so that a
+blocked ADMIT never holds up a COMPLETE or a CREDIT. A flit of class 3 is never generated. If one reached a
+slice, the slice would drop it without a credit.
+
+Egress
+~~~~~~
+
+The egress takes each slice link into a four-entry buffer and merges the four dispatch links and the four
+release links round robin. A dispatch leaves only with a port credit, and the counter restarts at
+``DSP_CREDITS`` (16) after a core reset. The incoming ``dsp_credit`` pulse is registered before it is counted.
+
+A release moves from its link buffer into a four-entry staging buffer only when the staging buffer has room and
+the CREDIT queue of its injection router has a free slot, which the release then reserves. Slices 0 and 1 send
+their CREDIT flits through R1 and slices 2 and 3 through R3, and each of the two CREDIT queues holds four flits.
+The release output register is loaded whenever it is empty or ``rel_ready`` is high, from the staged release
+behind the one on the port, or else from the release staged in that cycle. ``rel_ready`` thus drives only the
+load select of that register. A release leaves the staging buffer in the cycle after the port accepted it, and
+its CREDIT flit {queue, count} enters the CREDIT queue or goes straight to the injection register. Because the
+slot was reserved before ``rel_valid`` rose, ``rel_valid`` stays high until the release is taken.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+A held port stops only the traffic behind it:
+
+- When the cores return no dispatch credits, the dispatch buffers fill and ADMIT stalls in the slices. ADMIT
+  flits back up through the mesh to the ingress, and ``evt_ready`` falls. Completions, releases and credits keep
+  moving, so the cores can still finish their work.
+- When ``rel_ready`` is held low, the release buffers fill and COMPLETE stalls in the slices. COMPLETE flits
+  back up to the completion buffer, and the block stops returning completion credits. Admission goes on until
+  the queues reach their limits, because outstanding events are not released.
+- A CREDIT flit exists only for a release that has left, and its class has its own links and buffers, so it can
+  always be delivered. No cycle of waits runs through the three classes.
+
+Slice pipeline
+--------------
+
+State
+~~~~~
+
+Four ``fakeregfile_128x64`` hold the state of the slice's 256 queues. Both clocks of each memory run on
+``core_clk``. Local queue q is q[7:0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Memory
+     - Row
+     - Contents
+   * - bitmap 0, bitmap 1
+     - bank q[7], row q[6:0]
+     - 64-bit window, bit s set when sequence s has completed and is not yet released
+   * - head/next
+     - row q[7:1], half q[0]
+     - head [15:0] and next [31:16] of the 32-bit half (half 0 is bits [31:0])
+   * - credit
+     - row q[7:1], half q[0]
+     - limit modulo 64 [5:0] (64 is stored as 0), outstanding [12:6] (0 to 64), the rest zero
+
+Head and next are 16-bit counts. The sequence number of an event is the low six bits of next at its sequencing.
+Because a limit of 64 is stored as 0, the rows that initialization writes to zero give every queue the default
+limit of 64. A read of the limit register turns the stored 0 back into 64.
+
+The bit at the head of a stored window is always clear. Every accepted completion clears the run of set bits
+that starts at the head, so a completion can release events only when its own sequence is ``head[5:0]``.
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+A flit passes these stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - input
+     - ``mesh_valid`` and ``mesh_data`` are registered. A flit that arrives before the slice is initialized is
+       dropped here and returns no credit. From the input register the flit goes into its class buffer, or
+       straight to the arbiter when that buffer is empty and the class is taken in the same cycle.
+   * - cycle 1
+     - The arbiter chooses one operation from the class buffer heads (or the input register), the parking
+       buffer and the pending CONFIG. The queue's addresses are registered into the memories, the operation's
+       fields into the operation registers, and each bypass hit is decided and registered. The taken flit's
+       class bit of ``mesh_credit`` is set at the same edge.
+   * - cycle 2
+     - The operation computes from the read data or the bypass row, writes the full rows back, and pushes into
+       the dispatch, parking or release buffer.
+
+Arbitration and reservations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One operation enters cycle 1 each cycle. The arbiter chooses among the operations that can start, in the order
+CREDIT, COMPLETE, CONFIG, REISSUE, ADMIT. A CONFIG that has waited 15 cycles wins over all others, so a CONFIG
+starts within 16 cycles of its request reaching the pipeline.
+
+- CREDIT can always start.
+- COMPLETE needs a free release-buffer entry.
+- REISSUE needs a woken parking entry and a free dispatch-buffer entry.
+- ADMIT needs a free dispatch-buffer entry and a free parking entry, even when it will be dispatched.
+
+Buffers are pushed at the end of cycle 2, so a free entry is counted after the entry that the operation in
+cycle 2 may still fill. This is the only reservation, because only one operation is ever in cycle 2.
+
+The REISSUE arbiter takes the oldest woken entry, but it must skip the entry whose REISSUE is in cycle 2. That
+entry's woken mark is still set in that cycle, and without the skip the entry would be issued twice. The same
+entry is left out of the parking lookups of cycle 2. A REISSUE carries its entry's event and index from cycle 1.
+
+Memories and bypass
+~~~~~~~~~~~~~~~~~~~
+
+A memory returns the old data when one row is read and written on the same edge, and ADMIT and COMPLETE each
+write two memories. Only the row written at the edge on which an operation's read is registered can be stale,
+so one bypass entry for each table is enough:
+
+- The two bitmap memories share one entry, keyed by bank and row (q[7:0]).
+- Head/next and credit each have their own entry, keyed by row (q[7:1]).
+
+Each entry holds the full 64-bit row. Every operation that reads a table leaves its row in that table's entry,
+changed or not, so the entry always equals the memory once the write has landed. The hit is decided in cycle 1
+against the entry as it will be after that edge and is registered, so cycle 2 only selects between the entry
+and the memory's read data. Initialization clears the entries.
+
+Every write carries the full row, both halves or the whole window, built from the bypassed read. An ADMIT that
+parks and a REISSUE that finds its queue full write their rows back unchanged. The Murphi pipeline model writes
+nothing in those cases, and both choices are correct because the bypass then holds what the memory holds. With
+these rules back-to-back operations on one queue, or on the two queues that share a row, see each other's updates.
+
+Operations
+~~~~~~~~~~
+
+ADMIT (an event for local queue q)
+  In cycle 2, if outstanding is below the limit and no parking entry holds q, the event takes sequence
+  ``next[5:0]``, next and outstanding increase by one and {descriptor, {slice_id, q}, sequence} enters the
+  dispatch buffer. Otherwise {descriptor, q} enters the parking buffer in order of arrival. A queue at its limit
+  thus holds back only its own events until the parking buffer is full.
+
+REISSUE (parking entry p, the oldest parked entry of its queue q, marked woken)
+  In cycle 2, if outstanding is below the limit, the event is sequenced as ADMIT does (without the parked test)
+  and p is removed. If another entry of q is still parked and the new outstanding is below the limit, the
+  oldest remaining entry of q is woken. Otherwise p loses its woken mark and stays parked.
+
+CREDIT (local queue q, count c)
+  Outstanding becomes ``max(0, outstanding - c)``, and a count above outstanding is counted as one underflow.
+  If q has a parked entry and the new outstanding is below the limit, the oldest parked entry of q is woken
+  unless it already is.
+
+COMPLETE (local queue q, sequence s)
+  With ``offset = (s - head[5:0]) mod 64`` and ``span = next - head`` (16 bits), the completion is dropped and
+  counted when the offset is not below the span or window bit s is already set. Otherwise bit s is set. If s is
+  ``head[5:0]``, the run of set bits from there (circular, up to 64) is cleared, head advances by the run, and
+  the release {q, old ``head[5:0]``, run} is written into the release buffer. Its class-buffer entry and mesh
+  credit are freed when it starts, whether it is dropped or not.
+
+CONFIG (an access from the ring bridge)
+  It reads or writes the slice registers listed in *Rectorite-SCH interface*, section Registers. Its error
+  response is decided in cycle 1 and its value read or written in cycle 2. A limit write takes effect at once for
+  the operations behind it. A lowered limit takes effect as credits return. After an accepted limit write, if q
+  has parked entries and outstanding is below the new limit, the oldest is woken. When the write did not raise
+  the limit that entry is already woken, so this equals waking only on a raise.
+
+Only one entry of a queue is woken at a time. A credit of count 8 thus restarts up to eight parked events of its
+queue, one after another.
+
+Window update
+~~~~~~~~~~~~~
+
+The window update of COMPLETE runs in cycle 2 without a rotate. The completed bit s is added to the window as a
+carry is added at bit s, over a 64-bit parallel prefix (Kogge-Stone, six levels). The carry runs up through the
+set bits, and where it stops is the end of the run. A run that passes bit 63 continues from bit 0, so the end is
+found a second time with the prefix from bit 0, and the carry out of bit 63 selects between the two ends. The
+run length is encoded from the one-hot end position with masks that depend only on the registered sequence, so
+no subtraction follows the prefix. Since the head bit is always clear, the run starts only when s equals
+``head[5:0]``, and that comparison uses the registered sequence as well. The new head is the end position, and
+the carry out of bit 63 increments ``head[15:6]``.
+
+Counters
+~~~~~~~~
+
+The dropped-completion and credit-underflow counters are 32 bits and wrap. To keep the increments off the
+memory read path, each event is registered before it is counted, so a counter changes one cycle after the
+operation's cycle 2.
+
+Buffers
+~~~~~~~
+
+- Class buffers: four flits for each class, written from the input register. Each flit taken by the arbiter
+  returns one pulse on its class's bit of ``mesh_credit``, whether it came from the buffer or straight from the
+  input register.
+- Parking buffer: ``PARK_ENTRIES`` (8) entries of {descriptor 64, q 8, woken}, kept in order of arrival by an age
+  matrix. A queue is parked while any entry holds it, and the occupancy register counts the entries from the
+  buffer itself.
+- Dispatch buffer: a FIFO of ``DISPATCH_ENTRIES`` (16) 80-bit entries, then an output register, sent to the
+  egress against four credits.
+- Release buffer: a FIFO of eight 23-bit runs, then an output register, sent to the egress against four credits.
+
+The output links send when they hold a credit or when a credit returns in the same cycle. The returning pulse
+is registered at the slice's input. The output data registers are cleared in reset, so the slice's ports never
+show unknown values.
+
+Initialization and resets
+-------------------------
+
+Each clock domain has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``. A reset is asserted
+asynchronously at the port. Each level, slice and top, synchronizes each reset port in its own domain with its
+own three-stage synchronizer. Both levels synchronize the same port, so they leave reset three edges after the
+port rises, within one edge of each other. All other flip-flops use a synchronous reset from the synchronizer's
+output, so the clock must run during reset and the reset must last at least four cycles of its clock. In
+``test_mode`` the synchronizer passes the port through.
+
+Core reset alone
+  All core-domain flip-flops return to their reset values. After the reset each slice writes each row of its
+  four memories (128 cycles), and the ingress writes zero to each row of both flow-table banks (256 cycles). All
+  queues then have head and next 0, outstanding 0 and limit 64, and any parked, buffered or in-flight event,
+  completion, release and credit is gone. ``core_rst_n`` is also the reset of the link partners on the
+  completion and dispatch links, so the credit counters on both sides restart together. The cores must discard
+  all dispatched events and pending completions (see Decisions). The ring keeps running.
+
+  The top takes its initialized state from the flow-table clear and does not look at the slices. The clear
+  lasts 256 cycles against the slices' 128, and both levels leave reset together, so the slices are always
+  ready first. ``evt_ready`` stays low, no completion credit is sent and the ``status`` register reads 0 until the
+  clear ends. The ring side of each bridge answers an access to a core-domain node with error 1 (not ready)
+  until the logic behind it is initialized. For nodes 0 and 1 that is the end of the flow-table clear, and for
+  each slice's node the end of that slice's own initialization.
+
+  ``evt_ready`` and ``rel_valid`` leave the top through an AND with the output of the top's core reset
+  synchronizer. That output falls with the port, so both handshakes close before the first edge at which the
+  logic behind them is reset, and no transfer is accepted or offered at an edge where that logic is in reset.
+
+Ring reset alone
+  The ring nodes, the top's ring input register, the ring side of each bridge, the sensor node and the sensor
+  return to their reset state. Words on the ring are lost, and a pending access gets no response. An access
+  already taken by the core side is carried out once and its result is dropped. Core-domain state, including
+  limits, the flow table and the counters, keeps its value, and core traffic is not disturbed.
+
+No port accepts a transfer while the logic behind it is in reset or initializing. The port-by-port behaviour,
+including the first cycle after each reset, is in *Rectorite-SCH interface*, section Resets at the ports.
+
+Configuration ring
+------------------
+
+The ring runs on ``ring_clk`` (200 MHz) and enters and leaves on the north edge. Its order is the top's ring
+input register, the top node (node codes 0 and 1), slice 0, slice 2, slice 3, slice 1, the sensor node (code 6),
+ring output. Each node registers the word, one ``ring_clk`` cycle per node, and the input register adds one
+more, so a word that passes takes seven ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. A slice's node code
+is 2 plus its ``slice_id``, which the top ties to 0 to 3.
+
+The host keeps one transaction outstanding at a time. A node absorbs a read or write for its own codes when it
+holds no request, and later sends its response or error in its place. Responses, errors, words for other nodes
+and a request that arrives while the node still holds one pass on unchanged. An answer that meets a passing word
+waits in a holding register until the ring has a free cycle. The sensor node answers in the ring domain. All
+other nodes own core-domain registers.
+
+Registers that the core logic uses live in the core domain and take their reset values from ``core_rst_n``. An
+access to them crosses by a four-phase handshake in ``rsch_ring_bridge``, which owns all synchronizers of the
+crossing:
+
+- The ring side raises its request with the access fields held stable.
+- The core side synchronizes the request, acts once on its rising edge, captures the result and raises its
+  acknowledge.
+- The ring side synchronizes the acknowledge, reports the held result and drops its request.
+- The core side drops its acknowledge, and the ring side waits for it to be low before it raises a new request.
+
+The ring side also sees a synchronized "core ready" flag, which stays low from a core reset through
+initialization. Resets of either domain can cut the handshake at any step, so the bridge keeps these rules. The
+first two come from the plan, and the others from the Murphi message model, which found a failing case for
+each rule as first written (see Verification):
+
+- The core side's edge detector resets to the "seen" state, so a request that is already high when a core reset
+  ends is ignored until it falls.
+- A request that finds "core ready" low is answered with error 1 at once, without raising the request.
+- While the request is high and the synchronized acknowledge is low, a low "core ready" ends the request. The
+  request falls and the node answers error 1. Without this, a request raised just before the ring side sees
+  "core ready" fall would wait for ever, because the core side leaves reset with the request marked seen.
+- The core side's result register (data and error flag) has no reset and is written only when an access
+  completes. An acknowledge still high after a core reset then reports the access's own result and never a
+  reset value.
+- The ring side raises its request only while the synchronized acknowledge is low, also in its first cycle after
+  a ring reset. An access right after a ring reset therefore never takes the stale acknowledge of the access
+  that the reset cut.
+- The core side registers the access fields (write flag, node, address, data) when the access starts, and the
+  slice's CONFIG and the top's registers use that copy. A ring reset clears the ring node's request while a
+  CONFIG may still wait up to 16 cycles for its slot.
+- If the synchronized request falls while an access is in progress, the access completes but raises no
+  acknowledge, and the edge detector is armed again. A request that is high when the access finishes then starts
+  a new access. Without this, the late acknowledge of an access cut by a ring reset would answer the next one.
+  Raising the acknowledge only while the request is still high is not enough, because the next request may
+  already be high.
+- A request edge that the core side sees while its logic is not initialized is answered at once with error 1
+  and starts no access.
+
+The rules rely on three timing facts, and the RTL keeps them:
+
+- Every level of the request lasts at least one ring cycle (four core cycles), so the core side's synchronizer
+  and edge detector see every level. The request changes only at a ring clock edge, also at a ring reset,
+  because its flip-flop has a synchronous reset.
+- "Core ready" stays low from a core reset through initialization, 128 core cycles (32 ring cycles) in a slice
+  and 257 at the top. This is long enough for the ring side to sample it low.
+- An acknowledge pulse can be shorter than a ring cycle, for example when a core reset drops it. The ring side
+  may miss it, and the rules do not depend on seeing it.
+
+A reset of either domain alone thus returns both sides to idle, with no access made twice or made from reset
+data.
+
+Sensor
+------
+
+The sensor ``tv_sensor`` is the thermal group's combined temperature and voltage sensor, a 30 x 24 um black box
+on the ring clock. Its pins ``CLK``, ``RST_N``, ``START``, ``SEL``, ``DONE`` and ``VALUE[11:0]`` face north on M5.
+Its supplies are ``VDDA`` and ``VSSA`` only, on M6 bars across its width. Inputs set up 0.5 ns and hold 0.1 ns at
+``CLK``, and outputs are valid 1.5 ns after ``CLK`` rises.
+
+A ring write to the sensor node drives ``SEL`` and pulses ``START`` for one ``ring_clk`` cycle. ``DONE`` falls at
+the start and rises when ``VALUE`` is valid. At 200 MHz the node has 5.0 - 0.5 - 0.15 = 4.35 ns from its clock
+edge to the sensor's inputs, and 5.0 - 1.5 - 0.15 = 3.35 ns from the sensor's outputs to the node's registers,
+less their setup. The 0.1 ns hold at the sensor is met with hold buffers where needed and checked at the fast
+corner. ``RST_N`` is the synchronized ring reset. The node samples ``DONE`` and ``VALUE`` straight into its answer
+register.
+
+We write the sensor's LEF, Liberty (SS, TT and FF, with the same figures), LVS netlist and behavioural model from
+these figures. They are in ``views/``.
+
+Release latency
+---------------
+
+A completion at the head of its queue, with the block idle, must leave the east release port within the
+specification's 16 cycles of the west pin. The longest route is two mesh hops, from R2 by R3 to R1 and slice 1.
+The RTL takes 11 cycles on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step (register loaded at the end of the cycle)
+   * - 1
+     - west input register
+   * - 2
+     - completion buffer bypassed, COMPLETE flit register at the injection into R2
+   * - 3
+     - R2, input buffer bypassed, X output register
+   * - 4
+     - R3, input buffer bypassed, Y output register
+   * - 5
+     - R1, input buffer bypassed, slice output register
+   * - 6
+     - slice input register
+   * - 7
+     - class buffer bypassed, arbitration, memory addresses and operation registers (cycle 1 of COMPLETE)
+   * - 8
+     - window update, run count, release pushed into the release buffer (cycle 2 of COMPLETE)
+   * - 9
+     - release buffer to the slice output register
+   * - 10
+     - egress link buffer
+   * - 11
+     - round-robin merge, CREDIT slot reserved, release staged and loaded into the east output register
+
+The testbench measures the figure as the ``core_clk`` cycles from the cycle in which ``cmp_valid`` is sampled
+high to the cycle in which ``rel_valid`` and ``rel_ready`` are sampled high together. The latency run measured
+11 cycles. A pipeline stage added for timing on this path must be entered in the table.
+
+Throughput
+----------
+
+The block sustains one admission, one completion and one release per cycle, with queues spread over the slices.
+The argument has three parts.
+
+Operation load per slice
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With queues spread evenly, each slice receives a quarter of each class. Its pipeline, which starts one operation
+per cycle, sees 0.25 ADMIT, 0.25 COMPLETE and at most 0.25 CREDIT per cycle, because a CREDIT follows a release
+and a release follows a COMPLETE. That is 0.75 of its capacity. REISSUE adds one operation per parked event and
+occurs only for queues at their limit. CONFIG is bounded by the ring, whose host keeps one access outstanding
+and needs at least about ten ``ring_clk`` cycles (40 core cycles) for each, so its share is below 0.03. The
+flow table loses two cycles of one bank per ring write, which is negligible for the same reason.
+
+Mesh link loads
+~~~~~~~~~~~~~~~
+
+Loads in flits per cycle, with queues spread evenly and one admission, completion and release per cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Link
+     - Class
+     - Load
+     - Traffic
+   * - ingress to R0
+     - ADMIT
+     - 1.0
+     - all admissions
+   * - R0 to R1
+     - ADMIT
+     - 0.5
+     - slices 1 and 3
+   * - R0 to R2, R1 to R3
+     - ADMIT
+     - 0.25 each
+     - slice 2, slice 3
+   * - ingress to R2
+     - COMPLETE
+     - 1.0
+     - all completions
+   * - R2 to R3
+     - COMPLETE
+     - 0.5
+     - slices 3 and 1
+   * - R2 to R0, R3 to R1
+     - COMPLETE
+     - 0.25 each
+     - slice 0, slice 1
+   * - egress to R1, egress to R3
+     - CREDIT
+     - 0.5 each
+     - north slices, south slices
+   * - R1 to R0, R3 to R2
+     - CREDIT
+     - 0.25 each
+     - slice 0, slice 2
+   * - router to slice
+     - all
+     - 0.75
+     - a quarter of each class
+
+No link exceeds one flit per cycle. A burst for one slice can load its router-to-slice link fully, and then the
+slice's own pipeline is the limit, which is why the specification asks for queues spread over the slices.
+
+Credit loops and buffer depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit-based link runs at one transfer per cycle when the receiver's buffer holds at least as many entries as
+the cycles for which a credit is away. Each depth below follows from its loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Buffer
+     - Depth
+     - Derivation
+   * - event skid buffer
+     - 2
+     - ``evt_ready`` is registered, so after it falls one more event can be sampled. Two entries keep one event
+       per cycle.
+   * - completion buffer
+     - 8
+     - From the cycle in which the partner drives a completion to the first cycle in which it can drive another
+       on the returned credit takes 5 cycles in our logic (input register, injection, credit count, credit
+       register, the partner's sampling). The other 3 entries cover 3 cycles of the partner's own pipeline and
+       wire.
+   * - router input
+     - 4
+     - Send at the output register, arrival and onward move in the next cycle, the credit registered back in
+       the cycle after: 3 cycles. We keep one spare entry.
+   * - slice class buffer
+     - 4 per class
+     - Router output register, slice input register, operation start and credit register, router counter
+       update: 4 cycles, so each class alone can run at one flit per cycle.
+   * - dispatch buffer
+     - 16 (8 to 24)
+     - The ADMIT reservation is held for 3 cycles (start, push, pop into the output register), so 3 entries keep
+       one dispatch per cycle. The rest only absorbs bursts while the egress serves the other slices.
+   * - release buffer
+     - 8
+     - The COMPLETE reservation is held for 3 cycles in the same way. The other five entries absorb the shared
+       east port and the staging of CREDIT flits.
+   * - egress link buffers
+     - 4 per link
+     - Slice output register, egress buffer, pop and credit register, slice counter update: 4 cycles.
+   * - cores' dispatch entries
+     - 16
+     - ``DSP_CREDITS``. The cores may take up to 16 cycles between receiving a dispatch and returning its credit
+       pulse and still receive one dispatch per cycle.
+   * - parking buffer
+     - 8
+     - Not a rate buffer. It sets how many events of queues held at their limit a slice keeps before its ADMIT
+       class stalls.
+
+The dispatch buffer's depth does not change throughput. The east port carries one dispatch per cycle for all
+four slices, and any depth of at least 3 keeps it busy whenever some slice has an event. A deeper buffer lets a
+burst for one slice run longer before ADMIT stalls and ``evt_ready`` falls, and in that time the port is serving
+the other slices. The workload run measures the rates (``FIGURE admit_per_kcycle``, ``complete_per_kcycle`` and
+``release_per_kcycle``, each at least 1,000). The sign-off bench run of the slice configuration measured 1,000
+of each.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+The specification estimates 26,000 cells for each slice and 16,000 for the top as placed. We count standard
+cells after synthesis, repair and clock tree, without tap, end and filler cells. Our count by unit is below.
+Flip-flops follow from the widths and depths above. The other cells assume about 1.5 cells for each bit of a
+two-way select, since the library has no 2:1 multiplexer, and the platform's exclusion of the smallest drive
+strengths. They carry about 40% uncertainty until trial synthesis.
+
+.. list-table:: Slice
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Flip-flops
+     - Other cells
+     - Cells
+   * - class buffers (3 x 4 flits), mesh credit return
+     - 430
+     - 700
+     - 1,130
+   * - arbiter, operation register, four bypasses, memory ports
+     - 430
+     - 1,600
+     - 2,030
+   * - window update, sequence and credit arithmetic
+     - 0
+     - 2,800
+     - 2,800
+   * - parking buffer (8) and wake logic
+     - 620
+     - 1,450
+     - 2,070
+   * - dispatch buffer (16) and output register
+     - 1,380
+     - 2,000
+     - 3,380
+   * - release buffer (8) and output register
+     - 220
+     - 330
+     - 550
+   * - ring node, bridge, registers, counters
+     - 290
+     - 800
+     - 1,090
+   * - reset synchronizers, initialization
+     - 20
+     - 100
+     - 120
+   * - after synthesis
+     - 3,390
+     - 9,780
+     - 13,170
+   * - timing repair, hold buffers, clock tree
+     -
+     - 3,800
+     - 3,800
+   * - margin for trial synthesis
+     -
+     -
+     - 9,030
+   * - planned
+     -
+     -
+     - 26,000
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit
+     - Flip-flops
+     - Other cells
+     - Cells
+   * - ingress: skid buffer, lookup, completion buffer, top registers
+     - 870
+     - 1,400
+     - 2,270
+   * - routers R0 to R3
+     - 2,620
+     - 3,500
+     - 6,120
+   * - egress: link buffers, merges, staging, CREDIT injection
+     - 2,180
+     - 2,900
+     - 5,080
+   * - ring nodes, bridge, sensor node, reset synchronizers
+     - 310
+     - 420
+     - 730
+   * - after synthesis
+     - 5,980
+     - 8,220
+     - 14,200
+   * - timing repair, hold buffers, clock tree
+     -
+     - 2,300
+     - 2,300
+   * - count
+     -
+     -
+     - 16,500
+
+The router figures count the bits that each link really carries (76 for ADMIT, 23 for COMPLETE, 19 for CREDIT).
+The router buffers are 80 bits wide in the RTL, and the payload bits that a class leaves at zero are constants.
+Synthesis removes them when it sees the top flat. If it keeps them, the routers gain about 2,300 flip-flops. The
+top is therefore at or above its 16,000 by 3% to 17%, while the slice keeps about a third of its figure in
+hand. With the slices at our count the block comes to about 85,000 to 87,000 cells, below the specification's
+120,000. The floorplan script sizes each outline from the synthesized area, so margin that is not used shrinks
+the slice rather than leaving it empty.
+
+Dispatch buffer entries
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``DISPATCH_ENTRIES`` moves the slice's size most. One entry is 80 scan flip-flops and about 96 select cells,
+about 176 cells and 42 um² of cell area (29.2 um² of ``SDFHx1`` and 12.7 um² at 0.132 um² a cell). We plan 16 and
+accept 8 to 24, which changes the slice by about 1,400 cells either way. At 54% utilization that is about
+620 um² of outline, which makes the slice about 116 x 84 um at 8 entries and 124 x 89 um at 24. Throughput is
+the same across the range, as shown above. The parameter keeps its default at all four instances.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The floorplan script takes the synthesized cell and memory area, divides it by the 54% starting utilization and
+shapes the core at 1.4:1 on the placement grid, with a 1.08 um margin on each side. For the plan we take 3,390
+scan flip-flops at 0.3645 um² (``SDFHx1``) and the other 22,610 cells at an average of 0.132 um². That gives
+4,220 um² of cells. The four register files are 8.36 x 33.6 um each, 1,124 um² together (an estimate, from the
+abstract memory view).
+
+- Core area: (4,220 + 1,124) / 0.54 = 9,896 um².
+- At 1.4:1: 84.2 um high and 118.0 um wide.
+- With the margins: about 120 x 86 um.
+
+The memories are 11% of the outline. If the cells come out at our count of about 17,000, the same steps give
+about 106 x 76 um, and the top keeps about 1.85:1.
+
+Top outline
+~~~~~~~~~~~
+
+The top's height follows from the slices. Two slices of 86 um, the 12 um channel between them and the margins
+give about 187 um. The specification asks for about 1.8:1, long east to west, so the width is about 336 um, and
+the spine takes what the two columns of slices leave, 94 um. This is close to the 340 x 188 um first estimated,
+and the difference is the rounding of the slice outline.
+
+The spine holds the sensor column (30 um and 6 um of keep-out on each side, 42 um), a strip about 26 um wide on
+each side of it for the routers, the ingress and the egress, and the two flow-table banks. The banks take
+2,809 um², the sensor and its keep-out 1,512 um² and the top's cells about 3,560 um² (5,980 flip-flops and 10,500
+other cells). In the 17,600 um² of the spine, cells then cover about 27% of the free area. The rest is wiring
+room for the mesh and the links, which all run in the spine.
+
+Channels
+~~~~~~~~
+
+The channels between the north and south slices are plain (wires and repeaters only) and 12 um wide, the
+specification's limit. The width is set by the pins at their mouths. The east mouth carries 148 signals
+(dispatch and release). With pins on every fourth track of M2, M4 and M6, one micron of edge holds 16 pins, so the
+east links need 9.2 um. The west mouth carries 116 signals and needs 7.2 um. Rounded to whole rows the channel is
+11.88 um.
+
+Sensor and flow table
+~~~~~~~~~~~~~~~~~~~~~
+
+The two flow-table banks are 16.72 x 84 um each (an estimate, from the abstract memory view). They stand at the
+south end of the spine, flush with the south edge, 20 um apart with their pins facing each other across the
+lookup logic. They reach 85 um from the bottom of the outline. The sensor is placed at the outline centre and
+raised just enough to clear the banks, about 4 um, which is well inside the 20 um allowed. Standard cells keep
+6 um clear of it, and M1 to M5 are blocked over it.
+
+Window update path
+~~~~~~~~~~~~~~~~~~
+
+COMPLETE's cycle 2 is the slice's longest path. Before the RTL we budgeted it at SS for a rotate by the head
+and a count of trailing ones, as follows (an estimate, because the memory figures come from the abstract model's
+typical view with 10% derate):
+
+- register file read after the clock: 0.24 ns (0.218 ns and derate)
+- bypass select: 0.06 ns
+- 64-bit rotate by the head, six levels: 0.18 ns
+- count of trailing ones: 0.15 ns
+- mask, clear and write-data select: 0.13 ns
+- register file setup and derate: 0.06 ns
+- wire and clock uncertainty: 0.14 ns
+
+The sum is 0.96 ns against the 1.25 ns period, which leaves about 0.29 ns. The RTL has neither the rotate nor
+the count (see Window update). Its six-level prefix works on the window as read, and the run length and the
+head comparison use masks and values fixed by the registered sequence, so the prefix, the encode of its end
+position and the final selects are all that follow the memory read. The bypass select is registered in cycle 1
+and is a single AND-OR in cycle 2. The delay of the path as built will come from the slice's sign-off timing and
+is not measured yet.
+
+Floorplan
+---------
+
+Top
+~~~
+
+The top is about 336 x 187 um. The slices fill the four corners with their pin edges toward the spine. The
+positions below are from the outline's south-west corner for 120 x 86 um slices, and the floorplan script
+recomputes them from the synthesized sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Object
+     - x (um)
+     - y (um)
+   * - ``u_slice2`` (MX), ``u_slice0`` (R0)
+     - 1 to 121
+     - 1 to 87, 99 to 186
+   * - ``u_slice3`` (R180), ``u_slice1`` (MY)
+     - 215 to 335
+     - 1 to 87, 99 to 186
+   * - west and east channels
+     - 0 to 121, 215 to 336
+     - 87 to 99
+   * - spine
+     - 121 to 215
+     - 0 to 187
+   * - flow-table banks (MY and R0)
+     - 141 to 158, 178 to 195
+     - 1 to 85
+   * - sensor (R0)
+     - 153 to 183
+     - about 85 to 109
+
+Inside the spine:
+
+- Routers R0 and R2 lie in the west strip beside the pins of slices 0 and 2, R1 and R3 in the east strip beside
+  slices 1 and 3. The north-south links run in the strips on either side of the sensor. The east-west links of
+  the north row pass north of the sensor, and those of the south row cross over the banks on M5 to M7.
+- The ingress lies at the mouth of the west channel, west of the sensor. The egress lies at the mouth of the east
+  channel, east of it.
+- The top ring node and the sensor node lie north of the sensor, under the ring pins.
+
+Pins of the top:
+
+- The event and completion links on the west edge at the channel mouth, on M2, M4 and M6.
+- The dispatch and release links on the east edge at the channel mouth, on M2, M4 and M6.
+- The ring, ``ring_clk`` and ``ring_rst_n`` on the north edge over the spine, on M5 and M7.
+- ``core_clk``, ``core_rst_n`` and the test ports on the south edge over the spine.
+
+Slice
+~~~~~
+
+The slice is drawn for the NW position (R0), with all signal pins on its east edge. The pins are spread over the
+whole edge in the order of the data flow from the south end: mesh input, dispatch, release, ring, test, resets
+and clocks. The 305 pins stand one every 0.28 um, alternately on M4 and M6, so pins on one layer are 0.55 um
+apart. MY and R180 turn the pins to the west edge, and MX and R180 run their order from the north end. In each
+placement the pins therefore face the spine and the mesh pins lie nearest the channel.
+
+The four register files stand in two stacked pairs flush with the north edge. The bitmap pair stands flush with
+the west edge in MY, with its pins turned east. The head/next and credit pair stands in R0, 20 um further east,
+with its pins facing the bitmaps across the bypass and window update logic. The 17 um left below the pairs
+connects that logic with the buffers, which lie between the pairs and the pin edge, the dispatch buffer nearest
+the pins. The memories are flush with an edge or at least 14 um from it.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``core_clk``
+     - 800 MHz
+     - 100 MHz
+     - all data paths, memories, flow table
+   * - ``ring_clk``
+     - 200 MHz
+     - 100 MHz
+     - ring nodes, ring side of each bridge, sensor node, sensor ``CLK``
+
+The two clocks are asynchronous. Setup uncertainty is 40 ps on ``core_clk`` and 150 ps on ``ring_clk``, and hold
+uncertainty is 10 ps on both. Timing is closed at SS (0.63 V, 100 C) with 5% on-chip variation, and hold is
+also closed at FF (0.77 V, 0 C). The only crossings are inside ``rsch_ring_bridge`` and the reset
+synchronizers. They are bounded by a maximum delay of one ``core_clk`` period and have no hold check.
+
+Each level builds its own ``core_clk`` and ``ring_clk`` trees. The top balances its tree to the slices' register
+latency, taken from the slice's timing views, and the memories hang on the register tree. Each level
+synchronizes each reset in its own domain.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
+``scan_en``. We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
+data registers that load only with a transfer (flit, link and port output registers). The
+platform excludes scan flip-flops (``SDF*``) and clock gates (``ICG*``) by default, and our flow lifts those two
+exclusions because full scan and clock gating need them.
+
+Scan is full. All flip-flops except the first stage of each synchronizer are on a chain. Chains stay inside one
+clock domain and are balanced within it. In ``shift`` both clock ports carry the 100 MHz scan clock,
+``scan_en`` is high and ``test_mode`` hands each reset to its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Level
+     - Chains
+     - Assignment
+   * - ``rsch_slice``
+     - 4
+     - chains 0 to 2 on ``core_clk``, chain 3 on ``ring_clk``
+   * - ``rsch_top``
+     - 16
+     - chain 4s + c carries chain c of slice s and a share of the top's own flip-flops of the same domain, so
+       chains 3, 7, 11 and 15 are on ``ring_clk``
+
+The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unused. The flow stitches the chains.
+
+Power
+-----
+
+The digital supply is ``VDD`` and ``VSS`` at 0.7 V. The sensor has its own rail, ``VDDA`` and ``VSSA`` at 0.7 V.
+
+- Slice grid: M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and the M6 straps as the slice's supply pins.
+  The register files' supply pins are M4 bars across each macro, reached by vias from the M5 straps over them.
+- Top grid: rails and M5 and M6 straps in the spine and channels, M7 straps that also land on the slices' M6
+  pins, and an M8 and M9 mesh fed from bump points.
+- Sensor rail: separate bump points on M8 and M9 above the sensor and separate straps down through M7 to the
+  sensor's M6 bars, apart from the digital mesh. The digital grid keeps M5 and below off the sensor (the
+  blockage covers them) and leaves the sensor's footprint free on M6 and M7.
+
+The specification allows 2% static drop on each rail. Because the drops of the two levels add, we share it out:
+0.5% inside the slice and 1.5% at the top, on each supply net. The sensor rail exists only at the top and is
+held to the top's 1.5% although no slice drop adds to it. Its load is 0.4 mW, about 0.6 mA at 0.7 V, so the rail
+may have up to 18 ohms from bump to pin, far more than its straps have.
+
+Macro power is taken as the specification states: 1.5 mW for each ``fakeregfile_128x64``, 3 mW for each
+``fakeram_256x128`` and 0.4 mW for the sensor. The platform Liberty of the register file implies about 4.4 mW at
+800 MHz, so the flow uses run-time copies of the memories' Liberty without internal power and enters the stated
+figures separately. Logic power comes from the workload run's activity and has not been measured yet.
+
+No level uses more than 32% SLVT cells. LVT cells are free to use.
+
+Top port budgets
+----------------
+
+The specification gives the delay outside the block for one direction of each link. We hold the return signal
+of each link to the same figure, because its partner sits at the same distance. Inputs are driven by
+``BUFx2_ASAP7_75t_R`` and outputs see 10 fF, in both modes. Minimum delays are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Link
+     - Budget
+     - Left inside
+     - Path inside the block
+   * - event (west)
+     - 560 ps
+     - 650 ps
+     - 125 um across the west channel to the ingress's input register, with repeaters
+   * - completion (west)
+     - 680 ps
+     - 530 ps
+     - the same channel to the completion input register
+   * - dispatch (east)
+     - 680 ps
+     - 530 ps
+     - egress output register across the east channel
+   * - release (east)
+     - 500 ps
+     - 710 ps
+     - the same, and ``rel_ready`` into the load select of the release output register
+   * - ring (north)
+     - 2.0 ns
+     - 2.85 ns
+     - top ring node and sensor node, 5 ns period less 150 ps uncertainty
+   * - test (south)
+     - 500 ps or 2.0 ns
+     - 710 ps or 2.85 ns
+     - 40% of the function-mode period of the chain's clock, in both modes, as for the slice
+
+"Left inside" is the period less the budget and the setup uncertainty. A wire of 125 um on M4 takes about 30 ps,
+so each path has several times its need. Both resets are asynchronous and bounded by one ``core_clk`` period.
+
+Slice port budgets
+------------------
+
+Each signal port of the slice goes straight into a flip-flop or comes straight from one, and so do the ports of
+the router, egress and ring logic at the other end. A path across the slice boundary is therefore one
+flip-flop, one wire and one flip-flop, cut by the boundary. We give each side 40% of the period as its budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - ``mesh_valid``, ``mesh_data``, ``dsp_credit``, ``rel_credit``
+     - 0.50 ns
+     -
+     - ``core_clk``
+   * - ``mesh_credit``, ``dsp_valid``, ``dsp_data``, ``rel_valid``, ``rel_data``
+     -
+     - 0.50 ns
+     - ``core_clk``
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - 2.0 ns
+     - 2.0 ns
+     - ``ring_clk``
+   * - ``scan_in``, ``scan_out``
+     - 0.50 ns or 2.0 ns
+     - 0.50 ns or 2.0 ns
+     - the chain's clock
+   * - ``slice_id``, ``scan_en``, ``test_mode``
+     - 0.50 ns and 2.0 ns
+     -
+     - both clocks
+
+Minimum delays are zero, so hold is closed inside the slice without credit from the top's wire. ``slice_id`` is
+tied at the top and is a constant there. It gets a delay against both clocks so that the slice has no
+unconstrained input. The resets are asynchronous and bounded by one ``core_clk`` period.
+
+The figures come from the worst placement. In all four placements the slice's pins face the spine and its router
+stands in the strip beside them, because MY, MX and R180 are mirror images of the R0 layout. The longest wires
+are those of the two west slices to the egress in the east strip: about 75 um across the spine and up to 60 um
+along it, about 140 um in all. At SS we estimate the top's side of the worst paths as follows:
+
+- Slice input: router or egress flip-flop clock to output 0.10 ns, a buffer into the wire and the wire
+  (about 24 fF and 4.5 kohm) 0.11 ns, clock skew between the top's register and the slice's 0.05 ns. In all
+  0.26 ns.
+- Slice output: the wire and a repeater 0.11 ns, setup at the egress register 0.06 ns, clock skew 0.05 ns. In all
+  0.22 ns.
+
+The slice's side needs even less. An input reaches a class-buffer entry whose write enable is decoded from the
+class bits into a clock gate, about 0.25 ns with the uncertainty. An output leaves its register and a buffer in
+about 0.21 ns. With 0.50 ns for the top and 0.71 ns for the slice (the period less the budget and 40 ps), each
+side has about twice what it needs, and the top has 0.24 ns in hand for the placement it does not yet have. The
+ring ports get the same share of their 5 ns period. The longest ring hop, from slice 2 to slice 3 across the
+spine, is about 110 um and needs well under 1 ns.
+
+These budgets are estimates until the top is placed. Flat timing across both levels with extracted parasitics
+then checks the real paths, and a budget that the placed top does not meet will be moved here with its reason.
+
+Decisions
+---------
+
+The plan was reviewed twice by reading it against the specification and working cases by hand (see *Design
+review*), and its ordering and handshake rules were model-checked (see Verification). The rules below fix its
+open points.
+
+Slice state
+  The parked count is not kept in the credit memory. The parking buffer is the record, and a queue is parked
+  while any parking entry holds it. The occupancy register reports the count from the buffer.
+
+Limit encoding
+  The credit memory stores the limit modulo 64 in six bits (1 to 63 as they are, 64 as 0), so that a zeroed row
+  means the default limit of 64.
+
+Write data
+  A write uses only the bits of its field: [6:0] of a limit, [9:0] of ``default_queue`` and [0] of the sensor
+  register. The rest is ignored. Every accepted write is answered with its full request data.
+
+Counters
+  A CREDIT whose count exceeds outstanding counts one underflow. The dropped-completion counter counts both
+  reasons for a drop. A completion dropped at the top because initialization has not ended is not counted.
+
+Full parking buffer
+  An ADMIT needs a free parking entry even when it would be dispatched, so a full parking buffer stops every
+  ADMIT of its slice.
+
+Sensor register
+  After a ring reset the selection, ``VALUE`` and ``DONE`` read 0. ``VALUE`` is defined only while ``DONE`` is 1.
+  A start during a conversion restarts it.
+
+Reissue
+  A parked event is restarted by its own operation, REISSUE, and not as an ADMIT. REISSUE is exempt from the
+  parked test and needs no free parking entry. The event leaves the parking buffer and counts as outstanding only
+  when it is sequenced.
+
+Wake
+  After a CREDIT, a limit write or a REISSUE, the oldest parked event of the queue is woken while parked events
+  remain and outstanding is below the limit. Only one event of a queue is woken at a time, so a credit of count 8
+  restarts up to eight events, one after another.
+
+Links to the egress
+  The slices' dispatch and release links to the egress are credit-based, with four entries for each slice at the
+  egress.
+
+Flits
+  Flits carry the local queue (8 bits) in the payload. The destination field gives the slice.
+
+Core reset and the cores
+  ``core_rst_n`` also requires the cores, as partners on the completion and dispatch links, to discard all
+  dispatched events and pending completions before they accept new dispatches. The block cannot tell a
+  completion left over from before the reset from one for a new event with the same queue and sequence, because
+  a dispatch has no spare bits. This is an interface rule, stated in *Rectorite-SCH interface*, section
+  Obligations of the link partners, with the hazard when it is broken.
+
+Ring bridge
+  The bridge follows the rules listed under Configuration ring. Five of them were added after model checking,
+  and each closes a case in which a reset of one domain left the ring waiting for ever or answered an access
+  with another access's result or with reset data.
+
+REISSUE arbitration
+  The REISSUE arbiter skips the entry whose REISSUE is in cycle 2. Clearing the woken mark when the REISSUE
+  starts would also do, and we chose the skip.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The Python model ``model/rsch_model.py`` is the executable form of this specification, at the level of
+operations in order. It covers the flow table, each slice operation, the registers, the sensor register and
+both resets. Its tests are in ``tests/``.
+
+Murphi models
+~~~~~~~~~~~~~
+
+Two Murphi models check the block's ordering and handshake rules. They were written and checked before the slice
+RTL. ``make model`` generates each verifier with Rumur, compiles it with ``cc -O2 -mcx16`` and runs it with
+4 threads and a limit of 300 s. A failed invariant, liveness property or cover point, a deadlock or a run past
+the limit fails the target. It runs outside CI.
+
+- ``model/murphi/messages.m`` has one slice with two queues (limits 1 and 2), four events, the cores, the egress
+  and the ring bridge. Each slice operation is one atomic step. Each mesh class is a channel of one entry, so
+  order is kept within a class and is free across classes. The synchronized request, acknowledge and "core
+  ready" are delayed copies that may lag without bound. A core reset and a ring reset can each happen once, at
+  any point. The core reset clears the slice, the top, every link and the cores, as the link-reset rule
+  requires, and the ring reset clears the ring side. The ring carries two accesses, a write that raises queue
+  0's limit to 2 and a read of it.
+- ``model/murphi/pipeline.m`` runs the slice pipeline one core cycle at a time on three queues. Queues 0 and 1
+  share head/next and credit row 0, and queue 2 has row 1 and the other bitmap bank. It has seven events, two
+  operations in flight, the four memories with old data on a read during a write, a full-row bypass for each
+  memory, a parking buffer of 2 with wake marks, REISSUE, the three reservations, the arbitration order and one
+  limit write that either raises a limit or lowers it below outstanding. A sequential reference applies every
+  operation in issue order, and after each cycle the memories and the parking buffer must equal it.
+
+A message that a state does not expect is an error, for example a dropped completion, a credit underflow, a
+request edge during an access, or a response that carries another access's result or reset data. Both models
+check that:
+
+- every event is dispatched at most once, with the sequence number of its arrival order in its queue
+- releases come in sequence order and cover completed events only
+- outstanding is never negative, never above the largest limit (which stands for 64) and never below
+  ``next - head``
+- at most one entry of a queue is woken, it is the queue's oldest parked entry, and a queue with room has its
+  oldest parked entry woken
+- every state can drain, so that all events are released, all credits return and all ring accesses are
+  answered, which also covers deadlock
+- no ring access is performed twice or answered from reset data (message model)
+
+Cover points fail a run when a collision that the model is meant to exercise cannot be reached. They include
+back-to-back ADMITs and COMPLETEs of one queue, operations on row neighbours, each bypass supplying a newer row,
+a REISSUE that finds its queue full, a core reset during a ring request and a ring reset while the core side is
+busy.
+
+With the rules of this specification both models pass. Our ``make model`` run gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 18 18 18
+
+   * - Model
+     - State bits
+     - States
+     - Rules fired
+     - Time, 4 threads
+     - Result
+   * - messages
+     - 186
+     - 454,249
+     - 2,438,358
+     - 9 s
+     - no error found
+   * - pipeline
+     - 385
+     - 192,350
+     - 484,248
+     - 3 s
+     - no error found
+
+The whole target takes about 30 s with code generation and compilation.
+
+To check the models themselves, we took out one rule at a time and ran them again. In the pipeline model each
+of these removals failed within 21,000 states: any one bypass, the row key of any bypass, full-row writes, any
+one of the three reservations, the ADMIT parked test, the CREDIT wake, the limit-write wake, the REISSUE wake of
+the next entry and the clearing of released window bits. In the message model the three wakes and the window
+clearing failed within 16,000 states. Exchanging the REISSUE and ADMIT priorities changes nothing, because the
+parked test keeps the order. The pipeline needs the parked test even though REISSUE has priority, because an
+ADMIT in cycle 2 can meet an entry that was woken during its cycle 1. Only the atomic message model can do
+without it. Without the wake of the next entry after a REISSUE neither model deadlocks, because a queue with
+room and an unwoken parked event always gets another CREDIT. That wake is therefore a throughput rule, and the
+models check it through the invariant on woken entries.
+
+The models found six faults in the rules as first written, one in the pipeline and five in the ring handshake.
+Each fix is the smallest change we found that passes, and each is now a rule in Slice pipeline or Configuration
+ring. The failing cases are rows M1 to M6 of *Design review*, which also name the testbench run that replays
+each case or comes closest to it.
+
+The models leave out the following, which the reference model and the testbench cover:
+
+- Sequence numbers never wrap, because a queue gets at most three events. The 6-bit window arithmetic, the
+  16-bit span and aliasing at 64 outstanding are not modelled.
+- Sizes are cut down: limits 1 and 2 (2 stands for the default of 64), 2 parking entries instead of 8, dispatch
+  and release buffers of 1 (messages) or 2 (pipeline) entries, input buffers of one entry a class, and at most
+  three queues.
+- Mesh credits and the egress and core credit counters are free channel entries. The routers, their arbitration
+  and routes between slices, the flow lookup, descriptors and the release output registers are left out.
+- The message model runs each slice operation atomically. The pipeline model has no resets, no initialization,
+  no ring, no CONFIG reads and no 16-cycle CONFIG timer.
+- Cores are compliant, so the stray-completion hazard of a broken link-reset rule is not modelled. With
+  compliant cores no completion is dropped and no credit underflows after a core reset, which confirms the
+  link-reset rule at this size.
+- Errors 2 and 3, the other ring nodes, the sensor and ring forwarding are left out.
+
+Testbench
+~~~~~~~~~
+
+One self-checking testbench of the top, ``rsch_tb``, is written from this specification by someone other than
+the RTL's author. It checks all ports against its scoreboard. Its runs are selected by ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - sustained traffic with queues spread over the slices, printing ``FIGURE admit_per_kcycle``,
+       ``FIGURE complete_per_kcycle`` and ``FIGURE release_per_kcycle`` over its steady-state window (each at least
+       1,000, measured 1,000), and the activity for power
+   * - ``latency``
+     - a completion at the head of a queue of slice 1 with the block idle, printing
+       ``FIGURE release_latency_cycles`` (at most 16, measured 11)
+   * - ``out_of_order``
+     - completions in any order, runs longer than one, window wrap
+   * - ``same_queue``
+     - back-to-back ADMIT, COMPLETE and CREDIT on one queue and on the two queues of one row
+   * - ``hot_queue``
+     - a queue at a low limit among spread traffic, with the other queues keeping one admission per cycle, the
+       hot queue keeping its order and a credit of count above one restarting that many parked events
+   * - ``stray_completion``
+     - completions for sequences never admitted, already released or already completed, and the counters read
+       over the ring
+   * - ``core_reset``
+     - core reset alone in mid-traffic with the link partners reset with it, credits on both links, an event and
+       a completion in the first cycle after initialization, an event for an unwritten flow, and a directed case
+       in which the cores break the reset rule
+   * - ``ring_reset``
+     - ring reset alone in the middle of a ring access, and an access in the first cycle after
+   * - ``ring_core_reset``
+     - core reset alone in the middle of a ring access, and an access in the first cycle after
+   * - ``config``
+     - each register of each node, limits 0, 65 and 127 refused, flow 4,095, the default queue, error codes,
+       a raised limit waking parked events
+   * - ``sensor``
+     - conversions of both kinds through the sensor node
+   * - ``credit_limit``
+     - queues held at their limits until the parking buffer is full, withheld dispatch credits and a held release
+       port
+
+Other checks
+~~~~~~~~~~~~
+
+- A short four-state simulation (Icarus) in which no control output is unknown after reset.
+- A scan shift simulation through all chains of both levels.
+- Flat timing across both levels with extracted parasitics, at SS and FF, in both modes.
+- The floorplan and scan targets of the placed design: utilization, keep-out, pin edges, macro orientation,
+  chains and routing layers.
+
+Sign-off
+~~~~~~~~
+
+Each level is signed off by the installed ``signoff`` command with its configuration in ``signoff/``. It checks
+the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at SS and
+FF with extracted parasitics and 5% on-chip variation, port budgets, the layout, the power grid, static IR drop,
+DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and runs it with the checks above. The
+design is signed off when one such run passes at both levels. It has not passed yet, and each open figure is
+listed in ``signoff/pending``.
