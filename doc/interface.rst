@@ -426,8 +426,9 @@ The first access after a reset behaves as follows:
   is dropped and counted.
 - After a core reset, a ring access to nodes 0 to 5 in the first ``ring_clk`` cycle after ``core_rst_n`` rises
   gets error 1, because initialization is still running. Once the node answers, accesses behave as usual.
-- After a ring reset, a ring access in the first ``ring_clk`` cycle after ``ring_rst_n`` rises is carried out
-  once. If the reset cut an access to core-domain state, the new access is carried out after the cut one has
+- The ring logic leaves reset at the third ``ring_clk`` rising edge after ``ring_rst_n`` rises (its reset
+  synchronizer has three stages). A word that arrives before that edge is dropped, as the ring has no
+  back-pressure. A ring access in the first cycle after that edge is carried out once. If the reset cut an access to core-domain state, the new access is carried out after the cut one has
   finished, and it is answered with its own result.
 - An access cut by a ring reset was carried out at most once. Its effect, if any, stays. The host reads
   the register back to find out.
@@ -526,8 +527,8 @@ Address bits [10:8] select the register and bits [7:0] the local queue q.
    * - 0
      - ``limit``
      - RW
-     - [6:0] limit of q, 1 to 64. On a write, bits [31:7] are ignored and a value of [6:0] outside 1 to 64 gets
-       error 2 and changes nothing.
+     - [6:0] limit of q, 1 to 64. On a write the whole data word is the value, and a value outside 1 to 64
+       gets error 2 and changes nothing.
      - 64
    * - 1
      - ``sequence``
@@ -590,9 +591,9 @@ These are the cases in which two requests can meet on one address or resource, a
 free" means that either order can occur and both outcomes are correct.
 
 Flow-table write and a lookup of the same flow
-  An event accepted on the event port after the write's answer has left ``ring_out`` sees the new entry. An event
-  accepted before the write entered ``ring_in`` sees the old one. For an event accepted in between, the order is
-  free, and it sees one whole entry, old or new. The access holds up a lookup only while the lookup's own bank
+  An event accepted on the event port after the write's answer has left ``ring_out`` sees the new entry. For an
+  event accepted earlier the order is free, because it may still wait in the skid buffer when the write is made,
+  and it sees one whole entry, old or new. The access holds up a lookup only while the lookup's own bank
   is busy (one cycle for a read, two for a write), but events are looked up in order, so the events behind that
   lookup wait as well.
 
@@ -601,8 +602,8 @@ Flow-table write and a lookup of the same flow
 
 Limit write against ADMIT and CREDIT of the same queue
   The write is an operation in the slice's pipeline, so the outcome equals one order of the operations. As seen
-  from the ports the rule is that of the flow table. Events accepted after the answer see the new limit, events
-  accepted before the request see the old one, and the order is free in between. A CREDIT that meets the write in
+  from the ports the rule is that of the flow table. Events accepted after the answer see the new limit, and for
+  events accepted earlier the order is free, since they may still wait in a buffer when the write is made. A CREDIT that meets the write in
   one cycle goes first, unless the write has already waited 15 cycles for its slot. A lowered limit recalls
   nothing. Events already sequenced stay outstanding, and later events of the queue park until outstanding falls
   below the new limit. A raised limit wakes the oldest parked event of the queue when outstanding is below it.

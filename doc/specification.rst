@@ -444,8 +444,8 @@ crossing:
 
 The ring side also sees a synchronized "core ready" flag, which stays low from a core reset through
 initialization. Resets of either domain can cut the handshake at any step, so the bridge keeps these rules. The
-first two come from the plan, and the others from the Murphi message model, which found a failing case for
-each rule as first written (see Verification):
+first two come from the plan. The next five were added after the Murphi message model found a failing case for
+each rule as first written (see Verification), and the last settles a case that the rules had left open:
 
 - The core side's edge detector resets to the "seen" state, so a request that is already high when a core reset
   ends is ignored until it falls.
@@ -1129,8 +1129,9 @@ Limit encoding
   means the default limit of 64.
 
 Write data
-  A write uses only the bits of its field: [6:0] of a limit, [9:0] of ``default_queue`` and [0] of the sensor
-  register. The rest is ignored. Every accepted write is answered with its full request data.
+  A limit write takes the whole data word as the limit, so a stray high bit is refused with error 2 rather than
+  dropped. Writes of ``default_queue`` and of the sensor register use only [9:0] and [0] and ignore the rest.
+  Every accepted write is answered with its full request data.
 
 Counters
   A CREDIT whose count exceeds outstanding counts one underflow. The dropped-completion counter counts both

@@ -401,7 +401,8 @@ class Slice:
     def config_write(self, register, queue, data):
         if register != SLICE_LIMIT:
             return RING_ERROR, ERROR_ADDRESS
-        limit = data & 0x7F
+        # The whole data word is the limit, so a stray high bit is refused rather than dropped.
+        limit = data & MASK32
         if not 1 <= limit <= WINDOW:
             return RING_ERROR, ERROR_RANGE
         old_limit, outstanding = self._credit_state(queue)

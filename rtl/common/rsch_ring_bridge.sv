@@ -131,10 +131,14 @@ module rsch_ring_bridge (
 
       case (core_state)
         CORE_IDLE: begin
-          if (req_sync && armed) begin
+          if (req_sync && armed && core_ready) begin
             armed <= 1'b0;
             access_valid <= 1'b1;
             core_state <= CORE_WAIT;
+          end else if (req_sync && armed) begin
+            armed <= 1'b0;
+            ack <= 1'b1;
+            core_state <= CORE_ACK;
           end
         end
         CORE_WAIT: begin
@@ -165,8 +169,12 @@ module rsch_ring_bridge (
     end
   end
 
+  // A request that reaches uninitialized logic is answered here and starts no access.
   always_ff @(posedge core_clk) begin
-    if (core_state == CORE_WAIT && access_done && !withdrawn) begin
+    if (core_state == CORE_IDLE && req_sync && armed && !core_ready) begin
+      result_error <= 1'b1;
+      result_data <= ERROR_NOT_READY;
+    end else if (core_state == CORE_WAIT && access_done && !withdrawn) begin
       result_error <= access_error;
       result_data <= access_result;
     end

@@ -167,7 +167,7 @@ module rsch_slice_pipeline #(
       config_pending <= 1'b0;
       config_wait <= '0;
     end else begin
-      if (access_valid && ready) begin
+      if (access_valid) begin
         config_pending <= 1'b1;
       end else if (grant_config) begin
         config_pending <= 1'b0;
@@ -476,18 +476,15 @@ module rsch_slice_pipeline #(
     endcase
   end
 
-  // An access that arrives before initialization ends is refused at once.
+  // CONFIG ANSWER
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       access_done <= 1'b0;
       access_error <= 1'b0;
       access_result <= '0;
     end else begin
-      access_done <= s2_config || (access_valid && !ready);
-      if (access_valid && !ready) begin
-        access_error <= 1'b1;
-        access_result <= ERROR_NOT_READY;
-      end else if (s2_config) begin
+      access_done <= s2_config;
+      if (s2_config) begin
         access_error <= s2_error != 2'd0;
         access_result <= s2_error != 2'd0 ? {30'd0, s2_error} : config_value;
       end

@@ -1,0 +1,1340 @@
+`timescale 1ns/1ps
+module rsch_tb;
+  import rsch_tb_pkg::*;
+
+  localparam real RING_PHASE_NS = 1.37;   // keeps ring edges clear of core edges
+  localparam int WATCHDOG_CYCLES = 24000;
+  localparam int SPREAD_LOCAL_BASE = 'h50;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // DUT PORTS
+  logic [15:0] scan_out;
+  logic evt_valid;
+  logic evt_ready;
+  logic [63:0] evt_data;
+  logic cmp_valid;
+  logic [47:0] cmp_data;
+  logic cmp_credit;
+  logic dsp_valid;
+  logic [79:0] dsp_data;
+  logic dsp_credit;
+  logic rel_valid;
+  logic rel_ready;
+  logic [63:0] rel_data;
+  logic ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic ring_out_valid;
+  logic [47:0] ring_out_data;
+
+  logic completion_valid;
+  logic [20:0] completion_fields;
+
+  rsch_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'd0),
+    .scan_out(scan_out),
+    .evt_valid(evt_valid),
+    .evt_ready(evt_ready),
+    .evt_data(evt_data),
+    .cmp_valid(cmp_valid),
+    .cmp_data(cmp_data),
+    .cmp_credit(cmp_credit),
+    .dsp_valid(dsp_valid),
+    .dsp_data(dsp_data),
+    .dsp_credit(dsp_credit),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_data(rel_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // LINK MODELS
+  rsch_tb_event_source u_event_source (
+    .core_clk(core_clk),
+    .evt_ready(evt_ready),
+    .evt_valid(evt_valid),
+    .evt_data(evt_data)
+  );
+
+  rsch_tb_completion_sender u_completion_sender (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cmp_credit(cmp_credit),
+    .completion_valid(completion_valid),
+    .completion_fields(completion_fields),
+    .cmp_valid(cmp_valid),
+    .cmp_data(cmp_data)
+  );
+
+  rsch_tb_cores u_cores (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .dsp_valid(dsp_valid),
+    .dsp_data(dsp_data),
+    .dsp_credit(dsp_credit),
+    .completion_valid(completion_valid),
+    .completion_fields(completion_fields)
+  );
+
+  rsch_tb_release_receiver u_release_receiver (
+    .core_clk(core_clk),
+    .rel_ready(rel_ready)
+  );
+
+  rsch_tb_ring_host u_ring_host (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data)
+  );
+
+  rsch_tb_scoreboard u_scoreboard (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .evt_valid(evt_valid),
+    .evt_ready(evt_ready),
+    .evt_data(evt_data),
+    .cmp_valid(cmp_valid),
+    .cmp_data(cmp_data),
+    .cmp_credit(cmp_credit),
+    .dsp_valid(dsp_valid),
+    .dsp_data(dsp_data),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_data(rel_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // BACKGROUND TRAFFIC
+  bit traffic_on;
+  bit traffic_balanced;                   // visit the slices in turn instead of picking flows at random
+  logic [11:0] traffic_flows [$];
+  logic [9:0] spread_queues [$];
+  int traffic_slice;
+
+  function automatic logic [11:0] next_traffic_flow();
+    logic [11:0] candidates [$];
+
+    if (!traffic_balanced) return traffic_flows[$urandom_range(traffic_flows.size() - 1)];
+    foreach (spread_queues[index]) begin
+      if (spread_queues[index][9:8] == 2'(traffic_slice)) candidates.push_back(traffic_flows[index]);
+    end
+    traffic_slice = (traffic_slice + 1) % 4;
+    return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (traffic_on && traffic_flows.size() != 0 && u_event_source.waiting() < 4) begin
+      void'(u_event_source.push(next_traffic_flow()));
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (error_count >= 10) begin
+      $display("BENCH FAIL: %s stopped after %0d failed checks", test_name, error_count);
+      $finish;
+    end
+  end
+
+  // QUEUES SHARING ONE ROW
+  logic [9:0] row_queues [4] = '{10'h004, 10'h005, 10'h284, 10'h285};
+
+  function automatic logic [11:0] flow_of_queue(logic [9:0] queue);
+    foreach (row_queues[index]) begin
+      if (row_queues[index] == queue) return 12'h100 + 12'(index);
+    end
+    return 12'h000;
+  endfunction
+
+  // WAITS
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #(core_period_ns / 8);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+    #(RING_PERIOD_NS / 10);
+  endtask
+
+  function automatic bit drained();
+    return u_event_source.waiting() == 0 && u_scoreboard.events_in_flight == 0 && u_cores.idle()
+           && u_completion_sender.idle();
+  endfunction
+
+  task automatic wait_drained(int timeout, string what);
+    int waited;
+
+    waited = 0;
+    while (!drained()) begin
+      if (waited >= timeout) begin
+        check_failed($sformatf("%s: not drained after %0d cycles (%0d events in flight, %0d waiting to be offered)",
+                               what, timeout, u_scoreboard.events_in_flight, u_event_source.waiting()));
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(40);
+  endtask
+
+  task automatic wait_dispatched(logic [9:0] queue, int count, int timeout, string what);
+    int waited;
+
+    waited = 0;
+    while (u_scoreboard.dispatched_count[queue] < count) begin
+      if (waited >= timeout) begin
+        check_failed($sformatf("%s: queue 0x%03h has %0d events dispatched after %0d cycles, expected %0d", what,
+                               queue, u_scoreboard.dispatched_count[queue], timeout, count));
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_released(logic [9:0] queue, int count, int timeout, string what);
+    int waited;
+
+    waited = 0;
+    while (u_scoreboard.released_count[queue] < count) begin
+      if (waited >= timeout) begin
+        check_failed($sformatf("%s: queue 0x%03h has %0d events released after %0d cycles, expected %0d", what,
+                               queue, u_scoreboard.released_count[queue], timeout, count));
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+  endtask
+
+  // START-UP
+  task automatic wait_ready();
+    logic [47:0] answer;
+    bit ok;
+    int polls;
+    int waited;
+
+    polls = 0;
+    forever begin
+      u_ring_host.access(ring_word(KIND_READ, NODE_TOP, TOP_STATUS, 32'd0), answer, ok);
+      polls++;
+      if (ok && answer[47:46] == KIND_RESPONSE && answer[0]) break;
+      if (ok && answer[47:46] == KIND_ERROR && answer[31:0] != ERROR_NOT_READY) begin
+        check_failed($sformatf("status read during initialization answered %s, expected error %0d",
+                               ring_text(answer), ERROR_NOT_READY));
+      end
+      if (polls >= 100) begin
+        check_failed("status bit 0 never set after core reset");
+        return;
+      end
+    end
+
+    waited = 0;
+    while (!evt_ready) begin
+      if (waited >= 1000) begin
+        check_failed("evt_ready still low 1000 cycles after status showed initialized");
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+
+    waited = 0;
+    while (u_completion_sender.credits < CMP_CREDITS) begin
+      if (waited >= 200) begin
+        check_failed($sformatf("completion sender holds %0d credits after initialization, expected %0d",
+                               u_completion_sender.credits, CMP_CREDITS));
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Both resets are asserted from time zero, so no output is judged before they act.
+  task automatic power_up();
+    fork
+      begin
+        #(40 * core_period_ns + 0.31);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(13 * RING_PERIOD_NS + 0.77);
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_cycles(4);
+    wait_ready();
+  endtask
+
+  // CONFIGURATION
+  task automatic map_pair(logic [11:0] flow, logic [9:0] queue_even, logic [9:0] queue_odd);
+    u_ring_host.write(NODE_FLOW_TABLE, flow[11:1], {flow_entry(queue_odd), flow_entry(queue_even)},
+                      "flow table write");
+  endtask
+
+  // Two flows per table word, each word reaching two different slices.
+  task automatic map_spread(int words, logic [11:0] first_flow);
+    logic [11:0] flow;
+    logic [9:0] queue_even;
+    logic [9:0] queue_odd;
+
+    for (int word = 0; word < words; word++) begin
+      flow = first_flow + 12'(2 * word);
+      queue_even = {2'(word), 8'(SPREAD_LOCAL_BASE + int'($urandom_range(47)))};
+      queue_odd = {2'(word + 1), 8'(SPREAD_LOCAL_BASE + int'($urandom_range(47)))};
+      map_pair(flow, queue_even, queue_odd);
+      traffic_flows.push_back(flow);
+      traffic_flows.push_back(flow + 12'd1);
+      spread_queues.push_back(queue_even);
+      spread_queues.push_back(queue_odd);
+    end
+  endtask
+
+  task automatic set_limit(logic [9:0] queue, int value);
+    u_ring_host.write(slice_node(queue), slice_address(SLICE_LIMIT, queue[7:0]), 32'(value), "limit write");
+  endtask
+
+  task automatic expect_occupancy(logic [9:0] queue, int parked, int outstanding, string what);
+    u_ring_host.expect_read(slice_node(queue), slice_address(SLICE_OCCUPANCY, queue[7:0]),
+                            32'(parked << 8 | outstanding), what);
+  endtask
+
+  task automatic expect_sequence(logic [9:0] queue, int head, int next, string what);
+    u_ring_host.expect_read(slice_node(queue), slice_address(SLICE_SEQUENCE, queue[7:0]),
+                            {16'(next), 16'(head)}, what);
+  endtask
+
+  task automatic expect_queue_idle(logic [9:0] queue, string what);
+    int count;
+
+    count = u_scoreboard.dispatched_count[queue];
+    expect_sequence(queue, count, count, what);
+    expect_occupancy(queue, 0, 0, what);
+  endtask
+
+  task automatic check_counters();
+    for (int slice = 0; slice < 4; slice++) begin
+      u_ring_host.expect_read(NODE_SLICE0 + 3'(slice), slice_address(SLICE_COUNTERS, 8'(COUNTER_DROPPED)),
+                              32'(u_scoreboard.dropped_expected[slice]),
+                              $sformatf("dropped completions of slice %0d", slice));
+      u_ring_host.expect_read(NODE_SLICE0 + 3'(slice), slice_address(SLICE_COUNTERS, 8'(COUNTER_UNDERFLOW)), 32'd0,
+                              $sformatf("credit underflows of slice %0d", slice));
+    end
+    u_ring_host.expect_read(NODE_TOP, TOP_FLOW_MISS_COUNT, 32'(u_scoreboard.flow_misses), "flow_miss_count");
+  endtask
+
+  task automatic push_events(logic [11:0] flow, int count);
+    repeat (count) void'(u_event_source.push(flow));
+  endtask
+
+  // Resets are applied between clock edges, as an asynchronous source would.
+  task automatic pulse_core_reset(int cycles);
+    core_cycles(1);
+    #(core_period_ns * 0.29);
+    core_rst_n = 1'b0;
+    core_cycles(cycles);
+    #(core_period_ns * 0.41);
+    core_rst_n = 1'b1;
+  endtask
+
+  // RUN: SUSTAINED WORKLOAD
+  task automatic run_workload();
+    int window_start;
+    int admits;
+    int completes;
+    int releases;
+    int window_cycles;
+
+    power_up();
+    map_spread(16, 12'h100);
+    u_cores.delay_min = 4;
+    u_cores.delay_max = 4;
+
+    traffic_balanced = 1'b1;
+    traffic_on = 1'b1;
+    core_cycles(500);
+    window_cycles = 2000;
+    window_start = u_scoreboard.edge_count;
+    admits = u_scoreboard.admit_transfers;
+    completes = u_scoreboard.complete_transfers;
+    releases = u_scoreboard.release_transfers;
+    core_cycles(window_cycles);
+    admits = u_scoreboard.admit_transfers - admits;
+    completes = u_scoreboard.complete_transfers - completes;
+    releases = u_scoreboard.release_transfers - releases;
+    window_cycles = u_scoreboard.edge_count - window_start;
+    traffic_on = 1'b0;
+
+    $display("FIGURE admit_per_kcycle %0d", (admits * 1000 + window_cycles / 2) / window_cycles);
+    $display("FIGURE complete_per_kcycle %0d", (completes * 1000 + window_cycles / 2) / window_cycles);
+    $display("FIGURE release_per_kcycle %0d", (releases * 1000 + window_cycles / 2) / window_cycles);
+
+    wait_drained(2000, "workload");
+    check_counters();
+  endtask
+
+  // RUN: UNCONTENDED RELEASE LATENCY
+  task automatic run_latency();
+    logic [9:0] queues [4];
+    int latency;
+    int worst;
+
+    power_up();
+    queues[0] = 10'h105;
+    queues[1] = 10'h00B;
+    queues[2] = 10'h2F4;
+    queues[3] = 10'h3A6;
+    map_pair(12'h010, queues[0], queues[1]);
+    map_pair(12'h012, queues[2], queues[3]);
+
+    worst = 0;
+    for (int index = 0; index < 4; index++) begin
+      u_cores.hold_queue[queues[index]] = 1'b1;
+      push_events(12'h010 + 12'(index), 1);
+      wait_dispatched(queues[index], 1, 200, "latency");
+      core_cycles(40);
+      u_cores.complete_all_held(queues[index]);
+      wait_released(queues[index], 1, 200, "latency");
+      latency = u_scoreboard.last_release_edge - u_scoreboard.last_complete_edge;
+      $display("latency: queue 0x%03h (slice %0d) released %0d cycles after its completion", queues[index],
+               queues[index][9:8], latency);
+      if (index == 0) begin
+        $display("FIGURE release_latency_cycles %0d", latency);
+      end
+      if (latency > 16) begin
+        check_failed($sformatf("release latency of queue 0x%03h is %0d cycles, above 16", queues[index], latency));
+      end
+      core_cycles(40);
+    end
+
+    wait_drained(500, "latency");
+    check_counters();
+  endtask
+
+  // RUN: OUT-OF-ORDER COMPLETION
+  task automatic run_out_of_order();
+    logic [9:0] full_queue;
+    int base;
+    int order [$];
+
+    power_up();
+    map_spread(8, 12'h100);
+    u_cores.shuffle = 1'b1;
+    u_cores.group_max = 6;
+    u_cores.group_wait = 30;
+    u_cores.hold_max = 3;
+    u_cores.delay_max = 6;
+    u_completion_sender.gap_percent = 10;
+    u_release_receiver.ready_percent = 75;
+    u_event_source.gap_percent = 20;
+
+    traffic_on = 1'b1;
+    core_cycles(2500);
+    traffic_on = 1'b0;
+    wait_drained(2000, "out_of_order traffic");
+
+    // Sixty-four completions ending with the head's give one release of 64
+    full_queue = 10'h3C0;
+    map_pair(12'h0F0, full_queue, 10'h3C1);
+    push_events(12'h0F0, 5);
+    wait_drained(500, "full window lead-in");
+    u_cores.hold_queue[full_queue] = 1'b1;
+    base = u_scoreboard.dispatched_count[full_queue];
+    push_events(12'h0F0, 65);
+    wait_dispatched(full_queue, base + 64, 400, "full window");
+    core_cycles(60);
+    if (u_scoreboard.dispatched_count[full_queue] != base + 64) begin
+      check_failed($sformatf("queue 0x%03h dispatched %0d events beyond its limit of 64",
+                             full_queue, u_scoreboard.dispatched_count[full_queue] - base - 64));
+    end
+    for (int offset = 1; offset < 64; offset++) order.push_back(offset);
+    order.shuffle();
+    foreach (order[index]) void'(u_cores.complete_sequence(full_queue, 6'(base + order[index])));
+    core_cycles(100);
+    if (u_scoreboard.released_count[full_queue] != base) begin
+      check_failed("queue 0x3C0 released events before the head completed");
+    end
+    void'(u_cores.complete_sequence(full_queue, 6'(base)));
+    wait_released(full_queue, base + 64, 200, "full window");
+    u_cores.hold_queue[full_queue] = 1'b0;
+    wait_dispatched(full_queue, base + 65, 200, "event parked behind the full window");
+    u_cores.complete_all_held(full_queue);
+    wait_drained(500, "full window");
+
+    if (u_scoreboard.longest_run != WINDOW) begin
+      check_failed($sformatf("longest release run %0d, expected 64", u_scoreboard.longest_run));
+    end
+    if (u_scoreboard.release_runs_longer_than_one < 20) begin
+      check_failed($sformatf("only %0d releases covered more than one event",
+                             u_scoreboard.release_runs_longer_than_one));
+    end
+    $display("out_of_order: %0d releases covered more than one event", u_scoreboard.release_runs_longer_than_one);
+    check_counters();
+  endtask
+
+  // RUN: BACK-TO-BACK OPERATIONS ON ONE QUEUE AND ONE ROW
+  task automatic complete_pair(logic [9:0] first_queue, logic [9:0] second_queue, int gap);
+    logic [5:0] first_head;
+    logic [5:0] second_head;
+    int first_base;
+    int second_base;
+
+    first_base = u_scoreboard.dispatched_count[first_queue];
+    second_base = u_scoreboard.dispatched_count[second_queue];
+    u_cores.hold_queue[first_queue] = 1'b1;
+    u_cores.hold_queue[second_queue] = 1'b1;
+    if (first_queue == second_queue) begin
+      push_events(flow_of_queue(first_queue), 3);
+      wait_dispatched(first_queue, first_base + 3, 200, "same_queue complete pair");
+      first_head = 6'(first_base);
+      void'(u_cores.complete_sequence(first_queue, first_head + 6'd1));
+      core_cycles(30);
+      void'(u_cores.complete_sequence(first_queue, first_head));
+      if (gap > 0) core_cycles(gap);
+      void'(u_cores.complete_sequence(first_queue, first_head + 6'd2));
+    end else begin
+      push_events(flow_of_queue(first_queue), 2);
+      push_events(flow_of_queue(second_queue), 2);
+      wait_dispatched(first_queue, first_base + 2, 200, "same_queue complete pair");
+      wait_dispatched(second_queue, second_base + 2, 200, "same_queue complete pair");
+      first_head = 6'(first_base);
+      second_head = 6'(second_base);
+      void'(u_cores.complete_sequence(first_queue, first_head + 6'd1));
+      void'(u_cores.complete_sequence(second_queue, second_head + 6'd1));
+      core_cycles(30);
+      void'(u_cores.complete_sequence(first_queue, first_head));
+      if (gap > 0) core_cycles(gap);
+      void'(u_cores.complete_sequence(second_queue, second_head));
+    end
+    core_cycles(40);
+    u_cores.hold_queue[first_queue] = 1'b0;
+    u_cores.hold_queue[second_queue] = 1'b0;
+    u_cores.complete_all_held(first_queue);
+    u_cores.complete_all_held(second_queue);
+    wait_drained(300, "same_queue complete pair");
+  endtask
+
+  task automatic run_same_queue();
+    logic [9:0] first;
+    logic [9:0] second;
+
+    power_up();
+    map_pair(12'h100, row_queues[0], row_queues[1]);
+    map_pair(12'h102, row_queues[2], row_queues[3]);
+    u_cores.delay_min = 2;
+    u_cores.delay_max = 2;
+
+    // ADMIT after ADMIT
+    push_events(12'h100, 8);
+    for (int index = 0; index < 8; index++) begin
+      push_events(12'h100, 1);
+      push_events(12'h101, 1);
+    end
+    for (int index = 0; index < 8; index++) begin
+      push_events(12'h102, 1);
+      push_events(12'h103, 1);
+    end
+    push_events(12'h103, 8);
+    wait_drained(500, "same_queue admit pairs");
+
+    // COMPLETE after COMPLETE, one sequence apart
+    for (int gap = 0; gap < 4; gap++) begin
+      complete_pair(row_queues[0], row_queues[0], gap);
+      complete_pair(row_queues[0], row_queues[1], gap);
+      complete_pair(row_queues[3], row_queues[3], gap);
+      complete_pair(row_queues[3], row_queues[2], gap);
+    end
+
+    // CREDIT against ADMIT: the release is held, then taken while an event arrives
+    set_limit(row_queues[0], 2);
+    set_limit(row_queues[1], 2);
+    for (int offset = -8; offset <= 10; offset++) begin
+      first = row_queues[0];
+      second = row_queues[(offset + 8) % 2];
+      u_release_receiver.ready_percent = 0;
+      push_events(flow_of_queue(first), 1);
+      while (u_scoreboard.expected_release[first].size() == 0) core_cycles(1);
+      core_cycles(20);
+      if (offset < 0) begin
+        push_events(flow_of_queue(second), 1);
+        core_cycles(-offset);
+        u_release_receiver.ready_percent = 100;
+      end else begin
+        u_release_receiver.ready_percent = 100;
+        core_cycles(offset);
+        push_events(flow_of_queue(second), 1);
+      end
+      wait_drained(300, "same_queue credit against admit");
+    end
+
+    // Random mix of every operation on the two rows
+    set_limit(row_queues[0], 4);
+    set_limit(row_queues[1], 4);
+    traffic_flows = '{12'h100, 12'h101, 12'h102, 12'h103};
+    u_cores.shuffle = 1'b1;
+    u_cores.group_max = 3;
+    u_cores.group_wait = 12;
+    u_cores.hold_max = 2;
+    u_cores.delay_min = 0;
+    u_cores.delay_max = 3;
+    u_release_receiver.ready_percent = 70;
+    u_event_source.gap_percent = 30;
+    traffic_on = 1'b1;
+    core_cycles(1200);
+    traffic_on = 1'b0;
+    wait_drained(1000, "same_queue mix");
+    u_release_receiver.ready_percent = 100;
+
+    foreach (row_queues[index]) expect_queue_idle(row_queues[index], "same_queue registers after the mix");
+    check_counters();
+  endtask
+
+  // RUN: HOT QUEUE AT ITS LIMIT AMONG SPREAD TRAFFIC
+  task automatic run_hot_queue();
+    logic [9:0] hot;
+    logic [9:0] neighbour;
+    logic [9:0] single;
+    logic [9:0] octet;
+    int start_edge;
+    int start_admits;
+    int rate;
+    int base;
+    int low_streak;
+    int longest_low;
+    int offered;
+    int order [$];
+
+    power_up();
+    hot = 10'h007;
+    neighbour = 10'h00A;
+    single = 10'h321;
+    octet = 10'h140;
+    map_pair(12'h020, hot, neighbour);
+    map_pair(12'h022, single, octet);
+    map_spread(6, 12'h100);
+    set_limit(hot, 2);
+    set_limit(single, 1);
+    set_limit(octet, 8);
+    u_cores.delay_min = 2;
+    u_cores.delay_max = 2;
+
+    // Bursts of four to the hot queue park two, while the rest keeps one admission a cycle
+    u_cores.queue_delay[hot] = 60;
+    traffic_on = 1'b1;
+    core_cycles(100);
+    start_edge = u_scoreboard.edge_count;
+    start_admits = u_scoreboard.admit_transfers;
+    for (int burst = 0; burst < 6; burst++) begin
+      push_events(12'h020, 4);
+      if (burst == 0) begin
+        core_cycles(15);
+        expect_occupancy(hot, 2, 2, "hot queue after a burst of four");
+        core_cycles(200);
+      end else begin
+        core_cycles(250);
+      end
+    end
+    rate = ((u_scoreboard.admit_transfers - start_admits) * 1000) / (u_scoreboard.edge_count - start_edge);
+    traffic_on = 1'b0;
+    $display("hot_queue: %0d admissions per 1000 cycles with the hot queue at its limit", rate);
+    if (rate < 900) begin
+      check_failed($sformatf("admissions fell to %0d per 1000 cycles while one queue was at its limit", rate));
+    end
+    wait_drained(1500, "hot queue bursts");
+    u_cores.queue_delay[hot] = 0;
+
+    // A full parking buffer stops every admission of the slice, and the port with it
+    u_cores.hold_queue[hot] = 1'b1;
+    base = u_scoreboard.dispatched_count[hot];
+    push_events(12'h020, PARK_ENTRIES + 2);
+    wait_dispatched(hot, base + 2, 200, "hot queue fill");
+    core_cycles(40);
+    expect_occupancy(hot, PARK_ENTRIES, 2, "hot queue with the parking buffer full");
+    base = u_scoreboard.dispatched_count[neighbour];
+    push_events(12'h021, 2);
+    for (int index = 0; index < 60; index++) push_events(traffic_flows[2 + index % 10], 1);
+    low_streak = 0;
+    longest_low = 0;
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      core_cycles(1);
+      low_streak = evt_ready ? 0 : low_streak + 1;
+      if (low_streak > longest_low) longest_low = low_streak;
+    end
+    if (u_scoreboard.dispatched_count[neighbour] != base) begin
+      check_failed("an event of the hot queue's slice was admitted while its parking buffer was full");
+    end
+    if (longest_low < 100 || u_event_source.waiting() == 0) begin
+      check_failed($sformatf("evt_ready did not stall with the parking buffer full (longest low run %0d cycles, %0d events waiting)",
+                             longest_low, u_event_source.waiting()));
+    end
+    u_cores.hold_queue[hot] = 1'b0;
+    u_cores.complete_all_held(hot);
+    wait_drained(2000, "hot queue stall");
+    expect_queue_idle(hot, "hot queue after the stall");
+
+    // Limit 1: E2 arriving near E0's credit is sequenced after the parked E1
+    u_cores.hold_queue[single] = 1'b1;
+    for (int offset = -6; offset <= 8; offset++) begin
+      base = u_scoreboard.dispatched_count[single];
+      push_events(12'h022, 1);
+      wait_dispatched(single, base + 1, 200, "limit 1 E0");
+      push_events(12'h022, 1);
+      core_cycles(30);
+      u_release_receiver.ready_percent = 0;
+      u_cores.complete_all_held(single);
+      while (u_scoreboard.expected_release[single].size() == 0) core_cycles(1);
+      core_cycles(20);
+      if (offset < 0) begin
+        push_events(12'h022, 1);
+        core_cycles(-offset);
+        u_release_receiver.ready_percent = 100;
+      end else begin
+        u_release_receiver.ready_percent = 100;
+        core_cycles(offset);
+        push_events(12'h022, 1);
+      end
+      wait_dispatched(single, base + 2, 200, "limit 1 E1");
+      core_cycles(10);
+      u_cores.complete_all_held(single);
+      wait_dispatched(single, base + 3, 200, "limit 1 E2");
+      core_cycles(10);
+      u_cores.complete_all_held(single);
+      wait_drained(300, "limit 1");
+    end
+    u_cores.hold_queue[single] = 1'b0;
+
+    // Limit 8: one credit of eight restarts all eight parked events
+    u_cores.hold_queue[octet] = 1'b1;
+    base = u_scoreboard.dispatched_count[octet];
+    push_events(12'h023, 16);
+    wait_dispatched(octet, base + 8, 200, "limit 8");
+    core_cycles(60);
+    expect_occupancy(octet, 8, 8, "limit 8 with eight parked");
+    for (int offset = 1; offset < 8; offset++) order.push_back(offset);
+    order.shuffle();
+    foreach (order[index]) void'(u_cores.complete_sequence(octet, 6'(base + order[index])));
+    core_cycles(60);
+    void'(u_cores.complete_sequence(octet, 6'(base)));
+    wait_released(octet, base + 8, 200, "limit 8 run");
+    wait_dispatched(octet, base + 16, 150, "limit 8 restart of the parked events");
+    u_cores.hold_queue[octet] = 1'b0;
+    u_cores.complete_all_held(octet);
+    wait_drained(500, "limit 8");
+    expect_queue_idle(octet, "limit 8 queue at the end");
+    check_counters();
+  endtask
+
+  // RUN: STRAY AND DUPLICATE COMPLETIONS
+  task automatic run_stray_completion();
+    logic [9:0] stray;
+    logic [9:0] other;
+    int base;
+
+    power_up();
+    stray = 10'h205;
+    other = 10'h1F0;
+    map_pair(12'h040, stray, other);
+    u_cores.delay_min = 1;
+    u_cores.delay_max = 3;
+
+    // Never admitted
+    u_completion_sender.push(stray, 6'd0);
+    u_completion_sender.push(stray, 6'd5);
+    u_completion_sender.push(stray, 6'd63);
+    u_completion_sender.push(other, 6'd0);
+    core_cycles(80);
+
+    // head = next = 12, then the head's sequence and the last released one
+    push_events(12'h040, 12);
+    wait_drained(400, "stray lead-in");
+    u_completion_sender.push(stray, 6'd12);
+    u_completion_sender.push(stray, 6'd11);
+    u_completion_sender.push(stray, 6'd0);
+    core_cycles(80);
+
+    // Duplicates of completions waiting in the window
+    u_cores.hold_queue[stray] = 1'b1;
+    push_events(12'h040, 4);
+    wait_dispatched(stray, 16, 200, "duplicates");
+    void'(u_cores.complete_sequence(stray, 6'd13));
+    core_cycles(20);
+    u_completion_sender.push(stray, 6'd13);
+    void'(u_cores.complete_sequence(stray, 6'd15));
+    core_cycles(20);
+    u_completion_sender.push(stray, 6'd15);
+    core_cycles(20);
+    void'(u_cores.complete_sequence(stray, 6'd12));
+    core_cycles(20);
+    u_completion_sender.push(stray, 6'd13);
+    void'(u_cores.complete_sequence(stray, 6'd14));
+    wait_drained(300, "duplicates");
+    for (int number = 12; number < 16; number++) u_completion_sender.push(stray, 6'(number));
+    core_cycles(80);
+
+    // A bit set by the stray of sequence 11 would release sequence 75 early
+    base = u_scoreboard.dispatched_count[stray];
+    push_events(12'h040, 60);
+    wait_dispatched(stray, base + 60, 400, "sequence 75");
+    for (int number = 16; number < 75; number++) void'(u_cores.complete_sequence(stray, 6'(number)));
+    wait_released(stray, 75, 400, "sequence 75");
+    core_cycles(60);
+    if (u_scoreboard.released_count[stray] != 75) begin
+      check_failed("sequence 75 released before its completion");
+    end
+    u_cores.hold_queue[stray] = 1'b0;
+    u_cores.complete_all_held(stray);
+    wait_drained(300, "sequence 75");
+
+    expect_queue_idle(stray, "stray queue at the end");
+    u_ring_host.expect_read(slice_node(stray), slice_address(SLICE_WINDOW_LOW, stray[7:0]), 32'd0, "stray window");
+    u_ring_host.expect_read(slice_node(stray), slice_address(SLICE_WINDOW_HIGH, stray[7:0]), 32'd0, "stray window");
+    $display("stray_completion: %0d completions dropped in slice 2, %0d in slice 1", u_scoreboard.dropped_expected[2],
+             u_scoreboard.dropped_expected[1]);
+    check_counters();
+  endtask
+
+  // RUN: CORE RESET ALONE IN MID-TRAFFIC
+  task automatic run_core_reset();
+    logic [9:0] leftover_queue;
+    logic [5:0] leftover_sequence;
+    logic [9:0] idle_queue;
+    logic [9:0] stale_queue;
+    logic [31:0] data;
+    bit ok;
+
+    power_up();
+    map_spread(4, 12'h100);
+    u_cores.hold_min = 4;
+    u_cores.hold_max = 24;
+    u_cores.delay_max = 10;
+    u_completion_sender.gap_percent = 10;
+    u_release_receiver.ready_percent = 80;
+    traffic_on = 1'b1;
+    core_cycles(600);
+
+    // Reset with the cores holding entries and completions in flight
+    leftover_queue = spread_queues[0];
+    leftover_sequence = 6'(u_scoreboard.dispatched_count[leftover_queue] - 1);
+    traffic_on = 1'b0;
+    u_completion_sender.gap_percent = 0;
+    push_events(12'h100, 10);
+    $display("core_reset: reset with %0d dispatch entries held and %0d events in flight", u_cores.entries_held(),
+             u_scoreboard.events_in_flight);
+    idle_queue = 10'h0A0;
+    fork
+      pulse_core_reset(80);
+      begin
+        ring_cycles(6);
+        u_ring_host.expect_error(KIND_READ, NODE_TOP, TOP_STATUS, 32'd0, ERROR_NOT_READY, "status in core reset");
+        u_ring_host.read(NODE_SENSOR, 11'h000, data, ok);
+
+        // Slices initialize in 128 cycles and the flow table in 256, so the slice nodes are asked first.
+        wait (core_rst_n);
+        u_ring_host.expect_error(KIND_READ, NODE_SLICE0, slice_address(SLICE_LIMIT, 8'h01), 32'd0, ERROR_NOT_READY,
+                                 "slice 0 in initialization");
+        u_ring_host.expect_error(KIND_WRITE, NODE_SLICE0 + 3'd3, slice_address(SLICE_LIMIT, 8'h01), 32'd4,
+                                 ERROR_NOT_READY, "slice 3 in initialization");
+        u_ring_host.expect_error(KIND_READ, NODE_TOP, TOP_DEFAULT_QUEUE, 32'd0, ERROR_NOT_READY,
+                                 "top registers in initialization");
+        u_ring_host.expect_error(KIND_WRITE, NODE_FLOW_TABLE, 11'h010, 32'h8001_8001, ERROR_NOT_READY,
+                                 "flow table in initialization");
+      end
+      begin
+        wait (!core_rst_n);
+        wait (core_rst_n);
+        core_cycles(1);
+        u_completion_sender.push(leftover_queue, leftover_sequence);
+        u_completion_sender.push(idle_queue, 6'd3);
+      end
+    join
+    wait_ready();
+
+    // The first cycle of evt_ready takes the waiting event, and the first credit sends a completion
+    if (u_scoreboard.first_admit_edge != u_scoreboard.first_ready_edge) begin
+      check_failed($sformatf("first event after initialization taken at edge %0d, evt_ready first high at edge %0d",
+                             u_scoreboard.first_admit_edge, u_scoreboard.first_ready_edge));
+    end
+    if (u_completion_sender.first_send_cycle != u_completion_sender.first_credit_cycle + 1) begin
+      check_failed($sformatf("the first completion after initialization went out at cycle %0d, the first credit came at %0d",
+                             u_completion_sender.first_send_cycle, u_completion_sender.first_credit_cycle));
+    end
+    wait_drained(500, "after core reset");
+    u_ring_host.expect_read(NODE_TOP, TOP_DEFAULT_QUEUE, 32'd0, "default_queue after core reset");
+    u_ring_host.expect_read(NODE_FLOW_TABLE, 11'h080, 32'd0, "flow table after core reset");
+    check_counters();
+
+    // Traffic again over the rewritten table
+    traffic_flows.delete();
+    spread_queues.delete();
+    map_spread(4, 12'h100);
+    traffic_on = 1'b1;
+    core_cycles(400);
+    traffic_on = 1'b0;
+    wait_drained(1000, "traffic after core reset");
+
+    // A core that keeps a completion across the reset breaks the interface rule, and the block takes it
+    stale_queue = 10'h0B1;
+    map_pair(12'h050, stale_queue, 10'h0B2);
+    u_cores.hold_queue[stale_queue] = 1'b1;
+    push_events(12'h050, 1);
+    wait_dispatched(stale_queue, 1, 200, "stale completion setup");
+    pulse_core_reset(12);
+    wait_ready();
+    map_pair(12'h050, stale_queue, 10'h0B2);
+    u_cores.hold_queue[stale_queue] = 1'b1;
+    push_events(12'h050, 1);
+    wait_dispatched(stale_queue, 1, 200, "stale completion");
+    core_cycles(20);
+    u_completion_sender.push(stale_queue, 6'd0);
+    wait_released(stale_queue, 1, 200, "stale completion");
+    $display("core_reset: a completion kept across the core reset released the new event of queue 0x%03h, as the interface rule warns",
+             stale_queue);
+    u_cores.complete_all_held(stale_queue);
+    u_cores.hold_queue[stale_queue] = 1'b0;
+    wait_drained(300, "stale completion");
+    check_counters();
+  endtask
+
+  // RUN: RING RESET ALONE IN THE MIDDLE OF AN ACCESS
+  task automatic run_ring_reset();
+    logic [2:0] nodes [5];
+    logic [10:0] addresses [5];
+    logic [31:0] old_values [5];
+    logic [31:0] new_values [5];
+    int delays [8] = '{1, 2, 3, 4, 5, 7, 9, 12};
+    logic [47:0] answer;
+    logic [31:0] data;
+    bit ok;
+    int target;
+
+    power_up();
+    map_spread(4, 12'h100);
+    u_cores.hold_max = 6;
+    u_cores.delay_max = 6;
+    u_event_source.gap_percent = 10;
+
+    nodes = '{NODE_TOP, NODE_FLOW_TABLE, NODE_SLICE0, NODE_SLICE0 + 3'd3, NODE_SENSOR};
+    addresses = '{TOP_DEFAULT_QUEUE, 11'h7F0, slice_address(SLICE_LIMIT, 8'hFF), slice_address(SLICE_LIMIT, 8'hFE),
+                  11'h000};
+    old_values = '{32'h0000_02C7, 32'h8123_8321, 32'd9, 32'd17, 32'd0};
+    new_values = '{32'h0000_0119, 32'h83F0_800F, 32'd33, 32'd48, 32'd1};
+    for (int index = 0; index < 4; index++) begin
+      u_ring_host.write(nodes[index], addresses[index], old_values[index], "ring_reset setup");
+    end
+    traffic_on = 1'b1;
+
+    for (int trial = 0; trial < 8; trial++) begin
+      target = trial % 5;
+      u_ring_host.send(ring_word(KIND_WRITE, nodes[target], addresses[target], new_values[target]));
+      ring_cycles(delays[trial]);
+      #(0.9);
+      ring_rst_n = 1'b0;
+      ring_cycles(9);
+      #(1.3);
+      ring_rst_n = 1'b1;
+      u_ring_host.receive(answer, ok);
+      if (ok && (answer[47:46] != KIND_RESPONSE || answer[31:0] != new_values[target])) begin
+        check_failed($sformatf("ring_reset: interrupted write answered %s", ring_text(answer)));
+      end
+
+      // The three synchronizer stages release the ring logic before the fourth ring edge.
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      if (target == 4) begin
+        u_ring_host.read(nodes[target], addresses[target], data, ok);
+      end else begin
+        u_ring_host.read(nodes[target], addresses[target], data, ok);
+        if (ok && data != old_values[target] && data != new_values[target]) begin
+          check_failed($sformatf("ring_reset: node %0d address 0x%03h reads 0x%08h after an interrupted write of 0x%08h over 0x%08h",
+                                 nodes[target], addresses[target], data, new_values[target], old_values[target]));
+        end
+        if (ok) begin
+          u_scoreboard.apply_write(ring_word(KIND_WRITE, nodes[target], addresses[target], data));
+          old_values[target] = data;
+        end
+        if (target != 0) begin
+          u_ring_host.expect_read(NODE_TOP, TOP_DEFAULT_QUEUE, old_values[0], "default_queue after a ring reset");
+        end
+      end
+      ring_cycles(3);
+    end
+
+    for (int index = 0; index < 4; index++) begin
+      u_ring_host.expect_read(nodes[index], addresses[index], old_values[index], "ring_reset final values");
+    end
+    traffic_on = 1'b0;
+    wait_drained(1000, "ring_reset traffic");
+    check_counters();
+  endtask
+
+  // RUN: SHORT CORE RESET DURING A RING WRITE
+  task automatic run_ring_core_reset();
+    logic [2:0] node;
+    logic [10:0] address;
+    logic [31:0] value;
+    logic [31:0] reset_value;
+    logic [47:0] answer;
+    bit ok;
+    real delay;
+
+    power_up();
+    for (int trial = 0; trial < 12; trial++) begin
+      case (trial % 3)
+        0: begin
+          node = NODE_TOP;
+          address = TOP_DEFAULT_QUEUE;
+          value = 32'h100 + 32'(trial);
+          reset_value = 32'd0;
+        end
+        1: begin
+          node = NODE_SLICE0 + 3'd2;
+          address = slice_address(SLICE_LIMIT, 8'hAB);
+          value = 32'd3 + 32'(trial);
+          reset_value = 32'd64;
+        end
+        default: begin
+          node = NODE_FLOW_TABLE;
+          address = 11'h155;
+          value = 32'h8000_8000 | 32'(trial);
+          reset_value = 32'd0;
+        end
+      endcase
+
+      delay = 4.1 * trial;
+      fork
+        u_ring_host.send(ring_word(KIND_WRITE, node, address, value));
+        begin
+          #(delay);
+          core_rst_n = 1'b0;
+          core_cycles(10);
+          #(core_period_ns * 0.37);
+          core_rst_n = 1'b1;
+        end
+      join
+      u_ring_host.receive(answer, ok);
+      if (ok && !(answer[47:46] == KIND_RESPONSE && answer[31:0] == value)
+          && !(answer[47:46] == KIND_ERROR && answer[31:0] == ERROR_NOT_READY)) begin
+        check_failed($sformatf("ring_core_reset: write interrupted %.1f ns after it was sent answered %s", delay,
+                               ring_text(answer)));
+      end
+      if (ok && answer[45:32] != {node, address}) begin
+        check_failed($sformatf("ring_core_reset: answer %s does not match the write", ring_text(answer)));
+      end
+
+      // A late acknowledge of the write must not answer this access
+      u_ring_host.expect_error(KIND_READ, node, address, 32'd0, ERROR_NOT_READY, "access right after the write");
+      wait_ready();
+      u_ring_host.expect_read(node, address, reset_value, "register after a core reset during its write");
+    end
+
+    u_ring_host.write(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h0000_0321, "default_queue after the trials");
+    u_ring_host.expect_read(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h0000_0321, "default_queue after the trials");
+    check_counters();
+  endtask
+
+  // RUN: REGISTER MAP AND FLOW TABLE REACH
+  task automatic run_config();
+    logic [9:0] window_queue;
+    logic [47:0] word;
+    logic [47:0] answer;
+    logic [31:0] entry_word;
+    bit ok;
+
+    power_up();
+
+    // Top registers
+    u_ring_host.expect_read(NODE_TOP, TOP_STATUS, 32'd1, "status");
+    u_ring_host.expect_read(NODE_TOP, TOP_DEFAULT_QUEUE, 32'd0, "default_queue reset value");
+    u_ring_host.expect_read(NODE_TOP, TOP_FLOW_MISS_COUNT, 32'd0, "flow_miss_count reset value");
+    u_ring_host.expect_error(KIND_READ, NODE_TOP, 11'h003, 32'd0, ERROR_NO_REGISTER, "top address 3");
+    u_ring_host.expect_error(KIND_READ, NODE_TOP, 11'h7FF, 32'd0, ERROR_NO_REGISTER, "top address 0x7FF");
+    u_ring_host.expect_error(KIND_WRITE, NODE_TOP, TOP_FLOW_MISS_COUNT, 32'd5, ERROR_NO_REGISTER,
+                             "write to flow_miss_count");
+    u_ring_host.expect_error(KIND_WRITE, NODE_TOP, TOP_STATUS, 32'd0, ERROR_NO_REGISTER, "write to status");
+
+    // Words for no node, and answers, pass unchanged
+    word = ring_word(KIND_READ, NODE_NONE, 11'h123, 32'hDEAD_BEEF);
+    u_ring_host.access(word, answer, ok);
+    if (ok && answer != word) check_failed($sformatf("node 7 word %s came back as %s", ring_text(word), ring_text(answer)));
+    word = ring_word(KIND_RESPONSE, NODE_TOP, TOP_DEFAULT_QUEUE, 32'h1234_5678);
+    u_ring_host.access(word, answer, ok);
+    if (ok && answer != word) check_failed($sformatf("response word %s came back as %s", ring_text(word), ring_text(answer)));
+
+    // Flow table ends, reserved entry bits kept
+    entry_word = {1'b1, 5'h15, 10'h3C5, 1'b1, 5'h00, 10'h0C2};
+    u_ring_host.write(NODE_FLOW_TABLE, 11'h7FF, entry_word, "flows 4094 and 4095");
+    u_ring_host.expect_read(NODE_FLOW_TABLE, 11'h7FF, entry_word, "flows 4094 and 4095");
+    u_ring_host.write(NODE_FLOW_TABLE, 11'h000, {flow_entry(10'h2B0), flow_entry(10'h1A0)}, "flows 0 and 1");
+    u_ring_host.expect_read(NODE_FLOW_TABLE, 11'h000, {flow_entry(10'h2B0), flow_entry(10'h1A0)}, "flows 0 and 1");
+    u_ring_host.expect_read(NODE_FLOW_TABLE, 11'h400, 32'd0, "unwritten flows 2048 and 2049");
+    u_ring_host.write(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h3FF, "default_queue");
+    u_ring_host.expect_read(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h3FF, "default_queue");
+
+    u_cores.delay_max = 3;
+    push_events(12'hFFF, 3);
+    push_events(12'hFFE, 2);
+    push_events(12'h000, 2);
+    push_events(12'h001, 2);
+    push_events(12'h002, 3);
+    push_events(12'h800, 1);
+    wait_drained(400, "flow table ends");
+    u_ring_host.expect_read(NODE_TOP, TOP_FLOW_MISS_COUNT, 32'd4, "flow_miss_count after four misses");
+    u_ring_host.write(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h2A1, "default_queue");
+    push_events(12'h002, 2);
+    wait_drained(400, "new default queue");
+    u_ring_host.expect_read(NODE_TOP, TOP_FLOW_MISS_COUNT, 32'd6, "flow_miss_count after six misses");
+
+    // Every slice node
+    for (int slice = 0; slice < 4; slice++) begin
+      u_ring_host.write(NODE_SLICE0 + 3'(slice), slice_address(SLICE_LIMIT, 8'hFF), 32'(7 + 19 * slice),
+                        "limit of local queue 255");
+      u_ring_host.expect_read(NODE_SLICE0 + 3'(slice), slice_address(SLICE_LIMIT, 8'hFF), 32'(7 + 19 * slice),
+                              "limit of local queue 255");
+      u_ring_host.expect_read(NODE_SLICE0 + 3'(slice), slice_address(SLICE_COUNTERS, 8'(COUNTER_INITIALIZED)), 32'd1,
+                              "slice initialized");
+      u_ring_host.expect_error(KIND_READ, NODE_SLICE0 + 3'(slice), slice_address(6, 8'h00), 32'd0, ERROR_NO_REGISTER,
+                               "slice register 6");
+    end
+
+    // Limits outside 1..64 are refused and change nothing
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd64, "limit reset value");
+    for (int round = 0; round < 2; round++) begin
+      u_ring_host.expect_error(KIND_WRITE, NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd0, ERROR_RANGE,
+                               "limit 0");
+      u_ring_host.expect_error(KIND_WRITE, NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd65, ERROR_RANGE,
+                               "limit 65");
+      u_ring_host.expect_error(KIND_WRITE, NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd127,
+                               ERROR_RANGE, "limit 127");
+      u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), round == 0 ? 32'd64 : 32'd5,
+                              "limit after refused writes");
+      if (round == 0) u_ring_host.write(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd5, "limit 5");
+    end
+    u_ring_host.write(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd1, "limit 1");
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd1, "limit 1");
+    u_ring_host.write(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd64, "limit 64");
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd64, "limit 64");
+
+    // Refused slice addresses
+    u_ring_host.expect_error(KIND_READ, NODE_SLICE0 + 3'd1, slice_address(7, 8'h10), 32'd0, ERROR_NO_REGISTER,
+                             "slice register 7");
+    u_ring_host.expect_error(KIND_READ, NODE_SLICE0 + 3'd1, slice_address(SLICE_COUNTERS, 8'h03), 32'd0,
+                             ERROR_NO_REGISTER, "counter 3");
+    u_ring_host.expect_error(KIND_WRITE, NODE_SLICE0 + 3'd1, slice_address(SLICE_SEQUENCE, 8'h10), 32'd0,
+                             ERROR_NO_REGISTER, "write to sequence");
+    u_ring_host.expect_error(KIND_WRITE, NODE_SLICE0 + 3'd1, slice_address(SLICE_COUNTERS, 8'h00), 32'd0,
+                             ERROR_NO_REGISTER, "write to counters");
+
+    // Window, sequence and occupancy of a queue with two completions waiting
+    window_queue = 10'h2C3;
+    map_pair(12'h060, window_queue, 10'h2C4);
+    u_cores.hold_queue[window_queue] = 1'b1;
+    push_events(12'h060, 40);
+    wait_dispatched(window_queue, 40, 300, "window registers");
+    void'(u_cores.complete_sequence(window_queue, 6'd3));
+    void'(u_cores.complete_sequence(window_queue, 6'd35));
+    core_cycles(40);
+    expect_sequence(window_queue, 0, 40, "sequence with two completions waiting");
+    expect_occupancy(window_queue, 0, 40, "occupancy with forty outstanding");
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_WINDOW_LOW, 8'hC3), 32'h0000_0008, "window_low");
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_WINDOW_HIGH, 8'hC3), 32'h0000_0008, "window_high");
+    u_cores.hold_queue[window_queue] = 1'b0;
+    u_cores.complete_all_held(window_queue);
+    wait_drained(400, "window registers");
+    expect_queue_idle(window_queue, "window queue drained");
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_WINDOW_LOW, 8'hC3), 32'd0, "window_low drained");
+
+    // Table writes into rows that traffic is reading
+    map_pair(12'h200, 10'h061, 10'h162);
+    map_pair(12'h202, 10'h263, 10'h364);
+    map_pair(12'h204, 10'h065, 10'h366);
+    traffic_flows = '{12'h200, 12'h201, 12'h202, 12'h203, 12'h204, 12'h205};
+    u_event_source.gap_percent = 10;
+    traffic_on = 1'b1;
+    core_cycles(100);
+    map_pair(12'h206, 10'h167, 10'h268);
+    push_events(12'h206, 2);
+    push_events(12'h207, 2);
+    map_pair(12'hA06, 10'h069, 10'h36A);
+    push_events(12'hA06, 1);
+    push_events(12'hA07, 1);
+    core_cycles(100);
+    traffic_on = 1'b0;
+    wait_drained(600, "flow writes under traffic");
+    check_counters();
+  endtask
+
+  // RUN: SENSOR
+  task automatic run_sensor();
+    logic [31:0] data;
+    logic [31:0] again;
+    bit ok;
+    int polls;
+    int selects [3] = '{0, 1, 0};
+
+    power_up();
+    map_spread(2, 12'h100);
+    u_event_source.gap_percent = 50;
+    u_cores.delay_max = 4;
+    traffic_on = 1'b1;
+
+    foreach (selects[index]) begin
+      u_ring_host.write(NODE_SENSOR, 11'h000, 32'(selects[index]), "sensor start");
+      polls = 0;
+      do begin
+        u_ring_host.read(NODE_SENSOR, 11'h000, data, ok);
+        polls++;
+      end while (ok && !data[16] && polls < 40);
+      if (!data[16]) check_failed($sformatf("sensor DONE not set after %0d polls", polls));
+      if (data[12] != 1'(selects[index])) begin
+        check_failed($sformatf("sensor SEL reads %0d after a start with SEL %0d", data[12], selects[index]));
+      end
+      repeat (2) begin
+        u_ring_host.read(NODE_SENSOR, 11'h000, again, ok);
+        if (ok && again != data) check_failed($sformatf("sensor reading changed from 0x%08h to 0x%08h", data, again));
+      end
+      $display("sensor: SEL %0d VALUE 0x%03h after %0d polls", selects[index], data[11:0], polls);
+    end
+
+    traffic_on = 1'b0;
+    wait_drained(500, "sensor");
+    check_counters();
+  endtask
+
+  // RUN: CREDIT LIMITS OF THE DISPATCH AND COMPLETION LINKS
+  task automatic run_credit_limit();
+    int base;
+    int zero_streak;
+    int longest_zero;
+    logic [11:0] north_flows [$];
+
+    power_up();
+    map_spread(4, 12'h100);
+
+    // The cores keep every entry, so dispatch stops at sixteen
+    u_cores.free_enable = 1'b0;
+    base = u_scoreboard.dispatch_transfers;
+    for (int index = 0; index < 30; index++) push_events(traffic_flows[index % traffic_flows.size()], 1);
+    core_cycles(200);
+    if (u_scoreboard.dispatch_transfers - base != DSP_CREDITS) begin
+      check_failed($sformatf("%0d dispatches with the cores holding every entry, expected %0d",
+                             u_scoreboard.dispatch_transfers - base, DSP_CREDITS));
+    end
+    u_cores.free_entries(1);
+    core_cycles(60);
+    if (u_scoreboard.dispatch_transfers - base != DSP_CREDITS + 1) begin
+      check_failed($sformatf("%0d dispatches after one credit, expected %0d", u_scoreboard.dispatch_transfers - base,
+                             DSP_CREDITS + 1));
+    end
+    u_cores.free_entries(5);
+    core_cycles(60);
+    if (u_scoreboard.dispatch_transfers - base != DSP_CREDITS + 6) begin
+      check_failed($sformatf("%0d dispatches after six credits, expected %0d", u_scoreboard.dispatch_transfers - base,
+                             DSP_CREDITS + 6));
+    end
+    u_cores.free_enable = 1'b1;
+    wait_drained(500, "dispatch credits");
+
+    // Releases held at the port back up the completions until the sender runs out of credit
+    foreach (spread_queues[index]) begin
+      if (spread_queues[index][9:8] == 2'd1) north_flows.push_back(traffic_flows[index]);
+    end
+    u_release_receiver.ready_percent = 0;
+    for (int index = 0; index < 80; index++) push_events(north_flows[index % north_flows.size()], 1);
+    zero_streak = 0;
+    longest_zero = 0;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      core_cycles(1);
+      zero_streak = (u_completion_sender.credits == 0 && !u_completion_sender.idle()) ? zero_streak + 1 : 0;
+      if (zero_streak > longest_zero) longest_zero = zero_streak;
+    end
+    if (longest_zero < 100) begin
+      check_failed($sformatf("completion sender never ran out of credit with releases held (longest %0d cycles)",
+                             longest_zero));
+    end
+    $display("credit_limit: completion sender without credit for %0d cycles while releases were held", longest_zero);
+    u_release_receiver.ready_percent = 100;
+    wait_drained(1000, "completion credits");
+    check_counters();
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    if (u_completion_sender.credits != CMP_CREDITS) begin
+      check_failed($sformatf("completion sender holds %0d credits at the end, expected %0d",
+                             u_completion_sender.credits, CMP_CREDITS));
+    end
+    if (u_cores.entries_held() != 0) check_failed("the cores still hold dispatch entries at the end");
+    u_scoreboard.check_idle();
+    $display("%s: %0d events, %0d dispatches, %0d completions, %0d releases, %0d ring accesses", test_name,
+             u_scoreboard.admit_transfers, u_scoreboard.dispatch_transfers, u_scoreboard.complete_transfers,
+             u_scoreboard.release_transfers, u_ring_host.transactions);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %s, %0d failed checks", test_name, error_count);
+    end
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.25;
+
+    fork
+      forever #(core_period_ns / 2) core_clk = ~core_clk;
+      begin
+        #(RING_PHASE_NS);
+        forever #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
+      end
+      begin
+        #(WATCHDOG_CYCLES * core_period_ns);
+        check_failed("watchdog: the run did not finish");
+        $display("BENCH FAIL: %s watchdog", test_name);
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "out_of_order": run_out_of_order();
+      "same_queue": run_same_queue();
+      "hot_queue": run_hot_queue();
+      "stray_completion": run_stray_completion();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring_core_reset": run_ring_core_reset();
+      "config": run_config();
+      "sensor": run_sensor();
+      "credit_limit": run_credit_limit();
+      default: check_failed($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
