@@ -221,9 +221,8 @@ module rsch_ingress #(parameter int CMP_ENTRIES = 8) (
 
   assign table_read_row = bank_read_data[table_bank];
 
-  always_comb begin
-    table_merged_row = table_read_row;
-    table_merged_row[32*table_word +: 32] = table_access_data;
+  for (genvar w = 0; w < 4; w++) begin : g_merge
+    assign table_merged_row[32*w +: 32] = table_word == 2'(w) ? table_access_data : table_read_row[32*w +: 32];
   end
 
   always_ff @(posedge clk) begin
