@@ -1,0 +1,114 @@
+FLOW_HOME ?= /opt/orfs/flow
+ORFS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+
+SLICE_BUILD := $(abspath build/rsch_slice)
+TOP_BUILD := $(abspath build/rsch_top)
+SLICE_RESULTS := $(SLICE_BUILD)/results
+TOP_RESULTS := $(TOP_BUILD)/results
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can extend it. DFFHQx4 has no scan twin.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# One ORFS run of a level: $(call orfs,LEVEL) TARGET...
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$(abspath build/$(1)) \
+  RESULTS_DIR=$(abspath build/$(1))/results \
+  LOG_DIR=$(abspath build/$(1))/logs \
+  REPORTS_DIR=$(abspath build/$(1))/reports \
+  OBJECTS_DIR=$(abspath build/$(1))/objects \
+  DONT_USE_CELLS='$(ORFS_DONT_USE)'
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report top-synth top-floorplan top-place top-report \
+  check-floorplan check-floorplan-top check-floorplan-moved-sensor
+
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_3_place_gp.odb
+slice-abstract: $(SLICE_RESULTS)/rsch_slice.lef
+slice-report: $(SLICE_BUILD)/rsch_slice_placed.png
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_3_place_gp.odb
+top-report: $(TOP_BUILD)/rsch_top_placed.png
+
+# MEMORY VIEWS
+# The memories' power is stated per instance at sign-off, so the flow reads their Liberty without internal power.
+build/%/macros/fakeregfile_128x64.lib: $(ORFS_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib flow/strip_internal_power.py
+	mkdir -p $(@D)
+	python3 flow/strip_internal_power.py $< $@
+
+build/%/macros/fakeram_256x128.lib: $(ORFS_PLATFORM)/lib/NLDM/fakeram_256x128.lib flow/strip_internal_power.py
+	mkdir -p $(@D)
+	python3 flow/strip_internal_power.py $< $@
+
+# SLICE
+SLICE_RTL := $(wildcard rtl/common/*.sv rtl/slice/*.sv) designs/rsch_slice.json
+SLICE_SETTINGS := flow/rsch_slice/config.mk flow/sdc/rsch_slice.sdc flow/scripts/set_rc.tcl
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(SLICE_SETTINGS) build/rsch_slice/macros/fakeregfile_128x64.lib
+	$(call orfs,rsch_slice) clean_synth
+	$(call orfs,rsch_slice) synth
+
+$(SLICE_BUILD)/floorplan.mk: $(SLICE_RESULTS)/1_synth.odb flow/floorplan.py
+	$(OPENROAD_PYTHON) flow/floorplan.py slice --odb $< --out $(SLICE_BUILD)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.mk flow/scripts/slice_pins.tcl flow/scripts/pin_placement.tcl \
+    flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl
+	$(call orfs,rsch_slice) clean_floorplan
+	$(call orfs,rsch_slice) floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
+	$(call orfs,rsch_slice) $@
+
+# The top is placed against an abstract of the placed slice until the slice has a clock tree. Its views then
+# carry the unbuffered clock nets as insertion delay (1.4 to 2.2 ns at SS), so the top's paths to and from the
+# slices are not yet meaningful. Each corner's view is written in a session of its own, since a second corner
+# loaded beside it takes the first one's clock arcs.
+$(SLICE_RESULTS)/rsch_slice.lef: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,rsch_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow do-generate_abstract
+	$(call orfs,rsch_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast do-generate_abstract
+	$(call orfs,rsch_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=typical do-generate_abstract
+
+# TOP
+TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) designs/rsch_top.json
+TOP_SETTINGS := flow/rsch_top/config.mk flow/sdc/rsch_top.sdc flow/scripts/set_rc.tcl views/tv_sensor.lef
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SETTINGS) $(SLICE_RESULTS)/rsch_slice.lef build/rsch_top/macros/fakeram_256x128.lib
+	$(call orfs,rsch_top) clean_synth
+	$(call orfs,rsch_top) synth
+
+$(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
+	$(OPENROAD_PYTHON) flow/floorplan.py top --odb $< --out $(TOP_BUILD)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.mk flow/scripts/top_pins.tcl flow/scripts/pin_placement.tcl \
+    flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_supply_pins.tcl
+	$(call orfs,rsch_top) clean_floorplan
+	$(call orfs,rsch_top) floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(call orfs,rsch_top) $@
+
+# PLACED REPORTS
+# Timing at both corners, cell counts and a picture of the placed level.
+report_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/placed_report.tcl) REPORT_STAGE=3_3_place_gp \
+  REPORT_IMAGE=$(abspath $(2)) RUN_LOG_NAME_STEM=placed_report
+
+$(SLICE_BUILD)/rsch_slice_placed.png: $(SLICE_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl
+	$(call report_placed,rsch_slice,$@)
+
+$(TOP_BUILD)/rsch_top_placed.png: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl
+	$(call report_placed,rsch_top,$@)
+
+# FLOORPLAN TARGETS
+check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(OPENROAD_PYTHON) flow/check_floorplan.py rsch_slice $<
+
+check-floorplan-top: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(OPENROAD_PYTHON) flow/check_floorplan.py rsch_top $<
+
+# The check must reject a top whose sensor has moved 30 um off its place.
+check-floorplan-moved-sensor: $(TOP_RESULTS)/3_3_place_gp.odb tests/cases/sensor_moved.tcl
+	PLACED_ODB=$< MOVED_DEF=$(TOP_BUILD)/sensor_moved.def openroad -no_splash -exit tests/cases/sensor_moved.tcl
+	! $(OPENROAD_PYTHON) flow/check_floorplan.py rsch_top $(TOP_BUILD)/sensor_moved.def --libraries $<

@@ -1,0 +1,63 @@
+export PLATFORM = asap7
+export DESIGN_NAME = rsch_top
+export DESIGN_NICKNAME = rsch_top
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+SLICE_RESULTS := $(abspath $(WORK_HOME)/../rsch_slice/results)
+
+export NUM_CORES = 4
+export OR_SEED = 7
+
+# SOURCES
+# The RTL list is the design description's, shared with sign-off. The slice comes in as its abstract, so its
+# RTL is left out.
+export SYNTH_HDL_FRONTEND = slang
+RTL_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+  $(PROJECT_DIR)/designs/rsch_top.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/slice/%,$(RTL_FILES)))
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/rsch_top.sdc
+
+# MACROS
+# The flow-table bank's Liberty is a run-time copy without internal power, made by flow.mk. The sensor has a view
+# for each corner, the slice one for each corner written from its placed database.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PROJECT_DIR)/views/tv_sensor.lef \
+  $(SLICE_RESULTS)/rsch_slice.lef
+export ADDITIONAL_LIBS = $(WORK_HOME)/macros/fakeram_256x128.lib $(PROJECT_DIR)/views/tv_sensor_ss.lib \
+  $(SLICE_RESULTS)/rsch_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*|tv_sensor
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/macros/fakeram_256x128.lib \
+  $(PROJECT_DIR)/views/tv_sensor_ff.lib $(SLICE_RESULTS)/rsch_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOORPLAN
+# floorplan.py writes the outline and the macro placement from the slice's size.
+-include $(WORK_HOME)/floorplan.mk
+export TOP_MACRO_PLACEMENT = $(WORK_HOME)/macro_placement.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_supply_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

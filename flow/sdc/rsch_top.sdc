@@ -1,0 +1,133 @@
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+  set core_period 10000
+  set ring_period 10000
+} else {
+  set core_period 1250
+  set ring_period 5000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TEST CONTROLS
+# The implementation flow reads this file without a mode and leaves both controls free, so that shift paths are
+# repaired along with function paths. Sign-off holds them per mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # Scan enable is low in function mode and high while the chains shift.
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+  # Test mode hands every reset to its port while the chains shift, and is low in function mode.
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
+}
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The memories come with a typical view only, so their arcs get twice the derate. The slice's register files are
+# present only when the layout is read flat.
+foreach memory [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}] {
+  set_timing_derate -early -cell_delay 0.90 $memory
+  set_timing_derate -late -cell_delay 1.10 $memory
+}
+
+# EVENT LINK (WEST)
+set core [at_mean_arrival core_clk]
+
+set event_inputs [get_ports {evt_valid evt_data[*]}]
+set_input_delay {*}$core -max 560 $event_inputs
+set_input_delay {*}$core -min 0 $event_inputs
+set_output_delay {*}$core -max 560 [get_ports evt_ready]
+set_output_delay {*}$core -min 0 [get_ports evt_ready]
+
+# COMPLETION LINK (WEST)
+set completion_inputs [get_ports {cmp_valid cmp_data[*]}]
+set_input_delay {*}$core -max 680 $completion_inputs
+set_input_delay {*}$core -min 0 $completion_inputs
+set_output_delay {*}$core -max 680 [get_ports cmp_credit]
+set_output_delay {*}$core -min 0 [get_ports cmp_credit]
+
+# DISPATCH LINK (EAST)
+set dispatch_outputs [get_ports {dsp_valid dsp_data[*]}]
+set_output_delay {*}$core -max 680 $dispatch_outputs
+set_output_delay {*}$core -min 0 $dispatch_outputs
+set_input_delay {*}$core -max 680 [get_ports dsp_credit]
+set_input_delay {*}$core -min 0 [get_ports dsp_credit]
+
+# RELEASE LINK (EAST)
+set release_outputs [get_ports {rel_valid rel_data[*]}]
+set_output_delay {*}$core -max 500 $release_outputs
+set_output_delay {*}$core -min 0 $release_outputs
+set_input_delay {*}$core -max 500 [get_ports rel_ready]
+set_input_delay {*}$core -min 0 [get_ports rel_ready]
+
+# CONFIGURATION RING (NORTH)
+set ring [at_mean_arrival ring_clk]
+
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring -max 2000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# TEST PORTS (SOUTH)
+# The test controls change only between tests, so they are taken as settled at the clock edge. They also reach
+# ring_clk registers, which are timed from the same core_clk launch, one core_clk period as well. Scan data ports
+# get 40% of their clock's period, as the slice's ports do.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 0 $test_controls
+set_input_delay {*}$core -min 0 $test_controls
+
+# Chain 4s+3 carries slice s's ring_clk chain and the rest carry core_clk chains.
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain % 4 == 3} {
+    set clock $ring
+    set budget 2000
+  } else {
+    set clock $core
+    set budget 500
+  }
+  set_input_delay {*}$clock -max $budget [get_ports scan_in[$chain]]
+  set_input_delay {*}$clock -min 0 [get_ports scan_in[$chain]]
+  set_output_delay {*}$clock -max $budget [get_ports scan_out[$chain]]
+  set_output_delay {*}$clock -min 0 [get_ports scan_out[$chain]]
+}
+
+# RESETS
+# Both resets are asserted asynchronously and released through a synchronizer in their own domain. Each port is
+# timed from its own clock's edge, one core_clk period bounds every path from it, and release needs no hold check.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set reset_ports [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 1250 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# CLOCK CROSSINGS
+# Paths between the clocks end at a synchronizer's first stage or at a bridge register that takes fields held
+# stable until the synchronized handshake has passed (the request on the core side, the result on the ring side).
+# One core_clk period bounds each, and no hold check applies.
+set synchronizers [get_pins -hierarchical *sync/meta*/D]
+set core_captures [get_pins -hierarchical *bridge/access_*/D]
+set ring_captures [get_pins -hierarchical *bridge/done_*/D]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $synchronizers $core_captures]
+set_false_path -hold -from [get_clocks ring_clk] -to [concat $synchronizers $core_captures]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [concat $synchronizers $ring_captures]
+set_false_path -hold -from [get_clocks core_clk] -to [concat $synchronizers $ring_captures]
