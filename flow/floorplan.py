@@ -18,11 +18,11 @@ SLICE_UTILIZATION = 0.54
 SLICE_ASPECT = 1.4  # width over height, the east edge carries the pins
 
 # TOP
-SPINE_WIDTH = 94.0  # least spine width
+TOP_ASPECT = 1.8  # outline width over height, long east to west
 CHANNEL_WIDTH = 12.0  # upper limit for a plain channel between two slices
 BANK_GAP = 20.0  # lookup logic between the two flow-table banks
-ROUTER_STRIP = 16.0  # a router beside each slice's pins, about 800 um2 of cells along a 70 um pin edge
-SENSOR_RAISE_LIMIT = 10.0
+ROUTER_STRIP = 12.0  # least room beside a bank for the router of the south slice whose pins it faces
+SENSOR_OFFSET = 20.0  # upper limit from the outline centre to the sensor's centre
 SENSOR_KEEPOUT = 6.0
 
 
@@ -124,17 +124,23 @@ def plan_top(args):
     top = CORE_MARGIN + height
     centre_y = CORE_MARGIN + height / 2
 
-    # The sensor sits at the outline centre, raised up to the limit to clear the banks below it. Where the slices
-    # leave too little height for that, the banks move apart and flank the sensor, with its keep-out between them.
+    # The sensor sits at the outline centre, raised just enough to clear the banks below it. Where that would take
+    # it beyond the offset limit, the banks move apart and flank the sensor, with its keep-out between them. The
+    # banks and the sensor then stand side by side and set a wider spine.
     sensor_y = on_grid(centre_y - sensor_height / 2, ROW_HEIGHT, round)
     raise_by = max(0.0, on_grid(bottom + bank_height - sensor_y, ROW_HEIGHT))
-    if raise_by <= SENSOR_RAISE_LIMIT:
+    if abs(sensor_y + raise_by + sensor_height / 2 - centre_y) <= SENSOR_OFFSET:
         sensor_y = round(sensor_y + raise_by, 3)
         bank_gap = BANK_GAP
     else:
         raise_by = 0.0
         bank_gap = sensor_width + 2 * SENSOR_KEEPOUT
-    spine = on_grid(max(SPINE_WIDTH, 2 * bank_width + bank_gap + 2 * ROUTER_STRIP), SITE_WIDTH)
+
+    # The spine takes the width that the aspect ratio leaves between the slices, unless the banks with a router
+    # strip beside each need more. The north routers lie beside the sensor, above the banks.
+    die_height = height + 2 * CORE_MARGIN
+    spine = on_grid(TOP_ASPECT * die_height - 2 * CORE_MARGIN - 2 * slice_width, SITE_WIDTH)
+    spine = max(spine, on_grid(2 * bank_width + bank_gap + 2 * ROUTER_STRIP, SITE_WIDTH))
     width = round(2 * slice_width + spine, 3)
     left = CORE_MARGIN
     right = CORE_MARGIN + width

@@ -20,18 +20,19 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(abspath build/$(1))/objects \
   DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-report top-synth top-floorplan top-place top-report \
-  check-floorplan check-floorplan-top check-floorplan-moved-sensor
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-abstract slice-report top-synth top-floorplan top-place \
+  top-report check-floorplan check-floorplan-top check-floorplan-moved-sensor
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_3_place_gp.odb
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-abstract: $(SLICE_RESULTS)/rsch_slice.lef
-slice-report: $(SLICE_BUILD)/rsch_slice_placed.png
+slice-report: runs/rsch_slice_placed.png
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_3_place_gp.odb
-top-report: $(TOP_BUILD)/rsch_top_placed.png
+top-report: runs/rsch_top_placed.png
 
 # MEMORY VIEWS
 # The memories' power is stated per instance at sign-off, so the flow reads their Liberty without internal power.
@@ -44,10 +45,11 @@ build/%/macros/fakeram_256x128.lib: $(ORFS_PLATFORM)/lib/NLDM/fakeram_256x128.li
 	python3 flow/strip_internal_power.py $< $@
 
 # SLICE
+# Each stage depends on its inputs and its own scripts. The settings in config.mk and the SDC are not tracked, so
+# after an edit there the stage it concerns is cleaned by hand (ORFS targets clean_place, clean_cts and so on).
 SLICE_RTL := $(wildcard rtl/common/*.sv rtl/slice/*.sv) designs/rsch_slice.json
-SLICE_SETTINGS := flow/rsch_slice/config.mk flow/sdc/rsch_slice.sdc flow/scripts/set_rc.tcl
 
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) $(SLICE_SETTINGS) build/rsch_slice/macros/fakeregfile_128x64.lib
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) build/rsch_slice/macros/fakeregfile_128x64.lib
 	$(call orfs,rsch_slice) clean_synth
 	$(call orfs,rsch_slice) synth
 
@@ -62,20 +64,30 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.mk flow/scripts/slice
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
 	$(call orfs,rsch_slice) $@
 
-# The top is placed against an abstract of the placed slice until the slice has a clock tree. Its views then
-# carry the unbuffered clock nets as insertion delay (1.4 to 2.2 ns at SS), so the top's paths to and from the
-# slices are not yet meaningful. Each corner's view is written in a session of its own, since a second corner
-# loaded beside it takes the first one's clock arcs.
-$(SLICE_RESULTS)/rsch_slice.lef: $(SLICE_RESULTS)/3_3_place_gp.odb
-	$(call orfs,rsch_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow do-generate_abstract
-	$(call orfs,rsch_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast do-generate_abstract
-	$(call orfs,rsch_slice) ABSTRACT_SOURCE=3_3_place_gp CORNERS=typical do-generate_abstract
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,rsch_slice) $@
+
+CTS_SCRIPTS := flow/scripts/cts_memory_clocks.tcl flow/scripts/cts_post.tcl
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(call orfs,rsch_slice) clean_cts
+	$(call orfs,rsch_slice) cts
+
+# The top is placed against views of the slice with its clock tree. Each corner's view is written in a session of
+# its own, since a second corner loaded beside it takes the first one's clock arcs.
+timing_view = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=$(2) \
+  VIEW_STAGE=4_cts RUN_LOG_NAME_STEM=timing_view_$(2)
+
+$(SLICE_RESULTS)/rsch_slice.lef: $(SLICE_RESULTS)/4_cts.odb flow/scripts/timing_view.tcl
+	$(call timing_view,rsch_slice,slow)
+	$(call timing_view,rsch_slice,fast)
+	$(call timing_view,rsch_slice,typical)
 
 # TOP
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) designs/rsch_top.json
-TOP_SETTINGS := flow/rsch_top/config.mk flow/sdc/rsch_top.sdc flow/scripts/set_rc.tcl views/tv_sensor.lef
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SETTINGS) $(SLICE_RESULTS)/rsch_slice.lef build/rsch_top/macros/fakeram_256x128.lib
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) views/tv_sensor.lef $(SLICE_RESULTS)/rsch_slice.lef \
+    build/rsch_top/macros/fakeram_256x128.lib
 	$(call orfs,rsch_top) clean_synth
 	$(call orfs,rsch_top) synth
 
@@ -91,15 +103,17 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(call orfs,rsch_top) $@
 
 # PLACED REPORTS
-# Timing at both corners, cell counts and a picture of the placed level.
-report_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/placed_report.tcl) REPORT_STAGE=3_3_place_gp \
-  REPORT_IMAGE=$(abspath $(2)) RUN_LOG_NAME_STEM=placed_report
+# Timing at both corners, cell counts and a picture of the placed level, the slice with its clock tree.
+report_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/placed_report.tcl) REPORT_STAGE=$(2) \
+  REPORT_IMAGE=$(abspath build/$(1))/$(2).png REPORT_OVERSAMPLE=$(3) RUN_LOG_NAME_STEM=placed_report
 
-$(SLICE_BUILD)/rsch_slice_placed.png: $(SLICE_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl
-	$(call report_placed,rsch_slice,$@)
+runs/rsch_slice_placed.png: $(SLICE_RESULTS)/4_cts.odb flow/scripts/placed_report.tcl flow/shrink_png.py
+	$(call report_placed,rsch_slice,4_cts,1)
+	python3 flow/shrink_png.py $(SLICE_BUILD)/4_cts.png $@
 
-$(TOP_BUILD)/rsch_top_placed.png: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl
-	$(call report_placed,rsch_top,$@)
+runs/rsch_top_placed.png: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl flow/shrink_png.py
+	$(call report_placed,rsch_top,3_3_place_gp,3)
+	python3 flow/shrink_png.py --downsample 3 $(TOP_BUILD)/3_3_place_gp.png $@
 
 # FLOORPLAN TARGETS
 check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.odb

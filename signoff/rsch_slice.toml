@@ -36,12 +36,15 @@ load_ff = 10
 
 [[timing.port]]
 name = ["mesh_*", "dsp_*", "rel_*"]
-modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = ["ring_*"]
-modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Static inputs: the tie cells and test pins sit beside the slice at the top.
+[[timing.port]]
+name = ["slice_id*", "scan_en", "test_mode"]
+input_ns = [0.0, 0.25]

@@ -24,7 +24,7 @@ model = ["views/tv_sensor.sv"]
 name = "rsch_slice"
 lef = "build/rsch_slice/results/rsch_slice.lef"
 gds = "build/rsch_slice/results/6_final.gds"
-lib = { slow = "build/rsch_slice/results/rsch_slice_slow.lib", fast = "build/rsch_slice/results/rsch_slice_fast.lib" }
+lib = { slow = "build/rsch_slice/results/rsch_slice_slow.lib", typical = "build/rsch_slice/results/rsch_slice_typical.lib", fast = "build/rsch_slice/results/rsch_slice_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -33,3 +33,36 @@ sdc = ["flow/sdc/rsch_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/rsch_top.sdc"]
+
+# PORT BUDGETS
+# The SDC keeps the function-mode budgets of each link in shift mode, where the 100 MHz clocks leave them ample.
+[[timing.port]]
+name = ["evt_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["cmp_*", "dsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = ["rel_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan data ports get 40% of the function-mode period of their chain's clock (0.5 ns on core_clk, 2.0 ns on the
+# ring_clk chains), in both modes.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]

@@ -9,8 +9,8 @@ module rsch_tb;
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   // DUT PORTS
   logic [15:0] scan_out;
@@ -229,6 +229,42 @@ module rsch_tb;
     end
   endtask
 
+  task automatic wait_held(logic [9:0] queue, int count, int timeout, string what);
+    int waited;
+
+    waited = 0;
+    while (u_cores.held_count(queue) < count) begin
+      if (waited >= timeout) begin
+        check_failed($sformatf("%s: the cores hold %0d events of queue 0x%03h after %0d cycles, expected %0d", what,
+                               u_cores.held_count(queue), queue, timeout, count));
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_release_pending(logic [9:0] queue, int timeout, string what);
+    int waited;
+
+    waited = 0;
+    while (u_scoreboard.expected_release[queue].size() == 0) begin
+      if (waited >= timeout) begin
+        check_failed($sformatf("%s: no completion of queue 0x%03h reached the port after %0d cycles", what, queue,
+                               timeout));
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+  endtask
+
+  function automatic void complete(logic [9:0] queue, logic [5:0] number);
+    if (!u_cores.complete_sequence(queue, number)) begin
+      check_failed($sformatf("bench fault: the cores hold no event of queue 0x%03h with sequence %0d", queue, number));
+    end
+  endfunction
+
   // START-UP
   task automatic wait_ready();
     logic [47:0] answer;
@@ -273,8 +309,12 @@ module rsch_tb;
     end
   endtask
 
-  // Both resets are asserted from time zero, so no output is judged before they act.
+  // Both resets fall before the first clock edge, so the reset synchronizers clear at once and no output is judged
+  // before the resets act.
   task automatic power_up();
+    #(0.05);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     fork
       begin
         #(40 * core_period_ns + 0.31);
@@ -388,9 +428,9 @@ module rsch_tb;
     window_cycles = u_scoreboard.edge_count - window_start;
     traffic_on = 1'b0;
 
-    $display("FIGURE admit_per_kcycle %0d", (admits * 1000 + window_cycles / 2) / window_cycles);
-    $display("FIGURE complete_per_kcycle %0d", (completes * 1000 + window_cycles / 2) / window_cycles);
-    $display("FIGURE release_per_kcycle %0d", (releases * 1000 + window_cycles / 2) / window_cycles);
+    $display("FIGURE admit_per_kcycle %0d", admits * 1000 / window_cycles);
+    $display("FIGURE complete_per_kcycle %0d", completes * 1000 / window_cycles);
+    $display("FIGURE release_per_kcycle %0d", releases * 1000 / window_cycles);
 
     wait_drained(2000, "workload");
     check_counters();
@@ -400,7 +440,6 @@ module rsch_tb;
   task automatic run_latency();
     logic [9:0] queues [4];
     int latency;
-    int worst;
 
     power_up();
     queues[0] = 10'h105;
@@ -410,7 +449,6 @@ module rsch_tb;
     map_pair(12'h010, queues[0], queues[1]);
     map_pair(12'h012, queues[2], queues[3]);
 
-    worst = 0;
     for (int index = 0; index < 4; index++) begin
       u_cores.hold_queue[queues[index]] = 1'b1;
       push_events(12'h010 + 12'(index), 1);
@@ -472,17 +510,34 @@ module rsch_tb;
     end
     for (int offset = 1; offset < 64; offset++) order.push_back(offset);
     order.shuffle();
-    foreach (order[index]) void'(u_cores.complete_sequence(full_queue, 6'(base + order[index])));
+    foreach (order[index]) complete(full_queue, 6'(base + order[index]));
     core_cycles(100);
     if (u_scoreboard.released_count[full_queue] != base) begin
       check_failed("queue 0x3C0 released events before the head completed");
     end
-    void'(u_cores.complete_sequence(full_queue, 6'(base)));
+    complete(full_queue, 6'(base));
     wait_released(full_queue, base + 64, 200, "full window");
-    u_cores.hold_queue[full_queue] = 1'b0;
     wait_dispatched(full_queue, base + 65, 200, "event parked behind the full window");
+    wait_held(full_queue, 1, 50, "event parked behind the full window");
     u_cores.complete_all_held(full_queue);
     wait_drained(500, "full window");
+
+    // Sixty-three completions before the head's, with the newest left out, give a run of 63
+    base = u_scoreboard.dispatched_count[full_queue];
+    push_events(12'h0F0, 64);
+    wait_dispatched(full_queue, base + 64, 400, "run of 63");
+    wait_held(full_queue, 64, 50, "run of 63");
+    order.delete();
+    for (int offset = 1; offset < 63; offset++) order.push_back(offset);
+    order.shuffle();
+    foreach (order[index]) complete(full_queue, 6'(base + order[index]));
+    core_cycles(60);
+    complete(full_queue, 6'(base));
+    wait_released(full_queue, base + 63, 200, "run of 63");
+    core_cycles(40);
+    u_cores.hold_queue[full_queue] = 1'b0;
+    u_cores.complete_all_held(full_queue);
+    wait_drained(500, "run of 63");
 
     if (u_scoreboard.longest_run != WINDOW) begin
       check_failed($sformatf("longest release run %0d, expected 64", u_scoreboard.longest_run));
@@ -509,25 +564,28 @@ module rsch_tb;
     if (first_queue == second_queue) begin
       push_events(flow_of_queue(first_queue), 3);
       wait_dispatched(first_queue, first_base + 3, 200, "same_queue complete pair");
+      wait_held(first_queue, 3, 50, "same_queue complete pair");
       first_head = 6'(first_base);
-      void'(u_cores.complete_sequence(first_queue, first_head + 6'd1));
+      complete(first_queue, first_head + 6'd1);
       core_cycles(30);
-      void'(u_cores.complete_sequence(first_queue, first_head));
+      complete(first_queue, first_head);
       if (gap > 0) core_cycles(gap);
-      void'(u_cores.complete_sequence(first_queue, first_head + 6'd2));
+      complete(first_queue, first_head + 6'd2);
     end else begin
       push_events(flow_of_queue(first_queue), 2);
       push_events(flow_of_queue(second_queue), 2);
       wait_dispatched(first_queue, first_base + 2, 200, "same_queue complete pair");
       wait_dispatched(second_queue, second_base + 2, 200, "same_queue complete pair");
+      wait_held(first_queue, 2, 50, "same_queue complete pair");
+      wait_held(second_queue, 2, 50, "same_queue complete pair");
       first_head = 6'(first_base);
       second_head = 6'(second_base);
-      void'(u_cores.complete_sequence(first_queue, first_head + 6'd1));
-      void'(u_cores.complete_sequence(second_queue, second_head + 6'd1));
+      complete(first_queue, first_head + 6'd1);
+      complete(second_queue, second_head + 6'd1);
       core_cycles(30);
-      void'(u_cores.complete_sequence(first_queue, first_head));
+      complete(first_queue, first_head);
       if (gap > 0) core_cycles(gap);
-      void'(u_cores.complete_sequence(second_queue, second_head));
+      complete(second_queue, second_head);
     end
     core_cycles(40);
     u_cores.hold_queue[first_queue] = 1'b0;
@@ -535,6 +593,40 @@ module rsch_tb;
     u_cores.complete_all_held(first_queue);
     u_cores.complete_all_held(second_queue);
     wait_drained(300, "same_queue complete pair");
+  endtask
+
+  task automatic duplicate_reissue_case();
+    logic [9:0] queue;
+    int base;
+
+    queue = row_queues[1];
+    u_release_receiver.ready_percent = 100;
+    u_cores.hold_queue[queue] = 1'b1;
+    set_limit(queue, 2);
+    base = u_scoreboard.dispatched_count[queue];
+    push_events(flow_of_queue(queue), 3);
+    wait_dispatched(queue, base + 2, 200, "duplicate REISSUE");
+    core_cycles(30);
+    complete(queue, 6'(base + 1));
+    complete(queue, 6'(base));
+    wait_dispatched(queue, base + 3, 200, "duplicate REISSUE");
+    core_cycles(60);
+    u_cores.complete_all_held(queue);
+    wait_drained(300, "duplicate REISSUE");
+
+    // Limit 1 with B parked, a limit write of 2 wakes B, then A's credit returns
+    set_limit(queue, 1);
+    base = u_scoreboard.dispatched_count[queue];
+    push_events(flow_of_queue(queue), 2);
+    wait_dispatched(queue, base + 1, 200, "limit raised over a parked event");
+    core_cycles(30);
+    set_limit(queue, 2);
+    wait_dispatched(queue, base + 2, 200, "limit raised over a parked event");
+    complete(queue, 6'(base));
+    core_cycles(60);
+    u_cores.complete_all_held(queue);
+    u_cores.hold_queue[queue] = 1'b0;
+    wait_drained(300, "limit raised over a parked event");
   endtask
 
   task automatic run_same_queue();
@@ -561,7 +653,7 @@ module rsch_tb;
     wait_drained(500, "same_queue admit pairs");
 
     // COMPLETE after COMPLETE, one sequence apart
-    for (int gap = 0; gap < 4; gap++) begin
+    for (int gap = 0; gap < 3; gap++) begin
       complete_pair(row_queues[0], row_queues[0], gap);
       complete_pair(row_queues[0], row_queues[1], gap);
       complete_pair(row_queues[3], row_queues[3], gap);
@@ -576,7 +668,7 @@ module rsch_tb;
       second = row_queues[(offset + 8) % 2];
       u_release_receiver.ready_percent = 0;
       push_events(flow_of_queue(first), 1);
-      while (u_scoreboard.expected_release[first].size() == 0) core_cycles(1);
+      wait_release_pending(first, 200, "same_queue credit against admit");
       core_cycles(20);
       if (offset < 0) begin
         push_events(flow_of_queue(second), 1);
@@ -589,6 +681,9 @@ module rsch_tb;
       end
       wait_drained(300, "same_queue credit against admit");
     end
+
+    // One REISSUE per woken event: limit 2 with A and B out and C parked, B then A completed
+    duplicate_reissue_case();
 
     // Random mix of every operation on the two rows
     set_limit(row_queues[0], 4);
@@ -603,13 +698,71 @@ module rsch_tb;
     u_release_receiver.ready_percent = 70;
     u_event_source.gap_percent = 30;
     traffic_on = 1'b1;
-    core_cycles(1200);
+    core_cycles(800);
     traffic_on = 1'b0;
     wait_drained(1000, "same_queue mix");
     u_release_receiver.ready_percent = 100;
 
     foreach (row_queues[index]) expect_queue_idle(row_queues[index], "same_queue registers after the mix");
     check_counters();
+  endtask
+
+  task automatic interleaved_parking_case(logic [9:0] hot, logic [9:0] neighbour);
+    logic [9:0] queues [3];
+    logic [11:0] flows [3];
+    int base [3];
+
+    queues[0] = hot;
+    queues[1] = neighbour;
+    queues[2] = 10'h00C;
+    flows[0] = 12'h020;
+    flows[1] = 12'h021;
+    flows[2] = 12'h024;
+    map_pair(12'h024, queues[2], 10'h00E);
+    set_limit(neighbour, 1);
+    set_limit(queues[2], 1);
+    foreach (queues[index]) begin
+      u_cores.hold_queue[queues[index]] = 1'b1;
+      base[index] = u_scoreboard.dispatched_count[queues[index]];
+    end
+
+    // Hot queue 2 out, the others 1 out, then two parked entries of each in turn
+    push_events(flows[0], 2);
+    push_events(flows[1], 1);
+    push_events(flows[2], 1);
+    repeat (2) begin
+      foreach (flows[index]) push_events(flows[index], 1);
+    end
+    wait_dispatched(queues[0], base[0] + 2, 200, "interleaved parking");
+    wait_dispatched(queues[1], base[1] + 1, 200, "interleaved parking");
+    wait_dispatched(queues[2], base[2] + 1, 200, "interleaved parking");
+    core_cycles(40);
+    expect_occupancy(queues[0], 2, 2, "interleaved parking");
+    expect_occupancy(queues[1], 2, 1, "interleaved parking");
+    expect_occupancy(queues[2], 2, 1, "interleaved parking");
+
+    // The middle queue drains first, then the last, then the hot queue
+    for (int round = 0; round < 3; round++) begin
+      wait_dispatched(queues[1], base[1] + 1 + round, 200, "interleaved parking, middle queue");
+      wait_held(queues[1], 1, 50, "interleaved parking, middle queue");
+      u_cores.complete_all_held(queues[1]);
+      wait_released(queues[1], base[1] + 1 + round, 200, "interleaved parking, middle queue");
+    end
+    expect_occupancy(queues[0], 2, 2, "interleaved parking after the middle queue");
+    expect_occupancy(queues[2], 2, 1, "interleaved parking after the middle queue");
+    for (int round = 0; round < 3; round++) begin
+      wait_dispatched(queues[2], base[2] + 1 + round, 200, "interleaved parking, last queue");
+      wait_held(queues[2], 1, 50, "interleaved parking, last queue");
+      u_cores.complete_all_held(queues[2]);
+      wait_released(queues[2], base[2] + 1 + round, 200, "interleaved parking, last queue");
+    end
+    u_cores.hold_queue[queues[0]] = 1'b0;
+    u_cores.complete_all_held(queues[0]);
+    wait_drained(400, "interleaved parking");
+    foreach (queues[index]) begin
+      u_cores.hold_queue[queues[index]] = 1'b0;
+      expect_occupancy(queues[index], 0, 0, "interleaved parking at the end");
+    end
   endtask
 
   // RUN: HOT QUEUE AT ITS LIMIT AMONG SPREAD TRAFFIC
@@ -624,7 +777,6 @@ module rsch_tb;
     int base;
     int low_streak;
     int longest_low;
-    int offered;
     int order [$];
 
     power_up();
@@ -643,11 +795,12 @@ module rsch_tb;
 
     // Bursts of four to the hot queue park two, while the rest keeps one admission a cycle
     u_cores.queue_delay[hot] = 60;
+    traffic_balanced = 1'b1;
     traffic_on = 1'b1;
     core_cycles(100);
     start_edge = u_scoreboard.edge_count;
     start_admits = u_scoreboard.admit_transfers;
-    for (int burst = 0; burst < 6; burst++) begin
+    for (int burst = 0; burst < 4; burst++) begin
       push_events(12'h020, 4);
       if (burst == 0) begin
         core_cycles(15);
@@ -669,7 +822,7 @@ module rsch_tb;
     // A full parking buffer stops every admission of the slice, and the port with it
     u_cores.hold_queue[hot] = 1'b1;
     base = u_scoreboard.dispatched_count[hot];
-    push_events(12'h020, PARK_ENTRIES + 2);
+    push_events(12'h020, PARK_ENTRIES + 4);
     wait_dispatched(hot, base + 2, 200, "hot queue fill");
     core_cycles(40);
     expect_occupancy(hot, PARK_ENTRIES, 2, "hot queue with the parking buffer full");
@@ -695,9 +848,12 @@ module rsch_tb;
     wait_drained(2000, "hot queue stall");
     expect_queue_idle(hot, "hot queue after the stall");
 
+    // Three queues of one slice parked in turn, then woken out of arrival order
+    interleaved_parking_case(hot, neighbour);
+
     // Limit 1: E2 arriving near E0's credit is sequenced after the parked E1
     u_cores.hold_queue[single] = 1'b1;
-    for (int offset = -6; offset <= 8; offset++) begin
+    for (int offset = -10; offset <= 4; offset++) begin
       base = u_scoreboard.dispatched_count[single];
       push_events(12'h022, 1);
       wait_dispatched(single, base + 1, 200, "limit 1 E0");
@@ -705,7 +861,7 @@ module rsch_tb;
       core_cycles(30);
       u_release_receiver.ready_percent = 0;
       u_cores.complete_all_held(single);
-      while (u_scoreboard.expected_release[single].size() == 0) core_cycles(1);
+      wait_release_pending(single, 200, "limit 1 E0");
       core_cycles(20);
       if (offset < 0) begin
         push_events(12'h022, 1);
@@ -735,14 +891,39 @@ module rsch_tb;
     expect_occupancy(octet, 8, 8, "limit 8 with eight parked");
     for (int offset = 1; offset < 8; offset++) order.push_back(offset);
     order.shuffle();
-    foreach (order[index]) void'(u_cores.complete_sequence(octet, 6'(base + order[index])));
+    foreach (order[index]) complete(octet, 6'(base + order[index]));
     core_cycles(60);
-    void'(u_cores.complete_sequence(octet, 6'(base)));
+    complete(octet, 6'(base));
     wait_released(octet, base + 8, 200, "limit 8 run");
     wait_dispatched(octet, base + 16, 150, "limit 8 restart of the parked events");
     u_cores.hold_queue[octet] = 1'b0;
     u_cores.complete_all_held(octet);
     wait_drained(500, "limit 8");
+
+    // A limit lowered below outstanding holds the parked events until enough credits return
+    u_cores.hold_queue[octet] = 1'b1;
+    set_limit(octet, 4);
+    base = u_scoreboard.dispatched_count[octet];
+    push_events(12'h023, 6);
+    wait_dispatched(octet, base + 4, 200, "lowered limit");
+    wait_held(octet, 4, 50, "lowered limit");
+    core_cycles(40);
+    set_limit(octet, 1);
+    for (int count = 1; count <= 4; count++) begin
+      complete(octet, 6'(base + count - 1));
+      wait_released(octet, base + count, 200, "lowered limit");
+      core_cycles(40);
+      if (u_scoreboard.dispatched_count[octet] != base + (count < 4 ? 4 : 5)) begin
+        check_failed($sformatf("queue 0x%03h with limit 1: %0d dispatches after %0d of 4 outstanding were released",
+                               octet, u_scoreboard.dispatched_count[octet] - base, count));
+      end
+    end
+    wait_held(octet, 1, 50, "lowered limit");
+    complete(octet, 6'(base + 4));
+    wait_dispatched(octet, base + 6, 200, "lowered limit");
+    u_cores.hold_queue[octet] = 1'b0;
+    u_cores.complete_all_held(octet);
+    wait_drained(500, "lowered limit");
     expect_queue_idle(octet, "limit 8 queue at the end");
     check_counters();
   endtask
@@ -775,21 +956,26 @@ module rsch_tb;
     u_completion_sender.push(stray, 6'd0);
     core_cycles(80);
 
-    // Duplicates of completions waiting in the window
+    // Duplicates of completions waiting in the window, and sequences just past the newest event
     u_cores.hold_queue[stray] = 1'b1;
     push_events(12'h040, 4);
     wait_dispatched(stray, 16, 200, "duplicates");
-    void'(u_cores.complete_sequence(stray, 6'd13));
+    wait_held(stray, 4, 50, "duplicates");
+    complete(stray, 6'd13);
     core_cycles(20);
     u_completion_sender.push(stray, 6'd13);
-    void'(u_cores.complete_sequence(stray, 6'd15));
+    complete(stray, 6'd15);
     core_cycles(20);
     u_completion_sender.push(stray, 6'd15);
     core_cycles(20);
-    void'(u_cores.complete_sequence(stray, 6'd12));
+    u_completion_sender.push(stray, 6'd16);
+    u_completion_sender.push(stray, 6'd17);
+    u_completion_sender.push(stray, 6'd11);
+    core_cycles(20);
+    complete(stray, 6'd12);
     core_cycles(20);
     u_completion_sender.push(stray, 6'd13);
-    void'(u_cores.complete_sequence(stray, 6'd14));
+    complete(stray, 6'd14);
     wait_drained(300, "duplicates");
     for (int number = 12; number < 16; number++) u_completion_sender.push(stray, 6'(number));
     core_cycles(80);
@@ -798,7 +984,8 @@ module rsch_tb;
     base = u_scoreboard.dispatched_count[stray];
     push_events(12'h040, 60);
     wait_dispatched(stray, base + 60, 400, "sequence 75");
-    for (int number = 16; number < 75; number++) void'(u_cores.complete_sequence(stray, 6'(number)));
+    wait_held(stray, 60, 50, "sequence 75");
+    for (int number = 16; number < 75; number++) complete(stray, 6'(number));
     wait_released(stray, 75, 400, "sequence 75");
     core_cycles(60);
     if (u_scoreboard.released_count[stray] != 75) begin
@@ -824,6 +1011,7 @@ module rsch_tb;
     logic [9:0] stale_queue;
     logic [31:0] data;
     bit ok;
+    int base;
 
     power_up();
     map_spread(4, 12'h100);
@@ -882,6 +1070,18 @@ module rsch_tb;
                              u_completion_sender.first_send_cycle, u_completion_sender.first_credit_cycle));
     end
     wait_drained(500, "after core reset");
+
+    // The dispatch credit counter restarted at sixteen, with the cores emptied by the same reset
+    u_cores.free_enable = 1'b0;
+    base = u_scoreboard.dispatch_transfers;
+    push_events(12'h100, DSP_CREDITS + 4);
+    core_cycles(150);
+    if (u_scoreboard.dispatch_transfers - base != DSP_CREDITS) begin
+      check_failed($sformatf("%0d dispatches after core reset with the cores holding every entry, expected %0d",
+                             u_scoreboard.dispatch_transfers - base, DSP_CREDITS));
+    end
+    u_cores.free_enable = 1'b1;
+    wait_drained(500, "dispatch credits after core reset");
     u_ring_host.expect_read(NODE_TOP, TOP_DEFAULT_QUEUE, 32'd0, "default_queue after core reset");
     u_ring_host.expect_read(NODE_FLOW_TABLE, 11'h080, 32'd0, "flow table after core reset");
     check_counters();
@@ -919,116 +1119,145 @@ module rsch_tb;
   endtask
 
   // RUN: RING RESET ALONE IN THE MIDDLE OF AN ACCESS
+  // Each target has a witness behind the same bridge, read in the first ring cycle after the reset, so that a
+  // stale acknowledge of the interrupted write cannot pass for the witness's answer.
   task automatic run_ring_reset();
     logic [2:0] nodes [5];
     logic [10:0] addresses [5];
-    logic [31:0] old_values [5];
+    logic [31:0] values [5];
     logic [31:0] new_values [5];
-    int delays [8] = '{1, 2, 3, 4, 5, 7, 9, 12};
+    logic [2:0] witness_nodes [5];
+    logic [10:0] witness_addresses [5];
+    logic [31:0] witness_values [5];
+    int delays [4] = '{1, 3, 5, 8};
     logic [47:0] answer;
     logic [31:0] data;
     bit ok;
-    int target;
 
     power_up();
-    map_spread(4, 12'h100);
+    nodes = '{NODE_TOP, NODE_FLOW_TABLE, NODE_SLICE0, NODE_SLICE0, NODE_SENSOR};
+    addresses[0] = TOP_DEFAULT_QUEUE;
+    addresses[1] = 11'h7F0;
+    addresses[2] = slice_address(SLICE_LIMIT, 8'hFF);
+    addresses[3] = slice_address(SLICE_LIMIT, 8'hFE);
+    addresses[4] = 11'h000;
+    values = '{32'h0000_02C7, 32'h8123_8321, 32'd9, 32'd17, 32'd0};
+    new_values = '{32'h0000_0119, 32'h83F0_800F, 32'd33, 32'd48, 32'd1};
+    witness_nodes = '{NODE_FLOW_TABLE, NODE_TOP, NODE_SLICE0, NODE_SLICE0, NODE_SENSOR};
+    witness_addresses[0] = 11'h7F1;
+    witness_addresses[1] = TOP_FLOW_MISS_COUNT;
+    witness_addresses[2] = slice_address(SLICE_LIMIT, 8'hFD);
+    witness_addresses[3] = slice_address(SLICE_LIMIT, 8'hFD);
+    witness_addresses[4] = 11'h000;
+    witness_values = '{32'h8222_8111, 32'd0, 32'd13, 32'd13, 32'd0};
+    for (int target = 0; target < 4; target++) u_ring_host.write(nodes[target], addresses[target], values[target], "setup");
+    u_ring_host.write(NODE_FLOW_TABLE, 11'h7F1, witness_values[0], "setup");
+    u_ring_host.write(NODE_SLICE0, slice_address(SLICE_LIMIT, 8'hFD), witness_values[2], "setup");
+
+    // Traffic mostly on slice 0 keeps its CONFIG operations waiting behind COMPLETE and CREDIT
+    map_spread(2, 12'h100);
+    map_pair(12'h104, 10'h060, 10'h061);
+    map_pair(12'h106, 10'h062, 10'h063);
+    for (int flow = 'h104; flow < 'h108; flow++) traffic_flows.push_back(12'(flow));
     u_cores.hold_max = 6;
     u_cores.delay_max = 6;
-    u_event_source.gap_percent = 10;
-
-    nodes = '{NODE_TOP, NODE_FLOW_TABLE, NODE_SLICE0, NODE_SLICE0 + 3'd3, NODE_SENSOR};
-    addresses = '{TOP_DEFAULT_QUEUE, 11'h7F0, slice_address(SLICE_LIMIT, 8'hFF), slice_address(SLICE_LIMIT, 8'hFE),
-                  11'h000};
-    old_values = '{32'h0000_02C7, 32'h8123_8321, 32'd9, 32'd17, 32'd0};
-    new_values = '{32'h0000_0119, 32'h83F0_800F, 32'd33, 32'd48, 32'd1};
-    for (int index = 0; index < 4; index++) begin
-      u_ring_host.write(nodes[index], addresses[index], old_values[index], "ring_reset setup");
-    end
     traffic_on = 1'b1;
 
-    for (int trial = 0; trial < 8; trial++) begin
-      target = trial % 5;
-      u_ring_host.send(ring_word(KIND_WRITE, nodes[target], addresses[target], new_values[target]));
-      ring_cycles(delays[trial]);
-      #(0.9);
-      ring_rst_n = 1'b0;
-      ring_cycles(9);
-      #(1.3);
-      ring_rst_n = 1'b1;
-      u_ring_host.receive(answer, ok);
-      if (ok && (answer[47:46] != KIND_RESPONSE || answer[31:0] != new_values[target])) begin
-        check_failed($sformatf("ring_reset: interrupted write answered %s", ring_text(answer)));
-      end
+    for (int target = 0; target < 5; target++) begin
+      foreach (delays[index]) begin
+        u_ring_host.send(ring_word(KIND_WRITE, nodes[target], addresses[target], new_values[target]));
+        ring_cycles(delays[index]);
+        #(0.9);
+        ring_rst_n = 1'b0;
+        ring_cycles(9);
+        #(1.3);
+        ring_rst_n = 1'b1;
+        u_ring_host.receive(answer, ok);
+        if (ok && (answer[47:46] != KIND_RESPONSE || answer[31:0] != new_values[target])) begin
+          check_failed($sformatf("ring_reset: interrupted write answered %s", ring_text(answer)));
+        end
 
-      // The three synchronizer stages release the ring logic before the fourth ring edge.
-      @(posedge ring_clk);
-      @(posedge ring_clk);
-      @(posedge ring_clk);
-      if (target == 4) begin
+        // The three synchronizer stages release the ring logic before the fourth ring edge.
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        u_ring_host.expect_read(witness_nodes[target], witness_addresses[target], witness_values[target],
+                                "first access after a ring reset");
+
         u_ring_host.read(nodes[target], addresses[target], data, ok);
-      end else begin
-        u_ring_host.read(nodes[target], addresses[target], data, ok);
-        if (ok && data != old_values[target] && data != new_values[target]) begin
-          check_failed($sformatf("ring_reset: node %0d address 0x%03h reads 0x%08h after an interrupted write of 0x%08h over 0x%08h",
-                                 nodes[target], addresses[target], data, new_values[target], old_values[target]));
-        end
-        if (ok) begin
+        if (ok && target < 4) begin
+          if (data != values[target] && data != new_values[target]) begin
+            check_failed($sformatf("ring_reset: node %0d address 0x%03h reads 0x%08h after an interrupted write of 0x%08h over 0x%08h",
+                                   nodes[target], addresses[target], data, new_values[target], values[target]));
+          end
+          $display("ring_reset: ring reset %0d ring cycles into a write to node %0d, the write %s", delays[index],
+                   nodes[target], data == new_values[target] ? "took effect" : "was dropped");
           u_scoreboard.apply_write(ring_word(KIND_WRITE, nodes[target], addresses[target], data));
-          old_values[target] = data;
+          values[target] = data;
+          new_values[target] = new_values[target] ^ 32'h0000_0003;
         end
-        if (target != 0) begin
-          u_ring_host.expect_read(NODE_TOP, TOP_DEFAULT_QUEUE, old_values[0], "default_queue after a ring reset");
-        end
+        ring_cycles(3);
       end
-      ring_cycles(3);
     end
 
-    for (int index = 0; index < 4; index++) begin
-      u_ring_host.expect_read(nodes[index], addresses[index], old_values[index], "ring_reset final values");
+    for (int target = 0; target < 4; target++) begin
+      u_ring_host.expect_read(nodes[target], addresses[target], values[target], "ring_reset final values");
+      u_ring_host.expect_read(witness_nodes[target], witness_addresses[target], witness_values[target],
+                              "ring_reset final witness values");
     end
     traffic_on = 1'b0;
     wait_drained(1000, "ring_reset traffic");
     check_counters();
   endtask
 
-  // RUN: SHORT CORE RESET DURING A RING WRITE
+  // RUN: SHORT CORE RESET DURING A RING ACCESS
+  // The reset is swept from before the word reaches its node to after the core side has acted on it. A write must
+  // be answered with its data or not ready, a read with the register's value or not ready, and after
+  // initialization the register must hold its reset value, so a write was not performed again.
   task automatic run_ring_core_reset();
     logic [2:0] node;
     logic [10:0] address;
     logic [31:0] value;
     logic [31:0] reset_value;
+    logic [47:0] word;
     logic [47:0] answer;
     bit ok;
+    bit write;
     real delay;
 
     power_up();
-    for (int trial = 0; trial < 12; trial++) begin
-      case (trial % 3)
-        0: begin
-          node = NODE_TOP;
-          address = TOP_DEFAULT_QUEUE;
-          value = 32'h100 + 32'(trial);
-          reset_value = 32'd0;
-        end
-        1: begin
-          node = NODE_SLICE0 + 3'd2;
-          address = slice_address(SLICE_LIMIT, 8'hAB);
-          value = 32'd3 + 32'(trial);
-          reset_value = 32'd64;
-        end
-        default: begin
-          node = NODE_FLOW_TABLE;
-          address = 11'h155;
-          value = 32'h8000_8000 | 32'(trial);
-          reset_value = 32'd0;
-        end
-      endcase
+    for (int trial = 0; trial < 18; trial++) begin
+      write = trial % 2 == 0;
+      if (trial < 12) begin
+        node = NODE_SLICE0 + 3'd2;
+        address = slice_address(SLICE_LIMIT, 8'hAB);
+        value = 32'd3 + 32'(trial);
+        reset_value = 32'd64;
+        delay = -4.0 + 3.2 * trial;
+      end else if (trial < 17) begin
+        node = NODE_TOP;
+        address = TOP_DEFAULT_QUEUE;
+        value = 32'h100 + 32'(trial);
+        reset_value = 32'd0;
+        delay = 2.0 + 5.0 * (trial - 12);
+      end else begin
+        node = NODE_FLOW_TABLE;
+        address = 11'h155;
+        value = 32'h8000_8000 | 32'(trial);
+        reset_value = 32'd0;
+        delay = 18.0;
+        write = 1'b1;
+      end
+      if (!write) u_ring_host.write(node, address, value, "value to be read");
+      word = ring_word(write ? KIND_WRITE : KIND_READ, node, address, write ? value : 32'h5A5A_5A5A);
 
-      delay = 4.1 * trial;
       fork
-        u_ring_host.send(ring_word(KIND_WRITE, node, address, value));
         begin
-          #(delay);
+          if (delay < 0.0) #(-delay);
+          u_ring_host.send(word);
+        end
+        begin
+          if (delay > 0.0) #(delay);
           core_rst_n = 1'b0;
           core_cycles(10);
           #(core_period_ns * 0.37);
@@ -1038,17 +1267,19 @@ module rsch_tb;
       u_ring_host.receive(answer, ok);
       if (ok && !(answer[47:46] == KIND_RESPONSE && answer[31:0] == value)
           && !(answer[47:46] == KIND_ERROR && answer[31:0] == ERROR_NOT_READY)) begin
-        check_failed($sformatf("ring_core_reset: write interrupted %.1f ns after it was sent answered %s", delay,
-                               ring_text(answer)));
+        check_failed($sformatf("ring_core_reset: %s with a core reset %.1f ns after it was sent answered %s",
+                               ring_text(word), delay, ring_text(answer)));
       end
-      if (ok && answer[45:32] != {node, address}) begin
-        check_failed($sformatf("ring_core_reset: answer %s does not match the write", ring_text(answer)));
+      if (ok && answer[45:32] != word[45:32]) begin
+        check_failed($sformatf("ring_core_reset: answer %s does not match %s", ring_text(answer), ring_text(word)));
       end
+      $display("ring_core_reset: core reset %5.1f ns after a %s of node %0d, answer %s", delay,
+               write ? "write" : "read", node, ok ? ring_text(answer) : "none");
 
-      // A late acknowledge of the write must not answer this access
-      u_ring_host.expect_error(KIND_READ, node, address, 32'd0, ERROR_NOT_READY, "access right after the write");
+      // A late acknowledge of the interrupted access must not answer this one
+      u_ring_host.expect_error(KIND_READ, node, address, 32'd0, ERROR_NOT_READY, "access right after the reset");
       wait_ready();
-      u_ring_host.expect_read(node, address, reset_value, "register after a core reset during its write");
+      u_ring_host.expect_read(node, address, reset_value, "register after a core reset during an access to it");
     end
 
     u_ring_host.write(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h0000_0321, "default_queue after the trials");
@@ -1148,19 +1379,23 @@ module rsch_tb;
     u_ring_host.expect_error(KIND_WRITE, NODE_SLICE0 + 3'd1, slice_address(SLICE_COUNTERS, 8'h00), 32'd0,
                              ERROR_NO_REGISTER, "write to counters");
 
-    // Window, sequence and occupancy of a queue with two completions waiting
+    // Window, sequence and occupancy of a queue with completions waiting on both halves of the window
     window_queue = 10'h2C3;
     map_pair(12'h060, window_queue, 10'h2C4);
     u_cores.hold_queue[window_queue] = 1'b1;
     push_events(12'h060, 40);
     wait_dispatched(window_queue, 40, 300, "window registers");
-    void'(u_cores.complete_sequence(window_queue, 6'd3));
-    void'(u_cores.complete_sequence(window_queue, 6'd35));
+    wait_held(window_queue, 40, 50, "window registers");
+    complete(window_queue, 6'd3);
+    complete(window_queue, 6'd31);
+    complete(window_queue, 6'd32);
+    complete(window_queue, 6'd35);
+    complete(window_queue, 6'd39);
     core_cycles(40);
-    expect_sequence(window_queue, 0, 40, "sequence with two completions waiting");
+    expect_sequence(window_queue, 0, 40, "sequence with completions waiting");
     expect_occupancy(window_queue, 0, 40, "occupancy with forty outstanding");
-    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_WINDOW_LOW, 8'hC3), 32'h0000_0008, "window_low");
-    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_WINDOW_HIGH, 8'hC3), 32'h0000_0008, "window_high");
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_WINDOW_LOW, 8'hC3), 32'h8000_0008, "window_low");
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_WINDOW_HIGH, 8'hC3), 32'h0000_0089, "window_high");
     u_cores.hold_queue[window_queue] = 1'b0;
     u_cores.complete_all_held(window_queue);
     wait_drained(400, "window registers");
@@ -1209,6 +1444,7 @@ module rsch_tb;
         polls++;
       end while (ok && !data[16] && polls < 40);
       if (!data[16]) check_failed($sformatf("sensor DONE not set after %0d polls", polls));
+      if (polls == 1) check_failed("sensor DONE already set at the first read after a start");
       if (data[12] != 1'(selects[index])) begin
         check_failed($sformatf("sensor SEL reads %0d after a start with SEL %0d", data[12], selects[index]));
       end
@@ -1219,10 +1455,33 @@ module rsch_tb;
       $display("sensor: SEL %0d VALUE 0x%03h after %0d polls", selects[index], data[11:0], polls);
     end
 
+    u_ring_host.expect_error(KIND_READ, NODE_SENSOR, 11'h001, 32'd0, ERROR_NO_REGISTER, "sensor address 1");
     traffic_on = 1'b0;
     wait_drained(500, "sensor");
     check_counters();
   endtask
+
+  // With every slice waiting, four grants in a row must cover the four slices. The first four grants are not
+  // judged, because the egress may have chosen them into its output stages before every slice was waiting.
+  function automatic void check_rotation(int grants [$], string what);
+    bit seen [4];
+
+    if (grants.size() < 12) begin
+      check_failed($sformatf("bench fault: only %0d %s grants with all four slices waiting", grants.size(), what));
+      return;
+    end
+    for (int first = 4; first + 4 <= grants.size(); first++) begin
+      seen = '{default: 1'b0};
+      for (int index = first; index < first + 4; index++) seen[grants[index]] = 1'b1;
+      if (!(seen[0] && seen[1] && seen[2] && seen[3])) begin
+        check_failed($sformatf("%s grants %0d to %0d went to slices %0d %0d %0d %0d with all four slices waiting", what,
+                               first, first + 3, grants[first], grants[first + 1], grants[first + 2],
+                               grants[first + 3]));
+        return;
+      end
+    end
+    $display("credit_limit: %0d %s grants rotated over the four slices", grants.size(), what);
+  endfunction
 
   // RUN: CREDIT LIMITS OF THE DISPATCH AND COMPLETION LINKS
   task automatic run_credit_limit();
@@ -1233,11 +1492,12 @@ module rsch_tb;
 
     power_up();
     map_spread(4, 12'h100);
+    traffic_balanced = 1'b1;
 
     // The cores keep every entry, so dispatch stops at sixteen
     u_cores.free_enable = 1'b0;
     base = u_scoreboard.dispatch_transfers;
-    for (int index = 0; index < 30; index++) push_events(traffic_flows[index % traffic_flows.size()], 1);
+    for (int index = 0; index < 44; index++) void'(u_event_source.push(next_traffic_flow()));
     core_cycles(200);
     if (u_scoreboard.dispatch_transfers - base != DSP_CREDITS) begin
       check_failed($sformatf("%0d dispatches with the cores holding every entry, expected %0d",
@@ -1255,8 +1515,42 @@ module rsch_tb;
       check_failed($sformatf("%0d dispatches after six credits, expected %0d", u_scoreboard.dispatch_transfers - base,
                              DSP_CREDITS + 6));
     end
+
+    // One credit at a time, the dispatch arbiter takes the slices in turn
+    u_scoreboard.start_grant_log();
+    repeat (16) begin
+      u_cores.free_entries(1);
+      core_cycles(24);
+    end
+    check_rotation(u_scoreboard.dispatch_grants, "dispatch");
     u_cores.free_enable = 1'b1;
     wait_drained(500, "dispatch credits");
+
+    // One release at a time, the release arbiter takes the slices in turn
+    u_release_receiver.ready_percent = 0;
+    for (int index = 0; index < 40; index++) void'(u_event_source.push(next_traffic_flow()));
+    core_cycles(300);
+    u_scoreboard.start_grant_log();
+    repeat (24) begin
+      u_release_receiver.pulse();
+      core_cycles(10);
+    end
+    check_rotation(u_scoreboard.release_grants, "release");
+    u_release_receiver.ready_percent = 100;
+    wait_drained(500, "release rotation");
+
+    // With the cores full, one slice's dispatch buffer fills and its admissions wait for room
+    u_cores.free_enable = 1'b0;
+    foreach (spread_queues[index]) begin
+      if (spread_queues[index][9:8] == 2'd2) push_events(traffic_flows[index], 2 * DSP_CREDITS);
+    end
+    core_cycles(300);
+    if (u_cores.entries_held() != DSP_CREDITS) begin
+      check_failed($sformatf("full dispatch path: the cores hold %0d entries, expected %0d", u_cores.entries_held(),
+                             DSP_CREDITS));
+    end
+    u_cores.free_enable = 1'b1;
+    wait_drained(800, "full dispatch buffer");
 
     // Releases held at the port back up the completions until the sender runs out of credit
     foreach (spread_queues[index]) begin

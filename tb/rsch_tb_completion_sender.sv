@@ -18,8 +18,6 @@ module rsch_tb_completion_sender
   // STATE
   logic [20:0] outbox [$];
   int credits;
-  int credits_received;
-  int sent;
   int cycle;
   int first_credit_cycle;                 // since the last core reset
   int first_send_cycle;
@@ -55,7 +53,6 @@ module rsch_tb_completion_sender
       if (cmp_credit) begin
         if (first_credit_cycle < 0) first_credit_cycle = cycle;
         credits++;
-        credits_received++;
         if (credits > CMP_CREDITS) begin
           check_failed($sformatf("cmp_credit: the sender now holds %0d credits, more than the %0d buffer entries",
                                  credits, CMP_CREDITS));
@@ -67,7 +64,6 @@ module rsch_tb_completion_sender
         valid_next = 1'b1;
         data_next = {27'($urandom), outbox.pop_front()};
         credits--;
-        sent++;
         if (first_send_cycle < 0) first_send_cycle = cycle + 1;
       end
     end

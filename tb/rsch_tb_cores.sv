@@ -41,7 +41,6 @@ module rsch_tb_cores
   int pool_queues [$];
   logic [5:0] held [QUEUES][$];
   int cycle;
-  int entries_freed;
 
   function automatic int random_between(int low, int high);
     if (high <= low) return low;
@@ -93,7 +92,6 @@ module rsch_tb_cores
     work_t work;
 
     queue = entry[15:6];
-    entries_freed++;
     if (hold_queue[queue]) begin
       held[queue].push_back(entry[5:0]);
     end else if (shuffle) begin
@@ -116,10 +114,6 @@ module rsch_tb_cores
     return held[queue].size();
   endfunction
 
-  function automatic logic [5:0] held_sequence(logic [9:0] queue, int position);
-    return held[queue][position];
-  endfunction
-
   function automatic void complete_held(logic [9:0] queue, int position);
     schedule(queue, held[queue][position], 0);
     held[queue].delete(position);
@@ -137,10 +131,6 @@ module rsch_tb_cores
 
   function automatic void complete_all_held(logic [9:0] queue);
     while (held[queue].size() != 0) complete_held(queue, 0);
-  endfunction
-
-  function automatic void discard_held(logic [9:0] queue);
-    held[queue].delete();
   endfunction
 
   function automatic void free_entries(int count);

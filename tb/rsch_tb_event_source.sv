@@ -14,7 +14,6 @@ module rsch_tb_event_source
 
   // STATE
   logic [63:0] backlog [$];
-  int accepted;
   int tag;
 
   function automatic logic [63:0] push(logic [11:0] flow);
@@ -42,7 +41,6 @@ module rsch_tb_event_source
 
     if (evt_valid && evt_ready) begin
       void'(backlog.pop_front());
-      accepted++;
     end
 
     valid_next = 1'b0;

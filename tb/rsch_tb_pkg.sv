@@ -40,8 +40,9 @@ package rsch_tb_pkg;
   localparam int DSP_CREDITS = 16;
   localparam int CMP_CREDITS = 8;
   localparam int PARK_ENTRIES = 8;
-  localparam int INIT_CYCLES = 256;  // flow table zeroing, the longest initialization
-  localparam int RESET_SETTLE = 6;   // core or ring edges before a port reset has surely acted
+  localparam int INIT_CYCLES = 256;        // flow table zeroing, the longest initialization
+  localparam int SLICE_INIT_CYCLES = 128;  // one write to every row of the slice memories
+  localparam int RESET_SETTLE = 6;         // core or ring edges before a port reset has surely acted
 
   // RUN SETTINGS
   real core_period_ns = 1.25;
@@ -71,10 +72,6 @@ package rsch_tb_pkg;
 
   function automatic logic [10:0] slice_address(int register, logic [7:0] local_queue);
     return {3'(register), local_queue};
-  endfunction
-
-  function automatic logic [20:0] completion_fields(logic [9:0] queue, logic [5:0] sequence_number, logic [4:0] core);
-    return {queue, sequence_number, core};
   endfunction
 
   function automatic logic [15:0] flow_entry(logic [9:0] queue);

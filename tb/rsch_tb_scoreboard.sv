@@ -48,6 +48,8 @@ module rsch_tb_scoreboard
   int stray_guard [QUEUES];               // no event of the queue may be accepted before this edge
   int queue_of_descriptor [logic [63:0]];
   int events_in_flight;
+  int dispatches_waiting [4];             // per slice
+  int releases_waiting [4];
 
   // TRANSFER COUNTS
   int admit_transfers;
@@ -60,6 +62,12 @@ module rsch_tb_scoreboard
   int longest_run;
   int first_ready_edge;
   int first_admit_edge;
+
+  // ARBITRATION LOG (slices granted while all four were waiting)
+  int dispatch_grants [$];
+  int release_grants [$];
+  bit dispatch_log_open;
+  bit release_log_open;
 
   // RING SNOOP
   bit ring_in_reset;
@@ -88,6 +96,12 @@ module rsch_tb_scoreboard
     end
     queue_of_descriptor.delete();
     events_in_flight = 0;
+    foreach (dispatches_waiting[slice]) begin
+      dispatches_waiting[slice] = 0;
+      releases_waiting[slice] = 0;
+    end
+    dispatch_log_open = 1'b0;
+    release_log_open = 1'b0;
     first_ready_edge = -1;
     first_admit_edge = -1;
   endfunction
@@ -115,6 +129,7 @@ module rsch_tb_scoreboard
 
     pending[queue].push_back(descriptor);
     queue_of_descriptor[descriptor] = queue;
+    dispatches_waiting[queue >> 8]++;
     accepted_count[queue]++;
     events_in_flight++;
     admit_transfers++;
@@ -139,6 +154,8 @@ module rsch_tb_scoreboard
       return;
     end
     expected_queue = queue_of_descriptor[descriptor];
+    log_grant(dispatch_grants, dispatch_log_open, dispatches_waiting, expected_queue >> 8);
+    dispatches_waiting[expected_queue >> 8]--;
     if (expected_queue != queue) begin
       check_failed($sformatf("dsp_data: descriptor 0x%016h dispatched to queue 0x%03h, expected queue 0x%03h",
                              descriptor, queue, expected_queue));
@@ -206,6 +223,7 @@ module rsch_tb_scoreboard
       run++;
     end
     if (run > 0) begin
+      releases_waiting[queue >> 8]++;
       expected_release[queue].push_back({6'(head), 7'(run)});
       head_count[queue] = head + run;
     end
@@ -235,6 +253,8 @@ module rsch_tb_scoreboard
       return;
     end
 
+    log_grant(release_grants, release_log_open, releases_waiting, queue >> 8);
+    releases_waiting[queue >> 8]--;
     expected = expected_release[queue].pop_front();
     if (expected != {first, 7'(count)}) begin
       check_failed($sformatf("rel_data: queue 0x%03h released first %0d count %0d, expected first %0d count %0d",
@@ -246,6 +266,26 @@ module rsch_tb_scoreboard
     if (count > 1) release_runs_longer_than_one++;
     if (count > longest_run) longest_run = count;
     if (accepted_count[queue] == released_count[queue]) limit_bound[queue] = limit[queue];
+  endfunction
+
+  // ARBITRATION LOG
+  function automatic void start_grant_log();
+    dispatch_grants.delete();
+    release_grants.delete();
+    dispatch_log_open = 1'b1;
+    release_log_open = 1'b1;
+  endfunction
+
+  // The log closes at the first grant made while some slice had nothing waiting.
+  function automatic void log_grant(ref int grants [$], ref bit open, ref int waiting [4], input int slice);
+    if (!open) return;
+    foreach (waiting[index]) begin
+      if (waiting[index] == 0) begin
+        open = 1'b0;
+        return;
+      end
+    end
+    grants.push_back(slice);
   endfunction
 
   // CORE CLOCK MONITOR
@@ -278,6 +318,10 @@ module rsch_tb_scoreboard
 
       if (evt_ready && cycles_since_release <= INIT_CYCLES) begin
         check_failed($sformatf("evt_ready high %0d cycles after core reset, before the flow table can be initialized",
+                               cycles_since_release));
+      end
+      if (cmp_credit && cycles_since_release <= SLICE_INIT_CYCLES) begin
+        check_failed($sformatf("cmp_credit pulse %0d cycles after core reset, before the slices can be initialized",
                                cycles_since_release));
       end
       if (evt_ready && first_ready_edge < 0) first_ready_edge = edge_count;
@@ -315,6 +359,18 @@ module rsch_tb_scoreboard
     end
   endfunction
 
+  // A raised limit can act before its answer leaves the ring, so the bound follows it from the request on.
+  function automatic void limit_write_seen(logic [47:0] request);
+    int queue;
+    int value;
+
+    if (request[47:46] != KIND_WRITE || request[45:43] < NODE_SLICE0 || request[45:43] >= NODE_SENSOR) return;
+    if (request[42:40] != 3'(SLICE_LIMIT)) return;
+    queue = int'({2'(request[45:43] - NODE_SLICE0), request[39:32]});
+    value = int'(request[6:0]);
+    if (value >= 1 && value <= WINDOW && value > limit_bound[queue]) limit_bound[queue] = value;
+  endfunction
+
   function automatic void set_limit(int queue, int value);
     limit[queue] = value;
     if (value > limit_bound[queue] || accepted_count[queue] == released_count[queue]) limit_bound[queue] = value;
@@ -340,6 +396,7 @@ module rsch_tb_scoreboard
         ring_request = ring_in_data;
         ring_request_open = 1'b1;
         ring_request_epoch = epoch;
+        limit_write_seen(ring_in_data);
       end
     end
   end

@@ -54,6 +54,15 @@ export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 
+# CLOCK TREE
+# Port budgets count from the built tree's mean arrival, so timing repair waits for cts_post.tcl, which reads the
+# constraints again. The flow no longer knows SDC_FILE at that stage, hence a name of our own.
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_memory_clocks.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -20,7 +20,7 @@ export SDC_FILE = $(PROJECT_DIR)/flow/sdc/rsch_top.sdc
 
 # MACROS
 # The flow-table bank's Liberty is a run-time copy without internal power, made by flow.mk. The sensor has a view
-# for each corner, the slice one for each corner written from its placed database.
+# for each corner, the slice one for each corner written from its database with the clock tree.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PROJECT_DIR)/views/tv_sensor.lef \
   $(SLICE_RESULTS)/rsch_slice.lef
 export ADDITIONAL_LIBS = $(WORK_HOME)/macros/fakeram_256x128.lib $(PROJECT_DIR)/views/tv_sensor_ss.lib \

@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+# From the clock tree on, port budgets count from the tree's mean arrival.
+set ::clock_tree_built [expr {[string index $::env(REPORT_STAGE) 0] >= 4}]
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
@@ -51,9 +53,20 @@ tee -file $report -append -quiet {report_checks -scenes fast -path_delay min -gr
 tee -file $report -append -quiet {report_checks -scenes slow -path_delay max -fields {fanout cap slew} -digits 1}
 tee -file $report -append -quiet {check_setup -verbose}
 
+# CLOCKS
+if {$::clock_tree_built} {
+  tee -file $report -append -quiet {report_clock_skew -setup -scenes slow}
+  tee -file $report -append -quiet {report_clock_skew -hold -scenes fast}
+  tee -file $report -append -quiet {report_clock_latency -scenes slow}
+}
+
 # PICTURE
-# Display controls apply only through save_image when the session has no GUI. Cells are too small to draw on the
-# top at this scale, so the placement density map shows where they lie.
+# Cells and macros without nets, names or pins. Display controls apply only through save_image when the session
+# has no GUI. The viewer leaves out cells of a few pixels, so the picture is drawn REPORT_OVERSAMPLE times larger
+# and flow.mk averages it down to about 1000 pixels as an indexed PNG.
 set width [ord::dbu_to_microns [[$block getDieArea] dx]]
-save_image -resolution [expr {$width / 1000.0}] -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} -display_option [list "Heat Maps/Placement Density" true] $::env(REPORT_IMAGE)
+save_image -resolution [expr {$width / 1000.0 / $::env(REPORT_OVERSAMPLE)}] \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} -display_option {Misc/Instances/Pins false} \
+  -display_option {Misc/Instances/Blockages false} $::env(REPORT_IMAGE)

@@ -33,7 +33,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The slice's timing views are written without the driving cell (timing_view.tcl sets ::timing_view), because
+# write_timing_model would count it into every arc and the top drives the pins with its own cells.
+if {!([info exists ::timing_view] && $::timing_view)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ON-CHIP VARIATION

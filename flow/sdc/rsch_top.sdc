@@ -41,11 +41,11 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The memories come with a typical view only, so their arcs get twice the derate. The slice's register files are
-# present only when the layout is read flat.
-foreach memory [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}] {
-  set_timing_derate -early -cell_delay 0.90 $memory
-  set_timing_derate -late -cell_delay 1.10 $memory
+# The memories come with a typical view only, and the sensor's views give the same figures at every corner, so
+# their arcs get twice the derate. The slice's register files are present only when the layout is read flat.
+foreach macro [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64 */tv_sensor}] {
+  set_timing_derate -early -cell_delay 0.90 $macro
+  set_timing_derate -late -cell_delay 1.10 $macro
 }
 
 # EVENT LINK (WEST)

@@ -1,5 +1,5 @@
 // Scheduler slice that sequences, dispatches and releases the events of 256 queues.
-module rsch_slice #(parameter int DISPATCH_ENTRIES = 16, parameter int PARK_ENTRIES = 8) (
+module rsch_slice #(parameter int DISPATCH_ENTRIES = 24, parameter int PARK_ENTRIES = 8) (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic ring_clk,
