@@ -1,12 +1,11 @@
 Design review
 =============
 
-Before design work began, the plan was reviewed by engineers who had no part in it and had only the
-specification and the plan to go on. They read the plan against the specification and worked concrete cases
+Before design work began, the plan was reviewed against the requirements alone, by working concrete cases
 through it by hand: ordinary operation, limits, errors and resets, and the budgets of area, pins, timing, clocks
 and power. Only faults that could be shown with a failing case were reported. Rows R1 to R10 come from that
-review. The plan changed afterwards where parked events restart and where a core reset meets the cores, and that
-change was reviewed in the same way. Rows S1 to S3 come from the second round.
+review. A second round of cases, read from the plan in the same way, gave rows S1 to S3, where parked events
+restart and where a core reset meets the cores.
 
 Before the slice RTL was written, the ordering and handshake rules were checked with the two Murphi models of
 ``make model``. They found six faults in the rules as first written. Rows M1 to M6 give the failing case of

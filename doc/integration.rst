@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-Rectorite-SCH is the ordered event scheduler of the DPU, one instance per chip. It is a hard block of about
-336 x 187 um in ASAP7, built from four placements of the slice ``rsch_slice`` and the top ``rsch_top``, with 18
-memories and the thermal group's sensor inside its outline. The ports and registers are specified in
+Rectorite-SCH is the ordered event scheduler of the DPU, one instance per chip. It is a hard block of
+280.96 x 156.07 um (1.80:1) in ASAP7, built from four placements of the slice ``rsch_slice`` and the top
+``rsch_top``, with 18 memories and the thermal group's sensor inside its outline. It holds about 108,000
+standard cells so far, before the top's clock tree. The ports and registers are specified in
 *Rectorite-SCH interface*, and the design and its budgets in *Rectorite-SCH specification*.
 
 Hand-off views
@@ -47,7 +48,7 @@ repository.
      - the slice's port budgets and the flat timing reports across both levels with extracted parasitics
      - SS and FF, both modes
 
-The Liberty is written one corner per session, from an SDC without a driving cell on the clock ports, because a
+The Liberty is written one corner per session, from an SDC without a driving cell on the inputs, because a
 driving cell there would be counted into every arc. The memories' timing rests on the platform's abstract
 models, which have a typical view only, so the block's timing views are estimates in that respect. They carry
 10% derate on the memory arcs.
@@ -86,16 +87,22 @@ Clocks, resets and test
    * - ``core_rst_n``
      - active low, asserted asynchronously, held for at least four ``core_clk`` cycles with the clock running.
        It also resets the cores' side of the completion and dispatch links. ``evt_ready`` and ``rel_valid``
-       fall with it, and the block is ready for traffic within 300 ``core_clk`` cycles after it rises.
+       fall with it, through an AND with the block's reset synchronizer, so chip timing sees a path from
+       ``core_rst_n`` to both. The block is ready for traffic within 300 ``core_clk`` cycles after it rises.
    * - ``ring_rst_n``
      - active low, asserted asynchronously, held for at least four ``ring_clk`` cycles with the clock running
    * - ``test_mode``, ``scan_en``
-     - low in function mode, high in shift mode
+     - low in function mode, high in shift mode, settled before the test starts
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains, 3, 7, 11 and 15 on ``ring_clk`` and the rest on ``core_clk``
 
+A reset port that is low from power-up, with no falling edge, resets the logic at the first clock edges. The
+chip may therefore hold both resets low from power-up, as long as the clocks run for the four cycles above
+before each reset rises.
+
 The block builds its own clock trees. The chip delivers each clock to its pin with the insertion delay and skew
-that its own tree budget allows.
+that its own tree budget allows. The slice's tree is built, with 268 to 351 ps of register insertion delay at SS.
+The top's tree does not build yet, so the block's insertion delay is not known.
 
 Power
 -----
@@ -134,6 +141,39 @@ Status
 
 The layout is not signed off yet. No sign-off run has passed at either level. The open figures stand in
 ``signoff/pending`` with their best values, and the run records in ``runs/`` give what was run and what failed.
-The sign-off bench runs measured a release latency of 11 cycles (limit 16) and 1,000 admissions, completions
-and releases per 1,000 cycles in the workload run. The outline, the port budgets and the power figures in
-these notes are the plan's estimates until the top is placed and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Result
+     - Run
+   * - slice size
+     - 18,606 cells after the clock tree, 98.55 x 71.02 um
+     - slice-cts-1
+   * - slice timing after the clock tree
+     - setup +3.5 ps, hold +8.7 ps at FF
+     - slice-cts-1
+   * - top size
+     - 33,116 cells after synthesis, 280.96 x 156.07 um
+     - top-place-2
+   * - top timing at global placement
+     - setup +104.0 ps, hold -60.3 ps before hold repair
+     - top-place-2
+   * - top clock tree
+     - fails in detailed placement
+     - top-cts-trial
+   * - release latency
+     - 11 cycles (limit 16)
+     - sign-off bench
+   * - admissions, completions, releases
+     - 1,000 per 1,000 cycles each, home slice in turn
+     - sign-off bench
+
+With the home slice drawn at random for each event, the workload gave 975 to 983 per 1,000 cycles over three
+seeds. Each event costs three operations at its home slice, and short bursts for one slice exceed its one
+operation per cycle. Routing, extraction, GDS and
+sign-off have not been run at either level. The timing figures use placement parasitics and the abstract
+memory models, so they are estimates, and so are the port budgets and the power figures until the routed top
+is signed off.

@@ -55,16 +55,16 @@ minimum is zero. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 10 f
      - 1
      - in
      - south
-     - both
+     - ``core_clk``
      - 0 in ``func``, 1 in ``shift``
-     - 500 ps and 2.0 ns
+     - 0 ps (settled at the edge)
    * - ``test_mode``
      - 1
      - in
      - south
-     - both
+     - ``core_clk``
      - 0 in ``func``, 1 in ``shift``
-     - 500 ps and 2.0 ns
+     - 0 ps (settled at the edge)
    * - ``scan_in``
      - 16
      - in
@@ -195,10 +195,10 @@ minimum is zero. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 10 f
 The supplies are ``VDD`` and ``VSS`` (digital, on the M9 and M8 mesh) and ``VDDA`` and ``VSSA`` (the sensor rail,
 on separate bump points above the sensor).
 
-All data outputs come from flip-flops and all data inputs go into flip-flops, with three exceptions.
-``rel_ready`` also drives the load select of the release output register. ``evt_ready`` and ``rel_valid`` each
-pass through an AND with the output of the core reset synchronizer, so that they fall as soon as ``core_rst_n``
-falls.
+Every output comes straight from a flip-flop except ``evt_ready`` and ``rel_valid``. Each of them passes through
+an AND with the output of the core reset synchronizer, so that both close as soon as ``core_rst_n`` falls. Every
+data input goes into flip-flops, and ``rel_ready`` also drives the load select of the release output register.
+``scan_en`` and ``test_mode`` change only between tests and are timed as settled at the ``core_clk`` edge.
 
 Clocks, resets and modes
 ------------------------
@@ -210,6 +210,8 @@ and ``test_mode`` hands each reset straight to its port.
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each may be asserted asynchronously and is released through a
 synchronizer in its own domain. The logic resets synchronously behind the synchronizer, so the clock of the
 domain must run during reset, and a reset must be held low for at least four cycles of its clock.
+A reset port that is low from power-up, with no falling edge, resets the logic at the first clock edges. The
+testbench drives each reset port high and then low before the first clock edge.
 
 Scan chain 4s + c of the top carries chain c of slice s and a share of the top's flip-flops of the same domain.
 Chains 3, 7, 11 and 15 are on ``ring_clk`` and the others on ``core_clk``.
@@ -316,9 +318,9 @@ Event link (valid/ready)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each rising edge of ``core_clk`` at which ``evt_valid`` and ``evt_ready`` are both high transfers one event. The
-block places no other rule on the source. ``evt_ready`` comes from a register. It falls as soon as ``core_rst_n``
-falls, stays low until initialization ends (see Initialization), and falls whenever the block cannot take more
-events.
+block places no other rule on the source. ``evt_ready`` comes from a register through the AND with the core reset
+synchronizer. It falls as soon as ``core_rst_n`` falls, stays low until initialization ends (see
+Initialization), and falls whenever the block cannot take more events.
 
 The events of one queue are dispatched in the order in which they crossed this port, with consecutive sequence
 numbers.
@@ -689,7 +691,7 @@ Slice boundary
 The hardened slice ``rsch_slice`` has the ports below. All signal pins are on its spine-facing edge. Each output
 comes straight from a flip-flop, and each input goes into a flip-flop (``ring_in`` through the ring node's
 decode, ``mesh_valid`` through an AND with the slice's initialized flag). The budgets are those of the slice's own
-constraints, each side 40% of the clock period.
+constraints, each side 40% of the clock period, and 0.25 ns for the static inputs.
 
 .. list-table::
    :header-rows: 1
@@ -752,8 +754,8 @@ constraints, each side 40% of the clock period.
    * - ``slice_id``
      - 2
      - in
-     - both
-     - 0.50 ns, 2.0 ns
+     - ``core_clk``
+     - 0.25 ns
      - tied at the top, gives queue bits [9:8] and node code 2 + ``slice_id``
    * - ``scan_in``, ``scan_out``
      - 4, 4
@@ -762,7 +764,8 @@ constraints, each side 40% of the clock period.
      - 0.50 ns, 2.0 ns
      - chains 0 to 2 on ``core_clk``, chain 3 on ``ring_clk``
 
-The clocks, resets, ``scan_en`` and ``test_mode`` are as at the top. After a core reset the router holds four
+The clocks and resets are as at the top. ``scan_en`` and ``test_mode`` have 0.25 ns against ``core_clk`` at the
+slice, which covers the top's distribution to the four slices. After a core reset the router holds four
 credits for each class, and the slice holds four dispatch and four release credits toward the egress. While
 ``core_rst_n`` is low or initialization runs, the slice returns no mesh credits, sends nothing and drops any
 flit that arrives. A flit of class 3 is never sent. The slice would drop it without a credit.

@@ -10,7 +10,7 @@ We build it in ASAP7 at 800 MHz in two levels. The slice ``rsch_slice`` is harde
 Each slice owns 256 queues and keeps their state in four 128x64 register files. The top ``rsch_top`` holds the
 ingress with the 4,096-entry flow table, a 2x2 mesh of routers in a vertical spine, the egress, the top node of
 the configuration ring and the thermal group's sensor. The specification puts the block at about 120,000 cells
-as placed, with 18 memories and the sensor macro.
+as placed, with 18 memories and the sensor macro. As built it comes to about 108,000 (see Sizes and margins).
 
 The ports, formats and registers are specified bit by bit in *Rectorite-SCH interface*. This document gives the
 design behind them, its budgets and its floorplan.
@@ -371,7 +371,7 @@ Buffers
 - Parking buffer: ``PARK_ENTRIES`` (8) entries of {descriptor 64, q 8, woken}, kept in order of arrival by an age
   matrix. A queue is parked while any entry holds it, and the occupancy register counts the entries from the
   buffer itself.
-- Dispatch buffer: a FIFO of ``DISPATCH_ENTRIES`` (16) 80-bit entries, then an output register, sent to the
+- Dispatch buffer: a FIFO of ``DISPATCH_ENTRIES`` (24) 80-bit entries, then an output register, sent to the
   egress against four credits.
 - Release buffer: a FIFO of eight 23-bit runs, then an output register, sent to the egress against four credits.
 
@@ -389,6 +389,10 @@ port rises, within one edge of each other. All other flip-flops use a synchronou
 output, so the clock must run during reset and the reset must last at least four cycles of its clock. In
 ``test_mode`` the synchronizer passes the port through.
 
+A reset port that is low from power-up, with no falling edge, still resets the logic. The synchronizer is
+cleared by the first clock edge at the latest while the port is low, and the flip-flops behind it reset at the
+following edges. The testbench drives each reset port high and then low before the first clock edge.
+
 Core reset alone
   All core-domain flip-flops return to their reset values. After the reset each slice writes each row of its
   four memories (128 cycles), and the ingress writes zero to each row of both flow-table banks (256 cycles). All
@@ -405,7 +409,8 @@ Core reset alone
   each slice's node the end of that slice's own initialization.
 
   ``evt_ready`` and ``rel_valid`` leave the top through an AND with the output of the top's core reset
-  synchronizer. That output falls with the port, so both handshakes close before the first edge at which the
+  synchronizer, and they are the only outputs of the top that do not come straight from a flip-flop. That
+  output falls with the port, so both handshakes close before the first edge at which the
   logic behind them is reset, and no transfer is accepted or offered at an edge where that logic is in reset.
 
 Ring reset alone
@@ -642,7 +647,7 @@ the cycles for which a credit is away. Each depth below follows from its loop.
      - Router output register, slice input register, operation start and credit register, router counter
        update: 4 cycles, so each class alone can run at one flit per cycle.
    * - dispatch buffer
-     - 16 (8 to 24)
+     - 24 (8 to 24)
      - The ADMIT reservation is held for 3 cycles (start, push, pop into the output register), so 3 entries keep
        one dispatch per cycle. The rest only absorbs bursts while the egress serves the other slices.
    * - release buffer
@@ -664,9 +669,15 @@ the cycles for which a credit is away. Each depth below follows from its loop.
 The dispatch buffer's depth does not change throughput. The east port carries one dispatch per cycle for all
 four slices, and any depth of at least 3 keeps it busy whenever some slice has an event. A deeper buffer lets a
 burst for one slice run longer before ADMIT stalls and ``evt_ready`` falls, and in that time the port is serving
-the other slices. The workload run measures the rates (``FIGURE admit_per_kcycle``, ``complete_per_kcycle`` and
-``release_per_kcycle``, each at least 1,000). The sign-off bench run of the slice configuration measured 1,000
-of each.
+the other slices.
+
+The workload run measures the rates (``FIGURE admit_per_kcycle``, ``complete_per_kcycle`` and
+``release_per_kcycle``, each at least 1,000) over 2,000 cycles after 500 cycles of warm-up. Its events are spread
+evenly over the four slices, with the home slice taken in turn, and the sign-off bench run measured 1,000 of
+each. The figure of 1,000 refers to that traffic. With the home slice drawn at random for each event, three seeds
+gave 975 to 983 per kcycle. Each event costs three operations at its home slice (ADMIT, COMPLETE and CREDIT), so
+a short burst of events for one slice asks more than its one operation per cycle, and the cycles lost there are
+not made up.
 
 Sizes and margins
 -----------------
@@ -674,11 +685,58 @@ Sizes and margins
 Cells
 ~~~~~
 
-The specification estimates 26,000 cells for each slice and 16,000 for the top as placed. We count standard
-cells after synthesis, repair and clock tree, without tap, end and filler cells. Our count by unit is below.
-Flip-flops follow from the widths and depths above. The other cells assume about 1.5 cells for each bit of a
-two-way select, since the library has no 2:1 multiplexer, and the platform's exclusion of the smallest drive
-strengths. They carry about 40% uncertainty until trial synthesis.
+We count standard cells without tap, end and filler cells, and we give buffers apart from the other (logic)
+cells, because timing repair and the clock tree add mostly buffers. The specification estimated 26,000 cells for
+each slice and 16,000 for the top as placed, about 120,000 for the block. The built levels come out as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 14 12 24 14
+
+   * - Level
+     - Stage
+     - Logic cells
+     - Buffers
+     - Area
+     - Run
+   * - slice
+     - synthesis, 16 entries
+     - 15,185 in all
+     -
+     -
+     - slice-place-1
+   * - slice
+     - synthesis, 24 entries
+     - 15,969
+     - 1,216
+     - 2,335 um² of logic cells
+     - slice-cts-1
+   * - slice
+     - clock tree, 24 entries
+     - 16,416
+     - 2,190
+     - 3,898 um² with the register files, 59% of the core
+     - slice-cts-1
+   * - top
+     - synthesis
+     - 30,630
+     - 2,486
+     - 4,344 um² of logic cells
+     - top-place-2
+
+The slice takes about 18,600 cells after its clock tree, 28% below the estimate of 26,000 (its 15,969 logic
+cells after synthesis are 39% below it). The plan reached 26,000 from a count of 13,170 cells after synthesis,
+3,800 for repair and the tree, and 9,030 held as margin for trial synthesis. Synthesis gave 17,185 cells,
+with eight more dispatch entries than the count assumed, and repair and the tree added only 1,421, so the margin
+went unused. The top's own logic is about twice its estimate of 16,000. We neither pad the design toward the
+estimates nor cut it to them, and we take the measured figures as the sizes of record.
+
+With four slices at 18,600 cells and the top at 33,100, the block comes to about 108,000 cells, against the
+specification's estimate of 120,000. The top's figure is from synthesis, so its clock tree and hold repair
+will add to it.
+
+The slice by unit, after synthesis with 24 dispatch entries (logic cells include the flip-flops, buffers are
+left out). The plan's count was made for 16 entries.
 
 .. list-table:: Slice
    :header-rows: 1
@@ -686,56 +744,43 @@ strengths. They carry about 40% uncertainty until trial synthesis.
 
    * - Unit
      - Flip-flops
-     - Other cells
-     - Cells
-   * - class buffers (3 x 4 flits), mesh credit return
-     - 430
-     - 700
+     - Logic cells
+     - Plan
+   * - input register and class buffers (3 x 4 flits)
+     - 503
+     - 1,631
      - 1,130
-   * - arbiter, operation register, four bypasses, memory ports
-     - 430
-     - 1,600
-     - 2,030
-   * - window update, sequence and credit arithmetic
-     - 0
-     - 2,800
-     - 2,800
+   * - pipeline: arbiter, operation registers, four tables with their bypasses, window update, sequence and
+       credit arithmetic
+     - 466
+     - 5,454
+     - 4,830
    * - parking buffer (8) and wake logic
-     - 620
-     - 1,450
+     - 656
+     - 1,584
      - 2,070
-   * - dispatch buffer (16) and output register
-     - 1,380
-     - 2,000
+   * - dispatch buffer (24) and output register
+     - 2,020
+     - 5,385
      - 3,380
    * - release buffer (8) and output register
-     - 220
-     - 330
+     - 222
+     - 709
      - 550
-   * - ring node, bridge, registers, counters
-     - 290
-     - 800
+   * - ring node and bridge
+     - 275
+     - 1,188
      - 1,090
-   * - reset synchronizers, initialization
-     - 20
-     - 100
+   * - reset synchronizers and ties
+     - 6
+     - 18
      - 120
    * - after synthesis
-     - 3,390
-     - 9,780
+     - 4,148
+     - 15,969
      - 13,170
-   * - timing repair, hold buffers, clock tree
-     -
-     - 3,800
-     - 3,800
-   * - margin for trial synthesis
-     -
-     -
-     - 9,030
-   * - planned
-     -
-     -
-     - 26,000
+
+The top by unit, after synthesis:
 
 .. list-table:: Top
    :header-rows: 1
@@ -743,101 +788,109 @@ strengths. They carry about 40% uncertainty until trial synthesis.
 
    * - Unit
      - Flip-flops
-     - Other cells
-     - Cells
-   * - ingress: skid buffer, lookup, completion buffer, top registers
-     - 870
-     - 1,400
-     - 2,270
-   * - routers R0 to R3
-     - 2,620
-     - 3,500
-     - 6,120
-   * - egress: link buffers, merges, staging, CREDIT injection
-     - 2,180
-     - 2,900
-     - 5,080
-   * - ring nodes, bridge, sensor node, reset synchronizers
-     - 310
-     - 420
+     - Logic cells
+     - Plan
+   * - routers R0 to R3 without their input buffers
+     - 1,084
+     - 6,675
+     - 6,120 with the buffers
+   * - router input buffers, 12 of 4 x 80 bits
+     - 3,924
+     - 11,136
+     -
+   * - egress dispatch buffers, 4 of 4 x 80 bits
+     - 1,308
+     - 3,712
+     - 5,080 for the egress
+   * - egress release buffers, CREDIT queues, merges, staging, dispatch credits
+     - 822
+     - 3,025
+     -
+   * - ingress: skid buffer, lookup, ADMIT queue, completion buffer
+     - 771
+     - 3,320
+     - 2,270 with the top registers
+   * - top registers with their ring node and bridge
+     - 400
+     - 1,848
+     -
+   * - sensor node, reset synchronizers, top-level gates
+     - 188
+     - 914
      - 730
    * - after synthesis
-     - 5,980
-     - 8,220
+     - 8,497
+     - 30,630
      - 14,200
-   * - timing repair, hold buffers, clock tree
-     -
-     - 2,300
-     - 2,300
-   * - count
-     -
-     -
-     - 16,500
 
-The router figures count the bits that each link really carries (76 for ADMIT, 23 for COMPLETE, 19 for CREDIT).
-The router buffers are 80 bits wide in the RTL, and the payload bits that a class leaves at zero are constants.
-Synthesis removes them when it sees the top flat. If it keeps them, the routers gain about 2,300 flip-flops. The
-top is therefore at or above its 16,000 by 3% to 17%, while the slice keeps about a third of its figure in
-hand. With the slices at our count the block comes to about 85,000 to 87,000 cells, below the specification's
-120,000. The floorplan script sizes each outline from the synthesized area, so margin that is not used shrinks
-the slice rather than leaving it empty.
+Each router takes about 1,670 logic cells before its three input buffers. The sixteen buffers of four 80-bit
+entries (twelve router inputs and the egress's four dispatch links) take about 930 logic cells each, 327 of
+them flip-flops, and together 14,850 cells, about half the top. The plan had counted only the payload bits that
+each class uses in the router buffers, and synthesis keeps all 80 (its upper case, about 2,300 more
+flip-flops). It had also counted about 1.4 other cells for each flip-flop, while the top as built has 2.6.
 
 Dispatch buffer entries
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``DISPATCH_ENTRIES`` moves the slice's size most. One entry is 80 scan flip-flops and about 96 select cells,
-about 176 cells and 42 um² of cell area (29.2 um² of ``SDFHx1`` and 12.7 um² at 0.132 um² a cell). We plan 16 and
-accept 8 to 24, which changes the slice by about 1,400 cells either way. At 54% utilization that is about
-620 um² of outline, which makes the slice about 116 x 84 um at 8 entries and 124 x 89 um at 24. Throughput is
-the same across the range, as shown above. The parameter keeps its default at all four instances.
+``DISPATCH_ENTRIES`` moves the slice's size most. We set it to 24, the end of the accepted range of 8 to 24
+nearest the estimate of 26,000 cells. The slice went from 15,185 cells after synthesis at 16 entries
+(slice-place-1) to 17,185 at 24 (slice-cts-1), about 250 cells an entry against the 176 planned. Throughput is
+the same across the range, as shown under Throughput. The parameter keeps its default at all four instances.
 
 Slice outline
 ~~~~~~~~~~~~~
 
 The floorplan script takes the synthesized cell and memory area, divides it by the 54% starting utilization and
-shapes the core at 1.4:1 on the placement grid, with a 1.08 um margin on each side. For the plan we take 3,390
-scan flip-flops at 0.3645 um² (``SDFHx1``) and the other 22,610 cells at an average of 0.132 um². That gives
-4,220 um² of cells. The four register files are 8.36 x 33.6 um each, 1,124 um² together (an estimate, from the
-abstract memory view).
+shapes the core at 1.4:1 on the placement grid, with a 1.08 um margin on each side. The core is never lower than
+the two stacked register files (67.2 um) and one M4 pitch. For the slice of slice-cts-1:
 
-- Core area: (4,220 + 1,124) / 0.54 = 9,896 um².
-- At 1.4:1: 84.2 um high and 118.0 um wide.
-- With the margins: about 120 x 86 um.
+- Cells: 17,185 at 2,443 um² (2,335 um² of logic cells and 108 um² of buffers).
+- Register files: four of 8.36 x 33.6 um, 1,124 um² (an estimate, from the abstract memory view).
+- Core area: (2,443 + 1,124) / 0.54 = 6,605 um², which at 1.4:1 is 68.7 um high. The register files need
+  67.2 um, so the area sets the height, with 1.5 um to spare.
+- On the grid: 68.85 um (255 rows) by 96.39 um, which is 53.7% starting utilization.
+- Die: 98.55 x 71.02 um (1.39:1). The north margin is 1.116 um, because a copy mirrored about the x axis keeps
+  its M4 pins on the top's tracks only when the die is 24 nm above a multiple of the 48 nm pitch.
 
-The memories are 11% of the outline. If the cells come out at our count of about 17,000, the same steps give
-about 106 x 76 um, and the top keeps about 1.85:1.
+After the clock tree the slice is at 59% (slice-cts-1).
 
 Top outline
 ~~~~~~~~~~~
 
-The top's height follows from the slices. Two slices of 86 um, the 12 um channel between them and the margins
-give about 187 um. The specification asks for about 1.8:1, long east to west, so the width is about 336 um, and
-the spine takes what the two columns of slices leave, 94 um. This is close to the 340 x 188 um first estimated,
-and the difference is the rounding of the slice outline.
+The top's height follows from the slices. Two slices of 71.02 um, the channel and the margins give 156.07 um. At
+1.8:1 the die is 280.96 um wide, and the spine takes what the two columns of slices leave, 81.70 um. The
+floorplan script gives the spine at least the two banks, their 20 um gap and 12 um beside each bank for a
+router, 77.4 um, so the aspect ratio sets it here.
 
-The spine holds the sensor column (30 um and 6 um of keep-out on each side, 42 um), a strip about 26 um wide on
-each side of it for the routers, the ingress and the egress, and the two flow-table banks. The banks take
-2,809 um², the sensor and its keep-out 1,512 um² and the top's cells about 3,560 um² (5,980 flip-flops and 10,500
-other cells). In the 17,600 um² of the spine, cells then cover about 27% of the free area. The rest is wiring
-room for the mesh and the links, which all run in the spine.
+The spine's core is 81.70 x 153.91 um, 12,575 um². The banks take 2,809 um² and the sensor with its keep-out
+1,512 um², of which about 130 um² overlap the banks, which leaves about 8,400 um² for the top's 4,344 um² of
+logic cells, about 52%. The mesh and the links all run in the spine, and the rest is their wiring room.
+Global placement of top-place-2 still puts 875 um² of cells into the channels, which must stay plain. Placement
+blockages there are still open.
 
 Channels
 ~~~~~~~~
 
-The channels between the north and south slices are plain (wires and repeaters only) and 12 um wide, the
-specification's limit. The width is set by the pins at their mouths. The east mouth carries 148 signals
-(dispatch and release). With pins on every fourth track of M2, M4 and M6, one micron of edge holds 16 pins, so the
-east links need 9.2 um. The west mouth carries 116 signals and needs 7.2 um. Rounded to whole rows the channel is
-11.88 um.
+The channels between the north and south slices are plain (wires and repeaters only). The specification
+allows 12 um. The width is set by the pins at their mouths. The east mouth carries 148 signals (dispatch and
+release). With pins on every fourth track of M2, M4 and M6, one micron of edge holds 16 pins, so the east links
+need 9.2 um. The west mouth carries 116 signals and needs 7.2 um. The script rounds 12 um down to whole rows,
+11.88 um, and the slices, which stand on the M4 pitch, leave 11.83 um between them.
 
 Sensor and flow table
 ~~~~~~~~~~~~~~~~~~~~~
 
-The two flow-table banks are 16.72 x 84 um each (an estimate, from the abstract memory view). They stand at the
-south end of the spine, flush with the south edge, 20 um apart with their pins facing each other across the
-lookup logic. They reach 85 um from the bottom of the outline. The sensor is placed at the outline centre and
-raised just enough to clear the banks, about 4 um, which is well inside the 20 um allowed. Standard cells keep
-6 um clear of it, and M1 to M5 are blocked over it.
+The two flow-table banks are 16.72 x 84 um each (an estimate, from the abstract memory view). They stand side
+by side at the south end of the spine, flush with the south edge, 20 um apart with their pins facing each other
+across the lookup logic, and reach 85.1 um from the bottom of the outline. Together with their gap they take
+53.4 um of the spine and leave 14.1 um on each side.
+
+The sensor stands above the banks. The outline centre is 78.0 um from the bottom, so the script raises the
+sensor 19.17 um from the centred position, and its centre is 19.3 um from the outline centre, against the
+specification's 20 um. The plan raised it by up to 10 um. That could not hold because the slices came out
+71 um tall rather than 86, which brought the outline centre down while the banks stayed 84 um tall. Banks that
+flank the sensor, with its keep-out between them, would need a 99.4 um spine and an outline of about 1.9:1.
+Standard cells keep 6 um clear of the sensor, and the sensor's LEF blocks M1 to M5 over it.
 
 Window update path
 ~~~~~~~~~~~~~~~~~~
@@ -858,8 +911,11 @@ The sum is 0.96 ns against the 1.25 ns period, which leaves about 0.29 ns. The R
 the count (see Window update). Its six-level prefix works on the window as read, and the run length and the
 head comparison use masks and values fixed by the registered sequence, so the prefix, the encode of its end
 position and the final selects are all that follow the memory read. The bypass select is registered in cycle 1
-and is a single AND-OR in cycle 2. The delay of the path as built will come from the slice's sign-off timing and
-is not measured yet.
+and is a single AND-OR in cycle 2.
+
+As built the path has much less in hand than the budget. At global placement with ideal clocks all ten worst
+paths of the slice were this one, at -43.5 ps (slice-place-1). After the clock tree it has +15.7 ps
+(slice-cts-1). Both figures rest on the abstract memory model and are estimates.
 
 Floorplan
 ---------
@@ -867,66 +923,67 @@ Floorplan
 Top
 ~~~
 
-The top is about 336 x 187 um. The slices fill the four corners with their pin edges toward the spine. The
-positions below are from the outline's south-west corner for 120 x 86 um slices, and the floorplan script
-recomputes them from the synthesized sizes.
+The top is 280.96 x 156.07 um (1.80:1). The slices fill the four corners with their pin edges toward the
+spine. The positions below are those that the floorplan script wrote for top-place-2, from the outline's
+south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 34 30 36
 
    * - Object
      - x (um)
      - y (um)
    * - ``u_slice2`` (MX), ``u_slice0`` (R0)
-     - 1 to 121
-     - 1 to 87, 99 to 186
+     - 1.08 to 99.63
+     - 1.10 to 72.12, 83.95 to 154.97
    * - ``u_slice3`` (R180), ``u_slice1`` (MY)
-     - 215 to 335
-     - 1 to 87, 99 to 186
+     - 181.33 to 279.88
+     - 1.10 to 72.12, 83.95 to 154.97
    * - west and east channels
-     - 0 to 121, 215 to 336
-     - 87 to 99
+     - 0 to 99.63, 181.33 to 280.96
+     - 72.12 to 83.95
    * - spine
-     - 121 to 215
-     - 0 to 187
-   * - flow-table banks (MY and R0)
-     - 141 to 158, 178 to 195
-     - 1 to 85
-   * - sensor (R0)
-     - 153 to 183
-     - about 85 to 109
+     - 99.63 to 181.33
+     - 0 to 156.07
+   * - flow-table banks ``u_bank0`` (MY) and ``u_bank1`` (R0)
+     - 113.72 to 130.44, 150.50 to 167.22
+     - 1.08 to 85.08
+   * - sensor ``u_sensor`` (R0)
+     - 125.50 to 155.50
+     - 85.32 to 109.32
+   * - sensor keep-out for cells
+     - 119.50 to 161.50
+     - 79.32 to 115.32
 
-Inside the spine:
-
-- Routers R0 and R2 lie in the west strip beside the pins of slices 0 and 2, R1 and R3 in the east strip beside
-  slices 1 and 3. The north-south links run in the strips on either side of the sensor. The east-west links of
-  the north row pass north of the sensor, and those of the south row cross over the banks on M5 to M7.
-- The ingress lies at the mouth of the west channel, west of the sensor. The egress lies at the mouth of the east
-  channel, east of it.
-- The top ring node and the sensor node lie north of the sensor, under the ring pins.
+Inside the spine there are no reserved strips or placement regions. Global placement puts the routers, the
+ingress and the egress from their connections. The south routers R2 and R3 sit in the 14.1 um beside the banks,
+next to the pins of slices 2 and 3, and the north routers R0 and R1 beside the sensor, so the north-south links
+split around the sensor. Routing has not been run.
 
 Pins of the top:
 
-- The event and completion links on the west edge at the channel mouth, on M2, M4 and M6.
-- The dispatch and release links on the east edge at the channel mouth, on M2, M4 and M6.
+- The event and completion links on the west edge across the mouth of the west channel, on M2, M4 and M6.
+- The dispatch and release links on the east edge across the mouth of the east channel, on M2, M4 and M6.
 - The ring, ``ring_clk`` and ``ring_rst_n`` on the north edge over the spine, on M5 and M7.
-- ``core_clk``, ``core_rst_n`` and the test ports on the south edge over the spine.
+- ``core_clk``, ``core_rst_n`` and the test ports on the south edge over the spine, on M5 and M7.
 
 Slice
 ~~~~~
 
 The slice is drawn for the NW position (R0), with all signal pins on its east edge. The pins are spread over the
-whole edge in the order of the data flow from the south end: mesh input, dispatch, release, ring, test, resets
-and clocks. The 305 pins stand one every 0.28 um, alternately on M4 and M6, so pins on one layer are 0.55 um
-apart. MY and R180 turn the pins to the west edge, and MX and R180 run their order from the north end. In each
-placement the pins therefore face the spine and the mesh pins lie nearest the channel.
+core height in the order of the data flow from the south end: mesh input, dispatch, release, ring, test, resets
+and clocks. All 305 pins are on M4, about 0.23 um apart, because a copy mirrored about the x axis cannot keep
+pins of two layers on the top's tracks. MY and R180 turn the pins to the west edge, and MX and R180 run their
+order from the north end. In each placement the pins therefore face the spine and the mesh pins lie nearest the
+channel.
 
-The four register files stand in two stacked pairs flush with the north edge. The bitmap pair stands flush with
-the west edge in MY, with its pins turned east. The head/next and credit pair stands in R0, 20 um further east,
-with its pins facing the bitmaps across the bypass and window update logic. The 17 um left below the pairs
-connects that logic with the buffers, which lie between the pairs and the pin edge, the dispatch buffer nearest
-the pins. The memories are flush with an edge or at least 14 um from it.
+The four register files stand in two stacked pairs that span the core height. The lower file of each pair is
+flush with the south edge and the upper one with the north edge, one M4 pitch lower because the macro's origin
+is moved onto the pin tracks. About 1.6 um are left between them. The bitmap pair stands flush with the west
+edge in MY, with its pins turned east. The head/next and credit pair stands in R0, 20 um further east, with its
+pins facing the bitmaps across the bypass and window update logic. The rest of the logic and the buffers lie in
+the 60 um between that pair and the pin edge. The memories are flush with an edge or at least 14 um from it.
 
 Clocking
 --------
@@ -949,13 +1006,58 @@ Clocking
      - ring nodes, ring side of each bridge, sensor node, sensor ``CLK``
 
 The two clocks are asynchronous. Setup uncertainty is 40 ps on ``core_clk`` and 150 ps on ``ring_clk``, and hold
-uncertainty is 10 ps on both. Timing is closed at SS (0.63 V, 100 C) with 5% on-chip variation, and hold is
-also closed at FF (0.77 V, 0 C). The only crossings are inside ``rsch_ring_bridge`` and the reset
+uncertainty is 10 ps on both. Timing is checked at SS (0.63 V, 100 C) with 5% on-chip variation, and hold
+also at FF (0.77 V, 0 C). The only crossings are inside ``rsch_ring_bridge`` and the reset
 synchronizers. They are bounded by a maximum delay of one ``core_clk`` period and have no hold check.
 
-Each level builds its own ``core_clk`` and ``ring_clk`` trees. The top balances its tree to the slices' register
-latency, taken from the slice's timing views, and the memories hang on the register tree. Each level
-synchronizes each reset in its own domain.
+Each level builds its own ``core_clk`` and ``ring_clk`` trees, and each level synchronizes each reset in its
+own domain. The flow rates clock wires at the resistance of M5 (about 19 ohm/um), on which the tree is routed,
+rather than the platform's 51 ohm/um. Port budgets count from the built tree's mean arrival, so the slice's
+flow repairs timing after the tree, once the constraints have been read again.
+
+Slice tree
+  The tree builder first put the four register files on a macro tree of their own. Hung directly on a
+  register leaf net instead, their 25 fF clock pins made them 117 ps later than the flops. Each register file
+  now gets its own copy of the leaf buffer that clocks its nearest register, driven from the net one level above
+  that leaf, so the memories hang on the register tree. Register insertion delay is 268 to 351 ps at SS
+  (slice-cts-1). The clock gates still sit on the builder's macro tree, about 180 ps
+  early, which is the next limit.
+
+Top tree
+  The top is placed against the slice's timing views, which are written from the slice's database with its
+  tree, one corner per session, without a driving cell and with the tree's insertion delay in each arc. The top
+  tree is to balance to that register latency and to hang the flow-table banks on the register tree. It does
+  not build yet. The slice's recipe added 3,269 hold buffers, after which detailed placement failed
+  (top-cts-trial).
+
+Timing so far, at SS with 5% on-chip variation and hold at FF. All of it uses placement parasitics and the
+abstract memory models, so every figure is an estimate. Routing, extraction, GDS and sign-off have not been
+run at either level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 46
+
+   * - Run
+     - Stage
+     - Setup WNS
+     - Hold and notes
+   * - slice-place-1
+     - slice, 16 entries, global placement, ideal clocks
+     - -43.5 ps
+     - all ten worst paths on the window update
+   * - slice-cts-1
+     - slice, 24 entries, clock tree
+     - +3.5 ps
+     - COMPLETE path +15.7 ps, hold +8.7 ps at FF after 647 hold buffers
+   * - top-place-2
+     - top, global placement against the slice's tree views, top clocks ideal
+     - +104.0 ps
+     - hold -60.3 ps at the sensor inputs before hold repair
+   * - top-cts-trial
+     - top, clock tree
+     - -194.5 ps at ``evt_ready``
+     - 3,269 hold buffers, then detailed placement failed (DPL-0036)
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
 ``scan_en``. We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
@@ -1007,7 +1109,8 @@ Macro power is taken as the specification states: 1.5 mW for each ``fakeregfile_
 800 MHz, so the flow uses run-time copies of the memories' Liberty without internal power and enters the stated
 figures separately. Logic power comes from the workload run's activity and has not been measured yet.
 
-No level uses more than 32% SLVT cells. LVT cells are free to use.
+The flow offers LVT and RVT cells only, so neither level uses SLVT cells (the specification allows 32%). The
+placed reports of slice-cts-1 and top-place-2 count none.
 
 Top port budgets
 ----------------
@@ -1027,7 +1130,7 @@ of each link to the same figure, because its partner sits at the same distance. 
    * - event (west)
      - 560 ps
      - 650 ps
-     - 125 um across the west channel to the ingress's input register, with repeaters
+     - the 100 um of the west channel and on into the spine to the ingress's input register, with repeaters
    * - completion (west)
      - 680 ps
      - 530 ps
@@ -1057,7 +1160,8 @@ Slice port budgets
 
 Each signal port of the slice goes straight into a flip-flop or comes straight from one, and so do the ports of
 the router, egress and ring logic at the other end. A path across the slice boundary is therefore one
-flip-flop, one wire and one flip-flop, cut by the boundary. We give each side 40% of the period as its budget:
+flip-flop, one wire and one flip-flop, cut by the boundary. We give each side 40% of the period as its budget,
+and the static inputs 0.25 ns:
 
 .. list-table::
    :header-rows: 1
@@ -1084,34 +1188,40 @@ flip-flop, one wire and one flip-flop, cut by the boundary. We give each side 40
      - 0.50 ns or 2.0 ns
      - the chain's clock
    * - ``slice_id``, ``scan_en``, ``test_mode``
-     - 0.50 ns and 2.0 ns
+     - 0.25 ns
      -
-     - both clocks
+     - ``core_clk``
 
 Minimum delays are zero, so hold is closed inside the slice without credit from the top's wire. ``slice_id`` is
-tied at the top and is a constant there. It gets a delay against both clocks so that the slice has no
-unconstrained input. The resets are asynchronous and bounded by one ``core_clk`` period.
+tied at the top, and the test controls change only between tests. Each of them arrives after the top's
+distribution to the four slices alone, which 0.25 ns covers. They also reach ``ring_clk`` registers, and those
+paths are timed from the same ``core_clk`` launch with one ``core_clk`` period, because the ``ring_clk`` edges
+coincide with every fourth ``core_clk`` edge. The resets are asynchronous and bounded by one ``core_clk`` period.
+The sign-off configuration of the slice holds the same figures as port budgets, with ``BUFx2_ASAP7_75t_R``
+driving every input and 10 fF on every output.
 
 The figures come from the worst placement. In all four placements the slice's pins face the spine and its router
-stands in the strip beside them, because MY, MX and R180 are mirror images of the R0 layout. The longest wires
-are those of the two west slices to the egress in the east strip: about 75 um across the spine and up to 60 um
-along it, about 140 um in all. At SS we estimate the top's side of the worst paths as follows:
+stands in the spine beside them, because MY, MX and R180 are mirror images of the R0 layout. The longest wires
+are those of the two west slices to the egress on the east side of the spine: about 80 um across the spine and
+up to 70 um along it, about 150 um in all. At SS we estimate the top's side of the worst paths as follows:
 
 - Slice input: router or egress flip-flop clock to output 0.10 ns, a buffer into the wire and the wire
-  (about 24 fF and 4.5 kohm) 0.11 ns, clock skew between the top's register and the slice's 0.05 ns. In all
-  0.26 ns.
-- Slice output: the wire and a repeater 0.11 ns, setup at the egress register 0.06 ns, clock skew 0.05 ns. In all
-  0.22 ns.
+  (about 26 fF and 4.8 kohm) 0.12 ns, clock skew between the top's register and the slice's 0.05 ns. In all
+  0.27 ns.
+- Slice output: the wire and a repeater 0.12 ns, setup at the egress register 0.06 ns, clock skew 0.05 ns. In all
+  0.23 ns.
 
 The slice's side needs even less. An input reaches a class-buffer entry whose write enable is decoded from the
 class bits into a clock gate, about 0.25 ns with the uncertainty. An output leaves its register and a buffer in
 about 0.21 ns. With 0.50 ns for the top and 0.71 ns for the slice (the period less the budget and 40 ps), each
-side has about twice what it needs, and the top has 0.24 ns in hand for the placement it does not yet have. The
+side has about twice what it needs, and the top keeps 0.23 ns in hand. The
 ring ports get the same share of their 5 ns period. The longest ring hop, from slice 2 to slice 3 across the
 spine, is about 110 um and needs well under 1 ns.
 
-These budgets are estimates until the top is placed. Flat timing across both levels with extracted parasitics
-then checks the real paths, and a budget that the placed top does not meet will be moved here with its reason.
+Placed against the slice's tree views, the top met setup with +104.0 ps at global placement (top-place-2), so
+no path across a slice boundary fails at that stage. Flat timing across both levels with extracted parasitics
+has not been run. It will check the real paths, and a budget that the routed top does not meet will be moved
+here with its reason.
 
 Decisions
 ---------
@@ -1301,7 +1411,7 @@ the RTL's author. It checks all ports against its scoreboard. Its runs are selec
    * - Run
      - Covers
    * - ``workload``
-     - sustained traffic with queues spread over the slices, printing ``FIGURE admit_per_kcycle``,
+     - sustained traffic with the home slice taken in turn, printing ``FIGURE admit_per_kcycle``,
        ``FIGURE complete_per_kcycle`` and ``FIGURE release_per_kcycle`` over its steady-state window (each at least
        1,000, measured 1,000), and the activity for power
    * - ``latency``

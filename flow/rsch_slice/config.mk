@@ -52,6 +52,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE

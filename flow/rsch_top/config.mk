@@ -56,6 +56,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_supply_pins.tcl
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
 export PLACE_DENSITY = 0.62
 
 # ROUTING

@@ -1,0 +1,79 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner with 5% OCV and 40 ps setup
+uncertainty, hold at FF with 10 ps. "Ideal" means before the clock tree. Areas are cells and the register
+files, as the flow reports them. The commit is the one whose files gave the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 9 9 9 8 8 10 9
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2), util.
+     - Commit
+   * - slice-place-1
+     - rsch_slice
+     - global placement
+     - -43.5
+     - -276
+     - -5.3 ideal
+     - not run
+     - not run
+     - 3,293, 52%
+     - 14f7e94
+   * - top-place-1
+     - rsch_top
+     - global placement
+     - -925 (see record)
+     - -183,616
+     - -1,369
+     - not run
+     - not run
+     - not taken
+     - 14f7e94
+   * - slice-cts-1
+     - rsch_slice
+     - clock tree
+     - +3.5
+     - 0
+     - +8.7
+     - not run
+     - not run
+     - 3,898, 59%
+     - af6bc9a
+   * - top-place-2
+     - rsch_top
+     - global placement
+     - +104.0 ideal
+     - 0
+     - -60.3 ideal
+     - not run
+     - not run
+     - not taken
+     - af6bc9a
+   * - top-cts-trial
+     - rsch_top
+     - clock tree, failed
+     - -194.5
+     - not taken
+     - not taken
+     - not run
+     - not run
+     - not taken
+     - af6bc9a plus trial settings
+
+Records:
+
+- ``2026-12-20-slice-place.rst``: the first placed slice and the move to the clock tree
+- ``2026-12-20-top-place.rst``: the top against placement views, then against tree views at 1.8:1
+- ``2026-12-20-yosys-merge.rst``: the flow-table write merge that Yosys read wrong
+- ``2026-12-20-supplies.rst``: port buffers left off the supply nets at placement
+- ``2026-12-20-mutants.rst``: the first mutant runs and their survivors
