@@ -1,0 +1,81 @@
+# Rectorite-SCH
+
+Rectorite-SCH is the ordered event scheduler of a 32-core DPU. It keeps 1,024 ordered queues: each event that
+enters on the west edge is looked up in a 4,096-entry flow table, gets the next sequence number of its queue and
+leaves on the east edge as a dispatch to the cores. Completions come back in any order, and the scheduler
+releases each queue's events strictly in sequence, as runs, on the east release port. It is built in ASAP7 at
+800 MHz as two levels: the hardened slice `rsch_slice` (256 queues, four 128x64 register files), placed four
+times, and the top `rsch_top` with the ingress and flow table, a 2x2 mesh, the egress, the configuration ring
+and the thermal sensor.
+
+![Placed top level](runs/rsch_top_placed.png)
+
+The design is **not signed off**. Both levels are placed and the slice has its clock tree; the top's clock
+tree, routing, GDS and the full sign-off run are still to come. The figures below name the run that gave them (see `runs/runs.rst`).
+
+## Targets
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | +3.5 ps setup WNS after the clock tree, +8.7 ps hold at FF | slice-cts-1 (af6bc9a) |
+| core clock, top | as above | +104.0 ps setup WNS at global placement, ideal clocks; hold -60.3 ps before repair | top-place-2 (af6bc9a) |
+| ring clock | 200 MHz, 150 ps setup uncertainty | met at placement: the worst path over both clocks has +104.0 ps | top-place-2 |
+| admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
+| release latency | 16 cycles or fewer | 11 cycles | bench run latency |
+| slice utilization | 54% at the start, outline about 1.4:1 | 53.7%, 98.55 x 71.02 um (1.39:1) | slice-cts-1 |
+| top outline | about 1.8:1, channels at most 12 um | 280.96 x 156.07 um (1.80:1), channels 11.83 um (cells still placed in them) | top-place-2 |
+| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 19.3 um from the centre, keep-out and M1 to M5 blockage held by `check_floorplan.py` | top-place-2 |
+| SLVT share | at most 32% at each level | 0% at both levels | slice-cts-1, top-place-2 |
+| cells | 26,000 a slice and 16,000 top (estimates) | about 18,600 a slice after the tree, 33,116 at the top after synthesis; the specification's planned sizes are corrected | slice-cts-1, top-place-2 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | not measured yet | |
+| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | setup met; hold -60.3 ps before the top's tree and hold repair | top-place-2 |
+| flat timing, sign-off | both levels signed off | not run yet | |
+
+## Closed and open
+
+Closed: the specification and interface, the reference model, the Murphi models of the message protocol and
+the slice pipeline (`make model`, six rule faults found and fixed), the full RTL of both levels, the testbench
+(twelve runs, all passing on the RTL), constraints for both modes, the floorplan and the flow through placement at
+both levels and through the clock tree at the slice.
+
+Open, each listed in `signoff/pending` or in the records of `runs/`:
+
+- the mutant check: 25 of 30 at the slice and 23 of 30 at the top against the bar of 26;
+- the top's clock tree, which does not build yet (run top-cts-trial), and hold at the sensor's inputs;
+- cells that global placement puts into the 12 um channels, which must stay plain;
+- scan insertion and its shift simulation, routing, GDS, parasitics, the hand-off views, static IR drop, flat
+  timing across both levels and the full sign-off run, none of which has run yet;
+- the four-state simulation of control outputs after reset.
+
+## Building and testing
+
+The test command, which CI (`.ci/run`) calls on a clean clone, is
+
+    make ci
+
+It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the slice
+flow through global placement, `signoff run --early` at both levels, and `flow/check_floorplan.py` on the
+placed slice. Other targets:
+
+| target | what it does |
+|---|---|
+| `make model` | the Murphi models of the message protocol and the slice pipeline (needs the Debian package `rumur`; outside CI) |
+| `make slice-place`, `make top-place` | each level through global placement; databases per stage in `build/<level>/results` |
+| `make check-floorplan-moved-sensor` | shows the floorplan check failing on a moved sensor |
+
+Tools the project needs, all installed on the build machine: the sign-off command `signoff` (the project's
+sign-off: only its SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout and Python 3.11 with pytest (installed by CI).
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (wrappers, FIFO, ring node and bridge), `slice/`, `top/` |
+| `views/` | the sensor's LEF, Liberty (SS, TT, FF), LVS netlist and model; our own memory models |
+| `tb/` | the top-level testbench (twelve runs) |
+| `model/` | the Python reference model and the Murphi models |
+| `flow/` | constraints, ORFS configurations, floorplan and Tcl hooks, floorplan check |
+| `signoff/` | sign-off configurations, the locked limits, pending items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | the run table, run records and layout pictures |
