@@ -472,6 +472,71 @@ module rsch_tb;
     check_counters();
   endtask
 
+  task automatic wait_completions_sent(int timeout, string what);
+    int waited;
+
+    waited = 0;
+    while (!u_completion_sender.idle() || !u_cores.idle()) begin
+      if (waited >= timeout) begin
+        check_failed($sformatf("%s: completions still waiting after %0d cycles", what, timeout));
+        return;
+      end
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(30);
+  endtask
+
+  // Batches of 61 events of a fresh queue are released as runs of the listed lengths, one completion at each run's
+  // start, so that short and long runs, some across the wrap of the window, end at many window positions. Between,
+  // the window is read back after a read of the queue that shares its row in the other bitmap bank.
+  task automatic run_length_case(logic [9:0] queue, logic [9:0] twin, logic [11:0] flow);
+    int lengths [7] = '{7, 2, 46, 32, 5, 32, 5};
+    int next_length;
+    int base;
+    int offset;
+    int starts [$];
+    int others [$];
+
+    map_pair(flow, queue, twin);
+    u_cores.hold_queue[queue] = 1'b1;
+    next_length = 0;
+    repeat (8) begin
+      base = u_scoreboard.dispatched_count[queue];
+      push_events(flow, 61);
+      wait_dispatched(queue, base + 61, 400, "run lengths");
+      wait_held(queue, 61, 50, "run lengths");
+
+      starts.delete();
+      others.delete();
+      offset = 0;
+      while (offset < 61) begin
+        starts.push_back(offset);
+        offset += lengths[next_length % 7];
+        next_length++;
+      end
+      for (int index = 0; index < 61; index++) begin
+        if (!(index inside {starts})) others.push_back(index);
+      end
+      others.shuffle();
+      foreach (others[index]) complete(queue, 6'(base + others[index]));
+      wait_completions_sent(300, "run lengths");
+
+      u_ring_host.expect_read(slice_node(twin), slice_address(SLICE_WINDOW_LOW, twin[7:0]), 32'd0,
+                              "window of the twin row");
+      u_ring_host.expect_read(slice_node(queue), slice_address(SLICE_WINDOW_LOW, queue[7:0]),
+                              u_scoreboard.window[queue][31:0], "window_low before the runs");
+      u_ring_host.expect_read(slice_node(queue), slice_address(SLICE_WINDOW_HIGH, queue[7:0]),
+                              u_scoreboard.window[queue][63:32], "window_high before the runs");
+
+      foreach (starts[index]) complete(queue, 6'(base + starts[index]));
+      wait_released(queue, base + 61, 300, "run lengths");
+    end
+    u_cores.hold_queue[queue] = 1'b0;
+    wait_drained(300, "run lengths");
+    expect_queue_idle(queue, "run lengths at the end");
+  endtask
+
   // RUN: OUT-OF-ORDER COMPLETION
   task automatic run_out_of_order();
     logic [9:0] full_queue;
@@ -538,6 +603,9 @@ module rsch_tb;
     u_cores.hold_queue[full_queue] = 1'b0;
     u_cores.complete_all_held(full_queue);
     wait_drained(500, "run of 63");
+
+    // Runs of mixed lengths in the second bitmap bank of slice 0
+    run_length_case(10'h0A9, 10'h029, 12'h0F4);
 
     if (u_scoreboard.longest_run != WINDOW) begin
       check_failed($sformatf("longest release run %0d, expected 64", u_scoreboard.longest_run));
@@ -765,6 +833,72 @@ module rsch_tb;
     end
   endtask
 
+  // Slice 3 parking buffer with all eight entries in use, then refilled out of index order. Every credit must wake
+  // the oldest parked event of its queue, whichever entry holds it.
+  task automatic full_parking_case();
+    logic [9:0] queues [3];
+    logic [11:0] flows [3];
+    int base [3];
+
+    queues = '{10'h3A1, 10'h3A2, 10'h3A3};
+    flows = '{12'h02A, 12'h02B, 12'h02C};
+    map_pair(12'h02A, queues[0], queues[1]);
+    map_pair(12'h02C, queues[2], 10'h3A4);
+    foreach (queues[index]) begin
+      set_limit(queues[index], 1);
+      u_cores.hold_queue[queues[index]] = 1'b1;
+      base[index] = u_scoreboard.dispatched_count[queues[index]];
+    end
+
+    // One queue in every entry, drained one credit at a time
+    push_events(flows[0], PARK_ENTRIES + 1);
+    wait_dispatched(queues[0], base[0] + 1, 200, "full parking buffer");
+    core_cycles(40);
+    expect_occupancy(queues[0], PARK_ENTRIES, 1, "full parking buffer");
+    for (int count = 1; count <= PARK_ENTRIES; count++) begin
+      wait_held(queues[0], 1, 50, "full parking buffer");
+      u_cores.complete_all_held(queues[0]);
+      wait_dispatched(queues[0], base[0] + 1 + count, 200, "full parking buffer drained in order");
+    end
+    wait_held(queues[0], 1, 50, "full parking buffer");
+    u_cores.complete_all_held(queues[0]);
+    wait_released(queues[0], base[0] + PARK_ENTRIES + 1, 200, "full parking buffer");
+    base[0] += PARK_ENTRIES + 1;
+
+    // Entries 0 to 3 for the first queue, 4 for the second, 5 to 7 for the third
+    push_events(flows[0], 5);
+    push_events(flows[1], 2);
+    push_events(flows[2], 4);
+    foreach (queues[index]) wait_dispatched(queues[index], base[index] + 1, 200, "parking entries refilled");
+    core_cycles(40);
+    expect_occupancy(queues[0], 4, 1, "parking entries refilled");
+    expect_occupancy(queues[1], 1, 1, "parking entries refilled");
+    expect_occupancy(queues[2], 3, 1, "parking entries refilled");
+
+    // Entry 4, then entry 0, go to new events of the third queue
+    for (int index = 1; index >= 0; index--) begin
+      wait_held(queues[index], 1, 50, "parking entries refilled");
+      u_cores.complete_all_held(queues[index]);
+      wait_dispatched(queues[index], base[index] + 2, 200, "parking entries refilled");
+      push_events(flows[2], 1);
+      core_cycles(40);
+    end
+    expect_occupancy(queues[2], 5, 1, "third queue over entries 5, 6, 7, 4 and 0");
+
+    // The third queue drains in arrival order
+    for (int count = 1; count <= 5; count++) begin
+      wait_held(queues[2], 1, 50, "third queue drained in order");
+      u_cores.complete_all_held(queues[2]);
+      wait_dispatched(queues[2], base[2] + 1 + count, 200, "third queue drained in order");
+    end
+    foreach (queues[index]) begin
+      u_cores.hold_queue[queues[index]] = 1'b0;
+      u_cores.complete_all_held(queues[index]);
+    end
+    wait_drained(800, "parking entries refilled");
+    foreach (queues[index]) expect_occupancy(queues[index], 0, 0, "parking entries refilled at the end");
+  endtask
+
   // RUN: HOT QUEUE AT ITS LIMIT AMONG SPREAD TRAFFIC
   task automatic run_hot_queue();
     logic [9:0] hot;
@@ -925,7 +1059,56 @@ module rsch_tb;
     u_cores.complete_all_held(octet);
     wait_drained(500, "lowered limit");
     expect_queue_idle(octet, "limit 8 queue at the end");
+
+    // Every parking entry in use, then refilled out of index order
+    full_parking_case();
     check_counters();
+  endtask
+
+  // A queue in each slice is taken to head 60. Strays just past the newest event are sent first with the window
+  // inside one span of 64, then with the window across the wrap of the sequence, where the newest completions are
+  // given before the head's.
+  task automatic wrapped_window_case();
+    logic [9:0] queues [4];
+
+    foreach (queues[slice]) queues[slice] = {2'(slice), 8'h9D};
+    map_pair(12'h044, queues[0], queues[1]);
+    map_pair(12'h046, queues[2], queues[3]);
+    foreach (queues[slice]) push_events(12'h044 + 12'(slice), 60);
+    wait_drained(800, "wrapped window lead-in");
+
+    foreach (queues[slice]) begin
+      u_cores.hold_queue[queues[slice]] = 1'b1;
+      push_events(12'h044 + 12'(slice), 2);
+    end
+    foreach (queues[slice]) begin
+      wait_dispatched(queues[slice], 62, 200, "strays past the newest event");
+      wait_held(queues[slice], 2, 50, "strays past the newest event");
+    end
+    foreach (queues[slice]) begin
+      u_completion_sender.push(queues[slice], 6'd62);
+      u_completion_sender.push(queues[slice], 6'd63);
+    end
+    core_cycles(80);
+
+    foreach (queues[slice]) push_events(12'h044 + 12'(slice), 6);
+    foreach (queues[slice]) begin
+      wait_dispatched(queues[slice], 68, 200, "window across the wrap");
+      wait_held(queues[slice], 8, 50, "window across the wrap");
+    end
+    foreach (queues[slice]) u_completion_sender.push(queues[slice], 6'd9);
+    core_cycles(30);
+    foreach (queues[slice]) begin
+      for (int number = 64; number < 68; number++) complete(queues[slice], 6'(number));
+    end
+    core_cycles(60);
+    foreach (queues[slice]) begin
+      for (int number = 60; number < 64; number++) complete(queues[slice], 6'(number));
+    end
+    foreach (queues[slice]) wait_released(queues[slice], 68, 200, "window across the wrap");
+    foreach (queues[slice]) u_cores.hold_queue[queues[slice]] = 1'b0;
+    wait_drained(300, "window across the wrap");
+    foreach (queues[slice]) expect_queue_idle(queues[slice], "window across the wrap at the end");
   endtask
 
   // RUN: STRAY AND DUPLICATE COMPLETIONS
@@ -998,6 +1181,9 @@ module rsch_tb;
     expect_queue_idle(stray, "stray queue at the end");
     u_ring_host.expect_read(slice_node(stray), slice_address(SLICE_WINDOW_LOW, stray[7:0]), 32'd0, "stray window");
     u_ring_host.expect_read(slice_node(stray), slice_address(SLICE_WINDOW_HIGH, stray[7:0]), 32'd0, "stray window");
+    // Strays past the newest event, and a window across the wrap of the sequence
+    wrapped_window_case();
+
     $display("stray_completion: %0d completions dropped in slice 2, %0d in slice 1", u_scoreboard.dropped_expected[2],
              u_scoreboard.dropped_expected[1]);
     check_counters();
@@ -1282,9 +1468,86 @@ module rsch_tb;
       u_ring_host.expect_read(node, address, reset_value, "register after a core reset during an access to it");
     end
 
+    // Writes to slice 0 swept over the end of its initialization, one ring cycle apart. Each is answered with its
+    // data or with error 1, and the limit afterwards shows that it was carried out exactly when it was answered.
+    for (int offset = 26; offset < 38; offset++) begin
+      core_cycles(1);
+      #(core_period_ns * 0.29);
+      core_rst_n = 1'b0;
+      core_cycles(10);
+      #(core_period_ns * 0.41);
+      core_rst_n = 1'b1;
+      ring_cycles(offset);
+      value = 32'(offset - 20);
+      word = ring_word(KIND_WRITE, NODE_SLICE0, slice_address(SLICE_LIMIT, 8'h12), value);
+      u_ring_host.access(word, answer, ok);
+      wait_ready();
+      if (ok && answer[47:46] == KIND_RESPONSE && answer[31:0] == value) begin
+        u_ring_host.expect_read(NODE_SLICE0, slice_address(SLICE_LIMIT, 8'h12), value,
+                                "limit written at the end of initialization");
+      end else if (ok && answer[47:46] == KIND_ERROR && answer[31:0] == ERROR_NOT_READY) begin
+        u_ring_host.expect_read(NODE_SLICE0, slice_address(SLICE_LIMIT, 8'h12), 32'd64,
+                                "limit refused at the end of initialization");
+      end else begin
+        check_failed($sformatf("ring_core_reset: %s %0d ring cycles after the core reset answered %s", ring_text(word),
+                               offset, ok ? ring_text(answer) : "nothing"));
+      end
+      $display("ring_core_reset: write %0d ring cycles after the core reset answered %s", offset, ring_text(answer));
+    end
+
     u_ring_host.write(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h0000_0321, "default_queue after the trials");
     u_ring_host.expect_read(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h0000_0321, "default_queue after the trials");
     check_counters();
+  endtask
+
+  // A second read reaches a slice node a few ring cycles after the first, well before the crossing can answer
+  // the first, so it must pass unchanged. Answer words around them keep the node's output busy, so the first
+  // read's answer has to wait for a free cycle.
+  task automatic pending_train_case(int slice, int gap);
+    logic [2:0] node;
+    logic [47:0] first;
+    logic [47:0] second;
+    logic [47:0] first_answer;
+    logic [47:0] fillers [$];
+    logic [47:0] words [$];
+    logic [47:0] seen [$];
+    int first_answers;
+    int second_passed;
+    int filler_index;
+
+    node = NODE_SLICE0 + 3'(slice);
+    first = ring_word(KIND_READ, node, slice_address(SLICE_LIMIT, 8'hFF), 32'd0);
+    second = ring_word(KIND_READ, node, slice_address(SLICE_LIMIT, 8'hFE), 32'd0);
+    first_answer = ring_word(KIND_RESPONSE, node, first[42:32], 32'(7 + 19 * slice));
+    for (int index = 0; index < gap + 23; index++) begin
+      fillers.push_back(ring_word(KIND_RESPONSE, NODE_NONE, 11'(index), 32'(slice << 8 | gap)));
+    end
+    words.push_back(first);
+    for (int index = 0; index < fillers.size(); index++) begin
+      if (index == gap - 1) words.push_back(second);
+      words.push_back(fillers[index]);
+    end
+
+    u_ring_host.send_train(words, 32, seen);
+    first_answers = 0;
+    second_passed = 0;
+    filler_index = 0;
+    foreach (seen[index]) begin
+      if (seen[index] == first_answer) begin
+        first_answers++;
+      end else if (seen[index] == second) begin
+        second_passed++;
+      end else if (filler_index < fillers.size() && seen[index] == fillers[filler_index]) begin
+        filler_index++;
+      end else begin
+        check_failed($sformatf("word train to slice %0d, second read %0d ring cycles after the first: unexpected word %s",
+                               slice, gap, ring_text(seen[index])));
+      end
+    end
+    if (first_answers != 1 || second_passed != 1 || filler_index != fillers.size()) begin
+      check_failed($sformatf("word train to slice %0d, second read %0d ring cycles after the first: %0d answers to the first, second passed %0d times, %0d of %0d other words in order",
+                             slice, gap, first_answers, second_passed, filler_index, fillers.size()));
+    end
   endtask
 
   // RUN: REGISTER MAP AND FLOW TABLE REACH
@@ -1293,6 +1556,8 @@ module rsch_tb;
     logic [47:0] word;
     logic [47:0] answer;
     logic [31:0] entry_word;
+    logic [31:0] limit_values [8] = '{32'd63, 32'd65, 32'd64, 32'd72, 32'd1, 32'd0, 32'h0000_0105, 32'h8000_0002};
+    logic [31:0] limit_value;
     bit ok;
 
     power_up();
@@ -1368,6 +1633,28 @@ module rsch_tb;
     u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd1, "limit 1");
     u_ring_host.write(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd64, "limit 64");
     u_ring_host.expect_read(NODE_SLICE0 + 3'd2, slice_address(SLICE_LIMIT, 8'h00), 32'd64, "limit 64");
+
+    // Limit range at every slice, read back after each write
+    for (int slice = 0; slice < 4; slice++) begin
+      limit_value = 32'd64;
+      foreach (limit_values[index]) begin
+        if (limit_values[index] >= 32'd1 && limit_values[index] <= 32'd64) begin
+          u_ring_host.write(NODE_SLICE0 + 3'(slice), slice_address(SLICE_LIMIT, 8'h3C), limit_values[index],
+                            "limit in range");
+          limit_value = limit_values[index];
+        end else begin
+          u_ring_host.expect_error(KIND_WRITE, NODE_SLICE0 + 3'(slice), slice_address(SLICE_LIMIT, 8'h3C),
+                                   limit_values[index], ERROR_RANGE, $sformatf("limit 0x%0h", limit_values[index]));
+        end
+        u_ring_host.expect_read(NODE_SLICE0 + 3'(slice), slice_address(SLICE_LIMIT, 8'h3C), limit_value,
+                                "limit read back");
+      end
+    end
+
+    // A second read meeting a pending one
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int gap = 2; gap <= 4; gap++) pending_train_case(slice, gap);
+    end
 
     // Refused slice addresses
     u_ring_host.expect_error(KIND_READ, NODE_SLICE0 + 3'd1, slice_address(7, 8'h10), 32'd0, ERROR_NO_REGISTER,

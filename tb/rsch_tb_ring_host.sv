@@ -19,6 +19,8 @@ module rsch_tb_ring_host
   logic [47:0] request;
   logic [47:0] response;
   int transactions;
+  bit collecting;                         // keep every word that leaves the ring
+  logic [47:0] collected [$];
 
   initial begin
     ring_in_valid = 1'b0;
@@ -30,7 +32,9 @@ module rsch_tb_ring_host
     if (!ring_rst_n) begin
       if (busy && !answered) aborted = 1'b1;
     end else if (ring_out_valid) begin
-      if (busy && !answered && !aborted) begin
+      if (collecting) begin
+        collected.push_back(ring_out_data);
+      end else if (busy && !answered && !aborted) begin
         response = ring_out_data;
         answered = 1'b1;
       end else begin
@@ -75,6 +79,29 @@ module rsch_tb_ring_host
   task automatic access(logic [47:0] word, output logic [47:0] answer, output bit ok);
     send(word);
     receive(answer, ok);
+  endtask
+
+  // WORD TRAINS
+  // The words go out back to back, and the ones that leave the ring within the listening time are returned.
+  task automatic send_train(logic [47:0] words [$], int listen, output logic [47:0] seen [$]);
+    if (busy) check_failed("bench fault: word train started while an access is outstanding");
+    busy = 1'b1;
+    collected.delete();
+    collecting = 1'b1;
+    transactions += words.size();
+    foreach (words[index]) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = words[index];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = {16'($urandom), 32'($urandom)};
+    repeat (listen) @(posedge ring_clk);
+    #(RING_PERIOD_NS / 10);
+    collecting = 1'b0;
+    seen = collected;
+    busy = 1'b0;
   endtask
 
   // CHECKED ACCESSES
