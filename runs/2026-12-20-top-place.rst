@@ -48,3 +48,26 @@ input registers), after which detailed placement stopped:
    [ERROR DPL-0036] Detailed placement failed.
 
 Setup after repair was -194.5 ps at ``evt_ready``. We have not analysed it yet, so the top has no tree target.
+
+top-place-3. After the slice's final tree run the top was placed again against the new views: setup +135.5 ps
+and hold -60.2 ps, both with ideal clocks. Global placement still filled the 12 um channels with logic (the
+links from the west and east pins to the spine), which the specification wants plain. ``top_macros.tcl`` now
+puts a placement blockage over each channel, from the die edge to the spine side of each slice column, found
+from the slices' boxes. Only tap cells remain there (133 and 201 taps, 7.7 and 9.5 um2), and the port buffers
+move to the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without channel blockages
+     - top-place-3
+   * - Setup WNS (ideal)
+     - +135.5 ps
+     - +91.5 ps
+   * - Hold WNS (ideal)
+     - -60.2 ps
+     - -55.2 ps (sensor RST_N)
+   * - Cell area in the channels
+     - 875 um2 at top-place-2
+     - 17 um2 of taps

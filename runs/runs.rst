@@ -69,6 +69,16 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not run
      - not taken
      - af6bc9a plus trial settings
+   * - top-place-3
+     - rsch_top
+     - global placement
+     - +91.5 ideal
+     - 0
+     - -55.2 ideal
+     - not run
+     - not run
+     - 36,068, 84%
+     - this commit
 
 Records:
 

@@ -20,3 +20,31 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
   }
 }
+
+# PLAIN CHANNELS
+# The channels between the north and south slices carry only the links from the west and east pins to the
+# spine, so they get a placement blockage from the die edge to the spine side of each slice column.
+set die [$block getDieArea]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rsch_slice"} {
+    lappend slices $inst
+  }
+}
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach side {west east} {
+  set column {}
+  foreach inst $slices {
+    set box [$inst getBBox]
+    set west_of_centre [expr {[$box xMax] <= $centre_x}]
+    if {($side eq "west") == $west_of_centre} {
+      lappend column $box
+    }
+  }
+  lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column] lower upper
+  if {$side eq "west"} {
+    odb::dbBlockage_create $block [$die xMin] [$lower yMax] [$upper xMax] [$upper yMin]
+  } else {
+    odb::dbBlockage_create $block [$upper xMin] [$lower yMax] [$die xMax] [$upper yMin]
+  }
+}

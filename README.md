@@ -18,31 +18,34 @@ tree, routing, GDS and the full sign-off run are still to come. The figures belo
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | +3.5 ps setup WNS after the clock tree, +8.7 ps hold at FF | slice-cts-1 (af6bc9a) |
-| core clock, top | as above | +104.0 ps setup WNS at global placement, ideal clocks; hold -60.3 ps before repair | top-place-2 (af6bc9a) |
-| ring clock | 200 MHz, 150 ps setup uncertainty | met at placement: the worst path over both clocks has +104.0 ps | top-place-2 |
+| core clock, top | as above | +91.5 ps setup WNS at global placement, ideal clocks; hold -55.2 ps before repair | top-place-3 |
+| ring clock | 200 MHz, 150 ps setup uncertainty | met at placement: the worst path over both clocks has +91.5 ps | top-place-3 |
 | admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
 | release latency | 16 cycles or fewer | 11 cycles | bench run latency |
 | slice utilization | 54% at the start, outline about 1.4:1 | 53.7%, 98.55 x 71.02 um (1.39:1) | slice-cts-1 |
-| top outline | about 1.8:1, channels at most 12 um | 280.96 x 156.07 um (1.80:1), channels 11.83 um (cells still placed in them) | top-place-2 |
-| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 19.3 um from the centre, keep-out and M1 to M5 blockage held by `check_floorplan.py` | top-place-2 |
-| SLVT share | at most 32% at each level | 0% at both levels | slice-cts-1, top-place-2 |
+| top outline | about 1.8:1, plain channels at most 12 um | 280.96 x 156.07 um (1.80:1), channels 11.83 um holding only tap cells | top-place-3 |
+| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 19.3 um from the centre, keep-out and M1 to M5 blockage held by `check_floorplan.py` | top-place-3 |
+| SLVT share | at most 32% at each level | 0% at both levels | slice-cts-1, top-place-3 |
 | cells | 26,000 a slice and 16,000 top (estimates) | about 18,600 a slice after the tree, 33,116 at the top after synthesis; the specification's planned sizes are corrected | slice-cts-1, top-place-2 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | not measured yet | |
-| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | setup met; hold -60.3 ps before the top's tree and hold repair | top-place-2 |
+| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | setup met; hold -55.2 ps before the top's tree and hold repair | top-place-3 |
 | flat timing, sign-off | both levels signed off | not run yet | |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the Murphi models of the message protocol and
 the slice pipeline (`make model`, six rule faults found and fixed), the full RTL of both levels, the testbench
-(twelve runs, all passing on the RTL), constraints for both modes, the floorplan and the flow through placement at
+(twelve runs, all passing on the RTL, and the mutant check at 27 of 30 at both levels), constraints for both modes, the floorplan and the flow through placement at
 both levels and through the clock tree at the slice.
 
 Open, each listed in `signoff/pending` or in the records of `runs/`:
 
-- the mutant check: 25 of 30 at the slice and 23 of 30 at the top against the bar of 26;
 - the top's clock tree, which does not build yet (run top-cts-trial), and hold at the sensor's inputs;
-- cells that global placement puts into the 12 um channels, which must stay plain;
+- placed timing with scan flops: the placements so far use plain flops, so the scan flops' cost (about 18 ps
+  a path on ASAP7) is not in the figures;
+- a weakness found by a bench probe: a second ring request that reaches a slice node after its answer but
+  before the node's bridge has returned to idle (a gap of about 7 ring cycles) wedges that node. A host that
+  keeps one request outstanding cannot send it that early, so the bench limits that case to shorter gaps;
 - scan insertion and its shift simulation, routing, GDS, parasitics, the hand-off views, static IR drop, flat
   timing across both levels and the full sign-off run, none of which has run yet;
 - the four-state simulation of control outputs after reset.
