@@ -78,7 +78,7 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not run
      - not run
      - 36,068, 84%
-     - this commit
+     - 122ae4c
 
 Records:
 
