@@ -159,8 +159,8 @@ The layout is not signed off yet. No sign-off run has passed at either level. Th
      - 33,116 cells after synthesis, 280.96 x 156.07 um
      - top-place-2
    * - top timing at global placement
-     - setup +104.0 ps, hold -60.3 ps before hold repair
-     - top-place-2
+     - setup +91.5 ps, hold -55.2 ps before hold repair
+     - top-place-3
    * - top clock tree
      - fails in detailed placement
      - top-cts-trial

@@ -369,6 +369,13 @@ an earlier one. A word passes the top's input register and six node registers, s
 handshake, and an answer that meets a passing word waits for a free cycle. The host must not rely on a fixed
 latency.
 
+The one-request rule is also what keeps a node's crossing safe. After answering, a slice node's bridge needs a
+few ring cycles to see the acknowledge fall. A second request that reached the node within about 7 ring cycles
+of its answer would wait for a request low that never comes and leave the node without answers. A host that
+waits for the answer on ``ring_out`` cannot send that early, because the answer alone needs about 8 ring cycles
+to come round and the new request several more to reach the node. This is a known weakness of the node, listed
+in the README.
+
 Initialization
 ~~~~~~~~~~~~~~
 

@@ -865,13 +865,13 @@ router, 77.4 um, so the aspect ratio sets it here.
 The spine's core is 81.70 x 153.91 um, 12,575 um². The banks take 2,809 um² and the sensor with its keep-out
 1,512 um², of which about 130 um² overlap the banks, which leaves about 8,400 um² for the top's 4,344 um² of
 logic cells, about 52%. The mesh and the links all run in the spine, and the rest is their wiring room.
-Global placement of top-place-2 still puts 875 um² of cells into the channels, which must stay plain. Placement
-blockages there are still open.
+At top-place-2 global placement put 875 um² of cells into the channels. The floorplan now puts a placement
+blockage over each channel, so at top-place-3 only tap cells stand there.
 
 Channels
 ~~~~~~~~
 
-The channels between the north and south slices are plain (wires and repeaters only). The specification
+The channels between the north and south slices are plain: wires, with tap cells in their rows. The specification
 allows 12 um. The width is set by the pins at their mouths. The east mouth carries 148 signals (dispatch and
 release). With pins on every fourth track of M2, M4 and M6, one micron of edge holds 16 pins, so the east links
 need 9.2 um. The west mouth carries 116 signals and needs 7.2 um. The script rounds 12 um down to whole rows,
@@ -1054,6 +1054,10 @@ run at either level.
      - top, global placement against the slice's tree views, top clocks ideal
      - +104.0 ps
      - hold -60.3 ps at the sensor inputs before hold repair
+   * - top-place-3
+     - top, as top-place-2 against the final slice views, channels blocked
+     - +91.5 ps
+     - hold -55.2 ps at the sensor's RST_N before hold repair
    * - top-cts-trial
      - top, clock tree
      - -194.5 ps at ``evt_ready``
@@ -1218,7 +1222,7 @@ side has about twice what it needs, and the top keeps 0.23 ns in hand. The
 ring ports get the same share of their 5 ns period. The longest ring hop, from slice 2 to slice 3 across the
 spine, is about 110 um and needs well under 1 ns.
 
-Placed against the slice's tree views, the top met setup with +104.0 ps at global placement (top-place-2), so
+Placed against the slice's tree views, the top met setup with +91.5 ps at global placement (top-place-3), so
 no path across a slice boundary fails at that stage. Flat timing across both levels with extracted parasitics
 has not been run. It will check the real paths, and a budget that the routed top does not meet will be moved
 here with its reason.
