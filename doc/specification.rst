@@ -1448,14 +1448,26 @@ the RTL's author. It checks all ports against its scoreboard. Its runs are selec
      - queues held at their limits until the parking buffer is full, withheld dispatch credits and a held release
        port
 
+The mutant check of the sign-off command catches 27 of 30 mutants at each level, and 15 (slice) and 17 (top)
+of 20 in control logic, against bars of 26 and 14. The record of those runs in ``runs/`` lists the survivors
+with the reason each one does not show at the top's ports; those reasons were worked out by reading the RTL,
+not proved.
+
 Other checks
 ~~~~~~~~~~~~
 
+Run in CI now:
+
+- The floorplan targets of the placed slice and top: utilization, keep-out, pin edges, macro orientation and
+  facing, channels and routing layers (``flow/check_floorplan.py``).
+- The supplies of the placed slice: every supply net in one piece over its macros and taps, and every cell's
+  supply pins on a supply net (``flow/scripts/check_supplies.tcl``).
+
+Not written yet:
+
 - A short four-state simulation (Icarus) in which no control output is unknown after reset.
-- A scan shift simulation through all chains of both levels.
+- A scan shift simulation through all chains of both levels, and the scan targets of the placed design.
 - Flat timing across both levels with extracted parasitics, at SS and FF, in both modes.
-- The floorplan and scan targets of the placed design: utilization, keep-out, pin edges, macro orientation,
-  chains and routing layers.
 
 Sign-off
 ~~~~~~~~
@@ -1464,5 +1476,5 @@ Each level is signed off by the installed ``signoff`` command with its configura
 the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at SS and
 FF with extracted parasitics and 5% on-chip variation, port budgets, the layout, the power grid, static IR drop,
 DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and runs it with the checks above. The
-design is signed off when one such run passes at both levels. It has not passed yet, and each open figure is
-listed in ``signoff/pending``.
+design is signed off when one such run passes at both levels. No such run has been made yet: the layout stops
+at placement. Each miss of a run will stand in ``signoff/pending`` with its figure.
