@@ -139,8 +139,8 @@ the first two rules. The block cannot detect it.
 Status
 ------
 
-The layout is not signed off yet. No sign-off run has passed at either level. The open figures stand in
-``signoff/pending`` with their best values, and the run records in ``runs/`` give what was run and what failed.
+The layout is not signed off yet. No full sign-off run has been made at either level, since the layout stops at
+placement. The run records in ``runs/`` give what was run and what failed.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,7 @@ the slice pipeline (`make model`, six rule faults found and fixed), the full RTL
 (twelve runs, all passing on the RTL, and the mutant check at 27 of 30 at both levels), constraints for both modes, the floorplan and the flow through placement at
 both levels and through the clock tree at the slice.
 
-Open, each listed in `signoff/pending` or in the records of `runs/`:
+Open (the records in `runs/` give the figures):
 
 - the top's clock tree, which does not build yet (run top-cts-trial), and hold at the sensor's inputs;
 - placed timing with scan flops: the placements so far use plain flops, so the scan flops' cost (about 18 ps
