@@ -20,7 +20,7 @@ bench:
 	done
 
 # The top is synthesized against the slice's views, so its early run follows the slice's tree.
-early: build/rsch_slice/results/3_3_place_gp.odb build/rsch_top/results/1_synth.odb
+early: slice-place top-synth
 	signoff run signoff/rsch_slice.toml --early build/rsch_slice/results/3_3_place_gp.odb
 	signoff run signoff/rsch_top.toml --early build/rsch_top/results/1_2_yosys.v
 
@@ -31,6 +31,6 @@ clean:
 	rm -rf build/*
 
 # Every supply net in one piece and every cell's supply pins on it, at placement.
-check-supplies: build/rsch_slice/results/3_3_place_gp.odb
+check-supplies: slice-place
 	CHECK=grid DATABASE=build/rsch_slice/results/2_floorplan.odb openroad -no_splash -exit flow/scripts/check_supplies.tcl
-	CHECK=pins DATABASE=$< openroad -no_splash -exit flow/scripts/check_supplies.tcl
+	CHECK=pins DATABASE=build/rsch_slice/results/3_3_place_gp.odb openroad -no_splash -exit flow/scripts/check_supplies.tcl
