@@ -9,7 +9,7 @@ PYTHON ?= python3
 all: ci
 
 # CI
-ci: model-test bench check-floorplan check-supplies early
+ci: model-test xcheck bench check-floorplan check-supplies early
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -34,3 +34,27 @@ clean:
 check-supplies: slice-place
 	CHECK=grid DATABASE=build/rsch_slice/results/2_floorplan.odb openroad -no_splash -exit flow/scripts/check_supplies.tcl
 	CHECK=pins DATABASE=build/rsch_slice/results/3_3_place_gp.odb openroad -no_splash -exit flow/scripts/check_supplies.tcl
+
+# FOUR-STATE CHECK
+# Icarus with the kit's cell models, read where they are installed; no control output may be unknown after reset.
+XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+xcheck_sources = $(1)/common/rsch_pkg.sv $(filter-out %/rsch_pkg.sv,$(sort $(wildcard $(1)/common/*.sv))) \
+  $(sort $(wildcard $(1)/slice/*.sv)) $(sort $(wildcard $(1)/top/*.sv)) \
+  views/fakeregfile_128x64.sv views/fakeram_256x128.sv views/tv_sensor.sv $(XCHECK_CELLS) tb/rsch_xcheck_tb.sv
+
+.PHONY: xcheck xcheck-bad
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/sim -s rsch_xcheck_tb $(call xcheck_sources,rtl)
+	vvp -n build/xcheck/sim | tee build/xcheck/sim.log
+	tail -2 build/xcheck/sim.log | grep -q "^XCHECK PASS"
+
+# The same check on a copy with one reset removed must fail.
+xcheck-bad:
+	rm -rf build/xcheck_bad
+	mkdir -p build/xcheck_bad
+	cp -r rtl build/xcheck_bad/rtl
+	patch -s -d build/xcheck_bad -p1 < tests/cases/xcheck_no_valid_reset.patch
+	iverilog -g2012 -o build/xcheck_bad/sim -s rsch_xcheck_tb $(call xcheck_sources,build/xcheck_bad/rtl)
+	vvp -n build/xcheck_bad/sim > build/xcheck_bad/sim.log
+	grep -m1 "XCHECK FAIL" build/xcheck_bad/sim.log

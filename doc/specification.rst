@@ -1458,6 +1458,8 @@ Other checks
 
 Run in CI now:
 
+- A short four-state simulation (Icarus, ``make xcheck``) in which no control output is unknown from the fourth
+  core edge of reset on, through initialization and after it, with the inputs idle.
 - The floorplan targets of the placed slice and top: utilization, keep-out, pin edges, macro orientation and
   facing, channels and routing layers (``flow/check_floorplan.py``).
 - The supplies of the placed slice: every supply net in one piece over its macros and taps, and every cell's
@@ -1465,7 +1467,6 @@ Run in CI now:
 
 Not written yet:
 
-- A short four-state simulation (Icarus) in which no control output is unknown after reset.
 - A scan shift simulation through all chains of both levels, and the scan targets of the placed design.
 - Flat timing across both levels with extracted parasitics, at SS and FF, in both modes.
 

@@ -47,8 +47,7 @@ Open (the records in `runs/` give the figures):
   before the node's bridge has returned to idle (a gap of about 7 ring cycles) wedges that node. A host that
   keeps one request outstanding cannot send it that early, so the bench limits that case to shorter gaps;
 - scan insertion and its shift simulation, routing, GDS, parasitics, the hand-off views, static IR drop, flat
-  timing across both levels and the full sign-off run, none of which has run yet;
-- the four-state simulation of control outputs after reset.
+  timing across both levels and the full sign-off run, none of which has run yet.
 
 ## Building and testing
 
@@ -56,15 +55,17 @@ The test command, which CI (`.ci/run`) calls on a clean clone, is
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the slice
-flow through global placement, `signoff run --early` at both levels, and `flow/check_floorplan.py` on the
-placed slice. Other targets:
+It runs the reference model's tests, a four-state Icarus simulation in which no control output may be unknown
+after reset (`make xcheck`), `signoff run --only lock,design,bench,mutants` at both levels, the slice flow
+through global placement with `flow/check_floorplan.py` and `flow/scripts/check_supplies.tcl` on it, and
+`signoff run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | the Murphi models of the message protocol and the slice pipeline (needs the Debian package `rumur`; outside CI) |
 | `make slice-place`, `make top-place` | each level through global placement; databases per stage in `build/<level>/results` |
 | `make check-floorplan-moved-sensor` | shows the floorplan check failing on a moved sensor |
+| `make xcheck-bad` | shows the four-state check failing on a copy of the RTL with one reset removed |
 
 Tools the project needs, all installed on the build machine: the sign-off command `signoff` (the project's
 sign-off: only its SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
