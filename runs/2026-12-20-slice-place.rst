@@ -43,3 +43,14 @@ level higher (``flow/scripts/cts_memory_clocks.tcl``).
 
 Register insertion delay is 268 to 351 ps. The clock gates sit about 180 ps early on the builder's macro tree,
 which is the next limit. Routing was not run.
+
+slice-grt-1. A first global route of the slice from its tree database (stock route settings, M2 to M6) had no
+overflow in any layer (M2 38.9% used, M3 32.5%, M4 12.6%, M5 10.6%, M6 7.9%), 124,015 um of wire for 18,663
+nets. After the flow's repair 51 endpoints were still short of setup:
+
+::
+
+   WNS -9.932   StTNS -9683.0   EnTNS -52.8   u_pipeline/u_parking/g_entry[7].u_gate/u_cell/ENA
+
+The worst is the clock-gating check on a parking entry's clock gate, whose clock pin sits early on the tree
+(see above). Detailed routing was not started.

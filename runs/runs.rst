@@ -79,6 +79,16 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not run
      - 36,068, 84%
      - 122ae4c
+   * - slice-grt-1
+     - rsch_slice
+     - global route
+     - -9.9
+     - -52.8
+     - met after repair
+     - 0
+     - not run
+     - not taken
+     - 122ae4c
 
 Records:
 
