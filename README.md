@@ -17,7 +17,7 @@ tree, routing, GDS and the full sign-off run are still to come. The figures belo
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | +3.5 ps setup WNS after the clock tree, +8.7 ps hold at FF | slice-cts-1 (af6bc9a) |
+| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty | +3.5 ps setup WNS after the clock tree, +8.7 ps hold at FF; -9.9 ps at global route, at a parking clock gate's enable, with no overflow | slice-cts-1 (af6bc9a), slice-grt-1 |
 | core clock, top | as above | +91.5 ps setup WNS at global placement, ideal clocks; hold -55.2 ps before repair | top-place-3 |
 | ring clock | 200 MHz, 150 ps setup uncertainty | met at placement: the worst path over both clocks has +91.5 ps | top-place-3 |
 | admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
