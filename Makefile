@@ -19,13 +19,36 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
 	done
 
-# The top is synthesized against the slice's views, so its early run follows the slice's tree.
-early: slice-place top-synth
+# The top is synthesized against the slice's views. CI takes those of the slice with its tree, so that it need
+# not route the slice.
+early:
+	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=4_cts slice-place top-synth
 	signoff run signoff/rsch_slice.toml --early build/rsch_slice/results/3_3_place_gp.odb
 	signoff run signoff/rsch_top.toml --early build/rsch_top/results/1_2_yosys.v
 
 include $(wildcard flow/flow.mk)
+include $(wildcard flow/checks.mk)
+include $(wildcard tb/scan/scan.mk)
 include $(wildcard model/murphi/model.mk)
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command at each, then the project's own checks. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_CHECKS := xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top flat-timing \
+  check-budgets check-targets
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory slice-final slice-abstract top-final
+	failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 clean:
 	rm -rf build/*

@@ -1,5 +1,6 @@
 #!/usr/bin/env -S openroad -python -no_splash -exit
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -23,6 +24,15 @@ TOP_PIN_SIDES = {
     "south": ["core_clk", "core_rst_n", "scan_", "test_mode"],
 }
 ROUTING_LAYER = {"rsch_slice": "M6", "rsch_top": "M7"}
+
+# SCAN
+# Chains by clock, as scan_stitch.tcl builds them. At the top, chain k runs through slice k // 4 first.
+CHAINS = {
+    "rsch_slice": {"core_clk": [0, 1, 2], "ring_clk": [3]},
+    "rsch_top": {"core_clk": [0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14], "ring_clk": [3, 7, 11, 15]},
+}
+PLAIN_FLOPS = ["*sync/meta*", "u_core_reset/stage*", "u_ring_reset/stage*"]  # first stages, asynchronous clears
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 class Checker:
@@ -270,6 +280,105 @@ def sensor_blocked(checker, sensor):
     return True
 
 
+def clock_port(iterm):
+    """Clock port behind a register's clock pin, through buffers, inverters and clock gates."""
+    net = iterm.getNet()
+    while net is not None:
+        ports = [b.getName() for b in net.getBTerms() if b.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        name = inst.getMaster().getName()
+        if name.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif PASS_THROUGH.match(name):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def next_in_chain(net):
+    """Scan inputs and output ports reached from a net through buffers and inverters."""
+    found = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        found += [("port", b.getName()) for b in current.getBTerms() if b.getIoType() == "OUTPUT" and b.getName().startswith("scan_out")]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI" and master.startswith("SDF"):
+                found.append(("flop", inst))
+            elif PASS_THROUGH.match(master) and iterm.getMTerm().getName() == "A":
+                pending += [t.getNet() for t in inst.getITerms() if t.isOutputSignal()]
+    return found
+
+
+def check_chains(checker, level):
+    block = checker.block
+    flops = {}
+    plain = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.findMTerm("CLK") is None or not master.getName().startswith(("DFF", "SDF")):
+            continue
+        if master.getName().startswith("SDF"):
+            flops[inst.getName()] = inst
+        else:
+            plain.append(inst.getName())
+    unscanned = [name for name in plain if not any(fnmatch.fnmatch(name, pattern) for pattern in PLAIN_FLOPS)]
+    checker.check(not unscanned, f"{len(flops)} scan flops, {len(plain)} plain flops, all of them synchronizer stages"
+                  + (f", not {unscanned[:4]}" if unscanned else ""))
+
+    on_chain = {}
+    lengths = {}
+    for clock, chains in CHAINS[level].items():
+        for chain in chains:
+            if level == "rsch_top":
+                slice_inst = block.findInst(f"u_slice{chain // 4}")
+                net = slice_inst.findITerm(f"scan_out[{chain % 4}]").getNet() if slice_inst else None
+            else:
+                bterm = block.findBTerm(f"scan_in[{chain}]")
+                net = bterm.getNet() if bterm else None
+            count = 0
+            clocks = set()
+            ending = None
+            while net is not None:
+                following = next_in_chain(net)
+                if len(following) != 1:
+                    ending = f"{len(following)} successors after {count} flops on {net.getName()}"
+                    break
+                kind, item = following[0]
+                if kind == "port":
+                    ending = item
+                    break
+                if item.getName() in on_chain:
+                    ending = f"{item.getName()} again"
+                    break
+                on_chain[item.getName()] = chain
+                clocks.add(clock_port(item.findITerm("CLK")))
+                count += 1
+                net = item.findITerm("QN").getNet()
+            lengths.setdefault(clock, []).append(count)
+            checker.check(ending == f"scan_out[{chain}]" and clocks <= {clock},
+                          f"chain {chain}: {count} flops on {sorted(c or '?' for c in clocks)}, ends at {ending}")
+    missing = sorted(set(flops) - set(on_chain))
+    checker.check(not missing, f"every scan flop on a chain" + (f", not {len(missing)} ({missing[:3]})" if missing else ""))
+    for clock, counts in lengths.items():
+        checker.check(max(counts) - min(counts) <= max(1, max(counts) // 50),
+                      f"{clock} chains balanced ({min(counts)} to {max(counts)} flops)")
+
+
 def legalized(block):
     """True once every movable cell stands on a row site."""
     rows = [row.getBBox() for row in block.getRows()]
@@ -302,6 +411,7 @@ def main():
         check_slice(checker)
     else:
         check_top(checker)
+    check_chains(checker, args.level)
 
     if checker.misses:
         print(f"{len(checker.misses)} floorplan targets missed", file=sys.stderr)

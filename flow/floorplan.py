@@ -1,8 +1,10 @@
 #!/usr/bin/env -S openroad -python -no_splash -exit
 import argparse
+import fnmatch
 import json
 import math
 import os
+import re
 import sys
 
 import odb
@@ -62,14 +64,24 @@ def write_outline(out_dir, width, height, figures, north_margin=CORE_MARGIN):
     return die, core
 
 
+def scan_master(block, inst):
+    """The scan flop that the flow puts in place of a plain flop, or the cell's own master."""
+    master = inst.getMaster()
+    match = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(S?[LR])", master.getName())
+    if not match or fnmatch.fnmatch(inst.getName(), "*sync/meta*"):
+        return master
+    return block.getDataBase().findMaster(f"SDFHx{match[1]}_ASAP7_75t_{match[2]}")
+
+
 def plan_slice(args):
     block = load_block(args.odb)
     cell_area = 0.0
     macro_area = 0.0
     cells = 0
     memory_height = 0.0
+    # The flops are counted at the size of their scan twins, so the starting utilization holds with scan.
     for inst in block.getInsts():
-        width, height = master_size(block, inst.getMaster())
+        width, height = master_size(block, scan_master(block, inst))
         if inst.getMaster().isBlock():
             macro_area += width * height
             memory_height = max(memory_height, height)

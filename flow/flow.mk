@@ -20,13 +20,16 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   OBJECTS_DIR=$(abspath build/$(1))/objects \
   DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-abstract slice-report top-synth top-floorplan top-place \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract slice-report check-floorplan-cut-chain top-synth top-floorplan top-place \
   top-report check-floorplan check-floorplan-top check-floorplan-moved-sensor
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
 slice-abstract: $(SLICE_RESULTS)/rsch_slice.lef
 slice-report: runs/rsch_slice_placed.png
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -57,50 +60,47 @@ $(SLICE_BUILD)/floorplan.mk: $(SLICE_RESULTS)/1_synth.odb flow/floorplan.py
 	$(OPENROAD_PYTHON) flow/floorplan.py slice --odb $< --out $(SLICE_BUILD)
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_BUILD)/floorplan.mk flow/scripts/slice_pins.tcl flow/scripts/pin_placement.tcl \
-    flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl
+    flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl flow/scripts/scan_swap.tcl
 	$(call orfs,rsch_slice) clean_floorplan
 	$(call orfs,rsch_slice) floorplan
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(call orfs,rsch_slice) clean_place
 	$(call orfs,rsch_slice) $@
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(call orfs,rsch_slice) $@
 
-CTS_SCRIPTS := flow/scripts/cts_memory_clocks.tcl flow/scripts/cts_post.tcl
+CTS_SCRIPTS := flow/scripts/cts_memory_clocks.tcl flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(CTS_SCRIPTS)
 	$(call orfs,rsch_slice) clean_cts
 	$(call orfs,rsch_slice) cts
 
-# The top is placed against views of the slice with its clock tree. Each corner's view is written in a session of
-# its own, since a second corner loaded beside it takes the first one's clock arcs.
-timing_view = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=$(2) \
-  VIEW_STAGE=4_cts RUN_LOG_NAME_STEM=timing_view_$(2)
+# ROUTING
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(call orfs,rsch_slice) clean_route
+	$(call orfs,rsch_slice) $@
 
-$(SLICE_RESULTS)/rsch_slice.lef: $(SLICE_RESULTS)/4_cts.odb flow/scripts/timing_view.tcl
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(call orfs,rsch_slice) $@
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	$(call orfs,rsch_slice) clean_finish
+	$(call orfs,rsch_slice) finish
+
+# TIMING VIEWS
+# Each corner's view is written in a session of its own, since a second corner loaded beside it takes the first
+# one's clock arcs. The top is built against the routed slice. CI places the top against the views of the slice
+# with its tree (SLICE_VIEW_STAGE=4_cts), which are about 40 ps late in clock latency.
+SLICE_VIEW_STAGE ?= 6_final
+timing_view = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=$(2) \
+  VIEW_STAGE=$(SLICE_VIEW_STAGE) RUN_LOG_NAME_STEM=timing_view_$(2)
+
+$(SLICE_RESULTS)/rsch_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/scripts/timing_view.tcl
 	$(call timing_view,rsch_slice,slow)
 	$(call timing_view,rsch_slice,fast)
 	$(call timing_view,rsch_slice,typical)
-
-# TOP
-TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) designs/rsch_top.json
-
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) views/tv_sensor.lef $(SLICE_RESULTS)/rsch_slice.lef \
-    build/rsch_top/macros/fakeram_256x128.lib
-	$(call orfs,rsch_top) clean_synth
-	$(call orfs,rsch_top) synth
-
-$(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
-	$(OPENROAD_PYTHON) flow/floorplan.py top --odb $< --out $(TOP_BUILD)
-
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.mk flow/scripts/top_pins.tcl flow/scripts/pin_placement.tcl \
-    flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_supply_pins.tcl
-	$(call orfs,rsch_top) clean_floorplan
-	$(call orfs,rsch_top) floorplan
-
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
-	$(call orfs,rsch_top) $@
 
 # PLACED REPORTS
 # Timing at both corners, cell counts and a picture of the placed level, the slice with its clock tree.
@@ -111,18 +111,13 @@ runs/rsch_slice_placed.png: $(SLICE_RESULTS)/4_cts.odb flow/scripts/placed_repor
 	$(call report_placed,rsch_slice,4_cts,1)
 	python3 flow/shrink_png.py $(SLICE_BUILD)/4_cts.png $@
 
-runs/rsch_top_placed.png: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl flow/shrink_png.py
-	$(call report_placed,rsch_top,3_3_place_gp,3)
-	python3 flow/shrink_png.py --downsample 3 $(TOP_BUILD)/3_3_place_gp.png $@
-
 # FLOORPLAN TARGETS
 check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(OPENROAD_PYTHON) flow/check_floorplan.py rsch_slice $<
 
-check-floorplan-top: $(TOP_RESULTS)/3_3_place_gp.odb
-	$(OPENROAD_PYTHON) flow/check_floorplan.py rsch_top $<
+# The check must reject a slice whose second chain is cut.
+check-floorplan-cut-chain: $(SLICE_RESULTS)/3_3_place_gp.odb tests/cases/chain_cut.tcl
+	PLACED_ODB=$< CUT_DEF=$(SLICE_BUILD)/chain_cut.def openroad -no_splash -exit tests/cases/chain_cut.tcl
+	! $(OPENROAD_PYTHON) flow/check_floorplan.py rsch_slice $(SLICE_BUILD)/chain_cut.def --libraries $<
 
-# The check must reject a top whose sensor has moved 30 um off its place.
-check-floorplan-moved-sensor: $(TOP_RESULTS)/3_3_place_gp.odb tests/cases/sensor_moved.tcl
-	PLACED_ODB=$< MOVED_DEF=$(TOP_BUILD)/sensor_moved.def openroad -no_splash -exit tests/cases/sensor_moved.tcl
-	! $(OPENROAD_PYTHON) flow/check_floorplan.py rsch_top $(TOP_BUILD)/sensor_moved.def --libraries $<
+include flow/top.mk

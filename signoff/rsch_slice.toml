@@ -1,9 +1,13 @@
 include = "signoff/rsch_slice.limits.toml"
 design = "designs/rsch_slice.json"
 
+# The database that layout and timing read: the final one unless a stage is named (-D stage=4_cts).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/rsch_slice/results/1_2_yosys.v"
-odb = "build/rsch_slice/results/6_final.odb"
+odb = "build/rsch_slice/results/$stage.odb"
 gds = "build/rsch_slice/results/6_final.gds"
 
 [[macro]]
@@ -18,6 +22,59 @@ model = ["views/fakeram_256x128.sv"]
 [[macro]]
 name = "tv_sensor"
 model = ["views/tv_sensor.sv"]
+
+# SCAN
+# The RTL has the scan ports with the outputs tied low. The flow swaps the flops for scan flops and stitches
+# the chains after placement, so they are compared with scan enable low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["mesh_data[72]", "mesh_data[73]", "mesh_data[74]", "mesh_data[75]", "mesh_data[76]", "mesh_data[77]"]
+reason = "bits 72 to 75 of a flit are reserved in every class, and the destination slice (bits 76 and 77) is spent by the mesh"
+
+# CLOCK CROSSINGS
+# The ring node reaches the pipeline's state by a four-phase handshake (specification, Configuration ring).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pipeline.ready", "u_ring_bridge.ack", "u_ring_bridge.req"]
+reason = "handshake flags and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+to = ["u_ring_bridge.access_write", "u_ring_bridge.access_address", "u_ring_bridge.access_data"]
+reason = "request fields stay stable while the request is high, and are taken on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.result_error", "u_ring_bridge.result_data"]
+to = ["u_ring_bridge.done_error", "u_ring_bridge.done_data"]
+reason = "result fields stay stable while the acknowledge is high, and are taken once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the three-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the three-flop reset synchronizer of ring_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied at the top, so it never changes while either clock runs"
 
 [[mode]]
 name = "func"

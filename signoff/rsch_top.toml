@@ -26,6 +26,15 @@ lef = "build/rsch_slice/results/rsch_slice.lef"
 gds = "build/rsch_slice/results/6_final.gds"
 lib = { slow = "build/rsch_slice/results/rsch_slice_slow.lib", typical = "build/rsch_slice/results/rsch_slice_typical.lib", fast = "build/rsch_slice/results/rsch_slice_fast.lib" }
 
+# SCAN
+# The RTL has the scan ports with the outputs tied low. The flow swaps the flops for scan flops and stitches
+# the chains after placement, so they are compared with scan enable low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/rsch_top.sdc"]

@@ -50,9 +50,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+# Scan flops take the plain flops' places before placement, so that the placer sees their size.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
+# The chains are stitched by location once the cells have places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE

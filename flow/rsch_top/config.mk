@@ -4,7 +4,8 @@ export DESIGN_NICKNAME = rsch_top
 
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
-SLICE_RESULTS := $(abspath $(WORK_HOME)/../rsch_slice/results)
+# Another copy of the slice views can be named in the environment.
+SLICE_RESULTS ?= $(abspath $(WORK_HOME)/../rsch_slice/results)
 
 export NUM_CORES = 4
 export OR_SEED = 7

@@ -45,6 +45,8 @@ dict for {name mterms} $memories {
   puts "memory clocks: $name on a copy of [$leaf getName] ([$master getName]) from [$trunk getName]"
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # TIMING REPAIR
 # Port budgets count from the built tree's mean arrival, so the constraints are read again before repair.
 read_sdc $::env(LEVEL_SDC_FILE)

@@ -8,7 +8,11 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(LEVEL_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The view carries the tree's insertion delay, and none of the port's source latency.
 set_clock_latency -source 0 [all_clocks]
