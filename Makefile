@@ -16,7 +16,7 @@ model-test:
 
 bench:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; \
 	done
 
 # The top is synthesized against the slice's views. CI takes those of the slice with its tree, so that it need

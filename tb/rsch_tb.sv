@@ -11,6 +11,7 @@ module rsch_tb;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   // DUT PORTS
   logic [15:0] scan_out;
@@ -40,7 +41,7 @@ module rsch_tb;
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(16'd0),
     .scan_out(scan_out),
     .evt_valid(evt_valid),
@@ -1198,6 +1199,8 @@ module rsch_tb;
     logic [31:0] data;
     bit ok;
     int base;
+    int start_edge;
+    int ready_after [2];
 
     power_up();
     map_spread(4, 12'h100);
@@ -1301,6 +1304,26 @@ module rsch_tb;
     u_cores.complete_all_held(stale_queue);
     u_cores.hold_queue[stale_queue] = 1'b0;
     wait_drained(300, "stale completion");
+    check_counters();
+
+    // In test_mode the reset synchronizers pass the port through, so the block leaves reset three edges sooner
+    foreach (ready_after[mode]) begin
+      test_mode = 1'(mode);
+      pulse_core_reset(12);
+      start_edge = u_scoreboard.edge_count;
+      while (!evt_ready && u_scoreboard.edge_count - start_edge < 1000) core_cycles(1);
+      ready_after[mode] = u_scoreboard.edge_count - start_edge;
+      test_mode = 1'b0;
+      wait_ready();
+    end
+    $display("core_reset: evt_ready rose %0d edges after the core reset port, %0d in test_mode", ready_after[0],
+             ready_after[1]);
+    if (ready_after[0] - ready_after[1] != 3) begin
+      check_failed($sformatf("evt_ready rose %0d edges after the core reset port, and %0d with test_mode high, expected three fewer",
+                             ready_after[0], ready_after[1]));
+    end
+    push_events(12'h100, 2);
+    wait_drained(300, "first events after the test_mode reset");
     check_counters();
   endtask
 
@@ -1493,6 +1516,33 @@ module rsch_tb;
                                offset, ok ? ring_text(answer) : "nothing"));
       end
       $display("ring_core_reset: write %0d ring cycles after the core reset answered %s", offset, ring_text(answer));
+    end
+
+    // Core resets of the minimum four cycles, swept so that the request of a write to slice 0 reaches the core side
+    // before, in and after the few cycles between the end of the reset and the ring side seeing "core ready" low.
+    // The slice is still initializing each time, so the write is refused with error 1 and changes nothing.
+    for (int trial = 0; trial < 6; trial++) begin
+      delay = 8.5 + 1.0 * trial;
+      value = 32'd40 + 32'(trial);
+      word = ring_word(KIND_WRITE, NODE_SLICE0, slice_address(SLICE_LIMIT, 8'h5C), value);
+      fork
+        u_ring_host.send(word);
+        begin
+          #(delay);
+          core_rst_n = 1'b0;
+          core_cycles(4);
+          #(core_period_ns * 0.37);
+          core_rst_n = 1'b1;
+        end
+      join
+      u_ring_host.receive(answer, ok);
+      if (!ok || answer != ring_word(KIND_ERROR, NODE_SLICE0, word[42:32], ERROR_NOT_READY)) begin
+        check_failed($sformatf("ring_core_reset: %s with a four-cycle core reset %.1f ns after it was sent answered %s",
+                               ring_text(word), delay, ok ? ring_text(answer) : "nothing"));
+      end
+      wait_ready();
+      u_ring_host.expect_read(NODE_SLICE0, slice_address(SLICE_LIMIT, 8'h5C), 32'd64,
+                              "limit after a write refused in a four-cycle core reset");
     end
 
     u_ring_host.write(NODE_TOP, TOP_DEFAULT_QUEUE, 32'h0000_0321, "default_queue after the trials");
