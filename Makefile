@@ -19,10 +19,10 @@ bench:
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; \
 	done
 
-# The top is synthesized against the slice's views. CI takes those of the slice with its tree, so that it need
-# not route the slice.
+# The top is synthesized against the slice's views. CI takes those of the placed slice, so that it need not build
+# the slice's tree or route it.
 early:
-	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=4_cts slice-place top-synth
+	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=3_place slice-place top-synth
 	signoff run signoff/rsch_slice.toml --early build/rsch_slice/results/3_3_place_gp.odb
 	signoff run signoff/rsch_top.toml --early build/rsch_top/results/1_2_yosys.v
 
@@ -31,11 +31,32 @@ include $(wildcard flow/checks.mk)
 include $(wildcard tb/scan/scan.mk)
 include $(wildcard model/murphi/model.mk)
 
+# HAND-OFF VIEWS
+# What chip integration takes: each level's GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, the
+# sensor's views, and the flat timing and slice budget reports.
+HANDOFF := build/handoff
+LEVEL_VIEWS = 6_final.gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib 6_final.v 6_final.spef 6_final.sdc
+
+.PHONY: handoff
+handoff: slice-abstract top-views
+	rm -rf $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for view in $(call LEVEL_VIEWS,$$level); do \
+	    cp build/$$level/results/$$view $(HANDOFF)/$$level/ || exit 1; \
+	  done; \
+	done
+	mkdir -p $(HANDOFF)/tv_sensor $(HANDOFF)/reports
+	cp views/tv_sensor.lef views/tv_sensor_ss.lib views/tv_sensor_tt.lib views/tv_sensor_ff.lib views/tv_sensor.cdl \
+	  views/tv_sensor.sv $(HANDOFF)/tv_sensor/
+	cp -r build/checks/flat_timing build/checks/budgets $(HANDOFF)/reports/
+
 # SIGN-OFF
-# Both levels to GDS, the sign-off command at each, then the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed.
-SIGNOFF_CHECKS := xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top flat-timing \
-  check-budgets check-targets
+# Both levels to GDS, the sign-off command at each, the project's own checks with the damaged inputs that each
+# must reject, and the hand-off views. Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_STEPS := xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top flat-timing \
+  check-budgets check-targets xcheck-bad check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad \
+  flat-timing-bad check-budgets-bad check-targets-bad handoff
 
 .PHONY: signoff
 signoff:
@@ -44,8 +65,8 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"

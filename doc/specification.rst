@@ -1069,9 +1069,11 @@ data registers that load only with a transfer (flit, link and port output regist
 platform excludes scan flip-flops (``SDF*``) and clock gates (``ICG*``) by default, and our flow lifts those two
 exclusions because full scan and clock gating need them.
 
-Scan is full. All flip-flops except the first stage of each synchronizer are on a chain. Chains stay inside one
-clock domain and are balanced within it. In ``shift`` both clock ports carry the 100 MHz scan clock,
-``scan_en`` is high and ``test_mode`` hands each reset to its port.
+Scan is full. Every flip-flop is on a chain except the first stage of each synchronizer and the three flops of
+each reset synchronizer, which keep their asynchronous clear because no scan flop of the library has one.
+``test_mode`` bypasses the reset synchronizers, so the chains control every reset. Chains stay inside one clock
+domain and are balanced within it. In ``shift`` both clock ports carry the 100 MHz scan clock, ``scan_en`` is
+high and ``test_mode`` hands each reset to its port.
 
 .. list-table::
    :header-rows: 1
@@ -1082,13 +1084,23 @@ clock domain and are balanced within it. In ``shift`` both clock ports carry the
      - Assignment
    * - ``rsch_slice``
      - 4
-     - chains 0 to 2 on ``core_clk``, chain 3 on ``ring_clk``
+     - chains 0 to 2 on ``core_clk`` (1,317 flops each), chain 3 on ``ring_clk`` (185 flops)
    * - ``rsch_top``
      - 16
      - chain 4s + c carries chain c of slice s and a share of the top's own flip-flops of the same domain, so
        chains 3, 7, 11 and 15 are on ``ring_clk``
 
-The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unused. The flow stitches the chains.
+The RTL ties ``scan_out`` to zero and leaves ``scan_in`` unused. The flow inserts scan in three steps, each a
+script that finds its objects by query:
+
+- Before placement, each plain flop is rebuilt as the SDFH scan flop of the same size and threshold under its
+  own name, with its scan enable on ``scan_en`` (``scan_swap.tcl``). SDFH has only an inverted output, so every
+  stage of a chain inverts.
+- After global placement, each domain's flops are stitched in bands across the die and split into equal
+  chains, with a buffer at each scan port (``scan_stitch.tcl``).
+- After the clock tree, each chain is stitched again with the flops of one leaf clock net kept together
+  (``scan_reorder.tcl``). Stitched by location alone, neighbouring flops on different leaves took 3,437 hold
+  violations on the scan inputs, against 586 this way (slice-cts-2).
 
 Power
 -----
@@ -1456,19 +1468,50 @@ not proved.
 Other checks
 ~~~~~~~~~~~~
 
-Run in CI now:
+These are the project's own checks, for what the sign-off command does not measure. Each has a target that
+must fail on a damaged input kept in ``tests/cases/``.
 
-- A short four-state simulation (Icarus, ``make xcheck``) in which no control output is unknown from the fourth
-  core edge of reset on, through initialization and after it, with the inputs idle.
-- The floorplan targets of the placed slice and top: utilization, keep-out, pin edges, macro orientation and
-  facing, channels and routing layers (``flow/check_floorplan.py``).
-- The supplies of the placed slice: every supply net in one piece over its macros and taps, and every cell's
-  supply pins on a supply net (``flow/scripts/check_supplies.tcl``).
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
 
-Not written yet:
+   * - Target
+     - What must hold
+     - Run
+   * - ``make xcheck``
+     - No control output is unknown from the fourth core edge of reset on, through initialization and after
+       it, with the inputs idle (Icarus, four-state)
+     - CI; ``make xcheck-bad``
+   * - ``make check-floorplan``
+     - Placed slice: utilization, pin edge, macro places and facing, supply pins, routing layers, and every
+       scan chain traced from port to port within one clock, balanced, with every flop but the synchronizer
+       stages on one
+     - CI; ``make check-floorplan-cut-chain``
+   * - ``make check-floorplan-top``
+     - Placed top: slice orientations, pin edges, channels, the sensor's place, keep-out and blockage, chains
+     - ``make check-floorplan-moved-sensor``
+   * - ``make check-supplies``
+     - Every supply net in one piece over its macros and taps, every cell's supply pins on a supply net
+     - CI
+   * - ``make scan-shift-slice``, ``make scan-shift-top``
+     - Two patterns shifted through every chain of the final netlist (Icarus, the scan cone only), each bit
+       out equal to the bit in, delayed by the chain's length and inverted by its parity
+     - ``make scan-shift-bad``
+   * - ``make flat-timing``
+     - Setup and hold met in both modes at SS and FF on the top's and the slices' final netlists with each
+       instance's extracted parasitics, every loaded net annotated
+     - ``make flat-timing-bad``
+   * - ``make check-budgets``
+     - In the flat design, every pin of each of the four slices within the slice's port budgets
+     - ``make check-budgets-bad``
+   * - ``make check-targets``
+     - Final databases: SLVT share, utilization, outlines, channels, the sensor's place, keep-out and blockage;
+       skew and insertion delay are reported
+     - ``make check-targets-bad``
 
-- A scan shift simulation through all chains of both levels, and the scan targets of the placed design.
-- Flat timing across both levels with extracted parasitics, at SS and FF, in both modes.
+In ``shift``, flat timing leaves ``scan_en`` free instead of holding it high, because OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1. Function and shift paths are then both timed at the
+scan clock's 10 ns.
 
 Sign-off
 ~~~~~~~~

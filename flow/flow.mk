@@ -91,13 +91,16 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
 
 # TIMING VIEWS
 # Each corner's view is written in a session of its own, since a second corner loaded beside it takes the first
-# one's clock arcs. The top is built against the routed slice. CI places the top against the views of the slice
-# with its tree (SLICE_VIEW_STAGE=4_cts), which are about 40 ps late in clock latency.
+# one's clock arcs. The top is built against the routed slice. CI synthesizes the top against the views of the
+# placed slice (SLICE_VIEW_STAGE=3_place), which carry no clock tree.
 SLICE_VIEW_STAGE ?= 6_final
 timing_view = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=$(2) \
   VIEW_STAGE=$(SLICE_VIEW_STAGE) RUN_LOG_NAME_STEM=timing_view_$(2)
 
-$(SLICE_RESULTS)/rsch_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb flow/scripts/timing_view.tcl
+# The final database comes with the GDS.
+SLICE_VIEW_SOURCE := $(SLICE_RESULTS)/$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),6_final.gds,$(SLICE_VIEW_STAGE).odb)
+
+$(SLICE_RESULTS)/rsch_slice.lef: $(SLICE_VIEW_SOURCE) flow/scripts/timing_view.tcl
 	$(call timing_view,rsch_slice,slow)
 	$(call timing_view,rsch_slice,fast)
 	$(call timing_view,rsch_slice,typical)

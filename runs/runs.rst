@@ -89,6 +89,36 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not run
      - not taken
      - 122ae4c
+   * - slice-cts-2a
+     - rsch_slice
+     - clock tree with scan, stopped in hold repair
+     - not reached
+     - not reached
+     - -33.7, 3,437 endpoints
+     - not run
+     - not run
+     - not taken
+     - 50fdca1 without scan_reorder.tcl
+   * - slice-cts-2
+     - rsch_slice
+     - clock tree with scan
+     - +0.4
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 4,169, 58%
+     - 50fdca1
+   * - slice-grt-2
+     - rsch_slice
+     - global route with scan
+     - +3.0
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 4,220, 59%
+     - 50fdca1
 
 Records:
 
@@ -97,3 +127,5 @@ Records:
 - ``2026-12-20-yosys-merge.rst``: the flow-table write merge that Yosys read wrong
 - ``2026-12-20-supplies.rst``: port buffers left off the supply nets at placement
 - ``2026-12-20-mutants.rst``: the first mutant runs and their survivors
+- ``2026-12-20-slice-scan.rst``: scan in the slice, and chains restitched by clock leaf after the tree
+- ``2026-12-20-coverage.rst``: line and branch coverage at both levels, and the branches left
