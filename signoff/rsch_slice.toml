@@ -101,6 +101,17 @@ name = ["ring_*"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Chains 0 to 2 shift on core_clk and take its link budget; chain 3 shifts on ring_clk and takes the ring's.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_in[3]", "scan_out[3]"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # Static inputs: the tie cells and test pins sit beside the slice at the top.
 [[timing.port]]
 name = ["slice_id*", "scan_en", "test_mode"]
