@@ -12,10 +12,10 @@ SLICE_DATABASE ?= build/rsch_slice/results/6_final.odb
 SLICE_SYNTH_DATABASE ?= build/rsch_slice/results/1_synth.odb
 TOP_NETLIST ?= $(SIGNOFF_OUT)/rsch_top/layout/final.v
 SLICE_NETLIST ?= $(SIGNOFF_OUT)/rsch_slice/layout/final.v
-TOP_SPEF_slow ?= $(SIGNOFF_OUT)/rsch_top/parasitics/slow.spef
-TOP_SPEF_fast ?= $(SIGNOFF_OUT)/rsch_top/parasitics/fast.spef
-SLICE_SPEF_slow ?= $(SIGNOFF_OUT)/rsch_slice/parasitics/slow.spef
-SLICE_SPEF_fast ?= $(SIGNOFF_OUT)/rsch_slice/parasitics/fast.spef
+TOP_SPEF_slow ?= $(SIGNOFF_OUT)/rsch_top/parasitics/SS.spef
+TOP_SPEF_fast ?= $(SIGNOFF_OUT)/rsch_top/parasitics/FF.spef
+SLICE_SPEF_slow ?= $(SIGNOFF_OUT)/rsch_slice/parasitics/SS.spef
+SLICE_SPEF_fast ?= $(SIGNOFF_OUT)/rsch_slice/parasitics/FF.spef
 SLICE_VIEW_slow ?= build/rsch_slice/results/rsch_slice_slow.lib
 
 PARASITICS ?= extracted
