@@ -1066,8 +1066,9 @@ run at either level.
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
 ``scan_en``. We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
 data registers that load only with a transfer (flit, link and port output registers). The
-platform excludes scan flip-flops (``SDF*``) and clock gates (``ICG*``) by default, and our flow lifts those two
-exclusions because full scan and clock gating need them.
+platform bars scan flip-flops (``SDF*``) and clock gates (``ICG*``) from synthesis and repair, and we keep that
+bar. The clock gates come from the wrapper and the scan flops from the flow's own scan step, so no repair step
+resizes either.
 
 Scan is full. Every flip-flop is on a chain except the first stage of each synchronizer and the three flops of
 each reset synchronizer, which keep their asynchronous clear because no scan flop of the library has one.

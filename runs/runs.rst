@@ -119,6 +119,16 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not run
      - 4,220, 59%
      - 50fdca1
+   * - slice-final-1
+     - rsch_slice
+     - GDS, sign-off OPEN
+     - -15.3
+     - -15.3
+     - +1.8
+     - 0
+     - 0 router, DRC passed
+     - 3,058 cells, 59%
+     - 50fdca1
 
 Records:
 
@@ -129,3 +139,4 @@ Records:
 - ``2026-12-20-mutants.rst``: the first mutant runs and their survivors
 - ``2026-12-20-slice-scan.rst``: scan in the slice, and chains restitched by clock leaf after the tree
 - ``2026-12-20-coverage.rst``: line and branch coverage at both levels, and the branches left
+- ``2026-12-20-slice-final.rst``: the slice to GDS and its first sign-off
