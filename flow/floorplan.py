@@ -26,6 +26,9 @@ BANK_GAP = 20.0  # lookup logic between the two flow-table banks
 ROUTER_STRIP = 12.0  # least room beside a bank for the router of the south slice whose pins it faces
 SENSOR_OFFSET = 20.0  # upper limit from the outline centre to the sensor's centre
 SENSOR_KEEPOUT = 6.0
+MACRO_HALO = 2.0  # rows cut around each macro
+TOP_GROWTH = 1.35  # top cell area after scan, the tree and hold repair over synthesis (4,592 to 6,069 um2)
+SPINE_UTILIZATION = 0.65  # of the spine's rows, which hold all of the top's cells
 
 
 def on_grid(value, step, rounding=math.ceil):
@@ -130,8 +133,8 @@ def plan_top(args):
     slice_width, slice_height = master_size(block, slices["u_slice0"].getMaster())
     bank_width, bank_height = master_size(block, banks[0].getMaster())
     sensor_width, sensor_height = master_size(block, sensors[0].getMaster())
-    channel = on_grid(CHANNEL_WIDTH, ROW_HEIGHT, math.floor)
-    height = round(2 * slice_height + channel, 3)
+    # The core is a whole number of rows, the tallest whose channel stays within the limit.
+    height = on_grid(2 * slice_height + CHANNEL_WIDTH, ROW_HEIGHT, math.floor)
     bottom = CORE_MARGIN
     top = CORE_MARGIN + height
     centre_y = CORE_MARGIN + height / 2
@@ -149,10 +152,23 @@ def plan_top(args):
         bank_gap = sensor_width + 2 * SENSOR_KEEPOUT
 
     # The spine takes the width that the aspect ratio leaves between the slices, unless the banks with a router
-    # strip beside each need more. The north routers lie beside the sensor, above the banks.
+    # strip beside each need more, or the top's cells need more rows. The north routers lie beside the sensor,
+    # above the banks. The channels hold no rows, so every cell of the top stands in the spine, beside the banks
+    # and outside the sensor's keep-out and the macros' halos.
     die_height = height + 2 * CORE_MARGIN
     spine = on_grid(TOP_ASPECT * die_height - 2 * CORE_MARGIN - 2 * slice_width, SITE_WIDTH)
     spine = max(spine, on_grid(2 * bank_width + bank_gap + 2 * ROUTER_STRIP, SITE_WIDTH))
+    cell_area = sum(
+        inst.getMaster().getWidth() * inst.getMaster().getHeight() / block.getDbUnitsPerMicron() ** 2
+        for inst in block.getInsts()
+        if not inst.getMaster().isBlock()
+    )
+    blocked = (
+        2 * (bank_width + 2 * MACRO_HALO) * (bank_height + MACRO_HALO)
+        + (sensor_width + 2 * SENSOR_KEEPOUT) * (sensor_height + 2 * SENSOR_KEEPOUT)
+        + 2 * MACRO_HALO * height
+    )
+    spine = max(spine, on_grid((cell_area * TOP_GROWTH / SPINE_UTILIZATION + blocked) / height, SITE_WIDTH))
     width = round(2 * slice_width + spine, 3)
     left = CORE_MARGIN
     right = CORE_MARGIN + width
@@ -162,6 +178,7 @@ def plan_top(args):
     # stands on a multiple of the M4 pitch, which keeps its pins on the tracks in every orientation.
     north = on_grid(top - slice_height, PIN_TRACK, math.floor)
     south = on_grid(bottom, PIN_TRACK)
+    channel = round(north - south - slice_height, 3)
     placements = [
         ("u_slice0", left, north, "R0"),
         ("u_slice1", right - slice_width, north, "MY"),
@@ -184,6 +201,7 @@ def plan_top(args):
         height,
         {
             "level": "rsch_top",
+            "cell_area_um2": round(cell_area, 1),
             "spine_um": spine,
             "channel_um": channel,
             "sensor_raise_um": raise_by,

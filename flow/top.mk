@@ -1,27 +1,80 @@
 # TOP
+# The top reads the slice's views from SLICE_VIEWS, by default the slice's own results. A copy kept elsewhere can
+# be named there (SLICE_VIEWS=DIR make top-route) while the slice is rebuilt; it has no rule here, so make takes it
+# as it stands. The ORFS configuration gets the folder as SLICE_RESULTS.
+SLICE_VIEWS ?= $(SLICE_RESULTS)
+top_orfs = $(call orfs,rsch_top) SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
+
+.PHONY: top-cts top-grt top-route top-final top-views top-routed-report top-bumps
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
+top-views: $(TOP_RESULTS)/rsch_top.lef
+top-routed-report: runs/rsch_top_routed.png
+
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) designs/rsch_top.json
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) views/tv_sensor.lef $(SLICE_RESULTS)/rsch_slice.lef \
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) views/tv_sensor.lef $(SLICE_VIEWS)/rsch_slice.lef \
     build/rsch_top/macros/fakeram_256x128.lib
-	$(call orfs,rsch_top) clean_synth
-	$(call orfs,rsch_top) synth
+	$(top_orfs) clean_synth
+	$(top_orfs) synth
 
 $(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
 	$(OPENROAD_PYTHON) flow/floorplan.py top --odb $< --out $(TOP_BUILD)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.mk flow/scripts/top_pins.tcl flow/scripts/pin_placement.tcl \
-    flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_supply_pins.tcl
-	$(call orfs,rsch_top) clean_floorplan
-	$(call orfs,rsch_top) floorplan
+    flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_supply_pins.tcl flow/scripts/scan_swap.tcl
+	$(top_orfs) clean_floorplan
+	$(top_orfs) floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
-	$(call orfs,rsch_top) $@
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+	$(top_orfs) clean_place
+	$(top_orfs) $@
 
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(top_orfs) $@
+
+# CLOCK TREE
+TOP_CTS_SCRIPTS := flow/scripts/top_cts_clocks.tcl flow/scripts/top_cts_post.tcl
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
+	$(top_orfs) clean_cts
+	$(top_orfs) cts
+
+# ROUTING
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_grt.tcl
+	$(top_orfs) clean_route
+	$(top_orfs) $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(top_orfs) $@
+
+# The final report reads the parasitics once for each corner and needs resistance on M8 and M9 for its drop
+# analysis (top_final_rc.tcl).
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/scripts/top_final_rc.tcl
+	$(top_orfs) clean_finish
+	$(top_orfs) finish
+
+# HAND-OFF VIEWS
+# Abstract and one Liberty view a corner of the routed top, each corner in a session of its own.
+$(TOP_RESULTS)/rsch_top.lef: $(TOP_RESULTS)/6_final.gds flow/scripts/timing_view.tcl
+	$(call timing_view,rsch_top,slow) VIEW_STAGE=6_final SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
+	$(call timing_view,rsch_top,fast) VIEW_STAGE=6_final SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
+	$(call timing_view,rsch_top,typical) VIEW_STAGE=6_final SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
+
+# PICTURES
 runs/rsch_top_placed.png: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl flow/shrink_png.py
-	$(call report_placed,rsch_top,3_3_place_gp,3)
+	$(call report_placed,rsch_top,3_3_place_gp,3) SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
 	python3 flow/shrink_png.py --downsample 3 $(TOP_BUILD)/3_3_place_gp.png $@
 
+runs/rsch_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/scripts/top_routed_image.tcl flow/shrink_png.py
+	$(top_orfs) run RUN_SCRIPT=$(abspath flow/scripts/top_routed_image.tcl) REPORT_IMAGE=$(TOP_BUILD)/6_final.png \
+	  REPORT_OVERSAMPLE=3 RUN_LOG_NAME_STEM=routed_image
+	python3 flow/shrink_png.py --downsample 3 $(TOP_BUILD)/6_final.png $@
 
+# FLOORPLAN CHECKS
 check-floorplan-top: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(OPENROAD_PYTHON) flow/check_floorplan.py rsch_top $<
 
@@ -29,3 +82,10 @@ check-floorplan-top: $(TOP_RESULTS)/3_3_place_gp.odb
 check-floorplan-moved-sensor: $(TOP_RESULTS)/3_3_place_gp.odb tests/cases/sensor_moved.tcl
 	PLACED_ODB=$< MOVED_DEF=$(TOP_BUILD)/sensor_moved.def openroad -no_splash -exit tests/cases/sensor_moved.tcl
 	! $(OPENROAD_PYTHON) flow/check_floorplan.py rsch_top $(TOP_BUILD)/sensor_moved.def --libraries $<
+
+# BUMPS
+# Feed points of the supply mesh for the drop analysis at sign-off, as the [power] sources of its configuration.
+top-bumps: $(TOP_BUILD)/bumps.toml
+
+$(TOP_BUILD)/bumps.toml: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/top_bumps.tcl
+	BUMPS_STAGE=$< BUMPS_FILE=$@ openroad -no_splash -exit flow/scripts/top_bumps.tcl

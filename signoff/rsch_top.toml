@@ -1,10 +1,57 @@
 include = "signoff/rsch_top.limits.toml"
 design = "designs/rsch_top.json"
 
+# The database that layout and timing read: the final one unless a stage is named (-D stage=4_cts).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/rsch_top/results/1_2_yosys.v"
-odb = "build/rsch_top/results/6_final.odb"
+odb = "build/rsch_top/results/$stage.odb"
 gds = "build/rsch_top/results/6_final.gds"
+
+# SUPPLY BUMPS
+# The digital bumps stand on a 40 um grid, VDD and VSS in a checkerboard, and feed the M8/M9 mesh at points on
+# their own net's M9 straps under each 16 um pad. The sensor's rail has two bumps of its own on its M9 straps.
+[power]
+# Written by flow/scripts/top_bumps.tcl from 2_floorplan.odb, a line for each bump
+sources.VDD = [
+  ["M9", 38.681, 14.730], ["M9", 38.681, 18.730], ["M9", 38.681, 22.730], ["M9", 38.681, 26.730], ["M9", 30.080, 14.730], ["M9", 30.080, 18.730], ["M9", 30.080, 22.730], ["M9", 30.080, 26.730],
+  ["M9", 111.080, 14.730], ["M9", 111.080, 18.730], ["M9", 111.080, 22.730], ["M9", 111.080, 26.730],
+  ["M9", 192.080, 14.730], ["M9", 192.080, 18.730], ["M9", 192.080, 22.730], ["M9", 192.080, 26.730],
+  ["M9", 273.080, 14.730], ["M9", 273.080, 18.730], ["M9", 273.080, 22.730], ["M9", 273.080, 26.730], ["M9", 264.180, 14.730], ["M9", 264.180, 18.730], ["M9", 264.180, 22.730], ["M9", 264.180, 26.730],
+  ["M9", 75.080, 54.730], ["M9", 75.080, 58.730], ["M9", 75.080, 62.730], ["M9", 75.080, 66.730], ["M9", 66.080, 54.730], ["M9", 66.080, 58.730], ["M9", 66.080, 62.730], ["M9", 66.080, 66.730],
+  ["M9", 156.080, 54.730], ["M9", 156.080, 58.730], ["M9", 156.080, 62.730], ["M9", 156.080, 66.730], ["M9", 147.080, 54.730], ["M9", 147.080, 58.730], ["M9", 147.080, 62.730], ["M9", 147.080, 66.730],
+  ["M9", 237.080, 54.730], ["M9", 237.080, 58.730], ["M9", 237.080, 62.730], ["M9", 237.080, 66.730], ["M9", 228.080, 54.730], ["M9", 228.080, 58.730], ["M9", 228.080, 62.730], ["M9", 228.080, 66.730],
+  ["M9", 38.681, 94.730], ["M9", 38.681, 98.730], ["M9", 38.681, 102.730], ["M9", 38.681, 106.730], ["M9", 30.080, 94.730], ["M9", 30.080, 98.730], ["M9", 30.080, 102.730], ["M9", 30.080, 106.730],
+  ["M9", 111.080, 94.730], ["M9", 111.080, 98.730], ["M9", 111.080, 102.730], ["M9", 111.080, 106.730],
+  ["M9", 192.080, 94.730], ["M9", 192.080, 98.730], ["M9", 192.080, 102.730], ["M9", 192.080, 106.730],
+  ["M9", 273.080, 94.730], ["M9", 273.080, 98.730], ["M9", 273.080, 102.730], ["M9", 273.080, 106.730], ["M9", 264.180, 94.730], ["M9", 264.180, 98.730], ["M9", 264.180, 102.730], ["M9", 264.180, 106.730],
+  ["M9", 75.080, 134.730], ["M9", 75.080, 138.730], ["M9", 75.080, 142.730], ["M9", 75.080, 146.730], ["M9", 66.080, 134.730], ["M9", 66.080, 138.730], ["M9", 66.080, 142.730], ["M9", 66.080, 146.730],
+  ["M9", 156.080, 134.730], ["M9", 156.080, 138.730], ["M9", 156.080, 142.730], ["M9", 156.080, 146.730], ["M9", 147.080, 134.730], ["M9", 147.080, 138.730], ["M9", 147.080, 142.730], ["M9", 147.080, 146.730],
+  ["M9", 237.080, 134.730], ["M9", 237.080, 138.730], ["M9", 237.080, 142.730], ["M9", 237.080, 146.730], ["M9", 228.080, 134.730], ["M9", 228.080, 138.730], ["M9", 228.080, 142.730], ["M9", 228.080, 146.730],
+]
+sources.VSS = [
+  ["M9", 70.580, 14.730], ["M9", 70.580, 18.730], ["M9", 70.580, 22.730], ["M9", 70.580, 26.730],
+  ["M9", 151.580, 14.730], ["M9", 151.580, 18.730], ["M9", 151.580, 22.730], ["M9", 151.580, 26.730],
+  ["M9", 232.580, 14.730], ["M9", 232.580, 18.730], ["M9", 232.580, 22.730], ["M9", 232.580, 26.730], ["M9", 223.930, 14.730], ["M9", 223.930, 18.730], ["M9", 223.930, 22.730], ["M9", 223.930, 26.730],
+  ["M9", 34.580, 54.730], ["M9", 34.580, 58.730], ["M9", 34.580, 62.730], ["M9", 34.580, 66.730], ["M9", 25.580, 54.730], ["M9", 25.580, 58.730], ["M9", 25.580, 62.730], ["M9", 25.580, 66.730],
+  ["M9", 115.580, 54.730], ["M9", 115.580, 58.730], ["M9", 115.580, 62.730], ["M9", 115.580, 66.730], ["M9", 106.580, 54.730], ["M9", 106.580, 58.730], ["M9", 106.580, 62.730], ["M9", 106.580, 66.730],
+  ["M9", 196.580, 54.730], ["M9", 196.580, 58.730], ["M9", 196.580, 62.730], ["M9", 196.580, 66.730], ["M9", 187.580, 54.730], ["M9", 187.580, 58.730], ["M9", 187.580, 62.730], ["M9", 187.580, 66.730],
+  ["M9", 277.580, 54.730], ["M9", 277.580, 58.730], ["M9", 277.580, 62.730], ["M9", 277.580, 66.730], ["M9", 268.580, 54.730], ["M9", 268.580, 58.730], ["M9", 268.580, 62.730], ["M9", 268.580, 66.730],
+  ["M9", 70.580, 94.730], ["M9", 70.580, 98.730], ["M9", 70.580, 102.730], ["M9", 70.580, 106.730],
+  ["M9", 232.580, 94.730], ["M9", 232.580, 98.730], ["M9", 232.580, 102.730], ["M9", 232.580, 106.730], ["M9", 223.930, 94.730], ["M9", 223.930, 98.730], ["M9", 223.930, 102.730], ["M9", 223.930, 106.730],
+  ["M9", 34.580, 134.730], ["M9", 34.580, 138.730], ["M9", 34.580, 142.730], ["M9", 34.580, 146.730], ["M9", 25.580, 134.730], ["M9", 25.580, 138.730], ["M9", 25.580, 142.730], ["M9", 25.580, 146.730],
+  ["M9", 115.580, 134.730], ["M9", 115.580, 138.730], ["M9", 115.580, 142.730], ["M9", 115.580, 146.730], ["M9", 106.580, 134.730], ["M9", 106.580, 138.730], ["M9", 106.580, 142.730], ["M9", 106.580, 146.730],
+  ["M9", 196.580, 134.730], ["M9", 196.580, 138.730], ["M9", 196.580, 142.730], ["M9", 196.580, 146.730], ["M9", 187.580, 134.730], ["M9", 187.580, 138.730], ["M9", 187.580, 142.730], ["M9", 187.580, 146.730],
+  ["M9", 277.580, 134.730], ["M9", 277.580, 138.730], ["M9", 277.580, 142.730], ["M9", 277.580, 146.730], ["M9", 268.580, 134.730], ["M9", 268.580, 138.730], ["M9", 268.580, 142.730], ["M9", 268.580, 146.730],
+]
+sources.VDDA = [
+  ["M9", 143.320, 96.929], ["M9", 143.320, 99.326], ["M9", 143.320, 101.724], ["M9", 143.320, 104.121],
+]
+sources.VSSA = [
+  ["M9", 158.320, 96.980], ["M9", 158.320, 99.480], ["M9", 158.320, 101.980], ["M9", 158.320, 104.480],
+]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -34,6 +81,67 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["rel_data[23]", "rel_data[24]", "rel_data[25]", "rel_data[26]", "rel_data[27]", "rel_data[28]",
+  "rel_data[29]", "rel_data[30]", "rel_data[31]", "rel_data[32]", "rel_data[33]", "rel_data[34]", "rel_data[35]",
+  "rel_data[36]", "rel_data[37]", "rel_data[38]", "rel_data[39]", "rel_data[40]", "rel_data[41]", "rel_data[42]",
+  "rel_data[43]", "rel_data[44]", "rel_data[45]", "rel_data[46]", "rel_data[47]", "rel_data[48]", "rel_data[49]",
+  "rel_data[50]", "rel_data[51]", "rel_data[52]", "rel_data[53]", "rel_data[54]", "rel_data[55]", "rel_data[56]",
+  "rel_data[57]", "rel_data[58]", "rel_data[59]", "rel_data[60]", "rel_data[61]", "rel_data[62]", "rel_data[63]"]
+reason = "reserved bits of a release word, driven to zero as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["cmp_data[21]", "cmp_data[22]", "cmp_data[23]", "cmp_data[24]", "cmp_data[25]", "cmp_data[26]",
+  "cmp_data[27]", "cmp_data[28]", "cmp_data[29]", "cmp_data[30]", "cmp_data[31]", "cmp_data[32]", "cmp_data[33]",
+  "cmp_data[34]", "cmp_data[35]", "cmp_data[36]", "cmp_data[37]", "cmp_data[38]", "cmp_data[39]", "cmp_data[40]",
+  "cmp_data[41]", "cmp_data[42]", "cmp_data[43]", "cmp_data[44]", "cmp_data[45]", "cmp_data[46]", "cmp_data[47]"]
+reason = "reserved bits of a completion word, which the interface lets the cores fill freely"
+
+# CLOCK CROSSINGS
+# The top registers' node reaches core-domain state by the same four-phase handshake as a slice's node.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.initialized", "u_registers.u_bridge.ack", "u_registers.u_bridge.req"]
+reason = "handshake flags and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_node.request_write", "u_registers.u_node.request_node", "u_registers.u_node.request_address",
+  "u_registers.u_node.request_data"]
+to = ["u_registers.u_bridge.access_write", "u_registers.u_bridge.access_node", "u_registers.u_bridge.access_address",
+  "u_registers.u_bridge.access_data"]
+reason = "request fields stay stable while the request is high, and are taken on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_bridge.result_error", "u_registers.u_bridge.result_data"]
+to = ["u_registers.u_bridge.done_error", "u_registers.u_bridge.done_data"]
+reason = "result fields stay stable while the acknowledge is high, and are taken once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the three-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the three-flop reset synchronizer of ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_slice*.core_rst_n", "u_slice*.ring_rst_n"]
+modes = ["func"]
+reason = "each slice synchronizes both resets in its own domains, which the slice's own crossings check covers"
 
 [[mode]]
 name = "func"

@@ -26,7 +26,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PROJECT_DIR)/
   $(SLICE_RESULTS)/rsch_slice.lef
 export ADDITIONAL_LIBS = $(WORK_HOME)/macros/fakeram_256x128.lib $(PROJECT_DIR)/views/tv_sensor_ss.lib \
   $(SLICE_RESULTS)/rsch_slice_slow.lib
-export GDS_ALLOW_EMPTY = fake.*|tv_sensor
+# The slice's layout is merged once the folder holds its routed GDS, and stands as an empty cell until then.
+SLICE_GDS := $(wildcard $(SLICE_RESULTS)/6_final.gds)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*|tv_sensor$(if $(SLICE_GDS),,|rsch_slice)
 
 # CORNERS
 export CORNER = WC
@@ -55,11 +58,32 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_supply_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
+# Global placement leaves some port buffers and their repair buffers inside the blocked channels, up to 32 um from
+# the spine, beyond the detailed placer's default reach of 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {110 40}
+
+# CLOCK TREE
+# Port budgets count from the built tree's mean arrival, so timing repair waits for top_cts_post.tcl, which reads
+# the constraints again. The flow no longer knows SDC_FILE at that stage, hence a name of our own.
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_clocks.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# With BUFx24 alone the builder's tree reached 427 ps at the slow corner, 414 with BUFx12.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# Signals run on M2 to M7, and M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
+
+# FINISHING
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
   }
 }
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set channels {}
 foreach side {west east} {
   set column {}
   foreach inst $slices {
@@ -43,8 +44,42 @@ foreach side {west east} {
   }
   lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column] lower upper
   if {$side eq "west"} {
-    odb::dbBlockage_create $block [$die xMin] [$lower yMax] [$upper xMax] [$upper yMin]
+    set channel [list [$die xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
   } else {
-    odb::dbBlockage_create $block [$upper xMin] [$lower yMax] [$die xMax] [$upper yMin]
+    set channel [list [$upper xMin] [$lower yMax] [$die xMax] [$upper yMin]]
+  }
+  odb::dbBlockage_create $block {*}$channel
+  lappend channels $channel
+}
+
+# The rows in the channels go too, or the tap step fills them with taps and end caps that the blockage then leaves
+# outside any legal row. Each row that crosses a channel keeps the part on the spine side.
+foreach channel $channels {
+  lassign $channel channel_left channel_bottom channel_right channel_top
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $channel_bottom || [$box yMax] > $channel_top} {
+      continue
+    }
+    if {[$box xMax] <= $channel_left || [$box xMin] >= $channel_right} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set left [$box xMin]
+    set right [$box xMax]
+    odb::dbRow_destroy $row
+    if {$channel_left > $left} {
+      set sites [expr {($channel_left - $left) / $site_width}]
+      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $sites $site_width
+    }
+    if {$channel_right < $right} {
+      set start [expr {$left + (($channel_right - $left + $site_width - 1) / $site_width) * $site_width}]
+      set sites [expr {($right - $start) / $site_width}]
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $sites $site_width
+    }
   }
 }

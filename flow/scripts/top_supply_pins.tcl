@@ -9,7 +9,7 @@ foreach name {VDDA VSSA} {
   set bpin [odb::dbBPin_create $bterm]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
         odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
       }
     }

@@ -114,8 +114,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer in their own domain. Each port is
 # timed from its own clock's edge, one core_clk period bounds every path from it, and release needs no hold check.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# The edge is the port's own, not the registers' mean arrival: a reference pin's latency would count against the
+# bound, which ignores clock latency (in shift mode test_mode passes the port straight to rel_valid and evt_ready).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set reset_ports [get_ports {core_rst_n ring_rst_n}]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

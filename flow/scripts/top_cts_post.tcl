@@ -1,0 +1,338 @@
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# MEMORY CLOCK PINS
+# Each bank gets a copy of the leaf buffer that clocks its nearest register, driven from the net one level above
+# that leaf, as in the slice.
+foreach entry $::memory_clock_pins {
+  lassign $entry name mterm registers
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm $mterm] getAvgXY] found x y
+  set best {}
+  foreach register $registers {
+    lassign [[$block findInst $register] getLocation] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $register]
+    }
+  }
+  set leaf [[[[[$block findInst [lindex $best 1]] findITerm CLK] getNet] getFirstOutput] getInst]
+  set trunk [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+  set trunk_net [[$trunk findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "${name}_clock_buffer"]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $mterm] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "memory clocks: $name on a copy of [$leaf getName] from [$trunk_net getName]"
+}
+
+# CONSTRAINTS WITH THE TREE
+read_sdc $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+
+# UNGATED REGISTER TREE
+# The builder keeps the clock gates on a macro tree of their own and meets their subtrees with a chain of delay
+# buffers ahead of the ungated registers' tree. It overshoots: the ungated registers, which hold most of the port
+# paths, came 20 to 60 ps after the mean of all registers. Buffers of that chain go, the last one first, while the
+# ungated registers stay more than 15 ps late.
+proc gated_sink {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc ungated_lateness {corner} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    if {![gated_sink [sta::sta_to_db_pin $pin]]} {
+      set sum [expr {$sum + [dict get $corners $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count - [dict get $means $corner]}]
+}
+
+set register_root [lindex [get_cells -quiet clkbuf_regs_*_core_clk] 0]
+if {$register_root eq ""} {
+  error "ungated tree: no root buffer of the register tree"
+}
+set register_root [sta::sta_to_db_inst $register_root]
+while {1} {
+  set lateness [ungated_lateness slow]
+  set input [$register_root findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  puts [format "ungated tree: ungated registers %+.1f ps from the mean" [expr {$lateness * 1e12}]]
+  if {$lateness < 15e-12 || $driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+    break
+  }
+  set chain_buffer [$driver getInst]
+  set upstream [[$chain_buffer findITerm A] getNet]
+  set downstream [$input getNet]
+  puts "ungated tree: [$chain_buffer getName] removed"
+  odb::dbInst_destroy $chain_buffer
+  $input connect $upstream
+  odb::dbNet_destroy $downstream
+  estimate_parasitics -placement
+}
+
+# SLICE CORE CLOCK PINS
+# The slice's view gives the latency from its core_clk pin to its registers as min and max clock tree paths. Each
+# pin gets a branch of two buffers, one at the source net and one at the pin, and the branch's arrival plus the
+# slice's own latency must meet the mean of the top's registers at both corners. A north slice lies about 130 um
+# from the clock port, so its branch from the port itself is later than that target. The top's own trees then
+# move behind a trunk of buffers at the port, and the south slices' branches move to a later net of the tree.
+proc slice_latency {corner} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *rsch_slice* [file tail $file]]} {
+      set handle [open $file]
+      set text [read $handle]
+      close $handle
+      set pin [string range $text [string first {pin("core_clk")} $text] end]
+      set times {}
+      foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {![regexp $pattern $pin -> time]} {
+          error "slice clocks: no $kind in [file tail $file]"
+        }
+        lappend times $time
+      }
+      return [expr {([lindex $times 0] + [lindex $times 1]) / 2 * 1e-12}]
+    }
+  }
+  error "slice clocks: no slice view among the $corner libraries"
+}
+
+# Arrival of the clock's rising edge at a pin, {corner seconds}, midway between early and late. Arrivals exist only
+# once a search has run.
+proc clock_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk]} {
+    return {}
+  }
+  return [dict get $arrivals core_clk]
+}
+
+# The clock port behind a net through buffers only, or nothing where a clock gate or other cell comes first.
+proc ungated_from_port {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# Lateness of each slice's registers against the top's registers, {slice {corner seconds}}.
+proc slice_lateness {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set lateness {}
+  foreach entry $::slice_clock_pins {
+    lassign $entry slice mterm
+    set arrivals [clock_arrival [get_pins $slice/$mterm]]
+    foreach corner {slow fast} {
+      dict set lateness $slice $corner \
+        [expr {[dict get $arrivals $corner] + [slice_latency $corner] - [dict get $means $corner]}]
+    }
+  }
+  return $lateness
+}
+
+proc report_lateness {lateness} {
+  dict for {slice corners} $lateness {
+    puts [format "slice clocks: %s registers %+.1f ps (slow), %+.1f ps (fast) from the top's mean" $slice \
+      [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
+  }
+}
+
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set port [$block findBTerm core_clk]
+set port_net [$port getNet]
+lassign [$port getFirstPinLocation] found port_x port_y
+set sources {}
+foreach entry $::slice_clock_pins {
+  lassign $entry name mterm
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm $mterm] getAvgXY] found x y
+  set previous $port_net
+  foreach part {source pin} place [list [list $port_x $port_y] [list $x $y]] {
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_core_clock_${part}_buffer"]
+    set branch [odb::dbNet_create $block "${name}_core_clock_$part"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    set previous $branch
+    if {$part eq "source"} {
+      dict set sources $name $buffer
+    }
+  }
+  [$inst findITerm $mterm] connect $previous
+}
+estimate_parasitics -placement
+set lateness [slice_lateness]
+report_lateness $lateness
+
+# TOP TRUNK
+# A trunk buffer adds about 29 ps at the slow corner and 17 ps at the fast one. The trunk makes up the latest
+# slice's lateness on the average of both.
+set latest 0.0
+dict for {slice corners} $lateness {
+  set latest [expr {max($latest, ([dict get $corners slow] + [dict get $corners fast]) / 2)}]
+}
+set trunk_length [expr {int(round($latest / 23e-12))}]
+if {$trunk_length > 0} {
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![string match *_core_clock_source_buffer [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  set previous $port_net
+  for {set index 0} {$index < $trunk_length} {incr index} {
+    set buffer [odb::dbInst_create $block $buffer_master "core_clk_trunk_buffer_$index"]
+    set trunk [odb::dbNet_create $block "core_clk_trunk_$index"]
+    $trunk setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $trunk
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+    set previous $trunk
+  }
+  foreach iterm $loads {
+    $iterm connect $previous
+  }
+  puts "slice clocks: trunk of $trunk_length buffers ahead of the top's trees"
+  estimate_parasitics -placement
+  set lateness [slice_lateness]
+  report_lateness $lateness
+}
+
+# SOURCES OF THE EARLY BRANCHES
+# A branch that comes early on the average of both corners moves to the net of the ungated tree whose arrival makes
+# up the difference best. The slice's own latency scales less between the corners than the top's tree, which
+# leaves about 35 ps between the corners' figures.
+set candidates {}
+foreach cell [get_cells -quiet {clkbuf_* delaybuf_* core_clk_trunk_buffer_*}] {
+  set pin [get_pins -of_objects $cell -filter "direction == output"]
+  set driver [sta::sta_to_db_pin $pin]
+  set net [$driver getNet]
+  if {$net eq "NULL" || ![ungated_from_port $net]} {
+    continue
+  }
+  set arrivals [clock_arrival $pin]
+  if {[llength $arrivals]} {
+    lappend candidates [list $net $arrivals [[$driver getInst] getLocation]]
+  }
+}
+set first_source [dict get $sources [lindex [dict keys $sources] 0]]
+set port_arrival [clock_arrival [get_pins [$first_source getName]/A]]
+set moved 0
+dict for {slice corners} $lateness {
+  if {[dict get $corners slow] + [dict get $corners fast] > -20e-12} {
+    continue
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net arrivals location
+    set cost 0.0
+    foreach corner {slow fast} {
+      set error [expr {[dict get $corners $corner] + [dict get $arrivals $corner] - [dict get $port_arrival $corner]}]
+      set cost [expr {$cost + $error * $error}]
+    }
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $net $location]
+    }
+  }
+  lassign $best cost net location
+  set source [dict get $sources $slice]
+  [$source findITerm A] connect $net
+  $source setLocation {*}$location
+  puts "slice clocks: $slice from [$net getName]"
+  incr moved
+}
+if {$moved} {
+  estimate_parasitics -placement
+  report_lateness [slice_lateness]
+}
+
+# PORT REGISTERS
+# Registers on port paths must lie within 30 ps of the mean arrival at every corner. The east end of the ungated tree
+# came about 30 ps late, so each leaf buffer that clocks a port register more than 20 ps late moves up one level.
+proc port_registers {} {
+  set inputs [get_ports {evt_valid evt_data* cmp_valid cmp_data* dsp_credit rel_ready ring_in_* scan_in*}]
+  set outputs [get_ports {evt_ready cmp_credit dsp_valid dsp_data* rel_valid rel_data* ring_out_* scan_out*}]
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne ""} {
+      lappend registers {*}[get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    lappend registers [get_property $path startpoint]
+  }
+  return $registers
+}
+
+lassign [::clock_arrival::measure core_clk] name pins means
+set late_leaves {}
+foreach register [port_registers] {
+  if {![dict exists $pins $register]} {
+    continue
+  }
+  set offset 0.0
+  foreach corner {slow fast} {
+    set offset [expr {max($offset, [dict get $pins $register $corner] - [dict get $means $corner])}]
+  }
+  set driver [[[sta::sta_to_db_pin $register] getNet] getFirstOutput]
+  if {$offset > 20e-12 && $driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    dict set late_leaves [[$driver getInst] getName] 1
+  }
+}
+foreach name [dict keys $late_leaves] {
+  set leaf [$block findInst $name]
+  set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    continue
+  }
+  [$leaf findITerm A] connect [[[$parent getInst] findITerm A] getNet]
+  puts "port registers: $name moved up to [[[[$parent getInst] findITerm A] getNet] getName]"
+}
+estimate_parasitics -placement
+
+# The chains are stitched again by leaf clock net, as in the slice, so that few scan paths cross between leaves.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# TIMING REPAIR
+# Port budgets count from the built tree's mean arrival, so the constraints are read again before repair. Most hold
+# repair falls on the scan paths, each flop's QN straight into the next flop's SI, and with BUFx2 alone it took 7,728
+# buffers. The delay cells, which the platform bars with all its xp cells, give more delay for less area.
+read_sdc $::env(LEVEL_SDC_FILE)
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper
+detailed_placement -max_displacement {110 40}
+check_placement -verbose
