@@ -129,6 +129,66 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 0 router, DRC passed
      - 3,058 cells, 59%
      - 50fdca1
+   * - top-cts-1
+     - rsch_top
+     - clock tree (280.96 um top, scan)
+     - -2.6
+     - -2.6
+     - +7.1
+     - not run
+     - not run
+     - 37,674, 88%
+     - 277afdf plus trial settings
+   * - top-grt-1
+     - rsch_top
+     - global route, stopped in overflow iterations
+     - not taken
+     - not taken
+     - not taken
+     - overflow
+     - not run
+     - 37,674, 88%
+     - 277afdf plus trial settings
+   * - top-place-5
+     - rsch_top
+     - global placement (302.56 um top)
+     - -15.4 ideal
+     - -15
+     - -51.1 ideal
+     - not run
+     - not run
+     - 38,909, 81%
+     - 95fc010
+   * - top-cts-2
+     - rsch_top
+     - clock tree
+     - +9.6
+     - 0
+     - +4.4
+     - not run
+     - not run
+     - 39,369, 82%
+     - 95fc010
+   * - top-grt-2
+     - rsch_top
+     - global route
+     - +5.3
+     - 0
+     - +8.6
+     - 0
+     - not run
+     - 39,385, 82%
+     - 95fc010
+   * - top-route-1
+     - rsch_top
+     - detailed route, stopped in pass 1 (4 threads)
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 13,596 after pass 0
+     - 39,385, 82%
+     - 95fc010
 
 Records:
 
@@ -140,3 +200,6 @@ Records:
 - ``2026-12-20-slice-scan.rst``: scan in the slice, and chains restitched by clock leaf after the tree
 - ``2026-12-20-coverage.rst``: line and branch coverage at both levels, and the branches left
 - ``2026-12-20-slice-final.rst``: the slice to GDS and its first sign-off
+- ``2026-12-20-top-cts.rst``: the top's clock tree, balanced to the slices' views
+- ``2026-12-20-top-spine.rst``: the spine sized from the top's cells
+- ``2026-12-20-top-route.rst``: the top's global route and the first detailed route pass
