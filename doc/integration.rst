@@ -101,8 +101,8 @@ chip may therefore hold both resets low from power-up, as long as the clocks run
 before each reset rises.
 
 The block builds its own clock trees. The chip delivers each clock to its pin with the insertion delay and skew
-that its own tree budget allows. The slice's tree is built, with 268 to 351 ps of register insertion delay at SS.
-The top's tree does not build yet, so the block's insertion delay is not known.
+that its own tree budget allows. The block's registers see a mean ``core_clk`` insertion delay of 417 ps at SS and
+252 ps at FF from its pin (top-cts-2, before detailed routing), and the slices are balanced to that mean.
 
 Power
 -----
@@ -139,8 +139,10 @@ the first two rules. The block cannot detect it.
 Status
 ------
 
-The layout is not signed off yet. No full sign-off run has been made at either level, since the layout stops at
-placement. The run records in ``runs/`` give what was run and what failed.
+The layout is not signed off yet. The slice is routed and through a full sign-off run, which ends OPEN with two
+misses. The top is through its clock tree and global route, and its detailed route did not finish in this
+pass, so there is no GDS of the top and no hand-off view of it yet. The run records in ``runs/`` give what was
+run and what failed, and ``signoff/pending`` lists every miss.
 
 .. list-table::
    :header-rows: 1
@@ -150,20 +152,26 @@ placement. The run records in ``runs/`` give what was run and what failed.
      - Result
      - Run
    * - slice size
-     - 18,606 cells after the clock tree, 98.55 x 71.02 um
-     - slice-cts-1
-   * - slice timing after the clock tree
-     - setup +3.5 ps, hold +8.7 ps at FF
-     - slice-cts-1
+     - 18,977 cells routed, 102.33 x 73.75 um
+     - slice-final-1
+   * - slice timing, sign-off
+     - setup -15.3 ps at SS (one endpoint), hold +1.8 ps at FF
+     - slice-final-1
+   * - slice static drop
+     - 0.68% on VDD, 0.71% on VSS, against its 0.5% share
+     - slice-final-1
+   * - top outline
+     - 302.56 x 161.46 um (1.87:1), die 48,852 um², core 47,854 um²
+     - top-grt-2
    * - top size
-     - 33,116 cells after synthesis, 280.96 x 156.07 um
-     - top-place-2
-   * - top timing at global placement
-     - setup +91.5 ps, hold -55.2 ps before hold repair
-     - top-place-3
-   * - top clock tree
-     - fails in detailed placement
-     - top-cts-trial
+     - 35,515 cells at global route
+     - top-grt-2
+   * - top timing at global route
+     - setup +5.3 ps, hold +8.6 ps (flow)
+     - top-grt-2
+   * - flat timing across both levels
+     - hold -32.6 ps at SS and -16.9 ps at FF from a slice's dispatch link into the egress
+     - top-grt-2, slice-final-1
    * - release latency
      - 11 cycles (limit 16)
      - sign-off bench
@@ -173,7 +181,5 @@ placement. The run records in ``runs/`` give what was run and what failed.
 
 With the home slice drawn at random for each event, the workload gave 975 to 983 per 1,000 cycles over three
 seeds. Each event costs three operations at its home slice, and short bursts for one slice exceed its one
-operation per cycle. Routing, extraction, GDS and
-sign-off have not been run at either level. The timing figures use placement parasitics and the abstract
-memory models, so they are estimates, and so are the port budgets and the power figures until the routed top
-is signed off.
+operation per cycle. Paths and power through the memories rest on their abstract models, so those figures are
+estimates.

@@ -717,6 +717,12 @@ each slice and 16,000 for the top as placed, about 120,000 for the block. The bu
      - 2,190
      - 3,898 um² with the register files, 59% of the core
      - slice-cts-1
+   * - slice
+     - routed, with scan
+     - 18,977 placed cells in all
+     -
+     - 3,058 um² of cells, 58.9% of the core with the register files
+     - slice-final-1
    * - top
      - synthesis
      - 30,630
@@ -724,14 +730,14 @@ each slice and 16,000 for the top as placed, about 120,000 for the block. The bu
      - 4,344 um² of logic cells
      - top-place-2
 
-The slice takes about 18,600 cells after its clock tree, 28% below the estimate of 26,000 (its 15,969 logic
+The slice takes about 19,000 cells routed with scan (18,977 at slice-final-1), 27% below the estimate of 26,000 (its 15,969 logic
 cells after synthesis are 39% below it). The plan reached 26,000 from a count of 13,170 cells after synthesis,
 3,800 for repair and the tree, and 9,030 held as margin for trial synthesis. Synthesis gave 17,185 cells,
 with eight more dispatch entries than the count assumed, and repair and the tree added only 1,421, so the margin
 went unused. The top's own logic is about twice its estimate of 16,000. We neither pad the design toward the
 estimates nor cut it to them, and we take the measured figures as the sizes of record.
 
-With four slices at 18,600 cells and the top at 33,100, the block comes to about 108,000 cells, against the
+With four slices at 19,000 cells and the top at 33,100, the block comes to about 109,000 cells, against the
 specification's estimate of 120,000. The top's figure is from synthesis, so its clock tree and hold repair
 will add to it.
 
@@ -841,41 +847,43 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The floorplan script takes the synthesized cell and memory area, divides it by the 54% starting utilization and
-shapes the core at 1.4:1 on the placement grid, with a 1.08 um margin on each side. The core is never lower than
-the two stacked register files (67.2 um) and one M4 pitch. For the slice of slice-cts-1:
+shapes the core at 1.4:1 on the placement grid, with a 1.08 um margin on each side. It counts each flop at the
+size of the scan flop that the flow puts in its place, so the starting utilization holds with scan. The core is
+never lower than the two stacked register files (67.2 um) and one M4 pitch. For the slice of slice-final-1:
 
-- Cells: 17,185 at 2,443 um² (2,335 um² of logic cells and 108 um² of buffers).
+- Cells: 17,185 at 2,745 um² with the flops at their scan size (2,443 um² as synthesized).
 - Register files: four of 8.36 x 33.6 um, 1,124 um² (an estimate, from the abstract memory view).
-- Core area: (2,443 + 1,124) / 0.54 = 6,605 um², which at 1.4:1 is 68.7 um high. The register files need
-  67.2 um, so the area sets the height, with 1.5 um to spare.
-- On the grid: 68.85 um (255 rows) by 96.39 um, which is 53.7% starting utilization.
-- Die: 98.55 x 71.02 um (1.39:1). The north margin is 1.116 um, because a copy mirrored about the x axis keeps
+- Core area: (2,745 + 1,124) / 0.54 = 7,165 um², which at 1.4:1 is 71.5 um high. The register files need
+  67.2 um, so the area sets the height.
+- On the grid: 71.55 um (265 rows) by 100.17 um, which is 54.0% starting utilization.
+- Die: 102.33 x 73.75 um (1.39:1). The north margin is 1.122 um, because a copy mirrored about the x axis keeps
   its M4 pins on the top's tracks only when the die is 24 nm above a multiple of the 48 nm pitch.
 
-After the clock tree the slice is at 59% (slice-cts-1).
+After the clock tree the slice is at 58% (slice-cts-2), and routed at 58.9% (slice-final-1).
 
 Top outline
 ~~~~~~~~~~~
 
-The top's height follows from the slices. Two slices of 71.02 um, the channel and the margins give 156.07 um. At
-1.8:1 the die is 280.96 um wide, and the spine takes what the two columns of slices leave, 81.70 um. The
-floorplan script gives the spine at least the two banks, their 20 um gap and 12 um beside each bank for a
-router, 77.4 um, so the aspect ratio sets it here.
+The top's height follows from the slices. Two slices of 73.75 um, a channel of at most 12 um and the margins
+give 161.46 um, cut to whole rows. Every cell of the top stands in the spine, because the channels hold no rows.
+The floorplan script therefore sizes the spine from the top's own cells: the synthesized cell area (4,592 um²)
+times 1.35, the growth that scan, the tree and hold repair gave at top-cts-1, may fill at most 65% of the spine's
+rows beside the two banks, the sensor's keep-out and the macros' 2 um halos. That gives a spine of 95.74 um and a
+die of 302.56 x 161.46 um (1.87:1), wider than the 1.8:1 that the specification asks for about. At 1.8:1 the spine
+was 81.70 um and 86% of its rows were used after the tree, and global route overflowed (top-grt-1). The height is
+set by the slices and the channel, so only the width could grow.
 
-The spine's core is 81.70 x 153.91 um, 12,575 um². The banks take 2,809 um² and the sensor with its keep-out
-1,512 um², of which about 130 um² overlap the banks, which leaves about 8,400 um² for the top's 4,344 um² of
-logic cells, about 52%. The mesh and the links all run in the spine, and the rest is their wiring room.
-At top-place-2 global placement put 875 um² of cells into the channels. The floorplan now puts a placement
-blockage over each channel, so at top-place-3 only tap cells stand there.
+Global placement put cells into the channels until the floorplan put a placement blockage over each (top-place-3).
+The channels now hold no rows at all, and port buffers may move up to 110 um out of them in detailed placement.
 
 Channels
 ~~~~~~~~
 
-The channels between the north and south slices are plain: wires, with tap cells in their rows. The specification
-allows 12 um. The width is set by the pins at their mouths. The east mouth carries 148 signals (dispatch and
+The channels between the north and south slices are plain: wires only, with no rows. The specification allows
+12 um. The width is set by the pins at their mouths. The east mouth carries 148 signals (dispatch and
 release). With pins on every fourth track of M2, M4 and M6, one micron of edge holds 16 pins, so the east links
-need 9.2 um. The west mouth carries 116 signals and needs 7.2 um. The script rounds 12 um down to whole rows,
-11.88 um, and the slices, which stand on the M4 pitch, leave 11.83 um between them.
+need 9.2 um. The west mouth carries 116 signals and needs 7.2 um. The script takes the largest core of whole
+rows whose channel stays within 12 um, and the slices, which stand on the M4 pitch, leave 11.74 um between them.
 
 Sensor and flow table
 ~~~~~~~~~~~~~~~~~~~~~
@@ -885,11 +893,11 @@ by side at the south end of the spine, flush with the south edge, 20 um apart wi
 across the lookup logic, and reach 85.1 um from the bottom of the outline. Together with their gap they take
 53.4 um of the spine and leave 14.1 um on each side.
 
-The sensor stands above the banks. The outline centre is 78.0 um from the bottom, so the script raises the
-sensor 19.17 um from the centred position, and its centre is 19.3 um from the outline centre, against the
-specification's 20 um. The plan raised it by up to 10 um. That could not hold because the slices came out
-71 um tall rather than 86, which brought the outline centre down while the banks stayed 84 um tall. Banks that
-flank the sensor, with its keep-out between them, would need a 99.4 um spine and an outline of about 1.9:1.
+The sensor stands above the banks. The outline centre is 80.7 um from the bottom, so the script raises the
+sensor 16.47 um from the centred position, inside the specification's 20 um. The plan raised it by up to 10 um.
+That could not hold because the slices came out 74 um tall rather than 86, which brought the outline centre down
+while the banks stayed 84 um tall. Banks that flank the sensor, with its keep-out between them, would need a
+wider spine still.
 Standard cells keep 6 um clear of the sensor, and the sensor's LEF blocks M1 to M5 over it.
 
 Window update path
@@ -1019,20 +1027,26 @@ Slice tree
   The tree builder first put the four register files on a macro tree of their own. Hung directly on a
   register leaf net instead, their 25 fF clock pins made them 117 ps later than the flops. Each register file
   now gets its own copy of the leaf buffer that clocks its nearest register, driven from the net one level above
-  that leaf, so the memories hang on the register tree. Register insertion delay is 268 to 351 ps at SS
-  (slice-cts-1). The clock gates still sit on the builder's macro tree, about 180 ps
-  early, which is the next limit.
+  that leaf, so the memories hang on the register tree. Register insertion delay is 240 to 328 ps at SS, mean
+  280 ps, with 43 ps of skew, and the port registers lie within 16 ps of the mean (slice-final-1).
+  The clock gates still sit on the builder's macro tree, about 180 ps early, and their enables are the
+  slice's tightest setup paths after the window update.
 
 Top tree
-  The top is placed against the slice's timing views, which are written from the slice's database with its
-  tree, one corner per session, without a driving cell and with the tree's insertion delay in each arc. The top
-  tree is to balance to that register latency and to hang the flow-table banks on the register tree. It does
-  not build yet. The slice's recipe added 3,269 hold buffers, after which detailed placement failed
-  (top-cts-trial).
+  The builder puts the top's 122 clock gates and the four slices' ``core_clk`` pins on one macro tree and then
+  pads the ungated registers to meet it, which gave a 550 ps mean latency with the port registers up to 646 ps
+  and broke hold at the ingress inputs (top-cts-1). The flow now takes the banks' and the slices' clock pins
+  off before the tree (``top_cts_clocks.tcl``). After it (``top_cts_post.tcl``) the banks hang on the register
+  tree as in the slice, the register tree's last delay buffer goes while the ungated registers stay more than
+  15 ps late, each slice gets a branch of two buffers from the tree net that best meets the top's mean register
+  latency less the slice's own latency from its timing view at both corners, a trunk at the port serves the
+  north slices 130 um away, and a leaf that clocks a port register more than 20 ps late moves up a level. The
+  top's registers then have a mean latency of 417 ps at SS and 252 ps at FF, port registers lie within 16 ps of
+  the mean, and each slice meets the mean within 21 ps (top-cts-2).
 
-Timing so far, at SS with 5% on-chip variation and hold at FF. All of it uses placement parasitics and the
-abstract memory models, so every figure is an estimate. Routing, extraction, GDS and sign-off have not been
-run at either level.
+Timing so far, at SS with 5% on-chip variation and hold at FF. The slice's figures come from sign-off on the
+routed layout. The top's come from the flow at global route. Paths through the memories rest on their abstract,
+typical-only views, so those figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1042,26 +1056,30 @@ run at either level.
      - Stage
      - Setup WNS
      - Hold and notes
-   * - slice-place-1
-     - slice, 16 entries, global placement, ideal clocks
-     - -43.5 ps
-     - all ten worst paths on the window update
    * - slice-cts-1
-     - slice, 24 entries, clock tree
+     - slice, 24 entries, clock tree, no scan
      - +3.5 ps
-     - COMPLETE path +15.7 ps, hold +8.7 ps at FF after 647 hold buffers
-   * - top-place-2
-     - top, global placement against the slice's tree views, top clocks ideal
-     - +104.0 ps
-     - hold -60.3 ps at the sensor inputs before hold repair
-   * - top-place-3
-     - top, as top-place-2 against the final slice views, channels blocked
-     - +91.5 ps
-     - hold -55.2 ps at the sensor's RST_N before hold repair
-   * - top-cts-trial
-     - top, clock tree
-     - -194.5 ps at ``evt_ready``
-     - 3,269 hold buffers, then detailed placement failed (DPL-0036)
+     - hold +8.7 ps at FF after 647 hold buffers
+   * - slice-cts-2
+     - slice with scan, clock tree
+     - +0.4 ps
+     - hold +10.0 ps at FF after 917 hold buffers, chains restitched by clock leaf
+   * - slice-final-1
+     - slice, routed, sign-off
+     - -15.3 ps (one endpoint)
+     - on the window update; +278 ps at TT; hold +1.8 ps at FF, +15.8 ps at SS; shift met at every corner
+   * - top-cts-1
+     - top with scan, clock tree, 280.96 um outline
+     - -2.6 ps
+     - hold +7.1 ps after 5,997 hold buffers, the spine 86% full, global route overflowed
+   * - top-cts-2
+     - top with scan, clock tree, 302.56 um outline
+     - +9.6 ps
+     - hold +4.4 ps after 995 hold buffers
+   * - top-grt-2
+     - top, global route
+     - +5.3 ps
+     - hold +8.6 ps after 98 more hold buffers, no overflow
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
 ``scan_en``. We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
@@ -1521,5 +1539,15 @@ Each level is signed off by the installed ``signoff`` command with its configura
 the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at SS and
 FF with extracted parasitics and 5% on-chip variation, port budgets, the layout, the power grid, static IR drop,
 DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and runs it with the checks above. The
-design is signed off when one such run passes at both levels. No such run has been made yet: the layout stops
-at placement. Each miss of a run will stand in ``signoff/pending`` with its figure.
+design is signed off when one such run passes at both levels. Each miss stands in ``signoff/pending`` with its
+figure and cause.
+
+The first full runs were made on the routed slice (OPEN, slice-final-1) and on the top at global route (FAIL,
+top-grt-2), since the top's detailed route did not finish. The run records in ``runs/`` give the misses.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at its state of commit af6bc9a. The first full pass through both levels called for no change
+to it: the slice's setup miss and static drop, and the top's hold misses in flat timing, are matters of the
+layout and its constraints. A later RTL change needs a reason from a report, a review or a failing test.

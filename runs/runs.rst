@@ -189,6 +189,26 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 13,596 after pass 0
      - 39,385, 82%
      - 95fc010
+   * - top-route-2
+     - rsch_top
+     - detailed route, eight threads, stopped in pass 1
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 13,596 after pass 0
+     - 39,385, 82%
+     - 95fc010
+   * - top-grt-2 sign-off
+     - rsch_top
+     - sign-off on the global route, FAIL
+     - flat +40.2 top, -15.3 slices
+     - not taken
+     - flat -32.6 SS, -16.9 FF
+     - 0
+     - not run
+     - 5,585 cells, 82%
+     - 95fc010
 
 Records:
 
@@ -203,3 +223,4 @@ Records:
 - ``2026-12-20-top-cts.rst``: the top's clock tree, balanced to the slices' views
 - ``2026-12-20-top-spine.rst``: the spine sized from the top's cells
 - ``2026-12-20-top-route.rst``: the top's global route and the first detailed route pass
+- ``2026-12-20-top-signoff.rst``: sign-off of the top at global route, flat timing and the slice budgets

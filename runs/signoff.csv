@@ -16,3 +16,12 @@ rsch_slice,setup_slack_ns,-0.015346
 rsch_slice,synth_cells,17185
 rsch_slice,timed_endpoints,17650
 rsch_slice,wire_length_um,127796
+rsch_top,bench_admit_per_kcycle,1000
+rsch_top,bench_complete_per_kcycle,1000
+rsch_top,bench_release_latency_cycles,11
+rsch_top,bench_release_per_kcycle,1000
+rsch_top,cell_area_um2,5584.5
+rsch_top,core_area_um2,47854
+rsch_top,die_area_um2,48851.7
+rsch_top,synth_cells,33116
+rsch_top,wire_length_um,0
