@@ -32,8 +32,7 @@ with the two remaining misses in ``signoff/pending``):
                  fail drop/VSS: 0.71343 % (at most 0.5), 4.99 mV
 
 - The setup miss is the COMPLETE window update, from a bitmap register file's read data through the run count
-  to the head/next write data. The path had +3.0 ps after repair at global route, and routing took the rest. It
-  is left for an ECO on the routed database.
+  to the head/next write data. The path had +3.0 ps after repair at global route, and routing took the rest.
 - The scan ports had budgets in the SDC but none in the sign-off configuration. They now have the link budget
   of their chain's clock, 0.5 ns on ``core_clk`` and 2.0 ns on ``ring_clk``.
 - The static drop is over the slice's 0.5% share on both nets, worst at the north edge beside a register
@@ -64,3 +63,23 @@ utilization, SLVT 0%, ``core_clk`` insertion 240 to 328 ps).
    * - router violations
      - not run
      - 0
+
+An ECO on the routed database (slice-eco-1, not kept)
+------------------------------------------------------
+
+We tried to close the setup miss by threshold swaps alone, in a hook ahead of the final report, since a swap
+keeps the cell's footprint and pins. ``repair_timing -setup -sequence vt_swap`` on the extracted parasitics
+swapped four cells from RVT to LVT and reached +6.6 ps:
+
+::
+
+   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   worst slack max 6.6
+
+The resizer reports every swap to the global router, and without ``global_route -start_incremental`` it
+stopped with a segmentation fault in ``grt::GlobalRouter::addDirtyNet``. With the global router opened and
+closed around the repair, closing it dropped the wires of the eight nets on the swapped cells (19,194 routed
+signal nets before, 19,186 after). A ``detailed_route`` on the whole routed database to mend them reported
+287,860 violations at 30% of its first pass, so we stopped it, removed the hook and rebuilt the final stage
+without it. The next attempt swaps the masters in the database directly, outside the resizer, and routes only
+the nets it touches.

@@ -209,6 +209,16 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not run
      - 5,585 cells, 82%
      - 95fc010
+   * - slice-eco-1
+     - rsch_slice
+     - ECO by threshold swaps, stopped
+     - +6.6 before rerouting
+     - 0
+     - not taken
+     - 0
+     - 8 nets unrouted, 287,860 in the repair route
+     - not taken
+     - 95fc010 plus the hook in its record
 
 Records:
 

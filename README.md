@@ -57,7 +57,8 @@ checks for flat timing, slice port budgets and layout targets.
 
 Open (the records in `runs/` give the figures):
 
-- the slice's setup miss of 15.3 ps on the window update, which is left for an ECO on the routed database;
+- the slice's setup miss of 15.3 ps on the window update: four threshold swaps close it, but the first ECO that
+  made them lost eight nets' wires and was not kept (slice-eco-1);
 - the slice's static drop, which needs a denser M5 strap pitch and so a new floorplan;
 - the top's detailed route, GDS, sign-off timing, IR drop, DRC and LVS, and the hand-off views;
 - the hold misses of flat timing and the slice budgets, which come from a top balanced to the slice's
@@ -80,10 +81,11 @@ The test command, which CI (`.ci/run`) calls on a clean clone, is
 
     make ci
 
-It runs the reference model's tests, a four-state Icarus simulation in which no control output may be unknown
-after reset (`make xcheck`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice
-flow through global placement with `flow/check_floorplan.py` (floorplan and scan chains) and
-`flow/scripts/check_supplies.tcl` on it, and `signoff run --early` at both levels. Other targets:
+It takes about 18 minutes on the build machine. It runs the reference model's tests, a four-state Icarus
+simulation in which no control output may be unknown after reset (`make xcheck`), `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with
+`flow/check_floorplan.py` (floorplan and scan chains) and `flow/scripts/check_supplies.tcl` on it, and `signoff
+run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
