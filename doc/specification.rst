@@ -1253,10 +1253,18 @@ side has about twice what it needs, and the top keeps 0.23 ns in hand. The
 ring ports get the same share of their 5 ns period. The longest ring hop, from slice 2 to slice 3 across the
 spine, is about 110 um and needs well under 1 ns.
 
-Placed against the slice's tree views, the top met setup with +91.5 ps at global placement (top-place-3), so
-no path across a slice boundary fails at that stage. Flat timing across both levels with extracted parasitics
-has not been run. It will check the real paths, and a budget that the routed top does not meet will be moved
-here with its reason.
+``make check-budgets`` holds every pin of the four slices to these budgets in the flat design. On the top at
+global route with the routed slices (top-grt-2), the max side holds with about 200 ps to spare on the links and
+1.3 ns on the ring, as estimated above. It fails on two counts:
+
+- Hold side. The top's paths from the slices' dispatch, release and credit outputs leave up to 130 ps less than
+  the 0 ps minimum, and flat timing misses hold by 32.6 ps at SS on the same paths. The top's tree was balanced
+  to the slice's clock-tree views, whose latency is not the routed slice's. The next top build reads the routed
+  slice's views.
+- Scan inputs. ``scan_in`` reaches the north slices through the spine from the south edge, 745 ps for chains 0
+  to 2 and 2,155 ps for chain 3, against 500 ps and 2,000 ps. These budgets hold in both modes today, although
+  the chains only shift at 100 MHz. They are to take 40% of the scan clock's period in ``shift`` and leave
+  the function-mode figures as they are.
 
 Decisions
 ---------

@@ -10,16 +10,18 @@ and the thermal sensor.
 
 ![Routed slice](runs/rsch_slice_routed.png)
 
-The routed slice (102.33 x 73.75 um): the four register files on the west, its pins on the east edge. The top
-is not routed yet; its placed picture is `runs/rsch_top_placed.png`.
+The routed slice (102.33 x 73.75 um), with its four register files in two stacked pairs on the west side and its
+pins on the east edge. The top is not routed yet; its placed picture is `runs/rsch_top_placed.png`.
 
-The design is **not signed off**. The slice is routed, streamed out and through a full sign-off run, which ends OPEN with two misses. The top is
-through its clock tree and global route; its detailed route did not finish in this pass, so it has no GDS yet. The figures below name the run that gave them (see
-`runs/runs.rst`), and the RTL is frozen (see below).
+The design is **not signed off**. The slice is routed, streamed out and through a full sign-off run, which ends
+OPEN with two misses. The top is through its clock tree and global route; its detailed route did not finish in
+this pass, so it has no GDS yet. The figures below name the run that gave them (see `runs/runs.rst`), and the RTL
+is frozen (see below).
 
 ## Targets
 
-Figures from commit the one that adds this README section; the runs name the commit of their files.
+The slice's figures come from the files of commit 50fdca1 and the top's from 95fc010; `runs/runs.rst` names the
+commit of every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,11 +43,11 @@ Figures from commit the one that adds this README section; the runs name the com
 
 ## Sign-off status
 
-`signoff run` has been made in full at both levels. The slice ends OPEN: it passes 25 checks, DRC and LVS
-among them, and misses setup by 15.3 ps and the static drop share. The top was run in full on its globally routed database and fails, as expected without a detailed route: it
-passes bench, coverage, mutants, gatesim, equiv, structure, crossings, placement and its goals, and the layout
-and timing checks need the route. Every miss stands in
-`signoff/pending` with its figure and cause.
+`signoff run` has been made in full at both levels. The slice ends OPEN: it passes 25 checks, DRC and LVS among
+them, and misses setup by 15.3 ps and the static drop share. The top was run in full on its globally routed
+database and fails, as expected without a detailed route: it passes bench, coverage, mutants, gatesim, equiv,
+structure, crossings, placement and its goals, and the layout and timing checks need the route. Every miss stands
+in `signoff/pending` with its figure and cause.
 
 ## Closed and open
 
@@ -57,8 +59,8 @@ checks for flat timing, slice port budgets and layout targets.
 
 Open (the records in `runs/` give the figures):
 
-- the slice's setup miss of 15.3 ps on the window update: four threshold swaps close it, but the first ECO that
-  made them lost eight nets' wires and was not kept (slice-eco-1);
+- the slice's setup miss of 15.3 ps on the window update: four threshold swaps reach +6.6 ps in the flow's own
+  timing, but the first ECO that made them lost eight nets' wires and was not kept (slice-eco-1);
 - the slice's static drop, which needs a denser M5 strap pitch and so a new floorplan;
 - the top's detailed route, GDS, sign-off timing, IR drop, DRC and LVS, and the hand-off views;
 - the hold misses of flat timing and the slice budgets, which come from a top balanced to the slice's
