@@ -207,7 +207,7 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - flat -32.6 SS, -16.9 FF
      - 0
      - not run
-     - 5,585 cells, 82%
+     - 5,585 um2 of cells, 82%
      - 95fc010
    * - slice-eco-1
      - rsch_slice
