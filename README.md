@@ -68,6 +68,9 @@ Open (the records in `runs/` give the figures):
 - a weakness found by a bench probe: a second ring request that reaches a slice node after its answer but
   before the node's bridge has returned to idle (a gap of about 7 ring cycles) wedges that node. A host that
   keeps one request outstanding cannot send it that early, so the bench limits that case to shorter gaps;
+- the build tracks its inputs by date rather than content, leaves ORFS settings in `config.mk` and the SDC
+  untracked, and makes `flow/floorplan.py` an input of both levels' floorplans, so an edit to the top's part
+  rebuilds the slice too;
 - three branches that no input at the top's ports reaches (see `runs/2026-12-20-coverage.rst`), and mutant
   survivors that were argued equivalent or unobservable by reasoning only.
 
