@@ -61,8 +61,9 @@ the four slices with their extracted SPEF:
 
 Every hold miss runs from a slice's dispatch or release link register into the egress buffers, worst from
 ``u_slice0``. The top's tree was balanced to the slice's clock-tree views, whose latency differs from the routed
-slice's, and the closing notes report the same effect (a top balanced to tree views missed hold by 27 ps on the
-final views). Inside the slices hold is 4.5 ps at FF flat, against 1.8 ps in the slice's own sign-off.
+slice's. The sign-off tool's notes (``signoff help closing``) report the same effect, a top balanced to tree
+views that missed hold by 27 ps on the final views. Inside the slices hold is 4.5 ps at FF flat, against 1.8 ps
+in the slice's own sign-off.
 
 The budget check (``make check-budgets``) fails in all four placements on the same data. The top's paths from
 the slices' outputs leave up to 130 ps less hold margin than the slice's minimum of 0 ps assumes, for the same
