@@ -8,16 +8,25 @@ file mkdir $reports
 
 # SLICE PORT BUDGETS
 # The external delays of the slice's SDC in ps, counted from the mean clock arrival at the slice's registers, each
-# with a minimum of 0. The resets have none: their paths are bounded from the top's ports in the flat run.
-set budgets {
-  mesh_*          {mesh_*}                                        500
-  dsp_*           {dsp_*}                                         500
-  rel_*           {rel_*}                                         500
-  ring_*          {ring_in_* ring_out_*}                          2000
-  scan_*[0:2]     {{scan_in\[[0-2]\]} {scan_out\[[0-2]\]}}        500
-  scan_*[3]       {{scan_in\[3\]} {scan_out\[3\]}}                2000
-  static          {slice_id* scan_en test_mode}                   250
+# with a minimum of 0. The resets have none: their paths are bounded from the top's ports in the flat run. The scan
+# ports take 40% of their clock's period, as in the slice's SDC: the link budgets in function mode, and 4000 ps of
+# the 100 MHz shift clock in shift mode.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set scan_core 4000
+  set scan_ring 4000
+} else {
+  set scan_core 500
+  set scan_ring 2000
 }
+set budgets [list \
+  mesh_*          {mesh_*}                                        500 \
+  dsp_*           {dsp_*}                                         500 \
+  rel_*           {rel_*}                                         500 \
+  ring_*          {ring_in_* ring_out_*}                          2000 \
+  scan_*\[0:2\]   {{scan_in\[[0-2]\]} {scan_out\[[0-2]\]}}        $scan_core \
+  scan_*\[3\]     {{scan_in\[3\]} {scan_out\[3\]}}                $scan_ring \
+  static          {slice_id* scan_en test_mode}                   250 \
+]
 set unbudgeted {core_clk ring_clk core_rst_n ring_rst_n}
 set orientations {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
 

@@ -220,6 +220,17 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not taken
      - 95fc010 plus the hook in its record
 
+   * - slice-eco-2
+     - rsch_slice
+     - GDS, threshold-swap ECO, sign-off OPEN (ir)
+     - +8.3
+     - 0
+     - +1.8
+     - 0
+     - 0 (sign-off DRC passed)
+     - 3,058 um2 of cells, 58.9%
+     - see record
+
 Records:
 
 - ``2026-12-20-slice-place.rst``: the first placed slice and the move to the clock tree
@@ -234,3 +245,4 @@ Records:
 - ``2026-12-20-top-spine.rst``: the spine sized from the top's cells
 - ``2026-12-20-top-route.rst``: the top's global route and the first detailed route pass
 - ``2026-12-20-top-signoff.rst``: sign-off of the top at global route, flat timing and the slice budgets
+- ``2026-12-21-slice-eco.rst``: the slice's setup miss closed by threshold swaps on the routed database

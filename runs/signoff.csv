@@ -12,7 +12,7 @@ rsch_slice,hold_slack_ns,0.001837
 rsch_slice,max_delays_ns,1.25
 rsch_slice,period_ns,1.25
 rsch_slice,power_mw,26.6375
-rsch_slice,setup_slack_ns,-0.015346
+rsch_slice,setup_slack_ns,0.008295
 rsch_slice,synth_cells,17185
 rsch_slice,timed_endpoints,17650
 rsch_slice,wire_length_um,127796

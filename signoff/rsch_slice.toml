@@ -101,16 +101,12 @@ name = ["ring_*"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Chains 0 to 2 shift on core_clk and take its link budget; chain 3 shifts on ring_clk and takes the ring's.
+# Chains 0 to 2 shift on core_clk and chain 3 on ring_clk. Each scan port takes 40% of its clock's period: the link
+# budgets in function mode (0.5 ns and 2.0 ns), 4.0 ns of the 100 MHz shift clock in shift mode.
 [[timing.port]]
-name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_out[0]", "scan_out[1]", "scan_out[2]"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name = ["scan_in[3]", "scan_out[3]"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 # Static inputs: the tie cells and test pins sit beside the slice at the top.
 [[timing.port]]

@@ -188,9 +188,9 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Scan data ports get 40% of the function-mode period of their chain's clock (0.5 ns on core_clk, 2.0 ns on the
-# ring_clk chains), in both modes.
+# Scan data ports get 40% of their chain's clock period in each mode: 0.5 ns on core_clk and 2.0 ns on the ring_clk
+# chains in function mode, 4.0 ns of the 100 MHz shift clock in shift mode.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+input_pct = [0, 40]
+output_pct = [0, 40]

@@ -70,3 +70,9 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# FINISH
+# A setup ECO on the routed database: regular-threshold cells on paths short of VT_SWAP_TARGET ps take their
+# low-threshold twins, which keep footprint and pins (vt_swap.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/vt_swap.tcl
+export VT_SWAP_TARGET = 3

@@ -7,7 +7,7 @@ FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
 # Another copy of the slice views can be named in the environment.
 SLICE_RESULTS ?= $(abspath $(WORK_HOME)/../rsch_slice/results)
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7
 
 # SOURCES

@@ -93,16 +93,20 @@ set static_inputs [get_ports {slice_id[*] scan_en test_mode}]
 set_input_delay {*}$core -max 250 $static_inputs
 set_input_delay {*}$core -min 0 $static_inputs
 
-# Chains 0 to 2 shift on core_clk and chain 3 on ring_clk.
+# Chains 0 to 2 shift on core_clk and chain 3 on ring_clk. Each scan port takes 40% of its clock's period: the link
+# budgets in function mode and in the mode-free flow, and 4000 ps of the 100 MHz shift clock in shift mode, where the
+# top's chain wiring runs from its scan ports and between slices across the die.
+set scan_core_budget [expr {$core_period * 2 / 5}]
+set scan_ring_budget [expr {$ring_period * 2 / 5}]
 foreach chain {0 1 2} {
-  set_input_delay {*}$core -max $core_budget [get_ports scan_in[$chain]]
+  set_input_delay {*}$core -max $scan_core_budget [get_ports scan_in[$chain]]
   set_input_delay {*}$core -min 0 [get_ports scan_in[$chain]]
-  set_output_delay {*}$core -max $core_budget [get_ports scan_out[$chain]]
+  set_output_delay {*}$core -max $scan_core_budget [get_ports scan_out[$chain]]
   set_output_delay {*}$core -min 0 [get_ports scan_out[$chain]]
 }
-set_input_delay {*}$ring -max $ring_budget [get_ports scan_in[3]]
+set_input_delay {*}$ring -max $scan_ring_budget [get_ports scan_in[3]]
 set_input_delay {*}$ring -min 0 [get_ports scan_in[3]]
-set_output_delay {*}$ring -max $ring_budget [get_ports scan_out[3]]
+set_output_delay {*}$ring -max $scan_ring_budget [get_ports scan_out[3]]
 set_output_delay {*}$ring -min 0 [get_ports scan_out[3]]
 
 # RESETS

@@ -96,14 +96,15 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 0 $test_controls
 set_input_delay {*}$core -min 0 $test_controls
 
-# Chain 4s+3 carries slice s's ring_clk chain and the rest carry core_clk chains.
+# Chain 4s+3 carries slice s's ring_clk chain and the rest carry core_clk chains. Each scan port takes 40% of its
+# clock's period: 500 ps and 2000 ps in function mode and in the mode-free flow, 4000 ps of the 100 MHz shift clock.
 for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain % 4 == 3} {
     set clock $ring
-    set budget 2000
+    set budget [expr {$ring_period * 2 / 5}]
   } else {
     set clock $core
-    set budget 500
+    set budget [expr {$core_period * 2 / 5}]
   }
   set_input_delay {*}$clock -max $budget [get_ports scan_in[$chain]]
   set_input_delay {*}$clock -min 0 [get_ports scan_in[$chain]]
