@@ -15,61 +15,74 @@ top-views: $(TOP_RESULTS)/rsch_top.lef
 top-routed-report: runs/rsch_top_routed.png
 
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) designs/rsch_top.json
+# Each stage depends on the settings, the macros' views, its own scripts and the previous stage's database, all by
+# content (flow.mk).
+TOP_SETTINGS := $(call stamp,flow/rsch_top/config.mk flow/sdc/rsch_top.sdc flow/scripts/set_rc.tcl \
+  views/tv_sensor.lef views/tv_sensor_ss.lib views/tv_sensor_ff.lib build/rsch_top/macros/fakeram_256x128.lib \
+  $(SLICE_VIEWS)/rsch_slice.lef $(SLICE_VIEWS)/rsch_slice_slow.lib $(SLICE_VIEWS)/rsch_slice_fast.lib)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) views/tv_sensor.lef $(SLICE_VIEWS)/rsch_slice.lef \
-    build/rsch_top/macros/fakeram_256x128.lib
+$(TOP_RESULTS)/1_synth.odb: $(call stamp,$(TOP_RTL)) $(TOP_SETTINGS)
 	$(top_orfs) clean_synth
 	$(top_orfs) synth
 
-$(TOP_BUILD)/floorplan.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
-	$(OPENROAD_PYTHON) flow/floorplan.py top --odb $< --out $(TOP_BUILD)
+# floorplan.py plans both levels. Its results replace the top's files only when they differ (flow.mk).
+$(TOP_BUILD)/floorplan.mk: $(call stamp,$(TOP_RESULTS)/1_synth.odb flow/floorplan.py)
+	$(OPENROAD_PYTHON) flow/floorplan.py top --odb $(TOP_RESULTS)/1_synth.odb --out $(TOP_BUILD)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.mk flow/scripts/top_pins.tcl flow/scripts/pin_placement.tcl \
-    flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_supply_pins.tcl flow/scripts/scan_swap.tcl
+$(TOP_BUILD)/macro_placement.tcl: $(TOP_BUILD)/floorplan.mk ;
+
+$(TOP_RESULTS)/2_floorplan.odb: $(call stamp,$(TOP_BUILD)/floorplan.mk $(TOP_BUILD)/macro_placement.tcl \
+    flow/scripts/top_pins.tcl flow/scripts/pin_placement.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl \
+    flow/scripts/top_supply_pins.tcl flow/scripts/scan_swap.tcl) $(TOP_SETTINGS)
 	$(top_orfs) clean_floorplan
-	$(top_orfs) floorplan
+	$(top_orfs) do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl) \
+    $(TOP_SETTINGS)
 	$(top_orfs) clean_place
-	$(top_orfs) $@
+	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
-	$(top_orfs) $@
+$(TOP_RESULTS)/3_place.odb: $(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb) $(TOP_SETTINGS)
+	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CLOCK TREE
-TOP_CTS_SCRIPTS := flow/scripts/top_cts_clocks.tcl flow/scripts/top_cts_post.tcl
+TOP_CTS_SCRIPTS := flow/scripts/top_cts_clocks.tcl flow/scripts/top_cts_post.tcl flow/scripts/scan_reorder.tcl
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)
+$(TOP_RESULTS)/4_cts.odb: $(call stamp,$(TOP_RESULTS)/3_place.odb $(TOP_CTS_SCRIPTS)) $(TOP_SETTINGS)
 	$(top_orfs) clean_cts
-	$(top_orfs) cts
+	$(top_orfs) do-cts
 
 # ROUTING
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_grt.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(call stamp,$(TOP_RESULTS)/4_cts.odb flow/scripts/top_grt.tcl) $(TOP_SETTINGS)
 	$(top_orfs) clean_route
-	$(top_orfs) $@
+	$(top_orfs) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(top_orfs) $@
+$(TOP_RESULTS)/5_route.odb: $(call stamp,$(TOP_RESULTS)/5_1_grt.odb) $(TOP_SETTINGS)
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final report reads the parasitics once for each corner and needs resistance on M8 and M9 for its drop
-# analysis (top_final_rc.tcl).
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/scripts/top_final_rc.tcl
+# analysis (top_final_rc.tcl). The slice's layout is merged into the GDS.
+$(TOP_RESULTS)/6_final.gds: $(call stamp,$(TOP_RESULTS)/5_route.odb flow/scripts/top_final_rc.tcl \
+    $(SLICE_VIEWS)/6_final.gds) $(TOP_SETTINGS)
 	$(top_orfs) clean_finish
-	$(top_orfs) finish
+	$(top_orfs) do-finish
+	$(top_orfs) do-gds
 
 # HAND-OFF VIEWS
 # Abstract and one Liberty view a corner of the routed top, each corner in a session of its own.
-$(TOP_RESULTS)/rsch_top.lef: $(TOP_RESULTS)/6_final.gds flow/scripts/timing_view.tcl
+$(TOP_RESULTS)/rsch_top.lef: $(call stamp,$(TOP_RESULTS)/6_final.gds flow/scripts/timing_view.tcl) $(TOP_SETTINGS)
 	$(call timing_view,rsch_top,slow) VIEW_STAGE=6_final SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
 	$(call timing_view,rsch_top,fast) VIEW_STAGE=6_final SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
 	$(call timing_view,rsch_top,typical) VIEW_STAGE=6_final SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
 
 # PICTURES
-runs/rsch_top_placed.png: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl flow/shrink_png.py
+runs/rsch_top_placed.png: $(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/placed_report.tcl \
+    flow/shrink_png.py)
 	$(call report_placed,rsch_top,3_3_place_gp,3) SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
 	python3 flow/shrink_png.py --downsample 3 $(TOP_BUILD)/3_3_place_gp.png $@
 
-runs/rsch_top_routed.png: $(TOP_RESULTS)/6_final.gds flow/scripts/top_routed_image.tcl flow/shrink_png.py
+runs/rsch_top_routed.png: $(call stamp,$(TOP_RESULTS)/6_final.gds flow/scripts/top_routed_image.tcl \
+    flow/shrink_png.py)
 	$(top_orfs) run RUN_SCRIPT=$(abspath flow/scripts/top_routed_image.tcl) REPORT_IMAGE=$(TOP_BUILD)/6_final.png \
 	  REPORT_OVERSAMPLE=3 RUN_LOG_NAME_STEM=routed_image
 	python3 flow/shrink_png.py --downsample 3 $(TOP_BUILD)/6_final.png $@
@@ -87,5 +100,5 @@ check-floorplan-moved-sensor: $(TOP_RESULTS)/3_3_place_gp.odb tests/cases/sensor
 # Feed points of the supply mesh for the drop analysis at sign-off, as the [power] sources of its configuration.
 top-bumps: $(TOP_BUILD)/bumps.toml
 
-$(TOP_BUILD)/bumps.toml: $(TOP_RESULTS)/2_floorplan.odb flow/scripts/top_bumps.tcl
+$(TOP_BUILD)/bumps.toml: $(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/scripts/top_bumps.tcl)
 	BUMPS_STAGE=$< BUMPS_FILE=$@ openroad -no_splash -exit flow/scripts/top_bumps.tcl

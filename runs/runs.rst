@@ -229,7 +229,7 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 0
      - 0 (sign-off DRC passed)
      - 3,058 um2 of cells, 58.9%
-     - see record
+     - 67bbef7
 
 Records:
 
