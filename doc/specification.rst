@@ -1219,8 +1219,8 @@ and the static inputs 0.25 ns:
      - 2.0 ns
      - ``ring_clk``
    * - ``scan_in``, ``scan_out``
-     - 0.50 ns or 2.0 ns
-     - 0.50 ns or 2.0 ns
+     - 40% of the period: 0.50 ns or 2.0 ns in ``func``, 4.0 ns in ``shift``
+     - the same
      - the chain's clock
    * - ``slice_id``, ``scan_en``, ``test_mode``
      - 0.25 ns
@@ -1262,9 +1262,10 @@ global route with the routed slices (top-grt-2), the max side holds with about 2
   to the slice's clock-tree views, whose latency is not the routed slice's. The next top build reads the routed
   slice's views.
 - Scan inputs. ``scan_in`` reaches the north slices through the spine from the south edge, 745 ps for chains 0
-  to 2 and 2,155 ps for chain 3, against 500 ps and 2,000 ps. These budgets hold in both modes today, although
-  the chains only shift at 100 MHz. They are to take 40% of the scan clock's period in ``shift`` and leave
-  the function-mode figures as they are.
+  to 2 and 2,155 ps for chain 3, against 500 ps and 2,000 ps. The chains only shift at 100 MHz, so the scan
+  ports now take 40% of the period in each mode: the link budgets in ``func``, where ``scan_en`` is held low
+  and no path inside the slice starts at ``scan_in``, and 4.0 ns of the 100 MHz clock in ``shift``. Both SDC files
+  compute them from the mode's period, and both sign-off configurations state them as percentages.
 
 Decisions
 ---------

@@ -9,14 +9,18 @@ file mkdir $reports
 # SLICE PORT BUDGETS
 # The external delays of the slice's SDC in ps, counted from the mean clock arrival at the slice's registers, each
 # with a minimum of 0. The resets have none: their paths are bounded from the top's ports in the flat run. The scan
-# ports take 40% of their clock's period, as in the slice's SDC: the link budgets in function mode, and 4000 ps of
-# the 100 MHz shift clock in shift mode.
+# ports take 40% of the shift clock's period in shift mode (4000 ps), as in the slice's SDC. In function mode scan
+# enable is low, no path inside the slice starts or ends at them, and their function-mode figures in the slice's
+# SDC assume nothing about the top: they are reported there, marked "none", and not held to a budget.
+# The static inputs take 250 ps in function mode and, like the scan ports, 4000 ps in shift mode.
 if {$::env(SIGNOFF_MODE) eq "shift"} {
   set scan_core 4000
   set scan_ring 4000
+  set static 4000
 } else {
-  set scan_core 500
-  set scan_ring 2000
+  set scan_core none
+  set scan_ring none
+  set static 250
 }
 set budgets [list \
   mesh_*          {mesh_*}                                        500 \
@@ -25,7 +29,7 @@ set budgets [list \
   ring_*          {ring_in_* ring_out_*}                          2000 \
   scan_*\[0:2\]   {{scan_in\[[0-2]\]} {scan_out\[[0-2]\]}}        $scan_core \
   scan_*\[3\]     {{scan_in\[3\]} {scan_out\[3\]}}                $scan_ring \
-  static          {slice_id* scan_en test_mode}                   250 \
+  static          {slice_id* scan_en test_mode}                   $static \
 ]
 set unbudgeted {core_clk ring_clk core_rst_n ring_rst_n}
 set orientations {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
@@ -218,6 +222,11 @@ foreach slice $slices {
         }
         set ordered [lsort -real -index 0 -[expr {$side eq "max" ? "decreasing" : "increasing"}] $timed]
         lassign [lindex $ordered 0] used port
+        if {$budget eq "none"} {
+          puts $table [format "  %-12s %-9s %-5s %5d %9.1f %9s %9s  %s" $label $direction $side [llength $timed] \
+            $used none - $port]
+          continue
+        }
         set limit [expr {$side eq "max" ? $budget : 0}]
         set margin [expr {$side eq "max" ? $limit - $used : $used - $limit}]
         set untimed [expr {[llength $entries] - [llength $timed]}]

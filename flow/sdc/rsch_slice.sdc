@@ -89,8 +89,11 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # distribution to four slices alone (250 ps). They also reach ring_clk registers, which are timed from the same
 # core_clk launch. ring_clk's edges coincide with every fourth core_clk edge, so those paths get one core_clk
 # period too.
+# In shift mode the test controls change only between patterns of the 100 MHz scan clock, and scan enable between
+# shift and capture, so they take 40% of its period there, like the scan ports.
 set static_inputs [get_ports {slice_id[*] scan_en test_mode}]
-set_input_delay {*}$core -max 250 $static_inputs
+set static_budget [expr {$mode eq "shift" ? $core_period * 2 / 5 : 250}]
+set_input_delay {*}$core -max $static_budget $static_inputs
 set_input_delay {*}$core -min 0 $static_inputs
 
 # Chains 0 to 2 shift on core_clk and chain 3 on ring_clk. Each scan port takes 40% of its clock's period: the link
