@@ -15,10 +15,21 @@ def main():
     with open(args.source) as handle:
         text = handle.read()
     header, *nets = re.split(r"(?m)^(?=\*D_NET )", text)
+    # An extractor may name instances and nets by number in a *NAME_MAP section; pins are matched by their names.
+    names = {}
+    mapped = re.search(r"(?ms)^\*NAME_MAP\s*$(.*?)^(?=\*[A-Z])", header)
+    if mapped:
+        for key, name in re.findall(r"(?m)^(\*\d+) (\S+)", mapped.group(1)):
+            names[key] = name.replace("\\", "")
+
+    def pin_name(pin):
+        instance, _, terminal = pin.rpartition(":")
+        return f"{names.get(instance, instance)}:{terminal}" if instance else names.get(pin, pin)
+
     kept = []
     changed = 0
     for net in nets:
-        pins = re.findall(r"(?m)^\*[IP] (\S+)", net)
+        pins = [pin_name(pin) for pin in re.findall(r"(?m)^\*[IP] (\S+)", net)]
         if args.drop and any(fnmatch.fnmatchcase(pin, args.drop) for pin in pins):
             changed += 1
             continue
