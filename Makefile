@@ -42,7 +42,7 @@ handoff: slice-abstract top-views
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  for view in $(call LEVEL_VIEWS,$$level); do \
+	  for view in $(call LEVEL_VIEWS,$${level}); do \
 	    cp build/$$level/results/$$view $(HANDOFF)/$$level/ || exit 1; \
 	  done; \
 	done

@@ -189,8 +189,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Scan data ports get 40% of their chain's clock period in each mode: 0.5 ns on core_clk and 2.0 ns on the ring_clk
-# chains in function mode, 4.0 ns of the 100 MHz shift clock in shift mode.
+# chains in function mode, 4.0 ns of the 100 MHz shift clock in shift mode. Scan inputs take 30% in shift mode
+# (3.0 ns), since each runs straight into a slice's scan input, whose 40% also covers the top's wire.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_pct = [0, 40]
+input_pct = [0, 30]
 output_pct = [0, 40]

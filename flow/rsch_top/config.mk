@@ -37,6 +37,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/macros/fakeram_256x128.lib \
   $(PROJECT_DIR)/views/tv_sensor_ff.lib $(SLICE_RESULTS)/rsch_slice_fast.lib
+# The typical corner serves only the top's own views.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(WORK_HOME)/macros/fakeram_256x128.lib \
+  $(PROJECT_DIR)/views/tv_sensor_tt.lib $(SLICE_RESULTS)/rsch_slice_typical.lib
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 
 # SYNTHESIS

@@ -98,15 +98,19 @@ set_input_delay {*}$core -min 0 $test_controls
 
 # Chain 4s+3 carries slice s's ring_clk chain and the rest carry core_clk chains. Each scan port takes 40% of its
 # clock's period: 500 ps and 2000 ps in function mode and in the mode-free flow, 4000 ps of the 100 MHz shift clock.
+# In shift mode a scan input takes 30% (3000 ps), because it runs straight into a slice's scan input, whose own
+# budget of 40% must also cover the top's wire to it (up to about 270 ps).
 for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain % 4 == 3} {
     set clock $ring
-    set budget [expr {$ring_period * 2 / 5}]
+    set period $ring_period
   } else {
     set clock $core
-    set budget [expr {$core_period * 2 / 5}]
+    set period $core_period
   }
-  set_input_delay {*}$clock -max $budget [get_ports scan_in[$chain]]
+  set budget [expr {$period * 2 / 5}]
+  set input_budget [expr {$mode eq "shift" ? $period * 3 / 10 : $budget}]
+  set_input_delay {*}$clock -max $input_budget [get_ports scan_in[$chain]]
   set_input_delay {*}$clock -min 0 [get_ports scan_in[$chain]]
   set_output_delay {*}$clock -max $budget [get_ports scan_out[$chain]]
   set_output_delay {*}$clock -min 0 [get_ports scan_out[$chain]]
