@@ -139,10 +139,11 @@ the first two rules. The block cannot detect it.
 Status
 ------
 
-The layout is not signed off yet. The slice is routed and through a full sign-off run, which ends OPEN with two
-misses. The top is through its clock tree and global route, and its detailed route did not finish in this
-pass, so there is no GDS of the top and no hand-off view of it yet. The run records in ``runs/`` give what was
-run and what failed, and ``signoff/pending`` lists every miss.
+The layout is not signed off yet. Both levels are routed, streamed out and through a full sign-off run. The
+slice ends OPEN with its static drop as the one miss. The top fails on hold at FF, on clock slew at the router
+input buffers and on data slew at 19 pins, and its power and drop are not measured, since its limits name the
+slice's register file as a macro of the top. The hand-off views of both levels are built by ``make handoff``.
+The run records in ``runs/`` give what was run and what failed, and ``signoff/pending`` lists every miss.
 
 .. list-table::
    :header-rows: 1
@@ -155,23 +156,24 @@ run and what failed, and ``signoff/pending`` lists every miss.
      - 18,977 cells routed, 102.33 x 73.75 um
      - slice-final-1
    * - slice timing, sign-off
-     - setup -15.3 ps at SS (one endpoint), hold +1.8 ps at FF
-     - slice-final-1
+     - setup +8.3 ps at SS, hold +1.8 ps at FF
+     - slice-eco-2
    * - slice static drop
      - 0.68% on VDD, 0.71% on VSS, against its 0.5% share
-     - slice-final-1
+     - slice-eco-2
    * - top outline
      - 302.56 x 161.46 um (1.87:1), die 48,852 um², core 47,854 um²
-     - top-grt-2
+     - top-final-1
    * - top size
-     - 35,515 cells at global route
-     - top-grt-2
-   * - top timing at global route
-     - setup +5.3 ps, hold +8.6 ps (flow)
-     - top-grt-2
+     - 41,081 cells routed with taps, 5,778 um² of cells
+     - top-final-1
+   * - top timing, sign-off
+     - setup +11.9 ps at SS, hold -6.7 ps at FF (11 endpoints)
+     - top-final-1
    * - flat timing across both levels
-     - hold -32.6 ps at SS and -16.9 ps at FF from a slice's dispatch link into the egress
-     - top-grt-2, slice-final-1
+     - setup met; hold -6.7 ps at FF on the top's own paths, -1.7 ps at SS from a slice's dispatch link into the
+       egress
+     - top-final-1, slice-eco-2
    * - release latency
      - 11 cycles (limit 16)
      - sign-off bench

@@ -1044,9 +1044,9 @@ Top tree
   top's registers then have a mean latency of 417 ps at SS and 252 ps at FF, port registers lie within 16 ps of
   the mean, and each slice meets the mean within 21 ps (top-cts-2).
 
-Timing so far, at SS with 5% on-chip variation and hold at FF. The slice's figures come from sign-off on the
-routed layout. The top's come from the flow at global route. Paths through the memories rest on their abstract,
-typical-only views, so those figures are estimates.
+Timing so far, at SS with 5% on-chip variation and hold at FF. Figures of routed runs come from sign-off, the
+others from the flow. Paths through the memories rest on their abstract, typical-only views, so those figures
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1068,6 +1068,10 @@ typical-only views, so those figures are estimates.
      - slice, routed, sign-off
      - -15.3 ps (one endpoint)
      - on the window update; +278 ps at TT; hold +1.8 ps at FF, +15.8 ps at SS; shift met at every corner
+   * - slice-eco-2
+     - slice, six threshold swaps on the routed database, sign-off
+     - +8.3 ps
+     - +287.9 ps at TT, +416.9 ps at FF; hold +1.8 ps at FF, +15.8 ps at SS; shift met at every corner
    * - top-cts-1
      - top with scan, clock tree, 280.96 um outline
      - -2.6 ps
@@ -1080,6 +1084,14 @@ typical-only views, so those figures are estimates.
      - top, global route
      - +5.3 ps
      - hold +8.6 ps after 98 more hold buffers, no overflow
+   * - top-grt-3
+     - top against the routed slice's views, global route
+     - +3.9 ps
+     - 818 hold buffers; -19.3 ps at FF on 10 endpoints once the router closed its changes, no overflow
+   * - top-final-1
+     - top, routed, sign-off
+     - +11.9 ps
+     - hold -6.7 ps at FF (11 endpoints), clock slew 275.9 ps at TT on leaf nets routed on M2 and M3
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
 ``scan_en``. We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
@@ -1253,19 +1265,22 @@ side has about twice what it needs, and the top keeps 0.23 ns in hand. The
 ring ports get the same share of their 5 ns period. The longest ring hop, from slice 2 to slice 3 across the
 spine, is about 110 um and needs well under 1 ns.
 
-``make check-budgets`` holds every pin of the four slices to these budgets in the flat design. On the top at
-global route with the routed slices (top-grt-2), the max side holds with about 200 ps to spare on the links and
-1.3 ns on the ring, as estimated above. It fails on two counts:
+``make check-budgets`` holds every pin of the four slices to these budgets in the flat design. On the routed top
+with the routed slices (top-final-1), every max-side group fits: the links with about 200 ps to spare, the ring
+with 1.3 ns, and the scan inputs in ``shift`` once the top's own scan input ports take 30% of the period there,
+because each runs straight into a slice's scan input, whose 40% must also cover the top's wire. In ``func`` the
+scan ports are reported without a budget, since ``scan_en`` is low and no path inside the slice starts or ends
+at them. The check fails on the hold side:
 
-- Hold side. The top's paths from the slices' dispatch, release and credit outputs leave up to 130 ps less than
-  the 0 ps minimum, and flat timing misses hold by 32.6 ps at SS on the same paths. The top's tree was balanced
-  to the slice's clock-tree views, whose latency is not the routed slice's. The next top build reads the routed
-  slice's views.
-- Scan inputs. ``scan_in`` reaches the north slices through the spine from the south edge, 745 ps for chains 0
-  to 2 and 2,155 ps for chain 3, against 500 ps and 2,000 ps. The chains only shift at 100 MHz, so the scan
-  ports now take 40% of the period in each mode: the link budgets in ``func``, where ``scan_en`` is held low
-  and no path inside the slice starts at ``scan_in``, and 4.0 ns of the 100 MHz clock in ``shift``. Both SDC files
-  compute them from the mode's period, and both sign-off configurations state them as percentages.
+- The top's paths from the slices' dispatch, release and (in ``shift``) scan outputs need up to 119 ps of hold
+  from the slice, which promises 0 ps, because the top's receiving registers (the egress and router input
+  buffers, behind their entry clock gates) are clocked later than the slices' mean. Flat timing meets most of
+  these paths, -1.7 ps at SS at worst, since the top's hold repair reads the slices' real clock-to-output from
+  their views. Either the slice promises a minimum clock-to-output at these ports, or the top balances the
+  slices to its receiving registers rather than to its mean.
+
+An earlier top, balanced to the slice's clock-tree views rather than its routed ones, missed flat hold by
+32.6 ps on the same links (top-grt-2).
 
 Decisions
 ---------
@@ -1551,8 +1566,9 @@ DRC and LVS. ``make signoff`` rebuilds both levels from a clean checkout and run
 design is signed off when one such run passes at both levels. Each miss stands in ``signoff/pending`` with its
 figure and cause.
 
-The first full runs were made on the routed slice (OPEN, slice-final-1) and on the top at global route (FAIL,
-top-grt-2), since the top's detailed route did not finish. The run records in ``runs/`` give the misses.
+Full runs were made on the routed slice (OPEN, slice-eco-2: only the static drop misses) and on the routed top
+(FAIL, top-final-1: hold at FF, clock and data slew; power and drop not measured, because the top's limits name
+the slice's register file as a macro of the top). The run records in ``runs/`` give the misses.
 
 RTL freeze
 ~~~~~~~~~~

@@ -230,6 +230,46 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 0 (sign-off DRC passed)
      - 3,058 um2 of cells, 58.9%
      - 67bbef7
+   * - top-cts-3
+     - rsch_top
+     - clock tree, against the routed slice's views
+     - +1.2
+     - 0
+     - +10.0 after 83 hold buffers
+     - not run
+     - not run
+     - 5,527 um2 of cells, 82%
+     - 67bbef7
+   * - top-grt-3
+     - rsch_top
+     - global route
+     - +3.9
+     - 0
+     - -19.3 (10 endpoints) after 818 hold buffers
+     - 0
+     - not run
+     - 5,861 um2 of cells, 82.7%
+     - 67bbef7
+   * - top-final-1
+     - rsch_top
+     - GDS, sign-off FAIL (hold, clock and data slew; power and drop not measured)
+     - +11.9
+     - 0
+     - -6.7 at FF (11 endpoints)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 5,778 um2 of cells, 82.7%
+     - 67bbef7
+   * - slice-pdn-1
+     - rsch_slice
+     - GDS, trial with M5 straps at 2.7 um; sign-off slack, power, ir, drc and routing only
+     - +2.7
+     - 0
+     - +4.8
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 59.0%
+     - 67bbef7 with the M5 pitch in its record
 
 Records:
 
@@ -246,3 +286,5 @@ Records:
 - ``2026-12-20-top-route.rst``: the top's global route and the first detailed route pass
 - ``2026-12-20-top-signoff.rst``: sign-off of the top at global route, flat timing and the slice budgets
 - ``2026-12-21-slice-eco.rst``: the slice's setup miss closed by threshold swaps on the routed database
+- ``2026-12-21-top-final.rst``: the top against the routed slice, to GDS and its first full sign-off
+- ``2026-12-21-slice-pdn.rst``: the slice's static drop with M5 straps at half the pitch, a trial

@@ -8,69 +8,81 @@ releases each queue's events strictly in sequence, as runs, on the east release 
 times, and the top `rsch_top` with the ingress and flow table, a 2x2 mesh, the egress, the configuration ring
 and the thermal sensor.
 
-![Routed slice](runs/rsch_slice_routed.png)
+![Routed top](runs/rsch_top_routed.png)
 
-The routed slice (102.33 x 73.75 um), with its four register files in two stacked pairs on the west side and its
-pins on the east edge. The top is not routed yet; its placed picture is `runs/rsch_top_placed.png`.
+The routed top (302.56 x 161.46 um): the four slices as their abstracts in the corners, the spine between them
+with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the 11.74 um
+channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-The design is **not signed off**. The slice is routed, streamed out and through a full sign-off run, which ends
-OPEN with two misses. The top is through its clock tree and global route; its detailed route did not finish in
-this pass, so it has no GDS yet. The figures below name the run that gave them (see `runs/runs.rst`), and the RTL
-is frozen (see below).
+The design is **not signed off**. Both levels are routed, streamed out and through a full sign-off run. The
+slice ends OPEN with one miss, its static drop. The top fails on hold at FF by 6.7 ps and on clock slew, and
+its power and drop are not measured because a limit names a macro that only the slice holds. The figures
+below name the run that gave them (see `runs/runs.rst`), and the RTL is frozen (see below).
 
 ## Targets
 
-The slice's figures come from the files of commit 50fdca1 and the top's from 95fc010; `runs/runs.rst` names the
-commit of every run.
+The figures come from the files of commit 67bbef7 (the slice's ECO and the top's full build); `runs/runs.rst`
+names the commit of every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup -15.3 ps at SS (one endpoint, the window update), +278 ps at TT; hold +1.8 ps at FF, +15.8 ps at SS; shift mode met | sign-off, slice-final-1 |
-| core clock, top | as above | setup +5.3 ps and hold +8.6 ps at global route (flow); flat across both levels setup +40.2 ps on the top's paths, hold -32.6 ps at SS and -16.9 ps at FF from `u_slice0`'s dispatch link | top-grt-2, `make flat-timing` |
-| ring clock | 200 MHz, 150 ps setup uncertainty | met at the slice in both modes at every corner | sign-off, slice-final-1 |
+| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +8.3 ps at SS, +287.9 ps at TT, +416.9 ps at FF; hold +1.8 ps at FF, +15.8 ps at SS; shift met | sign-off, slice-eco-2 |
+| core clock, top | as above | setup +11.9 ps at SS; hold -6.7 ps at FF (11 endpoints, router 3 into router 2); flat across both levels setup met, hold -6.7 ps at FF and -1.7 ps at SS | sign-off and `make flat-timing`, top-final-1 |
+| ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | sign-off |
 | admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
 | release latency | 16 cycles or fewer | 11 cycles | bench run latency |
 | slice utilization | 54% at the start, outline about 1.4:1 | 54.0% at the start with scan flops, 58.9% routed; 102.33 x 73.75 um (1.39:1) | slice-final-1 |
-| top outline | about 1.8:1, plain channels at most 12 um | 302.56 x 161.46 um (1.87:1, die 48,852 um2, core 47,854 um2), channels 11.74 um with no rows | top-grt-2 |
-| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.6 um from the centre, no cell in the keep-out, M1 to M5 blocked; wires over it not yet checked, since the top is not routed | `make check-targets` on top-grt-2 |
-| SLVT share | at most 32% at each level | 0% at the slice; 0% at the top (35,515 cells) | `make check-targets` |
-| cells | 26,000 a slice and 16,000 top (estimates) | 17,185 a slice after synthesis with 24 dispatch entries, 19,000 routed; 33,116 at the top after synthesis and 35,515 at global route; the specification's planned sizes are corrected | sign-off |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.68% VDD and 0.71% VSS (over its share); top not measured (needs the routed top) | sign-off |
-| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | in the top's SDC and the sensor's Liberty; not yet timed by sign-off, which needs the routed top | |
-| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes | `make scan-shift-slice` (slice-final-1), `make scan-shift-top` (top-grt-2) |
+| top outline | about 1.8:1, plain channels at most 12 um | 302.56 x 161.46 um (1.87:1, die 48,852 um2, core 47,854 um2), channels 11.74 um with no rows | top-final-1 |
+| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.6 um from the centre, no cell in the keep-out, no wire or via below M6 over it | `make check-targets`, top-final-1 |
+| SLVT share | at most 32% at each level | 0% at the slice (18,977 cells) and at the top (38,216 cells) | `make check-targets` |
+| clock slew | 60 ps at TT | slice met; top 275.9 ps at 334 of 8,497 clock pins, on leaf nets routed on M2 and M3 | sign-off, top-final-1 |
+| cells | 26,000 a slice and 16,000 top (estimates) | 17,185 a slice after synthesis with 24 dispatch entries, 18,977 routed; 33,116 at the top after synthesis, 41,081 routed with taps; the specification's planned sizes are corrected | sign-off |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.68% VDD and 0.71% VSS (over its share); top not measured (see Sign-off status) | sign-off |
+| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-1 |
+| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
 | coverage | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1% | sign-off coverage |
-| flat timing, sign-off | both levels signed off | flat timing fails on hold (-32.6 ps at SS) and on the slice's setup; the budget check fails in all four placements; neither level signed off | |
+| flat timing, budgets | both levels signed off | flat timing fails on hold (above); the slice budgets fail on the hold side of the slices' outputs in all four placements | `make flat-timing`, `make check-budgets` |
 
 ## Sign-off status
 
-`signoff run` has been made in full at both levels. The slice ends OPEN: it passes 25 checks, DRC and LVS among
-them, and misses setup by 15.3 ps and the static drop share. The top was run in full on its globally routed
-database and fails, as expected without a detailed route: it passes bench, coverage, mutants, gatesim, equiv,
-structure, crossings, placement and its goals, and the layout and timing checks need the route. Every miss stands
-in `signoff/pending` with its figure and cause.
+`signoff run` has been made in full at both levels on the routed layouts.
+
+- The slice ends OPEN: 26 checks pass, setup, hold, DRC and LVS among them, and the static drop misses the
+  slice's 0.5% share (0.68% VDD, 0.71% VSS), beside a register file's clock buffer where the M5 straps feed the
+  rails too sparsely.
+- The top fails: routing, DRC, LVS, parasitics, crossings, equivalence, gatesim, bench, coverage, mutants and
+  the goals pass. Hold misses by 6.7 ps at FF on 11 endpoints, clock slew reaches 275.9 ps against 60 ps on leaf
+  nets that the router ran on M2 and M3, and 19 pins are up to 12 ps over the 0.32 ns data slew limit.
+- The top's limits give a power for `fakeregfile_128x64`, which sits inside the hardened slice and is no macro of
+  the top's layout, so sign-off stops the top's power run with an error and measures neither its power nor its
+  static drop. The limit misstates the design; it stays open in `signoff/pending`.
+
+Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the Murphi models of the message protocol and
 the slice pipeline (`make model`, six rule faults found and fixed), the full RTL of both levels, the testbench
-(twelve runs, passing on the RTL and on both netlists of the slice), coverage and mutants at both levels,
-constraints for both modes, full scan with its own shift simulation, the slice from RTL to GDS, and our own
-checks for flat timing, slice port budgets and layout targets.
+(twelve runs, passing on the RTL and on the netlists of both levels), coverage and mutants at both levels,
+constraints for both modes, full scan with its own shift simulation, both levels from RTL to GDS with their
+hand-off views (`make handoff`), the slice's setup closed by a threshold-swap ECO on the routed database, the
+build tracking its stages by content, and our own checks for flat timing, slice port budgets and layout
+targets, each seen to fail on a damaged input.
 
 Open (the records in `runs/` give the figures):
 
-- the slice's setup miss of 15.3 ps on the window update: four threshold swaps reach +6.6 ps in the flow's own
-  timing, but the first ECO that made them lost eight nets' wires and was not kept (slice-eco-1);
-- the slice's static drop, which needs a denser M5 strap pitch and so a new floorplan;
-- the top's detailed route, GDS, sign-off timing, IR drop, DRC and LVS, and the hand-off views;
-- the hold misses of flat timing and the slice budgets, which come from a top balanced to the slice's
-  clock-tree views rather than its routed ones, and the scan inputs' budget in shift mode;
+- the top's clock slew and hold at FF: the leaf nets of the router input buffers' entry clocks were routed on
+  M2 and M3 although the platform names M4 to M7 for clocks, and the tree was planned with M5's resistance;
+- the top's data slew on 19 pins, 12 ps over at most;
+- the top's power and static drop, which sign-off does not measure while the limits name the slice's register
+  file as a macro of the top;
+- the slice's static drop: a trial with M5 straps at half the pitch met the share (0.31% VDD, 0.32% VSS,
+  slice-pdn-1) and waits for a rebuild of the slice and of the top against its views;
+- the hold side of the slice budgets: the top's receiving registers are clocked later than the slices' mean,
+  and the slice promises 0 ps of hold at its outputs;
 - a weakness found by a bench probe: a second ring request that reaches a slice node after its answer but
   before the node's bridge has returned to idle (a gap of about 7 ring cycles) wedges that node. A host that
   keeps one request outstanding cannot send it that early, so the bench limits that case to shorter gaps;
-- the build tracks its inputs by date rather than content, leaves ORFS settings in `config.mk` and the SDC
-  untracked, and makes `flow/floorplan.py` an input of both levels' floorplans, so an edit to the top's part
-  rebuilds the slice too;
 - three branches that no input at the top's ports reaches (see `runs/2026-12-20-coverage.rst`), and mutant
   survivors that were argued equivalent or unobservable by reasoning only.
 
@@ -86,7 +98,9 @@ The test command, which CI (`.ci/run`) calls on a clean clone, is
 
     make ci
 
-It takes about 18 minutes on the build machine. It runs the reference model's tests, a four-state Icarus
+It takes about 18 minutes on the build machine. A stage is redone when the content of one of its inputs
+changes (sources, settings, scripts or the previous stage's database), as SHA-1 stamps in `build/stamps`
+record, not when a file is only touched. It runs the reference model's tests, a four-state Icarus
 simulation in which no control output may be unknown after reset (`make xcheck`), `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with
 `flow/check_floorplan.py` (floorplan and scan chains) and `flow/scripts/check_supplies.tcl` on it, and `signoff
