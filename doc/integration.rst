@@ -139,11 +139,12 @@ the first two rules. The block cannot detect it.
 Status
 ------
 
-The layout is not signed off yet. Both levels are routed, streamed out and through a full sign-off run. The
-slice ends OPEN with its static drop as the one miss. The top fails on hold at FF, on clock slew at the router
-input buffers and on data slew at 19 pins, and its power and drop are not measured, since its limits name the
-slice's register file as a macro of the top. The hand-off views of both levels are built by ``make handoff``.
-The run records in ``runs/`` give what was run and what failed, and ``signoff/pending`` lists every miss.
+The layout is not signed off yet. Both levels are routed, streamed out and through a full sign-off run. The slice
+ends OPEN with its static drop as the one miss. The top ends OPEN too, with misses on hold at FF, on clock slew
+at the router input buffers and on data slew at 19 pins, and its power and drop are not measured, since its
+limits name the slice's register file as a macro of the top. The hand-off views of both levels are built by
+``make handoff``. The run records in ``runs/`` give what was run and what failed, and ``signoff/pending`` lists
+every miss.
 
 .. list-table::
    :header-rows: 1

@@ -1567,7 +1567,7 @@ design is signed off when one such run passes at both levels. Each miss stands i
 figure and cause.
 
 Full runs were made on the routed slice (OPEN, slice-eco-2: only the static drop misses) and on the routed top
-(FAIL, top-final-1: hold at FF, clock and data slew; power and drop not measured, because the top's limits name
+(OPEN, top-final-1: hold at FF, clock and data slew; power and drop not measured, because the top's limits name
 the slice's register file as a macro of the top). The run records in ``runs/`` give the misses.
 
 RTL freeze

@@ -50,7 +50,8 @@ session) and its picture ``runs/rsch_top_routed.png`` followed.
 Sign-off
 --------
 
-``signoff run signoff/rsch_top.toml --record``, once the pending rows named the routed top's misses:
+``signoff run signoff/rsch_top.toml --record``, once the pending rows named the routed top's misses, ends
+``SIGNOFF OPEN rsch_top (not signed off): 23 passed; open: power, ir, slack, clocks, electrical, levels``:
 
 ::
 

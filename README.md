@@ -14,9 +14,10 @@ The routed top (302.56 x 161.46 um): the four slices as their abstracts in the c
 with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the 11.74 um
 channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-The design is **not signed off**. Both levels are routed, streamed out and through a full sign-off run. The
-slice ends OPEN with one miss, its static drop. The top fails on hold at FF by 6.7 ps and on clock slew, and
-its power and drop are not measured because a limit names a macro that only the slice holds. The figures
+The design is **not signed off**. Both levels are routed, streamed out and through a full sign-off run, and
+both end OPEN, every miss listed in `signoff/pending`. The slice misses its static drop share. The top misses
+hold at FF by 6.7 ps and its clock slew, and its power and drop are not measured because a limit names a macro
+that only the slice holds. The figures
 below name the run that gave them (see `runs/runs.rst`), and the RTL is frozen (see below).
 
 ## Targets
@@ -50,9 +51,10 @@ names the commit of every run.
 - The slice ends OPEN: 26 checks pass, setup, hold, DRC and LVS among them, and the static drop misses the
   slice's 0.5% share (0.68% VDD, 0.71% VSS), beside a register file's clock buffer where the M5 straps feed the
   rails too sparsely.
-- The top fails: routing, DRC, LVS, parasitics, crossings, equivalence, gatesim, bench, coverage, mutants and
-  the goals pass. Hold misses by 6.7 ps at FF on 11 endpoints, clock slew reaches 275.9 ps against 60 ps on leaf
-  nets that the router ran on M2 and M3, and 19 pins are up to 12 ps over the 0.32 ns data slew limit.
+- The top ends OPEN: 23 checks pass, routing, DRC, LVS, parasitics, crossings, equivalence, gatesim, bench,
+  coverage, mutants and the goals among them. Hold misses by 6.7 ps at FF on 11 endpoints, clock slew reaches
+  275.9 ps against 60 ps on leaf nets that the router ran on M2 and M3, and 19 pins are up to 12 ps over the
+  0.32 ns data slew limit.
 - The top's limits give a power for `fakeregfile_128x64`, which sits inside the hardened slice and is no macro of
   the top's layout, so sign-off stops the top's power run with an error and measures neither its power nor its
   static drop. The limit misstates the design; it stays open in `signoff/pending`.
