@@ -70,12 +70,12 @@ Sign-off
   has 16 clock pins within 25 x 15 um and 190 um of routed wire: 89 um on M3, 20 um on M2, 42 um on M6 and
   25 um on M7. M2 and M3 have about twice M5's resistance per um, and the tree was planned with M5's. The
   entries' clocks arrive late and slow, and router 3's short x link into them misses hold.
-- A global route of top-cts-3's database with ``set_routing_layers -clock M5-M7`` in the same session (a
-  trial, not kept) took ``clknet_2_0__leaf_core_clk`` to M5 to M7 (165, 78 and 22 um, M3 only at its pins),
-  so the range holds when it is set in the routing session; the stage's database does not carry the platform's
-  M4 to M7 from the floorplan. The entry-clock leaf above kept 30 um on M2 and 26 um on M3 there, and the
-  route overflowed (97, with ``-allow_congestion``). The tree's leaves therefore need their own fix as well,
-  tighter clusters or a tree planned with the resistance of the layers they take.
+- Two global routes of top-cts-3's database, trials not kept, set the clock layers in the routing session.
+  With the platform's ``-clock M4-M7`` (its ``fastroute.tcl`` sourced again), ``clknet_2_0__leaf_core_clk`` still
+  had 120 um of guides on M3. With ``-clock M5-M7`` it went to M5 to M7 (165, 78 and 22 um, M3 only at its
+  pins), but the entry-clock leaf above kept 30 um on M2 and 26 um on M3, and the route overflowed (97, run with
+  ``-allow_congestion``). Why M4-M7 leaves M3 in use was not found. The tree's leaves need a fix of their own
+  in any case: tighter clusters, or a tree planned with the resistance of the layers they take.
 - The data slew misses are 12 ps over the limit at most, on paths that the flow did not repair after detailed
   routing.
 - The limits give ``[power] macro_mw.fakeregfile_128x64``, but the register files are inside the hardened slice
