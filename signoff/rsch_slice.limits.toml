@@ -38,3 +38,7 @@ uncertainty_ns = [0.010, 0.150]
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 7600                        # the outline that 54% starting utilization gives at RTL freeze, 102.33 x 73.75 um

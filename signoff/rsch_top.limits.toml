@@ -73,7 +73,6 @@ load_ff = 10
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.tv_sensor = 0.4
 
 [[goal]]
@@ -91,3 +90,7 @@ min = 1000
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 49300                       # the outline at RTL freeze, 302.56 x 161.46 um, from four slices, 12 um channels and the spine

@@ -1551,24 +1551,26 @@ module rsch_tb;
   endtask
 
   // A second read reaches a slice node a few ring cycles after the first, well before the crossing can answer
-  // the first, so it must pass unchanged. Answer words around them keep the node's output busy, so the first
-  // read's answer has to wait for a free cycle.
+  // the first, so it must come back refused with the busy error. Answer words around them keep the node's output
+  // busy, so the first read's answer has to wait for a free cycle.
   task automatic pending_train_case(int slice, int gap);
     logic [2:0] node;
     logic [47:0] first;
     logic [47:0] second;
     logic [47:0] first_answer;
+    logic [47:0] second_refusal;
     logic [47:0] fillers [$];
     logic [47:0] words [$];
     logic [47:0] seen [$];
     int first_answers;
-    int second_passed;
+    int second_refused;
     int filler_index;
 
     node = NODE_SLICE0 + 3'(slice);
     first = ring_word(KIND_READ, node, slice_address(SLICE_LIMIT, 8'hFF), 32'd0);
     second = ring_word(KIND_READ, node, slice_address(SLICE_LIMIT, 8'hFE), 32'd0);
     first_answer = ring_word(KIND_RESPONSE, node, first[42:32], 32'(7 + 19 * slice));
+    second_refusal = ring_word(KIND_ERROR, node, second[42:32], ERROR_BUSY);
     for (int index = 0; index < gap + 23; index++) begin
       fillers.push_back(ring_word(KIND_RESPONSE, NODE_NONE, 11'(index), 32'(slice << 8 | gap)));
     end
@@ -1580,13 +1582,13 @@ module rsch_tb;
 
     u_ring_host.send_train(words, 32, seen);
     first_answers = 0;
-    second_passed = 0;
+    second_refused = 0;
     filler_index = 0;
     foreach (seen[index]) begin
       if (seen[index] == first_answer) begin
         first_answers++;
-      end else if (seen[index] == second) begin
-        second_passed++;
+      end else if (seen[index] == second_refusal) begin
+        second_refused++;
       end else if (filler_index < fillers.size() && seen[index] == fillers[filler_index]) begin
         filler_index++;
       end else begin
@@ -1594,9 +1596,9 @@ module rsch_tb;
                                slice, gap, ring_text(seen[index])));
       end
     end
-    if (first_answers != 1 || second_passed != 1 || filler_index != fillers.size()) begin
-      check_failed($sformatf("word train to slice %0d, second read %0d ring cycles after the first: %0d answers to the first, second passed %0d times, %0d of %0d other words in order",
-                             slice, gap, first_answers, second_passed, filler_index, fillers.size()));
+    if (first_answers != 1 || second_refused != 1 || filler_index != fillers.size()) begin
+      check_failed($sformatf("word train to slice %0d, second read %0d ring cycles after the first: %0d answers to the first, second refused %0d times, %0d of %0d other words in order",
+                             slice, gap, first_answers, second_refused, filler_index, fillers.size()));
     end
   endtask
 
@@ -1757,6 +1759,110 @@ module rsch_tb;
     traffic_on = 1'b0;
     wait_drained(600, "flow writes under traffic");
     check_counters();
+  endtask
+
+  // RUN: SECOND RING REQUEST AT EVERY GAP
+  // The host breaks the one-request rule on purpose: a write follows a read of the same register by 1 to
+  // latency + 6 ring cycles, so it reaches the node while the read is held, just after its answer, or later.
+  // Each write must be answered, either as written or refused with the busy error and not performed, and the
+  // node must answer the next access.
+  task automatic run_ring_gap();
+    logic [2:0] nodes [7] = '{NODE_TOP, NODE_FLOW_TABLE, NODE_SLICE0, NODE_SLICE0 + 3'd1, NODE_SLICE0 + 3'd2,
+                              NODE_SLICE0 + 3'd3, NODE_SENSOR};
+    logic [2:0] node;
+    logic [10:0] address;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [47:0] first;
+    logic [47:0] second;
+    logic [47:0] first_answer;
+    logic [47:0] second_answer;
+    logic [47:0] busy_answer;
+    logic [47:0] answer;
+    logic [47:0] seen [$];
+    realtime started;
+    int latency;
+    int performed;
+    int refused;
+    bit ok;
+    bit first_found;
+    bit second_found;
+
+    power_up();
+
+    foreach (nodes[index]) begin
+      node = nodes[index];
+      case (node)
+        NODE_TOP: address = TOP_DEFAULT_QUEUE;
+        NODE_FLOW_TABLE: address = 11'h2A5;
+        NODE_SENSOR: address = 11'h001;
+        default: address = slice_address(SLICE_LIMIT, 8'h3C);
+      endcase
+
+      started = $realtime;
+      u_ring_host.access(ring_word(KIND_READ, node, address, 32'($urandom)), answer, ok);
+      if (!ok) continue;
+      value = answer[31:0];
+      latency = int'(($realtime - started) / RING_PERIOD_NS);
+      performed = 0;
+      refused = 0;
+
+      for (int offset = 1; offset <= latency + 6; offset++) begin
+        case (node)
+          NODE_TOP: written = 32'((offset * 37 + 5) % 1024);
+          NODE_FLOW_TABLE: written = {16'(offset), 16'hC0DE};
+          NODE_SENSOR: written = 32'd0;
+          default: written = 32'(offset % 64 + 1);
+        endcase
+        if (node != NODE_SENSOR && written == value) written = written ^ 32'd2;
+
+        first = ring_word(KIND_READ, node, address, 32'($urandom));
+        first_answer = {node == NODE_SENSOR ? KIND_ERROR : KIND_RESPONSE, node, address, value};
+        second = ring_word(node == NODE_SENSOR ? KIND_READ : KIND_WRITE, node, address, written);
+        second_answer = {node == NODE_SENSOR ? KIND_ERROR : KIND_RESPONSE, node, address,
+                         node == NODE_SENSOR ? ERROR_NO_REGISTER : written};
+        busy_answer = {KIND_ERROR, node, address, ERROR_BUSY};
+        u_ring_host.send_pair(first, second, offset, 80, seen);
+
+        first_found = 1'b0;
+        second_found = 1'b0;
+        foreach (seen[word]) begin
+          if (!first_found && seen[word] == first_answer) begin
+            first_found = 1'b1;
+          end else if (!second_found && seen[word] == second_answer) begin
+            second_found = 1'b1;
+            performed++;
+            if (node != NODE_SENSOR) value = written;
+          end else if (!second_found && seen[word] == busy_answer) begin
+            second_found = 1'b1;
+            refused++;
+          end else begin
+            check_failed($sformatf("ring_gap: node %0d offset %0d: unexpected word %s", node, offset,
+                                   ring_text(seen[word])));
+          end
+        end
+        if (!first_found || !second_found || seen.size() != 2) begin
+          check_failed($sformatf("ring_gap: node %0d offset %0d: %0d words back, read answered %0d, write answered %0d",
+                                 node, offset, seen.size(), first_found, second_found));
+        end
+
+        u_ring_host.access(ring_word(KIND_READ, node, address, 32'($urandom)), answer, ok);
+        data = answer[31:0];
+        if (!ok) begin
+          check_failed($sformatf("ring_gap: node %0d no longer answers after a write %0d ring cycles behind a read",
+                                 node, offset));
+          break;
+        end
+        if (answer[47:32] != first_answer[47:32] || data != value) begin
+          check_failed($sformatf("ring_gap: node %0d offset %0d: register reads 0x%08h, expected 0x%08h", node,
+                                 offset, data, value));
+          value = data;
+        end
+      end
+      $display("ring_gap: node %0d latency %0d ring cycles, %0d writes performed, %0d refused as busy", node,
+               latency, performed, refused);
+    end
   endtask
 
   // RUN: SENSOR
@@ -1943,7 +2049,7 @@ module rsch_tb;
         forever #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
       end
       begin
-        #(WATCHDOG_CYCLES * core_period_ns);
+        #((test_name == "ring_gap" ? 4 : 1) * WATCHDOG_CYCLES * core_period_ns);
         check_failed("watchdog: the run did not finish");
         $display("BENCH FAIL: %s watchdog", test_name);
         $finish;
@@ -1962,6 +2068,7 @@ module rsch_tb;
       "ring_core_reset": run_ring_core_reset();
       "config": run_config();
       "sensor": run_sensor();
+      "ring_gap": run_ring_gap();
       "credit_limit": run_credit_limit();
       default: check_failed($sformatf("no run named %s", test_name));
     endcase

@@ -104,6 +104,37 @@ module rsch_tb_ring_host
     busy = 1'b0;
   endtask
 
+  // TIMED PAIRS
+  // The second word leaves the host a set number of ring cycles after the first, whatever the ring returns
+  // meanwhile, and listening stops once two words are back or the time is up.
+  task automatic send_pair(logic [47:0] first, logic [47:0] second, int offset, int listen,
+                           output logic [47:0] seen [$]);
+    if (busy) check_failed("bench fault: word pair started while an access is outstanding");
+    busy = 1'b1;
+    collected.delete();
+    collecting = 1'b1;
+    transactions += 2;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = first;
+    for (int cycle = 1; cycle < offset; cycle++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = {16'($urandom), 32'($urandom)};
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = second;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = {16'($urandom), 32'($urandom)};
+    for (int cycle = 0; cycle < listen && collected.size() < 2; cycle++) @(posedge ring_clk);
+    #(RING_PERIOD_NS / 10);
+    collecting = 1'b0;
+    seen = collected;
+    busy = 1'b0;
+  endtask
+
   // CHECKED ACCESSES
   task automatic expect_answer(logic [47:0] word, logic [1:0] kind, logic [31:0] data, string what);
     logic [47:0] answer;
