@@ -29,6 +29,7 @@ package rsch_pkg;
   localparam logic [31:0] ERROR_NOT_READY = 32'd1;
   localparam logic [31:0] ERROR_RANGE = 32'd2;
   localparam logic [31:0] ERROR_NO_REGISTER = 32'd3;
+  localparam logic [31:0] ERROR_BUSY = 32'd4;
 
   // FLIT
   localparam int FLIT_WIDTH = 80;

@@ -64,6 +64,8 @@ module rsch_ring_bridge (
   );
 
   // RING SIDE
+  // Done is given only once the acknowledge has fallen, so the node holds its request, and refuses a second
+  // one, until the bridge is idle again. While done is high the request is the one just answered.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_sync_n) begin
       ring_state <= RING_IDLE;
@@ -73,23 +75,22 @@ module rsch_ring_bridge (
       done <= 1'b0;
       case (ring_state)
         RING_IDLE: begin
-          if (request && !ready_sync) begin
-            done <= 1'b1;
+          if (request && !done && !ready_sync) begin
             ring_state <= RING_DRAIN;
-          end else if (request && !ack_sync) begin
+          end else if (request && !done && !ack_sync) begin
             req <= 1'b1;
             ring_state <= RING_BUSY;
           end
         end
         RING_BUSY: begin
           if (ack_sync || !ready_sync) begin
-            done <= 1'b1;
             req <= 1'b0;
             ring_state <= RING_DRAIN;
           end
         end
         default: begin
-          if (!ack_sync && !request) begin
+          if (!ack_sync) begin
+            done <= 1'b1;
             ring_state <= RING_IDLE;
           end
         end
@@ -97,9 +98,9 @@ module rsch_ring_bridge (
     end
   end
 
-  // Result fields are taken only with done, from core registers that stay stable while ack is high.
+  // Result fields are taken on the way into drain, from core registers that stay stable while ack is high.
   always_ff @(posedge ring_clk) begin
-    if (ring_state == RING_IDLE && request && !ready_sync) begin
+    if (ring_state == RING_IDLE && request && !done && !ready_sync) begin
       done_error <= 1'b1;
       done_data <= ERROR_NOT_READY;
     end else if (ring_state == RING_BUSY && ack_sync) begin

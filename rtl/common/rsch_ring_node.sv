@@ -24,7 +24,9 @@ module rsch_ring_node #(parameter int NODE_COUNT = 1) (
   logic [3:0] node_offset;
   logic own_node;
   logic absorb;
+  logic refuse;
   logic pass;
+  logic [47:0] passed;
   logic [47:0] answer;
   logic [47:0] held_answer;
   logic held_valid;
@@ -35,6 +37,7 @@ module rsch_ring_node #(parameter int NODE_COUNT = 1) (
   assign node_offset = {1'b0, in_node} - {1'b0, node_base};
   assign own_node = node_offset < 4'(NODE_COUNT);
   assign absorb = in_valid && !in_kind[1] && own_node && !request;
+  assign refuse = in_valid && !in_kind[1] && own_node && request;
 
   assign answer = {done_error ? KIND_ERROR : KIND_RESPONSE, request_node, request_address, done_data};
 
@@ -60,8 +63,10 @@ module rsch_ring_node #(parameter int NODE_COUNT = 1) (
   end
 
   // OUTPUT STAGE
+  // A second request for this node, sent against the one-request rule, is refused in place with the busy error.
   // A passing word wins the slot, so an answer that meets one waits in held_answer until the ring is free.
   assign pass = in_valid && !absorb;
+  assign passed = refuse ? {KIND_ERROR, in_node, in_data[RING_ADDRESS_MSB:RING_ADDRESS_LSB], ERROR_BUSY} : in_data;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_sync_n) begin
@@ -70,7 +75,7 @@ module rsch_ring_node #(parameter int NODE_COUNT = 1) (
       held_valid <= 1'b0;
     end else if (pass) begin
       out_valid <= 1'b1;
-      out_data <= in_data;
+      out_data <= passed;
       held_valid <= held_valid || done;
     end else if (held_valid) begin
       out_valid <= 1'b1;
