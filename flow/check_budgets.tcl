@@ -8,7 +8,7 @@ file mkdir $reports
 
 # SLICE PORT BUDGETS
 # The external delays of the slice's SDC in ps, counted from the mean clock arrival at the slice's registers, each
-# with a minimum of 0. The resets have none: their paths are bounded from the top's ports in the flat run. The scan
+# with a minimum of 0 at the inputs and -50 at the outputs. The resets have none: their paths are bounded from the top's ports in the flat run. The scan
 # ports take 40% of the shift clock's period in shift mode (4000 ps), as in the slice's SDC. In function mode scan
 # enable is low, no path inside the slice starts or ends at them, and their function-mode figures in the slice's
 # SDC assume nothing about the top: they are reported there, marked "none", and not held to a budget.
@@ -31,6 +31,8 @@ set budgets [list \
   scan_*\[3\]     {{scan_in\[3\]} {scan_out\[3\]}}                $scan_ring \
   static          {slice_id* scan_en test_mode}                   $static \
 ]
+# Every output holds its value 50 ps past the mean arrival, as the slice's SDC promises with its -min output delay.
+set output_hold 50
 set unbudgeted {core_clk ring_clk core_rst_n ring_rst_n}
 set orientations {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
 
@@ -227,7 +229,13 @@ foreach slice $slices {
             $used none - $port]
           continue
         }
-        set limit [expr {$side eq "max" ? $budget : 0}]
+        if {$side eq "max"} {
+          set limit $budget
+        } elseif {$direction eq "output"} {
+          set limit [expr {-$output_hold}]
+        } else {
+          set limit 0
+        }
         set margin [expr {$side eq "max" ? $limit - $used : $used - $limit}]
         set untimed [expr {[llength $entries] - [llength $timed]}]
         puts $table [format "  %-12s %-9s %-5s %5d %9.1f %9.1f %9.1f  %s%s" $label $direction $side [llength $timed] \

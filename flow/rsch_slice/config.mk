@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = rsch_slice
 PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7
 
 # SOURCES

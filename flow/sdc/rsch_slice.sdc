@@ -54,22 +54,25 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # takes about 200 ps at SS with its clock-to-output. 40% of the period (500 ps) on each side covers it.
 set core [at_mean_arrival core_clk]
 set core_budget 500
+# The registers that receive the slice's outputs may be clocked later than the slice's mean, so every output
+# holds its value for 50 ps after the mean arrival, in both clocks and both modes.
+set output_hold 50
 
 set mesh_inputs [get_ports {mesh_valid mesh_data[*]}]
 set_input_delay {*}$core -max $core_budget $mesh_inputs
 set_input_delay {*}$core -min 0 $mesh_inputs
 set_output_delay {*}$core -max $core_budget [get_ports {mesh_credit[*]}]
-set_output_delay {*}$core -min 0 [get_ports {mesh_credit[*]}]
+set_output_delay {*}$core -min -$output_hold [get_ports {mesh_credit[*]}]
 
 set dispatch_outputs [get_ports {dsp_valid dsp_data[*]}]
 set_output_delay {*}$core -max $core_budget $dispatch_outputs
-set_output_delay {*}$core -min 0 $dispatch_outputs
+set_output_delay {*}$core -min -$output_hold $dispatch_outputs
 set_input_delay {*}$core -max $core_budget [get_ports dsp_credit]
 set_input_delay {*}$core -min 0 [get_ports dsp_credit]
 
 set release_outputs [get_ports {rel_valid rel_data[*]}]
 set_output_delay {*}$core -max $core_budget $release_outputs
-set_output_delay {*}$core -min 0 $release_outputs
+set_output_delay {*}$core -min -$output_hold $release_outputs
 set_input_delay {*}$core -max $core_budget [get_ports rel_credit]
 set_input_delay {*}$core -min 0 [get_ports rel_credit]
 
@@ -82,7 +85,7 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring -max $ring_budget $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max $ring_budget $ring_outputs
-set_output_delay {*}$ring -min 0 $ring_outputs
+set_output_delay {*}$ring -min -$output_hold $ring_outputs
 
 # STATIC AND TEST PORTS
 # The slice identity is tied and the test controls change only between tests, so each arrives after the top's
@@ -105,12 +108,12 @@ foreach chain {0 1 2} {
   set_input_delay {*}$core -max $scan_core_budget [get_ports scan_in[$chain]]
   set_input_delay {*}$core -min 0 [get_ports scan_in[$chain]]
   set_output_delay {*}$core -max $scan_core_budget [get_ports scan_out[$chain]]
-  set_output_delay {*}$core -min 0 [get_ports scan_out[$chain]]
+  set_output_delay {*}$core -min -$output_hold [get_ports scan_out[$chain]]
 }
 set_input_delay {*}$ring -max $scan_ring_budget [get_ports scan_in[3]]
 set_input_delay {*}$ring -min 0 [get_ports scan_in[3]]
 set_output_delay {*}$ring -max $scan_ring_budget [get_ports scan_out[3]]
-set_output_delay {*}$ring -min 0 [get_ports scan_out[3]]
+set_output_delay {*}$ring -min -$output_hold [get_ports scan_out[3]]
 
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer in their own domain. Each port is
