@@ -77,8 +77,12 @@ export LEVEL_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_clocks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# With BUFx24 alone the builder's tree reached 427 ps at the slow corner, 414 with BUFx12.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+# With BUFx24 alone the builder's tree reached 427 ps at the slow corner, 414 with BUFx12. The builder treats the
+# two flow-table banks as one obstruction, so it moved every buffer meant for the registers between them 20 to
+# 40 um out to the banks' outer edges; it keeps its own places here, and legalization moves the few that land on
+# a bank. Each slice's ring_clk pin gets a cluster of its own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -no_obstruction_aware \
+  -macro_clustering_max_diameter 30
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING

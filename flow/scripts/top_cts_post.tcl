@@ -31,6 +31,91 @@ foreach entry $::memory_clock_pins {
   puts "memory clocks: $name on a copy of [$leaf getName] from [$trunk_net getName]"
 }
 
+# LEAVES ACROSS A BANK
+# Some gated registers, the ingress buffers' among them, sit on both sides of a flow-table bank, and their leaf
+# net then crosses the bank on M2 and M3 with a slow edge. Such a leaf gets a second buffer of its cell on the
+# same input net, the registers on the far side move to it, and each buffer stands at its own group's centre.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend banks [$inst getBBox]
+  }
+}
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  foreach bank $banks {
+    set middle [expr {([$bank xMin] + [$bank xMax]) / 2}]
+    set west {}
+    set east {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$y < [$bank yMin] || $y > [$bank yMax]} {
+        continue
+      }
+      if {$x < [$bank xMin]} {
+        lappend west $iterm
+      } elseif {$x > [$bank xMax]} {
+        lappend east $iterm
+      }
+    }
+    if {![llength $west] || ![llength $east]} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set far [expr {$buffer_x < $middle ? $east : $west}]
+    set clone [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_far"]
+    set far_net [odb::dbNet_create $block "[$net getName]_far"]
+    $far_net setSigType CLOCK
+    [$clone findITerm A] connect [[$buffer findITerm A] getNet]
+    [$clone findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    set near {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend near $iterm
+      }
+    }
+    foreach {inst members} [list $buffer $near $clone $far] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $inst setPlacementStatus PLACED
+    }
+    puts "bank leaves: [llength $far] registers of [$net getName] moved to [$clone getName]"
+    incr split
+    break
+  }
+}
+puts "bank leaves: $split leaf nets split"
+
 # CONSTRAINTS WITH THE TREE
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
