@@ -86,7 +86,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-# Signals run on M2 to M7, and M8 and M9 carry only the supply mesh.
+# Signals run on M2 to M7, and M8 and M9 carry only the supply mesh. Repair at global route aims 20% inside the
+# slew and capacitance limits, since top-final-1 came out of detailed routing with 19 pins up to 4% over the
+# slew limit and no repair runs after it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt.tcl
