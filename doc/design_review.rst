@@ -11,6 +11,9 @@ Before the slice RTL was written, the ordering and handshake rules were checked 
 ``make model``. They found six faults in the rules as first written. Rows M1 to M6 give the failing case of
 each, with the block initialized and idle and ``rel_ready`` high unless stated.
 
+Row B1 was found after the RTL was written, by a testbench probe of ring requests sent closer together than the
+host's rule allows.
+
 Each fix is now part of *Rectorite-SCH specification* or *Rectorite-SCH interface*. The last column names the
 testbench run (``+test=NAME``) or other run that covers the row. For rows M1 to M6 it names the model that
 found the case and the run that replays it, or the closest run where none does yet.
@@ -176,6 +179,19 @@ found the case and the run that replays it, or the closest run where none does y
        edge detector is armed again, so the next request starts its own access.
      - ``make model`` (message model). ``ring_reset`` comes closest, but it uses a ring reset of 9 cycles and
        does not hold CONFIG off for 16 cycles. Not replayed in the bench yet.
+   * - B1
+     - The host reads queue 60's limit at node 2 and sends a write of the same limit a few ring cycles later,
+       before the read's answer is back. The bridge gives done when the acknowledge arrives, the node answers
+       the read and drops its request, and the bridge waits in its drain state for the synchronized acknowledge
+       to fall and for the node's request to be low. The write reaches the node in that time and is absorbed,
+       so the drain state never ends and the node answers nothing more. A write that arrives while the node
+       still holds the read passes on and comes back unanswered.
+     - serious
+     - The bridge gives done only when it leaves its drain state, and ignores the request while done is high.
+       The node holds its request until done, so its answer leaves with the bridge idle. A request for a node
+       that holds one is answered in place with kind 3 and error 4 (busy) and not carried out.
+     - ``ring_gap`` (a read and then a write at each node, 1 to latency + 6 ring cycles apart), ``make model``
+       (message model, with one request out of turn)
 
 The first round also checked these points and found them sound: one class on each directional mesh link and
 routes of at most two hops, freedom from deadlock among the three classes, dispatch and release with either east

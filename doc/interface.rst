@@ -363,18 +363,21 @@ next. The node that owns the request absorbs it and answers in its place:
 
 The answer carries the node and address of the request, and a write's answer carries the full data of the
 request. Words of kind 2 or 3 sent by the host pass through unchanged. A request for node 7 belongs to no node
-and comes back on ``ring_out`` unchanged, and so does a request that reaches its node while the node still holds
-an earlier one. A word passes the top's input register and six node registers, so it takes at least seven
-``ring_clk`` cycles from ``ring_in`` to ``ring_out``. An access to core-domain state adds the crossing of the
-handshake, and an answer that meets a passing word waits for a free cycle. The host must not rely on a fixed
-latency.
+and comes back on ``ring_out`` unchanged. A word passes the top's input register and six node registers, so it
+takes at least seven ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. An access to core-domain state adds
+the crossing of the handshake, and an answer that meets a passing word waits for a free cycle. The host must not
+rely on a fixed latency.
 
-The one-request rule is also what keeps a node's crossing safe. After answering, a slice node's bridge needs a
-few ring cycles to see the acknowledge fall. A second request that reached the node within about 7 ring cycles
-of its answer would wait for a request low that never comes and leave the node without answers. A host that
-waits for the answer on ``ring_out`` cannot send that early, because the answer alone needs about 8 ring cycles
-to come round and the new request several more to reach the node. This is a known weakness of the node, listed
-in the README.
+A node holds a request from the cycle it absorbs it until it issues the answer. Nodes 0 to 5 issue the answer
+only when the handshake of the access is complete and the acknowledge has been seen low, so the node and its
+crossing are idle again when the answer leaves. Node 6 holds a request for two ring cycles. Nodes 0 and 1 are
+served by one ring node, so each counts as holding a request while the other does.
+
+A host that sends a second request before the first answer is back, against the rule above, still gets an
+answer to each. If the second request reaches its node while that node still holds a request, the node replaces
+it with kind 3, the second request's node and address, and error 4. That access is not carried out, and the
+host may send it again once the first answer is back. A second request that reaches its node after the node
+has answered is carried out as usual.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -480,6 +483,8 @@ Registers
      - value out of range, nothing written
    * - 3
      - no such register, or a write to a read-only register
+   * - 4
+     - busy: the node still held an earlier request, nothing done
 
 Node 0, top registers
 ~~~~~~~~~~~~~~~~~~~~~

@@ -432,10 +432,15 @@ more, so a word that passes takes seven ``ring_clk`` cycles from ``ring_in`` to 
 is 2 plus its ``slice_id``, which the top ties to 0 to 3.
 
 The host keeps one transaction outstanding at a time. A node absorbs a read or write for its own codes when it
-holds no request, and later sends its response or error in its place. Responses, errors, words for other nodes
-and a request that arrives while the node still holds one pass on unchanged. An answer that meets a passing word
-waits in a holding register until the ring has a free cycle. The sensor node answers in the ring domain. All
-other nodes own core-domain registers.
+holds no request, and later sends its response or error in its place. It holds the request until its answer
+is issued, which for a node of core-domain state is when the bridge reports done. Responses, errors and words
+for other nodes pass on unchanged. An answer that meets a passing word waits in a holding register until the
+ring has a free cycle. The sensor node answers in the ring domain. All other nodes own core-domain registers.
+
+A request that arrives while the node still holds one can only come from a host that breaks the one-transaction
+rule. The node refuses it in place: the word leaves as kind 3 with the request's node and address and error 4
+(busy), and the access is not carried out. The top's node serves codes 0 and 1, so a request for either is
+refused while it holds one for the other.
 
 Registers that the core logic uses live in the core domain and take their reset values from ``core_rst_n``. An
 access to them crosses by a four-phase handshake in ``rsch_ring_bridge``, which owns all synchronizers of the
@@ -444,13 +449,41 @@ crossing:
 - The ring side raises its request with the access fields held stable.
 - The core side synchronizes the request, acts once on its rising edge, captures the result and raises its
   acknowledge.
-- The ring side synchronizes the acknowledge, reports the held result and drops its request.
-- The core side drops its acknowledge, and the ring side waits for it to be low before it raises a new request.
+- The ring side synchronizes the acknowledge, takes the held result and drops its request.
+- The core side drops its acknowledge. Once the ring side sees it low, it reports done with the result, and the
+  node issues the answer and drops its own request.
+
+Each side is a small state machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Behaviour
+   * - ``RING_IDLE``
+     - No access. A node request with done low goes to ``RING_DRAIN`` with error 1 if "core ready" is low, and
+       otherwise raises the request and goes to ``RING_BUSY`` once the synchronized acknowledge is low.
+   * - ``RING_BUSY``
+     - Request high. When the synchronized acknowledge rises, the core side's result is taken. When "core ready"
+       falls first, error 1 is taken. Either way the request falls and the state goes to ``RING_DRAIN``.
+   * - ``RING_DRAIN``
+     - Waits for the synchronized acknowledge to be low, then gives done for one cycle and returns to
+       ``RING_IDLE``.
+   * - ``CORE_IDLE``
+     - Waits for a rising edge of the synchronized request. The access starts (``CORE_WAIT``), or with the logic
+       not initialized the result is error 1 and the acknowledge rises (``CORE_ACK``).
+   * - ``CORE_WAIT``
+     - Access in progress. When it is done the result is captured and the acknowledge rises (``CORE_ACK``). If
+       the request fell meanwhile, the state returns to ``CORE_IDLE`` with no acknowledge.
+   * - ``CORE_ACK``
+     - Acknowledge high until the synchronized request falls, then ``CORE_IDLE``.
 
 The ring side also sees a synchronized "core ready" flag, which stays low from a core reset through
 initialization. Resets of either domain can cut the handshake at any step, so the bridge keeps these rules. The
 first two come from the plan. The next five were added after the Murphi message model found a failing case for
-each rule as first written (see Verification), and the last settles a case that the rules had left open:
+each rule as first written (see Verification). The next settles a case that the rules had left open, and the
+last was added after a testbench probe found a node that stopped answering:
 
 - The core side's edge detector resets to the "seen" state, so a request that is already high when a core reset
   ends is ignored until it falls.
@@ -474,6 +507,11 @@ each rule as first written (see Verification), and the last settles a case that 
   already be high.
 - A request edge that the core side sees while its logic is not initialized is answered at once with error 1
   and starts no access.
+- The ring side reports done only when it leaves ``RING_DRAIN``, and it starts nothing while done is high,
+  because the node's request is then the one just answered. The node holds its request until done, so a second
+  request finds the node holding one and is refused with error 4. As first built, done came with the
+  acknowledge and the drain state waited for the node's request to be low. A request absorbed during the drain
+  kept it high, and the node never answered again.
 
 The rules rely on three timing facts, and the RTL keeps them:
 
@@ -1341,7 +1379,8 @@ Core reset and the cores
 Ring bridge
   The bridge follows the rules listed under Configuration ring. Five of them were added after model checking,
   and each closes a case in which a reset of one domain left the ring waiting for ever or answered an access
-  with another access's result or with reset data.
+  with another access's result or with reset data. The last, on done, closes the case of a second request that
+  left the node waiting for ever.
 
 REISSUE arbitration
   The REISSUE arbiter skips the entry whose REISSUE is in cycle 2. Clearing the woken mark when the REISSUE
@@ -1365,13 +1404,17 @@ RTL. ``make model`` generates each verifier with Rumur, compiles it with ``cc -O
 4 threads and a limit of 300 s. A failed invariant, liveness property or cover point, a deadlock or a run past
 the limit fails the target. It runs outside CI.
 
-- ``model/murphi/messages.m`` has one slice with two queues (limits 1 and 2), four events, the cores, the egress
-  and the ring bridge. Each slice operation is one atomic step. Each mesh class is a channel of one entry, so
-  order is kept within a class and is free across classes. The synchronized request, acknowledge and "core
-  ready" are delayed copies that may lag without bound. A core reset and a ring reset can each happen once, at
-  any point. The core reset clears the slice, the top, every link and the cores, as the link-reset rule
-  requires, and the ring reset clears the ring side. The ring carries two accesses, a write that raises queue
-  0's limit to 2 and a read of it.
+- ``model/murphi/messages.m`` has one slice with two queues (limits 1 and 2), four events, the cores, the egress,
+  the slice's ring node and the ring bridge with the states given under Configuration ring. Each slice operation
+  is one atomic step. Each mesh class is a channel of one entry, so order is kept within a class and is free
+  across classes. The synchronized request, acknowledge and "core ready" are delayed copies that may lag without
+  bound, and node and ring side update together in each ring cycle. A core reset and a ring reset can each
+  happen once, at any point. The core reset clears the slice, the top, every link and the cores, as the
+  link-reset rule requires. The ring reset clears the node and the ring side, and the host gives up the accesses
+  it waits for. The host sends two accesses in turn, a write that raises queue 0's limit to 2 and a read of it.
+  Once, at any time while it waits for an answer, it may also send a third, a write of the same limit, out of
+  turn. An answer may wait without bound on its way back, so that write can reach the node while it holds the
+  first request or after the first answer has left.
 - ``model/murphi/pipeline.m`` runs the slice pipeline one core cycle at a time on three queues. Queues 0 and 1
   share head/next and credit row 0, and queue 2 has row 1 and the other bitmap bank. It has seven events, two
   operations in flight, the four memories with old data on a read during a write, a full-row bypass for each
@@ -1391,12 +1434,14 @@ check that:
   oldest parked entry woken
 - every state can drain, so that all events are released, all credits return and all ring accesses are
   answered, which also covers deadlock
-- no ring access is performed twice or answered from reset data (message model)
+- no ring access is performed twice, answered twice or answered from reset data, an access refused with error 4
+  is never performed, and the node holds its request while its bridge is busy or draining (message model)
 
 Cover points fail a run when a collision that the model is meant to exercise cannot be reached. They include
 back-to-back ADMITs and COMPLETEs of one queue, operations on row neighbours, each bypass supplying a newer row,
-a REISSUE that finds its queue full, a core reset during a ring request and a ring reset while the core side is
-busy.
+a REISSUE that finds its queue full, a core reset during a ring request, a ring reset while the core side is
+busy, a request refused with error 4 while the bridge drains and in the cycle of done, and a request out of turn
+carried out after the first answer has left.
 
 With the rules of this specification both models pass. Our ``make model`` run gave:
 
@@ -1411,10 +1456,10 @@ With the rules of this specification both models pass. Our ``make model`` run ga
      - Time, 4 threads
      - Result
    * - messages
-     - 186
-     - 454,249
-     - 2,438,358
-     - 9 s
+     - 215
+     - 4,786,550
+     - 26,551,059
+     - 121 s
      - no error found
    * - pipeline
      - 385
@@ -1423,7 +1468,9 @@ With the rules of this specification both models pass. Our ``make model`` run ga
      - 3 s
      - no error found
 
-The whole target takes about 30 s with code generation and compilation.
+The whole target takes about two and a half minutes with code generation and compilation. Most of the message
+model's time goes to proving its liveness property after the states are explored. With two requests out of turn it
+reached about 27 million states in 200 s and had not proved liveness after 600 s, so the model allows one.
 
 To check the models themselves, we took out one rule at a time and ran them again. In the pipeline model each
 of these removals failed within 21,000 states: any one bypass, the row key of any bypass, full-row writes, any
@@ -1435,6 +1482,15 @@ ADMIT in cycle 2 can meet an entry that was woken during its cycle 1. Only the a
 without it. Without the wake of the next entry after a REISSUE neither model deadlocks, because a queue with
 room and an unwoken parked event always gets another CREDIT. That wake is therefore a throughput rule, and the
 models check it through the invariant on woken entries.
+
+We also ran the message model with the ring side as first built, with done given on the acknowledge and the drain
+state waiting for the node's request to be low, and with no request out of turn. That variant is not kept. It fails
+"every state can drain" after 662,762 states. The host takes an answer and sends its next access, which the node
+absorbs while the bridge drains with the synchronized acknowledge still high, and the drain never ends. This needs
+only a synchronized acknowledge that lags, which the model does not bound. In the RTL the answer's way round the
+ring kept a compliant host too late to meet the drain, and the testbench found the case with a second request sent
+early. Without the test of done in ``RING_IDLE`` the model fails its invariant on the node's request within 276
+states, because the bridge starts the answered request again.
 
 The models found six faults in the rules as first written, one in the pipeline and five in the ring handshake.
 Each fix is the smallest change we found that passes, and each is now a rule in Slice pipeline or Configuration
@@ -1455,7 +1511,9 @@ The models leave out the following, which the reference model and the testbench 
 - Cores are compliant, so the stray-completion hazard of a broken link-reset rule is not modelled. With
   compliant cores no completion is dropped and no credit underflows after a core reset, which confirms the
   link-reset rule at this size.
-- Errors 2 and 3, the other ring nodes, the sensor and ring forwarding are left out.
+- Errors 2 and 3, the other ring nodes, the sensor and ring forwarding are left out. A request reaches the node
+  when it is sent, and only the way back to the host can wait. Once the request out of turn has been sent, the
+  host takes each answer at once, since the wait would change nothing.
 
 Testbench
 ~~~~~~~~~
@@ -1494,6 +1552,9 @@ the RTL's author. It checks all ports against its scoreboard. Its runs are selec
      - ring reset alone in the middle of a ring access, and an access in the first cycle after
    * - ``ring_core_reset``
      - core reset alone in the middle of a ring access, and an access in the first cycle after
+   * - ``ring_gap``
+     - at each ring node, a read and then a write of the same register 1 to latency + 6 ring cycles apart, each
+       answered, the write carried out or refused with error 4 and not carried out, and the node answering after
    * - ``config``
      - each register of each node, limits 0, 65 and 127 refused, flow 4,095, the default queue, error codes,
        a raised limit waking parked events

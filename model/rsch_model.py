@@ -32,6 +32,7 @@ NODE_NONE = 7
 ERROR_NOT_READY = 1
 ERROR_RANGE = 2
 ERROR_ADDRESS = 3
+ERROR_BUSY = 4
 
 # top registers (node 0)
 TOP_DEFAULT_QUEUE = 0x000
@@ -214,6 +215,15 @@ def pack_ring(ring_word):
 def unpack_ring(word):
     _check(word, 48, "ring word")
     return RingWord(_bits(word, 47, 46), _bits(word, 45, 43), _bits(word, 42, 32), _bits(word, 31, 0))
+
+
+def ring_node(node):
+    """The ring node that serves a node code. The top's node serves codes 0 and 1."""
+    return NODE_TOP if node == NODE_FLOW_TABLE else node
+
+
+def is_ring_request(ring_word):
+    return ring_word.kind in (RING_READ, RING_WRITE) and ring_word.node != NODE_NONE
 
 
 def pack_flow_entry(valid, queue, reserved=0):
@@ -552,10 +562,22 @@ class Scheduler:
     def ring_transaction(self, word):
         """One ring word in, the word that leaves ring_out for it."""
         request = unpack_ring(word)
-        if request.kind not in (RING_READ, RING_WRITE) or request.node == NODE_NONE:
+        if not is_ring_request(request):
             return word
         kind, data = self._ring_access(request)
         return pack_ring(RingWord(kind, request.node, request.address, data))
+
+    def ring_pair(self, first, second, overlap):
+        """Two ring words in, the second sent before the answer to the first is back, and the words that leave
+        ring_out for them. With overlap the second passes the first's node while that node still holds the first."""
+        first_out = self.ring_transaction(first)
+        held = unpack_ring(first)
+        request = unpack_ring(second)
+        if (overlap and is_ring_request(held) and is_ring_request(request)
+                and ring_node(held.node) == ring_node(request.node)):
+            # refused in place and not performed
+            return first_out, pack_ring(RingWord(RING_ERROR, request.node, request.address, ERROR_BUSY))
+        return first_out, self.ring_transaction(second)
 
     def ring_read(self, node, address):
         return self._ring(RING_READ, node, address, 0)

@@ -5,7 +5,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from rsch_model import (  # noqa: E402
     ADMIT, COMPLETE, COUNTER_DROPPED, COUNTER_INITIALIZED, COUNTER_UNDERFLOW, CREDIT, ERROR_ADDRESS,
-    ERROR_NOT_READY, ERROR_RANGE, NODE_FLOW_TABLE, NODE_NONE, NODE_SENSOR, NODE_SLICE0, NODE_TOP,
+    ERROR_BUSY, ERROR_NOT_READY, ERROR_RANGE, NODE_FLOW_TABLE, NODE_NONE, NODE_SENSOR, NODE_SLICE0, NODE_TOP,
     RING_ERROR, RING_READ, RING_RESPONSE, RING_WRITE, SLICE_COUNTERS, SLICE_LIMIT, SLICE_OCCUPANCY,
     SLICE_SEQUENCE, SLICE_WINDOW_HIGH, SLICE_WINDOW_LOW, TOP_DEFAULT_QUEUE, TOP_FLOW_MISS_COUNT,
     TOP_STATUS, Completion, Dispatch, Flit, Release, RingWord, Scheduler, Slice, flow_location,
@@ -329,6 +329,41 @@ def test_register_map_errors():
     assert scheduler.ring_read(NODE_NONE, 5) == (RING_READ, 0)
     response = pack_ring(RingWord(RING_RESPONSE, NODE_TOP, 0, 9))
     assert scheduler.ring_transaction(response) == response
+
+
+def test_second_request_for_a_held_node_is_refused_busy():
+    scheduler = scheduler_for(5)
+    set_limit(scheduler, 5, 9)
+    limit_address = SLICE_LIMIT << 8 | 5
+    read = pack_ring(RingWord(RING_READ, NODE_SLICE0, limit_address, 0))
+    write = pack_ring(RingWord(RING_WRITE, NODE_SLICE0, limit_address, 12))
+
+    # refused in place with the write's node and address, and not performed
+    answers = scheduler.ring_pair(read, write, overlap=True)
+    assert answers == (pack_ring(RingWord(RING_RESPONSE, NODE_SLICE0, limit_address, 9)),
+                       pack_ring(RingWord(RING_ERROR, NODE_SLICE0, limit_address, ERROR_BUSY)))
+    assert read_register(scheduler, SLICE_LIMIT, 5) == 9
+
+    # the top's node serves codes 0 and 1
+    top_read = pack_ring(RingWord(RING_READ, NODE_TOP, TOP_DEFAULT_QUEUE, 0))
+    flow_write = pack_ring(RingWord(RING_WRITE, NODE_FLOW_TABLE, 3, 0x8005))
+    assert unpack_ring(scheduler.ring_pair(top_read, flow_write, overlap=True)[1]) == \
+        RingWord(RING_ERROR, NODE_FLOW_TABLE, 3, ERROR_BUSY)
+    assert scheduler.ring_read(NODE_FLOW_TABLE, 3) == (RING_RESPONSE, 0)
+
+    # after the answer has left, or at another node, the second is performed
+    assert unpack_ring(scheduler.ring_pair(read, write, overlap=False)[1]) == \
+        RingWord(RING_RESPONSE, NODE_SLICE0, limit_address, 12)
+    other = pack_ring(RingWord(RING_WRITE, NODE_SLICE0 + 1, limit_address, 7))
+    assert unpack_ring(scheduler.ring_pair(read, other, overlap=True)[1]) == \
+        RingWord(RING_RESPONSE, NODE_SLICE0 + 1, limit_address, 7)
+    assert read_register(scheduler, SLICE_LIMIT, 5) == 12
+    assert read_register(scheduler, SLICE_LIMIT, 256 + 5) == 7
+
+    # a word that no node absorbs leaves nothing held
+    passing = pack_ring(RingWord(RING_READ, NODE_NONE, 0, 0))
+    assert scheduler.ring_pair(passing, write, overlap=True) == \
+        (passing, pack_ring(RingWord(RING_RESPONSE, NODE_SLICE0, limit_address, 12)))
 
 
 def test_limit_lowered_before_reissue_leaves_the_event_parked():

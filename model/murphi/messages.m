@@ -7,7 +7,8 @@ const
   SEQUENCES: 3;
   PARK_ENTRIES: 2;
   DEFAULT_LIMIT: 2;
-  ACCESSES: 2;                   -- write of queue 0's limit, then a read of it
+  IN_TURN: 2;                    -- write of queue 0's limit, then a read of it
+  ACCESSES: 3;                   -- and a write of it sent out of turn
 
 type
   Queue: 0..QUEUES-1;
@@ -22,9 +23,10 @@ type
   ParkCount: 0..PARK_ENTRIES;
   Access: 0..ACCESSES-1;
   AccessCount: 0..ACCESSES;
+  AccessStatus: enum { UNSENT, SENT, ANSWERED, CLOSED };
 
   CorePhase: enum { CORE_RESET, CORE_INIT, CORE_READY };
-  RingPhase: enum { RING_RESET, RING_IDLE, RING_REQUEST, RING_WAIT };
+  RingPhase: enum { RING_RESET, RING_IDLE, RING_BUSY, RING_DRAIN };
 
   ParkEntry: record
     event: Event;
@@ -86,17 +88,29 @@ var
   -- CORES
   held: array [Queue] of array [Sequence] of boolean;
 
+  -- RING HOST
+  -- ANSWERED is an answer on its way round the ring to the host, and CLOSED an
+  -- access whose answer the host has taken or given up after a ring reset.
+  host_next: AccessCount;        -- next access in turn
+  extra_next: AccessCount;       -- next access out of turn
+  status: array [Access] of AccessStatus;
+  refused: array [Access] of boolean;
+
+  -- RING NODE
+  node_request: boolean;
+  node_access: Access;
+
   -- RING SIDE OF THE BRIDGE
   ring_phase: RingPhase;
-  request: boolean;
-  request_access: Access;
-  host_next: AccessCount;
+  req: boolean;
+  done: boolean;
+  answer_error: boolean;         -- answer taken on the way into drain
   ack_sync: boolean;
   ready_sync: boolean;
 
   -- CORE SIDE OF THE BRIDGE
-  request_sync: boolean;
-  request_seen: boolean;
+  req_sync: boolean;
+  req_seen: boolean;
   ack: boolean;
   busy: boolean;
   cancelled: boolean;
@@ -157,7 +171,7 @@ end;
 
 function CoreSawRequest(): boolean;
 begin
-  return request_sync = request & (core_phase = CORE_RESET | request_seen = request_sync);
+  return req_sync = req & (core_phase = CORE_RESET | req_seen = req_sync);
 end;
 
 procedure WakeOldest(q: Queue);
@@ -266,8 +280,8 @@ begin
   performed[a] := true;
   performed_epoch[a] := core_resets;
 
-  -- access 0 raises queue 0's limit to 2, access 1 only reads it
-  if a = 0 then
+  -- every access but 1 raises queue 0's limit to 2, access 1 only reads it
+  if a != 1 then
     limit[0] := 2;
     if Parked(0) & outstanding[0] < limit[0] then
       WakeOldest(0);
@@ -285,7 +299,7 @@ begin
   -- Re-arming the edge detector lets a request raised meanwhile start anew.
   if cancelled then
     cancelled := false;
-    request_seen := false;
+    req_seen := false;
   else
     ack := true;
   end;
@@ -436,7 +450,7 @@ rule "core reset"
   core_resets = 0
 ==>
 begin
-  cover "core reset during a ring request" ring_phase = RING_REQUEST;
+  cover "core reset during a ring request" ring_phase = RING_BUSY;
   cover "core reset with an acknowledge high" ack;
   core_resets := 1;
   core_phase := CORE_RESET;
@@ -480,7 +494,7 @@ begin
 
   -- Edge detector resets to "seen". The result register has no reset, so a
   -- synchronized acknowledge that is still high returns the access's own result.
-  request_seen := true;
+  req_seen := true;
   ack := false;
   busy := false;
   cancelled := false;
@@ -509,39 +523,103 @@ end;
 -- side samples every level before the synchronized copy changes again.
 ruleset update: boolean do
   rule "core side of the bridge"
-    update -> request_sync != request
+    update -> req_sync != req
   ==>
   begin
     if core_phase != CORE_RESET then
-      if request_sync & !request_seen then
+      if req_sync & !req_seen then
         if busy then
           -- a request that fell and rose again during the access waits for it
           assert cancelled "second access while one is in progress";
         elsif core_phase = CORE_INIT then
           cover "request seen during initialization" true;
-          assert !isundefined(request_access) "access captured from reset data";
+          assert !isundefined(node_access) "access captured from reset data";
           result_valid := true;
-          result_access := request_access;
+          result_access := node_access;
           result_error := true;
           ack := true;
         else
           -- capture the access, since a ring reset clears the ring side's copy
-          assert !isundefined(request_access) "access captured from reset data";
+          assert !isundefined(node_access) "access captured from reset data";
           busy := true;
-          captured := request_access;
+          captured := node_access;
         end;
       end;
-      if !request_sync then
+      if !req_sync then
         ack := false;
         if busy then
           cancelled := true;
         end;
       end;
-      request_seen := request_sync;
+      req_seen := req_sync;
     end;
     if update then
-      request_sync := request;
+      req_sync := req;
     end;
+  end;
+end;
+
+-- RING HOST AND NODE
+
+function HostWaits(): boolean;
+begin
+  return exists a: Access do status[a] = SENT | status[a] = ANSWERED end;
+end;
+
+-- With no request out of turn left, the way back to the host changes nothing,
+-- so the answer is taken at once to keep the state space small.
+procedure Answer(a: Access);
+begin
+  assert status[a] = SENT "access answered twice";
+  if extra_next < ACCESSES then
+    status[a] := ANSWERED;
+  else
+    status[a] := CLOSED;
+  end;
+end;
+
+-- A node that still holds a request refuses the new one in its place with
+-- error 4 (busy). The arrival happens between two ring cycles, so a request
+-- absorbed here is seen by the bridge in the next one.
+procedure Send(a: Access);
+begin
+  status[a] := SENT;
+  if node_request then
+    cover "request refused as busy while the bridge drains" ring_phase = RING_DRAIN;
+    cover "request refused as busy in the cycle of done" done;
+    refused[a] := true;
+    Answer(a);
+  else
+    cover "request out of turn taken after the answer left" a >= IN_TURN;
+    node_request := true;
+    node_access := a;
+  end;
+end;
+
+rule "host sends the next access"
+  ring_phase != RING_RESET & host_next < IN_TURN & !HostWaits()
+==>
+begin
+  Send(host_next);
+  host_next := host_next + 1;
+end;
+
+-- Breaks the one-request rule. The second request may reach the node while it
+-- holds the first, or after the first answer has left but before it is back.
+rule "host sends a request out of turn"
+  ring_phase != RING_RESET & extra_next < ACCESSES & HostWaits()
+==>
+begin
+  Send(extra_next);
+  extra_next := extra_next + 1;
+end;
+
+ruleset a: Access do
+  rule "host takes an answer"
+    status[a] = ANSWERED
+  ==>
+  begin
+    status[a] := CLOSED;
   end;
 end;
 
@@ -567,46 +645,63 @@ begin
   end;
 end;
 
-ruleset start: boolean; update_ack: boolean; update_ready: boolean do
+-- Node and bridge registers update together, from the values of the cycle before.
+ruleset update_ack: boolean; update_ready: boolean do
   rule "ring cycle"
     (update_ack -> ack_sync != ack) & (update_ready -> ready_sync != (core_phase = CORE_READY))
-    & (start -> ring_phase = RING_IDLE & host_next < ACCESSES)
   ==>
+  var holding: boolean;
+      answering: boolean;
   begin
-    if ring_phase = RING_IDLE & start then
-      if !ready_sync then
-        cover "access answered not ready at once" true;
-        NotReadyAnswer(host_next);
-        host_next := host_next + 1;
-        ring_phase := RING_WAIT;
-      elsif !ack_sync & CoreSawRequest() then
-        request := true;
-        request_access := host_next;
-        ring_phase := RING_REQUEST;
+    holding := node_request;
+    answering := done;
+    done := false;
+
+    -- NODE
+    if answering then
+      if answer_error then
+        NotReadyAnswer(node_access);
       end;
-    elsif ring_phase = RING_REQUEST then
+      Answer(node_access);
+      node_request := false;
+      undefine node_access;
+      answer_error := false;
+    end;
+
+    -- BRIDGE
+    -- While done is high the request is the one just answered, so it starts nothing.
+    if ring_phase = RING_IDLE & holding & !answering then
+      if !ready_sync then
+        cover "access answered not ready without a request" true;
+        answer_error := true;
+        ring_phase := RING_DRAIN;
+      elsif !ack_sync & CoreSawRequest() then
+        req := true;
+        ring_phase := RING_BUSY;
+      end;
+    elsif ring_phase = RING_BUSY then
       if ack_sync then
         cover "response after a core reset" core_phase != CORE_READY;
-        ResultAnswer(request_access);
-        host_next := host_next + 1;
-        request := false;
-        undefine request_access;
-        ring_phase := RING_WAIT;
+        ResultAnswer(node_access);
+        answer_error := result_error;
+        req := false;
+        ring_phase := RING_DRAIN;
       elsif !ready_sync & CoreSawRequest() then
         -- A core reset left the edge detector at "seen", so this request would
         -- never be acknowledged. End it with error 1.
         cover "request ended by core not ready" true;
-        NotReadyAnswer(request_access);
-        host_next := host_next + 1;
-        request := false;
-        undefine request_access;
-        ring_phase := RING_WAIT;
+        answer_error := true;
+        req := false;
+        ring_phase := RING_DRAIN;
       end;
-    elsif ring_phase = RING_WAIT & !ack_sync then
+    elsif ring_phase = RING_DRAIN & !ack_sync then
+      -- The node holds its request until here, so it refuses a second one
+      -- until the bridge is idle again.
+      done := true;
       ring_phase := RING_IDLE;
     end;
 
-    if !ready_sync & ring_phase != RING_REQUEST then
+    if !ready_sync & ring_phase != RING_BUSY then
       not_ready_seen := true;
     end;
     if update_ack then
@@ -621,28 +716,34 @@ end;
 -- RING RESET
 
 -- The request falls at a ring clock edge, after the core side has sampled it.
+-- Words on the ring are lost, so the host gives up on every access it waits for.
 rule "ring reset"
   ring_resets = 0 & CoreSawRequest()
 ==>
 begin
-  cover "ring reset during a ring request" ring_phase = RING_REQUEST;
+  cover "ring reset during a ring request" ring_phase = RING_BUSY;
   cover "ring reset while the core side is busy" busy;
   ring_resets := 1;
-  if ring_phase = RING_REQUEST then
-    host_next := host_next + 1;
-  end;
   ring_phase := RING_RESET;
-  request := false;
-  undefine request_access;
+  req := false;
+  done := false;
+  answer_error := false;
+  node_request := false;
+  undefine node_access;
+  for a: Access do
+    if status[a] = SENT | status[a] = ANSWERED then
+      status[a] := CLOSED;
+    end;
+  end;
 end;
 
--- Leave reset waiting for the synchronized acknowledge to fall, as after a
--- response, because it may still be high from the interrupted access.
+-- The bridge leaves reset idle. It raises a request only with the synchronized
+-- acknowledge low, which may still be high from the interrupted access.
 rule "ring reset ends"
   ring_phase = RING_RESET
 ==>
 begin
-  ring_phase := RING_WAIT;
+  ring_phase := RING_IDLE;
 end;
 
 startstate
@@ -683,15 +784,24 @@ begin
   undefine release_buffer.first;
   undefine release_buffer.count;
 
-  ring_phase := RING_IDLE;
-  request := false;
-  undefine request_access;
   host_next := 0;
+  extra_next := IN_TURN;
+  for a: Access do
+    status[a] := UNSENT;
+    refused[a] := false;
+  end;
+  node_request := false;
+  undefine node_access;
+
+  ring_phase := RING_IDLE;
+  req := false;
+  done := false;
+  answer_error := false;
   ack_sync := false;
   ready_sync := true;
 
-  request_sync := false;
-  request_seen := false;
+  req_sync := false;
+  req_seen := false;
   ack := false;
   busy := false;
   cancelled := false;
@@ -721,7 +831,8 @@ function Drained(): boolean;
 begin
   return source = EVENTS & !admit_link.full & !completion_link.full & !credit_link.full
     & !dispatch_buffer.full & !release_buffer.full & park_count = 0
-    & core_phase = CORE_READY & ring_phase = RING_IDLE & host_next = ACCESSES
+    & core_phase = CORE_READY & ring_phase = RING_IDLE & !node_request & !done
+    & host_next = IN_TURN & !HostWaits()
     & forall q: Queue do forall s: Sequence do !held[q][s] end end;
 end;
 
@@ -765,6 +876,17 @@ invariant "drained means every accepted event was dispatched and released"
     & forall q: Queue do
         released[q] = arrived[q] & head[q] = arrived[q] & outstanding[q] = 0
       end;
+
+invariant "the node holds its request until the bridge is idle"
+  (ring_phase = RING_BUSY | ring_phase = RING_DRAIN | done) -> node_request;
+
+invariant "a held request waits for its answer"
+  node_request -> status[node_access] = SENT;
+
+invariant "an access refused as busy is never performed"
+  forall a: Access do
+    refused[a] -> !performed[a]
+  end;
 
 liveness "every state can drain"
   Drained();

@@ -82,9 +82,6 @@ Open (the records in `runs/` give the figures):
   slice-pdn-1) and waits for a rebuild of the slice and of the top against its views;
 - the hold side of the slice budgets: the top's receiving registers are clocked later than the slices' mean,
   and the slice promises 0 ps of hold at its outputs;
-- a weakness found by a bench probe: a second ring request that reaches a slice node after its answer but
-  before the node's bridge has returned to idle (a gap of about 7 ring cycles) wedges that node. A host that
-  keeps one request outstanding cannot send it that early, so the bench limits that case to shorter gaps;
 - three branches that no input at the top's ports reaches (see `runs/2026-12-20-coverage.rst`), and mutant
   survivors that were argued equivalent or unobservable by reasoning only.
 
