@@ -16,41 +16,41 @@ gds = "build/rsch_top/results/6_final.gds"
 [power]
 # Written by flow/scripts/top_bumps.tcl from 2_floorplan.odb, a line for each bump
 sources.VDD = [
-  ["M9", 38.681, 14.730], ["M9", 38.681, 18.730], ["M9", 38.681, 22.730], ["M9", 38.681, 26.730], ["M9", 30.080, 14.730], ["M9", 30.080, 18.730], ["M9", 30.080, 22.730], ["M9", 30.080, 26.730],
-  ["M9", 111.080, 14.730], ["M9", 111.080, 18.730], ["M9", 111.080, 22.730], ["M9", 111.080, 26.730],
-  ["M9", 192.080, 14.730], ["M9", 192.080, 18.730], ["M9", 192.080, 22.730], ["M9", 192.080, 26.730],
-  ["M9", 273.080, 14.730], ["M9", 273.080, 18.730], ["M9", 273.080, 22.730], ["M9", 273.080, 26.730], ["M9", 264.180, 14.730], ["M9", 264.180, 18.730], ["M9", 264.180, 22.730], ["M9", 264.180, 26.730],
-  ["M9", 75.080, 54.730], ["M9", 75.080, 58.730], ["M9", 75.080, 62.730], ["M9", 75.080, 66.730], ["M9", 66.080, 54.730], ["M9", 66.080, 58.730], ["M9", 66.080, 62.730], ["M9", 66.080, 66.730],
-  ["M9", 156.080, 54.730], ["M9", 156.080, 58.730], ["M9", 156.080, 62.730], ["M9", 156.080, 66.730], ["M9", 147.080, 54.730], ["M9", 147.080, 58.730], ["M9", 147.080, 62.730], ["M9", 147.080, 66.730],
-  ["M9", 237.080, 54.730], ["M9", 237.080, 58.730], ["M9", 237.080, 62.730], ["M9", 237.080, 66.730], ["M9", 228.080, 54.730], ["M9", 228.080, 58.730], ["M9", 228.080, 62.730], ["M9", 228.080, 66.730],
-  ["M9", 38.681, 94.730], ["M9", 38.681, 98.730], ["M9", 38.681, 102.730], ["M9", 38.681, 106.730], ["M9", 30.080, 94.730], ["M9", 30.080, 98.730], ["M9", 30.080, 102.730], ["M9", 30.080, 106.730],
-  ["M9", 111.080, 94.730], ["M9", 111.080, 98.730], ["M9", 111.080, 102.730], ["M9", 111.080, 106.730],
-  ["M9", 192.080, 94.730], ["M9", 192.080, 98.730], ["M9", 192.080, 102.730], ["M9", 192.080, 106.730],
-  ["M9", 273.080, 94.730], ["M9", 273.080, 98.730], ["M9", 273.080, 102.730], ["M9", 273.080, 106.730], ["M9", 264.180, 94.730], ["M9", 264.180, 98.730], ["M9", 264.180, 102.730], ["M9", 264.180, 106.730],
-  ["M9", 75.080, 134.730], ["M9", 75.080, 138.730], ["M9", 75.080, 142.730], ["M9", 75.080, 146.730], ["M9", 66.080, 134.730], ["M9", 66.080, 138.730], ["M9", 66.080, 142.730], ["M9", 66.080, 146.730],
-  ["M9", 156.080, 134.730], ["M9", 156.080, 138.730], ["M9", 156.080, 142.730], ["M9", 156.080, 146.730], ["M9", 147.080, 134.730], ["M9", 147.080, 138.730], ["M9", 147.080, 142.730], ["M9", 147.080, 146.730],
-  ["M9", 237.080, 134.730], ["M9", 237.080, 138.730], ["M9", 237.080, 142.730], ["M9", 237.080, 146.730], ["M9", 228.080, 134.730], ["M9", 228.080, 138.730], ["M9", 228.080, 142.730], ["M9", 228.080, 146.730],
+  ["M9", 38.842, 15.000], ["M9", 38.842, 19.000], ["M9", 38.842, 23.000], ["M9", 38.842, 27.000], ["M9", 33.080, 15.000], ["M9", 33.080, 19.000], ["M9", 33.080, 23.000], ["M9", 33.080, 27.000], ["M9", 27.080, 15.000], ["M9", 27.080, 19.000], ["M9", 27.080, 23.000], ["M9", 27.080, 27.000],
+  ["M9", 117.080, 15.000], ["M9", 117.080, 19.000], ["M9", 117.080, 23.000], ["M9", 117.080, 27.000], ["M9", 111.080, 15.000], ["M9", 111.080, 19.000], ["M9", 111.080, 23.000], ["M9", 111.080, 27.000], ["M9", 105.080, 15.000], ["M9", 105.080, 19.000], ["M9", 105.080, 23.000], ["M9", 105.080, 27.000],
+  ["M9", 195.080, 15.000], ["M9", 195.080, 19.000], ["M9", 195.080, 23.000], ["M9", 195.080, 27.000], ["M9", 189.080, 15.000], ["M9", 189.080, 19.000], ["M9", 189.080, 23.000], ["M9", 189.080, 27.000],
+  ["M9", 278.842, 15.000], ["M9", 278.842, 19.000], ["M9", 278.842, 23.000], ["M9", 278.842, 27.000], ["M9", 273.080, 15.000], ["M9", 273.080, 19.000], ["M9", 273.080, 23.000], ["M9", 273.080, 27.000], ["M9", 267.080, 15.000], ["M9", 267.080, 19.000], ["M9", 267.080, 23.000], ["M9", 267.080, 27.000],
+  ["M9", 75.080, 55.000], ["M9", 75.080, 59.000], ["M9", 75.080, 63.000], ["M9", 75.080, 67.000], ["M9", 69.080, 55.000], ["M9", 69.080, 59.000], ["M9", 69.080, 63.000], ["M9", 69.080, 67.000],
+  ["M9", 158.843, 55.000], ["M9", 158.843, 59.000], ["M9", 158.843, 63.000], ["M9", 158.843, 67.000], ["M9", 153.080, 55.000], ["M9", 153.080, 59.000], ["M9", 153.080, 63.000], ["M9", 153.080, 67.000], ["M9", 147.080, 55.000], ["M9", 147.080, 59.000], ["M9", 147.080, 63.000], ["M9", 147.080, 67.000],
+  ["M9", 237.080, 55.000], ["M9", 237.080, 59.000], ["M9", 237.080, 63.000], ["M9", 237.080, 67.000], ["M9", 231.080, 55.000], ["M9", 231.080, 59.000], ["M9", 231.080, 63.000], ["M9", 231.080, 67.000], ["M9", 225.080, 55.000], ["M9", 225.080, 59.000], ["M9", 225.080, 63.000], ["M9", 225.080, 67.000],
+  ["M9", 38.842, 95.000], ["M9", 38.842, 99.000], ["M9", 38.842, 103.000], ["M9", 38.842, 107.000], ["M9", 33.080, 95.000], ["M9", 33.080, 99.000], ["M9", 33.080, 103.000], ["M9", 33.080, 107.000], ["M9", 27.080, 95.000], ["M9", 27.080, 99.000], ["M9", 27.080, 103.000], ["M9", 27.080, 107.000],
+  ["M9", 117.080, 95.000], ["M9", 117.080, 99.000], ["M9", 117.080, 103.000], ["M9", 117.080, 107.000], ["M9", 111.080, 95.000], ["M9", 111.080, 99.000], ["M9", 111.080, 103.000], ["M9", 111.080, 107.000], ["M9", 105.080, 95.000], ["M9", 105.080, 99.000], ["M9", 105.080, 103.000], ["M9", 105.080, 107.000],
+  ["M9", 195.080, 95.000], ["M9", 195.080, 99.000], ["M9", 195.080, 103.000], ["M9", 195.080, 107.000], ["M9", 189.080, 95.000], ["M9", 189.080, 99.000], ["M9", 189.080, 103.000], ["M9", 189.080, 107.000],
+  ["M9", 278.842, 95.000], ["M9", 278.842, 99.000], ["M9", 278.842, 103.000], ["M9", 278.842, 107.000], ["M9", 273.080, 95.000], ["M9", 273.080, 99.000], ["M9", 273.080, 103.000], ["M9", 273.080, 107.000], ["M9", 267.080, 95.000], ["M9", 267.080, 99.000], ["M9", 267.080, 103.000], ["M9", 267.080, 107.000],
+  ["M9", 75.080, 135.000], ["M9", 75.080, 139.000], ["M9", 75.080, 143.000], ["M9", 75.080, 147.000], ["M9", 69.080, 135.000], ["M9", 69.080, 139.000], ["M9", 69.080, 143.000], ["M9", 69.080, 147.000],
+  ["M9", 158.843, 135.000], ["M9", 158.843, 139.000], ["M9", 158.843, 143.000], ["M9", 158.843, 147.000], ["M9", 153.080, 135.000], ["M9", 153.080, 139.000], ["M9", 153.080, 143.000], ["M9", 153.080, 147.000], ["M9", 147.080, 135.000], ["M9", 147.080, 139.000], ["M9", 147.080, 143.000], ["M9", 147.080, 147.000],
+  ["M9", 237.080, 135.000], ["M9", 237.080, 139.000], ["M9", 237.080, 143.000], ["M9", 237.080, 147.000], ["M9", 231.080, 135.000], ["M9", 231.080, 139.000], ["M9", 231.080, 143.000], ["M9", 231.080, 147.000], ["M9", 225.080, 135.000], ["M9", 225.080, 139.000], ["M9", 225.080, 143.000], ["M9", 225.080, 147.000],
 ]
 sources.VSS = [
-  ["M9", 70.580, 14.730], ["M9", 70.580, 18.730], ["M9", 70.580, 22.730], ["M9", 70.580, 26.730],
-  ["M9", 151.580, 14.730], ["M9", 151.580, 18.730], ["M9", 151.580, 22.730], ["M9", 151.580, 26.730],
-  ["M9", 232.580, 14.730], ["M9", 232.580, 18.730], ["M9", 232.580, 22.730], ["M9", 232.580, 26.730], ["M9", 223.930, 14.730], ["M9", 223.930, 18.730], ["M9", 223.930, 22.730], ["M9", 223.930, 26.730],
-  ["M9", 34.580, 54.730], ["M9", 34.580, 58.730], ["M9", 34.580, 62.730], ["M9", 34.580, 66.730], ["M9", 25.580, 54.730], ["M9", 25.580, 58.730], ["M9", 25.580, 62.730], ["M9", 25.580, 66.730],
-  ["M9", 115.580, 54.730], ["M9", 115.580, 58.730], ["M9", 115.580, 62.730], ["M9", 115.580, 66.730], ["M9", 106.580, 54.730], ["M9", 106.580, 58.730], ["M9", 106.580, 62.730], ["M9", 106.580, 66.730],
-  ["M9", 196.580, 54.730], ["M9", 196.580, 58.730], ["M9", 196.580, 62.730], ["M9", 196.580, 66.730], ["M9", 187.580, 54.730], ["M9", 187.580, 58.730], ["M9", 187.580, 62.730], ["M9", 187.580, 66.730],
-  ["M9", 277.580, 54.730], ["M9", 277.580, 58.730], ["M9", 277.580, 62.730], ["M9", 277.580, 66.730], ["M9", 268.580, 54.730], ["M9", 268.580, 58.730], ["M9", 268.580, 62.730], ["M9", 268.580, 66.730],
-  ["M9", 70.580, 94.730], ["M9", 70.580, 98.730], ["M9", 70.580, 102.730], ["M9", 70.580, 106.730],
-  ["M9", 232.580, 94.730], ["M9", 232.580, 98.730], ["M9", 232.580, 102.730], ["M9", 232.580, 106.730], ["M9", 223.930, 94.730], ["M9", 223.930, 98.730], ["M9", 223.930, 102.730], ["M9", 223.930, 106.730],
-  ["M9", 34.580, 134.730], ["M9", 34.580, 138.730], ["M9", 34.580, 142.730], ["M9", 34.580, 146.730], ["M9", 25.580, 134.730], ["M9", 25.580, 138.730], ["M9", 25.580, 142.730], ["M9", 25.580, 146.730],
-  ["M9", 115.580, 134.730], ["M9", 115.580, 138.730], ["M9", 115.580, 142.730], ["M9", 115.580, 146.730], ["M9", 106.580, 134.730], ["M9", 106.580, 138.730], ["M9", 106.580, 142.730], ["M9", 106.580, 146.730],
-  ["M9", 196.580, 134.730], ["M9", 196.580, 138.730], ["M9", 196.580, 142.730], ["M9", 196.580, 146.730], ["M9", 187.580, 134.730], ["M9", 187.580, 138.730], ["M9", 187.580, 142.730], ["M9", 187.580, 146.730],
-  ["M9", 277.580, 134.730], ["M9", 277.580, 138.730], ["M9", 277.580, 142.730], ["M9", 277.580, 146.730], ["M9", 268.580, 134.730], ["M9", 268.580, 138.730], ["M9", 268.580, 142.730], ["M9", 268.580, 146.730],
+  ["M9", 78.080, 15.000], ["M9", 78.080, 19.000], ["M9", 78.080, 23.000], ["M9", 78.080, 27.000], ["M9", 72.080, 15.000], ["M9", 72.080, 19.000], ["M9", 72.080, 23.000], ["M9", 72.080, 27.000], ["M9", 66.080, 15.000], ["M9", 66.080, 19.000], ["M9", 66.080, 23.000], ["M9", 66.080, 27.000],
+  ["M9", 156.080, 15.000], ["M9", 156.080, 19.000], ["M9", 156.080, 23.000], ["M9", 156.080, 27.000], ["M9", 150.080, 15.000], ["M9", 150.080, 19.000], ["M9", 150.080, 23.000], ["M9", 150.080, 27.000], ["M9", 144.343, 15.000], ["M9", 144.343, 19.000], ["M9", 144.343, 23.000], ["M9", 144.343, 27.000],
+  ["M9", 234.080, 15.000], ["M9", 234.080, 19.000], ["M9", 234.080, 23.000], ["M9", 234.080, 27.000], ["M9", 228.080, 15.000], ["M9", 228.080, 19.000], ["M9", 228.080, 23.000], ["M9", 228.080, 27.000],
+  ["M9", 36.080, 55.000], ["M9", 36.080, 59.000], ["M9", 36.080, 63.000], ["M9", 36.080, 67.000], ["M9", 30.080, 55.000], ["M9", 30.080, 59.000], ["M9", 30.080, 63.000], ["M9", 30.080, 67.000], ["M9", 24.342, 55.000], ["M9", 24.342, 59.000], ["M9", 24.342, 63.000], ["M9", 24.342, 67.000],
+  ["M9", 114.080, 55.000], ["M9", 114.080, 59.000], ["M9", 114.080, 63.000], ["M9", 114.080, 67.000], ["M9", 108.080, 55.000], ["M9", 108.080, 59.000], ["M9", 108.080, 63.000], ["M9", 108.080, 67.000],
+  ["M9", 198.080, 55.000], ["M9", 198.080, 59.000], ["M9", 198.080, 63.000], ["M9", 198.080, 67.000], ["M9", 192.080, 55.000], ["M9", 192.080, 59.000], ["M9", 192.080, 63.000], ["M9", 192.080, 67.000], ["M9", 186.080, 55.000], ["M9", 186.080, 59.000], ["M9", 186.080, 63.000], ["M9", 186.080, 67.000],
+  ["M9", 276.080, 55.000], ["M9", 276.080, 59.000], ["M9", 276.080, 63.000], ["M9", 276.080, 67.000], ["M9", 270.080, 55.000], ["M9", 270.080, 59.000], ["M9", 270.080, 63.000], ["M9", 270.080, 67.000], ["M9", 264.342, 55.000], ["M9", 264.342, 59.000], ["M9", 264.342, 63.000], ["M9", 264.342, 67.000],
+  ["M9", 78.080, 95.000], ["M9", 78.080, 99.000], ["M9", 78.080, 103.000], ["M9", 78.080, 107.000], ["M9", 72.080, 95.000], ["M9", 72.080, 99.000], ["M9", 72.080, 103.000], ["M9", 72.080, 107.000], ["M9", 66.080, 95.000], ["M9", 66.080, 99.000], ["M9", 66.080, 103.000], ["M9", 66.080, 107.000],
+  ["M9", 234.080, 95.000], ["M9", 234.080, 99.000], ["M9", 234.080, 103.000], ["M9", 234.080, 107.000], ["M9", 228.080, 95.000], ["M9", 228.080, 99.000], ["M9", 228.080, 103.000], ["M9", 228.080, 107.000],
+  ["M9", 36.080, 135.000], ["M9", 36.080, 139.000], ["M9", 36.080, 143.000], ["M9", 36.080, 147.000], ["M9", 30.080, 135.000], ["M9", 30.080, 139.000], ["M9", 30.080, 143.000], ["M9", 30.080, 147.000], ["M9", 24.342, 135.000], ["M9", 24.342, 139.000], ["M9", 24.342, 143.000], ["M9", 24.342, 147.000],
+  ["M9", 114.080, 135.000], ["M9", 114.080, 139.000], ["M9", 114.080, 143.000], ["M9", 114.080, 147.000], ["M9", 108.080, 135.000], ["M9", 108.080, 139.000], ["M9", 108.080, 143.000], ["M9", 108.080, 147.000],
+  ["M9", 198.080, 135.000], ["M9", 198.080, 139.000], ["M9", 198.080, 143.000], ["M9", 198.080, 147.000], ["M9", 192.080, 135.000], ["M9", 192.080, 139.000], ["M9", 192.080, 143.000], ["M9", 192.080, 147.000], ["M9", 186.080, 135.000], ["M9", 186.080, 139.000], ["M9", 186.080, 143.000], ["M9", 186.080, 147.000],
+  ["M9", 276.080, 135.000], ["M9", 276.080, 139.000], ["M9", 276.080, 143.000], ["M9", 276.080, 147.000], ["M9", 270.080, 135.000], ["M9", 270.080, 139.000], ["M9", 270.080, 143.000], ["M9", 270.080, 147.000], ["M9", 264.342, 135.000], ["M9", 264.342, 139.000], ["M9", 264.342, 143.000], ["M9", 264.342, 147.000],
 ]
 sources.VDDA = [
-  ["M9", 143.320, 96.929], ["M9", 143.320, 99.326], ["M9", 143.320, 101.724], ["M9", 143.320, 104.121],
+  ["M9", 143.656, 97.165], ["M9", 143.656, 99.495], ["M9", 143.656, 101.825], ["M9", 143.656, 104.155],
 ]
 sources.VSSA = [
-  ["M9", 158.320, 96.980], ["M9", 158.320, 99.480], ["M9", 158.320, 101.980], ["M9", 158.320, 104.480],
+  ["M9", 158.656, 97.250], ["M9", 158.656, 99.750], ["M9", 158.656, 102.250], ["M9", 158.656, 104.750],
 ]
 
 [[macro]]
