@@ -19,14 +19,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDA VSSA
 # Rails, M5 and M6 straps between the macros, M7 straps over everything, and an M8/M9 mesh under the bumps. M8 and
 # M9 carry 0.4 ohm a square and no signals, so their straps are as wide as the rules allow (2 um) and as close
 # (1 um), and cover two thirds of each layer. Sign-off feeds each slice's current in at the middle of its M6 pins,
-# so M7 straps of each net stand every 5.4 um, which keeps every point of a pin within 2.7 um of one. The M9
+# so M7 straps of each net stand every 2.7 um, which keeps every point of a pin within 1.35 um of one. The M9
 # straps are the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 2.7 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
