@@ -31,16 +31,62 @@ foreach entry $::memory_clock_pins {
   puts "memory clocks: $name on a copy of [$leaf getName] from [$trunk_net getName]"
 }
 
-# LEAVES ACROSS A BANK
-# Some gated registers, the ingress buffers' among them, sit on both sides of a flow-table bank, and their leaf
-# net then crosses the bank on M2 and M3 with a slow edge. Such a leaf gets a second buffer of its cell on the
-# same input net, the registers on the far side move to it, and each buffer stands at its own group's centre.
+# LEAF SPREAD
+# Some gated registers sit on both sides of a flow-table bank, or spread over 100 um of the spine (the ingress's
+# admit buffer), and the slices' ring_clk pins share one leaf across the spine. Such leaf nets run long on M2 and
+# M3 with slow edges. A leaf is cut into groups, first by bank side and then into halves along its longer side
+# until each group spans at most 30 um, and every group but the first gets a copy of the leaf buffer on the same
+# input net. Each buffer stands at its own group's centre.
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     lappend banks [$inst getBBox]
   }
 }
+
+proc leaf_groups {iterms banks} {
+  foreach bank $banks {
+    set west {}
+    set east {}
+    set straddles 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {$x < ([$bank xMin] + [$bank xMax]) / 2} {
+        lappend west $iterm
+      } else {
+        lappend east $iterm
+      }
+      if {$y >= [$bank yMin] && $y <= [$bank yMax] && $x > [$bank xMax]} {
+        incr straddles 1
+      }
+      if {$y >= [$bank yMin] && $y <= [$bank yMax] && $x < [$bank xMin]} {
+        incr straddles 2
+      }
+    }
+    if {[llength $west] && [llength $east] && ($straddles & 1) && ($straddles & 2)} {
+      return [concat [leaf_groups $west $banks] [leaf_groups $east $banks]]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || max($width, $height) <= 30000} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set ordered [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
+  set half [expr {[llength $ordered] / 2}]
+  set first [lmap entry [lrange $ordered 0 [expr {$half - 1}]] { lindex $entry 0 }]
+  set second [lmap entry [lrange $ordered $half end] { lindex $entry 0 }]
+  return [concat [leaf_groups $first {}] [leaf_groups $second {}]]
+}
+
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -50,71 +96,55 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set buffer [$driver getInst]
+  set loads {}
   set leaf 1
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set leaf 0
     }
   }
-  if {!$leaf} {
+  if {!$leaf || [llength $loads] < 2} {
     continue
   }
-  foreach bank $banks {
-    set middle [expr {([$bank xMin] + [$bank xMax]) / 2}]
-    set west {}
-    set east {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {$y < [$bank yMin] || $y > [$bank yMax]} {
-        continue
-      }
-      if {$x < [$bank xMin]} {
-        lappend west $iterm
-      } elseif {$x > [$bank xMax]} {
-        lappend east $iterm
-      }
-    }
-    if {![llength $west] || ![llength $east]} {
-      continue
-    }
-    lassign [$buffer getLocation] buffer_x buffer_y
-    set far [expr {$buffer_x < $middle ? $east : $west}]
-    set clone [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_far"]
-    set far_net [odb::dbNet_create $block "[$net getName]_far"]
-    $far_net setSigType CLOCK
-    [$clone findITerm A] connect [[$buffer findITerm A] getNet]
-    [$clone findITerm Y] connect $far_net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $far_net
-    }
-    set near {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend near $iterm
-      }
-    }
-    foreach {inst members} [list $buffer $near $clone $far] {
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $members {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-      $inst setPlacementStatus PLACED
-    }
-    puts "bank leaves: [llength $far] registers of [$net getName] moved to [$clone getName]"
-    incr split
-    break
+  set groups [leaf_groups $loads $banks]
+  if {[llength $groups] < 2} {
+    continue
   }
+  set buffer [$driver getInst]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set inst $buffer
+    } else {
+      set inst [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_part$index"]
+      set part [odb::dbNet_create $block "[$net getName]_part$index"]
+      $part setSigType CLOCK
+      [$inst findITerm A] connect [[$buffer findITerm A] getNet]
+      [$inst findITerm Y] connect $part
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $part
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts "leaf spread: [$net getName] cut into [llength $groups] groups"
+  incr split
 }
-puts "bank leaves: $split leaf nets split"
+puts "leaf spread: $split leaf nets cut"
 
 # CONSTRAINTS WITH THE TREE
 read_sdc $::env(LEVEL_SDC_FILE)
