@@ -30,6 +30,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
   # Test mode hands every reset to its port while the chains shift, and is low in function mode.
   set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
+} else {
+  # Without a mode the controls' paths would be timed at the function clock, which never applies: both are
+  # constant in function mode, and they change only in shift mode, where the clock runs at 100 MHz, eight
+  # core_clk periods. Timed at one period, the scan-enable tree to 8,600 pins missed by 79 ps at global route,
+  # and setup repair took out the buffers that slew repair had put in (430 ps at SS on 47 pins).
+  set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
 }
 
 # PORT ELECTRICAL
