@@ -36,7 +36,8 @@ foreach entry $::memory_clock_pins {
 # admit buffer), and the slices' ring_clk pins share one leaf across the spine. Such leaf nets run long on M2 and
 # M3 with slow edges. A leaf is cut into groups, first by bank side and then into halves along its longer side
 # until each group spans at most 30 um, and every group but the first gets a copy of the leaf buffer on the same
-# input net. Each buffer stands at its own group's centre.
+# input net. Each buffer stands at its own group's centre, and so does any other leaf buffer more than 10 um from
+# its registers' centre (the builder left some 20 to 50 um away).
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -88,6 +89,7 @@ proc leaf_groups {iterms banks} {
 }
 
 set split 0
+set moved_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -111,10 +113,24 @@ foreach net [$block getNets] {
     continue
   }
   set groups [leaf_groups $loads $banks]
+  set buffer [$driver getInst]
   if {[llength $groups] < 2} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    lassign [$buffer getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > 10000} {
+      $buffer setLocation $centre_x $centre_y
+      incr moved_leaves
+    }
     continue
   }
-  set buffer [$driver getInst]
   set index 0
   foreach group $groups {
     if {$index == 0} {
@@ -144,7 +160,7 @@ foreach net [$block getNets] {
   puts "leaf spread: [$net getName] cut into [llength $groups] groups"
   incr split
 }
-puts "leaf spread: $split leaf nets cut"
+puts "leaf spread: $split leaf nets cut, $moved_leaves leaf buffers moved to their registers"
 
 # CONSTRAINTS WITH THE TREE
 read_sdc $::env(LEVEL_SDC_FILE)
