@@ -36,7 +36,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # core_clk periods. Timed at one period, the scan-enable tree to 8,600 pins missed by 79 ps at global route,
   # and setup repair took out the buffers that slew repair had put in (430 ps at SS on 47 pins).
   set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
-  set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 7 -hold -end -from [get_ports {scan_en test_mode}]
 }
 
 # PORT ELECTRICAL
