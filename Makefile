@@ -30,6 +30,7 @@ include $(wildcard flow/flow.mk)
 include $(wildcard flow/checks.mk)
 include $(wildcard tb/scan/scan.mk)
 include $(wildcard model/murphi/model.mk)
+include $(wildcard formal/formal.mk)
 
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, the

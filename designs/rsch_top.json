@@ -78,7 +78,6 @@
       "+test=ring_core_reset",
       "+test=config",
       "+test=sensor",
-      "+test=ring_gap",
       "+test=credit_limit"
     ],
     "timescale": "1ns/1ps"

@@ -199,3 +199,55 @@ port held, the window and the 7-bit counts at 64 outstanding, the release latenc
 completion credit loop against 8 entries, the top and slice outlines with the sensor and flow-table placement and
 the pin counts of channels and slice edges, the port budgets, the window update after a registered read at SS,
 ring and sensor timing at 200 MHz and the split of IR drop between the levels.
+
+Reset cases
+-----------
+
+The requirements ask for each reset alone, each in mid-traffic, and an access in the first cycle after each
+reset ends. The table gives the testbench run that covers each case. The scoreboard also checks the ports in
+every run. From the first core edge of a core reset ``evt_ready`` and ``rel_valid`` are low, and from the second
+edge ``dsp_valid`` and ``cmp_credit`` are low as well. From the second ring edge of a ring reset
+``ring_out_valid`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Case
+     - Run
+     - What it checks
+   * - ``core_rst_n`` alone
+     - ``core_reset``
+     - ``ring_rst_n`` stays high. In an 80-cycle core reset a ``status`` read is refused with error 1, and a
+       sensor read sent during the reset is answered as usual. Afterwards ``default_queue``, the flow table
+       and the counters read zero, and the dispatch credit count is back at 16.
+   * - ``core_rst_n`` in mid-traffic
+     - ``core_reset``
+     - The reset falls with the cores holding dispatch entries, completions in flight and events waiting at the
+       port. The ports go quiet as above, leftover completions are dropped and counted, and new traffic drains
+       with every check afterwards.
+   * - First access after ``core_rst_n``
+     - ``core_reset``
+     - An event offered through the reset is taken at the first edge of ``evt_ready`` and goes to queue 0 as a
+       flow miss. A completion queued in the first cycle goes out one cycle after the first credit. A ring word
+       sampled at the first ring edge after the port rises is refused with error 1 by nodes 0, 1 and 3, and the
+       refused limit write leaves the limit at 64, while the sensor node answers as usual.
+   * - ``ring_rst_n`` alone
+     - ``ring_reset``
+     - Core traffic runs on through 22 ring resets and drains with every check. Limits, flow table entries and
+       ``default_queue`` keep their values.
+   * - ``ring_rst_n`` in mid-traffic
+     - ``ring_reset``
+     - Resets of nine ring cycles fall 1, 3, 5 and 8 ring cycles into a write to nodes 0, 1, 2 (two registers)
+       and 6, with traffic on slice 0 holding its CONFIG operations back. The cut write has taken effect once or
+       not at all, as the read-back shows.
+   * - First access after ``ring_rst_n``
+     - ``ring_reset``
+     - A write sampled at the first ring edge after the port rises is dropped, with no answer and no effect
+       (nodes 0 and 2). A read sampled at the fourth edge, the first after the ring logic leaves reset, is
+       answered with the value of its own register and never with the acknowledge of the cut write.
+
+The quiet ports from the first edge, the word dropped in the first ring cycle and the ring word in the first
+ring cycle after a core reset were added to the bench with this table. ``ring_core_reset`` adds core resets
+during ring accesses: a 10-cycle reset swept across accesses to nodes 0, 1 and 4, writes swept over the end of
+slice 0's initialization, and 4-cycle resets.

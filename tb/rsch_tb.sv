@@ -490,8 +490,9 @@ module rsch_tb;
 
   // Batches of 61 events of a fresh queue are released as runs of the listed lengths, one completion at each run's
   // start, so that short and long runs, some across the wrap of the window, end at many window positions. Between,
-  // the window is read back after a read of the queue that shares its row in the other bitmap bank.
-  task automatic run_length_case(logic [9:0] queue, logic [9:0] twin, logic [11:0] flow);
+  // the window is read back after a read of the queue that shares its row in the other bitmap bank. A lead-in of
+  // events released one by one moves every start along the window.
+  task automatic run_length_case(logic [9:0] queue, logic [9:0] twin, logic [11:0] flow, int lead_in);
     int lengths [7] = '{7, 2, 46, 32, 5, 32, 5};
     int next_length;
     int base;
@@ -500,6 +501,10 @@ module rsch_tb;
     int others [$];
 
     map_pair(flow, queue, twin);
+    if (lead_in > 0) begin
+      push_events(flow, lead_in);
+      wait_drained(300, "run lengths lead-in");
+    end
     u_cores.hold_queue[queue] = 1'b1;
     next_length = 0;
     repeat (8) begin
@@ -605,8 +610,9 @@ module rsch_tb;
     u_cores.complete_all_held(full_queue);
     wait_drained(500, "run of 63");
 
-    // Runs of mixed lengths in the second bitmap bank of slice 0
-    run_length_case(10'h0A9, 10'h029, 12'h0F4);
+    // Runs of mixed lengths in the second bitmap bank of slices 0 and 2
+    run_length_case(10'h0A9, 10'h029, 12'h0F4, 0);
+    run_length_case(10'h2A9, 10'h229, 12'h0F6, 13);
 
     if (u_scoreboard.longest_run != WINDOW) begin
       check_failed($sformatf("longest release run %0d, expected 64", u_scoreboard.longest_run));
@@ -1201,6 +1207,9 @@ module rsch_tb;
     int base;
     int start_edge;
     int ready_after [2];
+    logic [2:0] first_nodes [4] = '{NODE_TOP, NODE_FLOW_TABLE, NODE_SLICE0 + 3'd1, NODE_SENSOR};
+    logic [10:0] first_addresses [4] = '{TOP_STATUS, 11'h020, {3'(SLICE_LIMIT), 8'h33}, 11'h000};
+    logic [1:0] first_kinds [4] = '{KIND_READ, KIND_READ, KIND_WRITE, KIND_READ};
 
     power_up();
     map_spread(4, 12'h100);
@@ -1324,6 +1333,27 @@ module rsch_tb;
     end
     push_events(12'h100, 2);
     wait_drained(300, "first events after the test_mode reset");
+
+    // A ring word sampled at the first ring edge after the port rises finds every core-domain node initializing,
+    // while the sensor node answers as usual.
+    foreach (first_nodes[index]) begin
+      ring_cycles(1);
+      #(0.1);
+      core_rst_n = 1'b0;
+      ring_cycles(2);
+      #(0.1);
+      core_rst_n = 1'b1;
+      if (first_nodes[index] == NODE_SENSOR) begin
+        u_ring_host.read(NODE_SENSOR, 11'h000, data, ok);
+        if (!ok) check_failed("sensor read in the first ring cycle after a core reset not answered");
+      end else begin
+        u_ring_host.expect_error(first_kinds[index], first_nodes[index], first_addresses[index], 32'd9,
+                                 ERROR_NOT_READY, "access in the first ring cycle after a core reset");
+      end
+      wait_ready();
+    end
+    u_ring_host.expect_read(NODE_SLICE0 + 3'd1, slice_address(SLICE_LIMIT, 8'h33), 32'd64,
+                            "limit after a write in the first ring cycle after a core reset");
     check_counters();
   endtask
 
@@ -1339,7 +1369,9 @@ module rsch_tb;
     logic [10:0] witness_addresses [5];
     logic [31:0] witness_values [5];
     int delays [4] = '{1, 3, 5, 8};
+    int dropped_targets [2] = '{0, 2};
     logic [47:0] answer;
+    logic [47:0] seen [$];
     logic [31:0] data;
     bit ok;
 
@@ -1407,6 +1439,25 @@ module rsch_tb;
         end
         ring_cycles(3);
       end
+    end
+
+    // A word sampled at the first ring edge after the port rises reaches ring logic that is still in reset until
+    // the third edge, so it is dropped: no answer and no effect.
+    foreach (dropped_targets[index]) begin
+      ring_cycles(1);
+      #(0.1);
+      ring_rst_n = 1'b0;
+      ring_cycles(5);
+      #(0.1);
+      ring_rst_n = 1'b1;
+      u_ring_host.send_train('{ring_word(KIND_WRITE, nodes[dropped_targets[index]], addresses[dropped_targets[index]],
+                                         new_values[dropped_targets[index]])}, 24, seen);
+      if (seen.size() != 0) begin
+        check_failed($sformatf("ring_reset: a write in the first ring cycle after the reset was answered %s",
+                               ring_text(seen[0])));
+      end
+      u_ring_host.expect_read(nodes[dropped_targets[index]], addresses[dropped_targets[index]],
+                              values[dropped_targets[index]], "register after a write dropped in the first ring cycle");
     end
 
     for (int target = 0; target < 4; target++) begin
@@ -1761,7 +1812,7 @@ module rsch_tb;
     check_counters();
   endtask
 
-  // RUN: SECOND RING REQUEST AT EVERY GAP
+  // RUN: SECOND RING REQUEST AT EVERY GAP (ring_gap, and the end of config)
   // The host breaks the one-request rule on purpose: a write follows a read of the same register by 1 to
   // latency + 6 ring cycles, so it reaches the node while the read is held, just after its answer, or later.
   // Each write must be answered, either as written or refused with the busy error and not performed, and the
@@ -2049,7 +2100,7 @@ module rsch_tb;
         forever #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
       end
       begin
-        #((test_name == "ring_gap" ? 4 : 1) * WATCHDOG_CYCLES * core_period_ns);
+        #((test_name == "config" || test_name == "ring_gap" ? 5 : 1) * WATCHDOG_CYCLES * core_period_ns);
         check_failed("watchdog: the run did not finish");
         $display("BENCH FAIL: %s watchdog", test_name);
         $finish;
@@ -2066,7 +2117,10 @@ module rsch_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring_core_reset": run_ring_core_reset();
-      "config": run_config();
+      "config": begin
+        run_config();
+        run_ring_gap();
+      end
       "sensor": run_sensor();
       "ring_gap": run_ring_gap();
       "credit_limit": run_credit_limit();

@@ -19,8 +19,9 @@ module rsch_tb_event_source
   function automatic logic [63:0] push(logic [11:0] flow);
     logic [63:0] descriptor;
 
+    // The tag is spread by an odd multiplier, so it stays unique while every bit of it toggles from the first events.
     tag++;
-    descriptor = {20'($urandom), 32'(tag), flow};
+    descriptor = {20'($urandom), 32'(tag) * 32'h9E37_79B1, flow};
     backlog.push_back(descriptor);
     return descriptor;
   endfunction

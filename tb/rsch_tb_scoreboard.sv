@@ -311,6 +311,17 @@ module rsch_tb_scoreboard
         if (dsp_valid) check_failed("dsp_valid high during core reset");
         if (rel_valid) check_failed("rel_valid high during core reset");
       end
+
+      // evt_ready and rel_valid are gated by the synchronizer, which clears with the port, and the registered
+      // link outputs are cleared at the first edge.
+      if (evt_ready) check_failed($sformatf("evt_ready high at edge %0d of a core reset", core_reset_edges));
+      if (rel_valid) check_failed($sformatf("rel_valid high at edge %0d of a core reset", core_reset_edges));
+      if (core_reset_edges > 1 && dsp_valid) begin
+        check_failed($sformatf("dsp_valid high at edge %0d of a core reset", core_reset_edges));
+      end
+      if (core_reset_edges > 1 && cmp_credit) begin
+        check_failed($sformatf("cmp_credit pulse at edge %0d of a core reset", core_reset_edges));
+      end
     end else begin
       if (core_in_reset) cycles_since_release = 0;
       core_in_reset = 1'b0;
@@ -383,6 +394,9 @@ module rsch_tb_scoreboard
       ring_reset_edges++;
       ring_request_open = 1'b0;
       if (ring_reset_edges > RESET_SETTLE && ring_out_valid) check_failed("ring_out_valid high during ring reset");
+      if (ring_reset_edges > 1 && ring_out_valid) begin
+        check_failed($sformatf("ring_out_valid high at edge %0d of a ring reset", ring_reset_edges));
+      end
     end else begin
       ring_in_reset = 1'b0;
       if (ring_out_valid && ring_request_open) begin
