@@ -1,4 +1,4 @@
-# SETUP ECO BY THRESHOLD SWAP (PRE_FINAL_REPORT_TCL)
+# SETUP AND HOLD ECO BY THRESHOLD SWAP (PRE_FINAL_REPORT_TCL)
 # The routed database gets its own extraction, and each regular-threshold cell on a path that misses setup by
 # less than VT_SWAP_TARGET ps at any corner is swapped for its low-threshold twin. The twins share footprint and pin
 # shapes, so the routing stands and only the layout's threshold layers change. A round that leaves hold worse than
@@ -74,7 +74,56 @@ for {set round 1} {$round <= 10 && $vt_setup < $vt_target} {incr round} {
   set vt_hold $hold
 }
 puts "vt_swap: [llength $vt_swapped] cells swapped to low threshold: $vt_swapped"
+
+# HOLD
+# Detailed routing can leave a path a little short of hold, with no repair after it. Low-threshold cells on paths
+# that miss hold by less than the target, and keep 20 ps of setup slack through them, take their regular-threshold
+# twins. A round that costs setup below the target is undone.
+set vt_slowed {}
+for {set round 1} {$round <= 5 && $vt_hold < $vt_target} {incr round} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$vt_target * 1e-12}] -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} { continue }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack < 20e-12} { continue }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [lsearch -exact $vt_swapped [$inst getName]] >= 0} { continue }
+      if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} { continue }
+      if {[$db findMaster ${base}_ASAP7_75t_R] eq "NULL"} { continue }
+      if {[lsearch -exact $names [$inst getName]] < 0} { lappend names [$inst getName] }
+    }
+  }
+  if {[llength $names] == 0} {
+    puts "vt_swap hold round $round: no low-threshold cell with setup slack left on the failing paths"
+    break
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+  }
+  lassign [::vt_swap_report "hold round $round ([llength $names] cells)"] setup hold
+  if {$setup < $vt_target && $setup < $vt_setup} {
+    puts "vt_swap hold round $round: setup fell from $vt_setup to $setup ps, round undone"
+    foreach name $names {
+      set inst [$block findInst $name]
+      regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+    }
+    break
+  }
+  lappend vt_slowed {*}$names
+  set vt_setup $setup
+  set vt_hold $hold
+}
+puts "vt_swap: [llength $vt_slowed] cells swapped to regular threshold for hold: $vt_slowed"
 lassign [::vt_swap_report end] vt_setup vt_hold
 if {$vt_setup < $vt_target} {
   puts [format "vt_swap: MISSED, worst setup %.2f ps stays below the target of %.2f ps" $vt_setup $vt_target]
+}
+if {$vt_hold < $vt_target} {
+  puts [format "vt_swap: MISSED, worst hold %.2f ps stays below the target of %.2f ps" $vt_hold $vt_target]
 }
