@@ -3,19 +3,19 @@ rsch_slice,bench_admit_per_kcycle,1000
 rsch_slice,bench_complete_per_kcycle,1000
 rsch_slice,bench_release_latency_cycles,11
 rsch_slice,bench_release_per_kcycle,1000
-rsch_slice,cell_area_um2,3058.11
-rsch_slice,core_area_um2,7167.16
-rsch_slice,die_area_um2,7547.04
+rsch_slice,cell_area_um2,3091.65
+rsch_slice,core_area_um2,7221.36
+rsch_slice,die_area_um2,7599.57
 rsch_slice,excepted_endpoints,1112
 rsch_slice,exceptions,8
-rsch_slice,hold_slack_ns,0.001837
+rsch_slice,hold_slack_ns,0.002464
 rsch_slice,max_delays_ns,1.25
 rsch_slice,period_ns,1.25
-rsch_slice,power_mw,26.6375
-rsch_slice,setup_slack_ns,0.008295
-rsch_slice,synth_cells,17185
+rsch_slice,power_mw,26.6661
+rsch_slice,setup_slack_ns,0.001696
+rsch_slice,synth_cells,17492
 rsch_slice,timed_endpoints,17650
-rsch_slice,wire_length_um,127796
+rsch_slice,wire_length_um,132458
 rsch_top,bench_admit_per_kcycle,1000
 rsch_top,bench_complete_per_kcycle,1000
 rsch_top,bench_release_latency_cycles,11
