@@ -34,11 +34,14 @@ include $(wildcard formal/formal.mk)
 
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, the
-# sensor's views, and the flat timing and slice budget reports.
+# sensor's views, and the flat timing and slice budget reports. The top's GDS is checked for the slice's layout,
+# and MANIFEST gives the commit and the SHA-1 of every file.
 HANDOFF := build/handoff
 LEVEL_VIEWS = 6_final.gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib 6_final.v 6_final.spef 6_final.sdc
+# KLayout's Python module is installed for the tools' Python (PYTHON_EXE), not in CI's virtual environment.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff
+.PHONY: handoff handoff-check-bad
 handoff: slice-abstract top-views
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
@@ -51,13 +54,31 @@ handoff: slice-abstract top-views
 	cp views/tv_sensor.lef views/tv_sensor_ss.lib views/tv_sensor_tt.lib views/tv_sensor_ff.lib views/tv_sensor.cdl \
 	  views/tv_sensor.sv $(HANDOFF)/tv_sensor/
 	cp -r build/checks/flat_timing build/checks/budgets $(HANDOFF)/reports/
+	$(KLAYOUT_PYTHON) flow/check_gds_cells.py $(HANDOFF)/rsch_top/6_final.gds --filled rsch_slice \
+	  --black-box tv_sensor > $(HANDOFF)/reports/gds_cells.txt; status=$$?; \
+	  cat $(HANDOFF)/reports/gds_cells.txt; exit $$status
+	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && { \
+	  echo "# commit $$commit"; \
+	  if [ -n "$$changes" ]; then \
+	    echo "# working tree differs from the commit:"; echo "$$changes" | sed 's/^/#   /'; \
+	  fi; \
+	  cd $(HANDOFF) && find . -type f ! -name MANIFEST -printf '%P\n' | LC_ALL=C sort | xargs sha1sum; \
+	} > $(HANDOFF)/MANIFEST
+
+# A top whose slice cell is empty: the GDS check must refuse it.
+handoff-check-bad: tests/cases/empty_slice_gds.py flow/check_gds_cells.py
+	mkdir -p $(CASES)/empty_slice
+	$(KLAYOUT_PYTHON) tests/cases/empty_slice_gds.py $(CASES)/empty_slice/6_final.gds
+	$(KLAYOUT_PYTHON) flow/check_gds_cells.py $(CASES)/empty_slice/6_final.gds --filled rsch_slice \
+	  --black-box tv_sensor > $(CASES)/empty_slice/check.log 2>&1; test $$? -ne 0
+	grep "^GDS CELLS FAIL: rsch_slice holds no shape" $(CASES)/empty_slice/check.log
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each, the project's own checks with the damaged inputs that each
 # must reject, and the hand-off views. Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top flat-timing \
   check-budgets check-targets xcheck-bad check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad \
-  flat-timing-bad check-budgets-bad check-targets-bad handoff
+  flat-timing-bad check-budgets-bad check-targets-bad handoff-check-bad handoff
 
 .PHONY: signoff
 signoff:
