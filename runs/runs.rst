@@ -270,6 +270,76 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 0 router violations; sign-off DRC passed
      - 59.0%
      - 67bbef7 with the M5 pitch in its record
+   * - slice-final-2
+     - rsch_slice
+     - GDS with the ring fix, M5 at 2.7 um and outputs held 50 ps; sign-off PASS
+     - +1.7
+     - 0
+     - +2.5 at FF
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 3,092 um2 of cells, 58.9%
+     - 119d16a
+   * - top-cts-trial
+     - rsch_top
+     - global route, trial of the tree without obstruction avoidance on top-final-1's placement
+     - met
+     - 0
+     - met, 94 hold buffers
+     - 0
+     - not run
+     - 5,645 um2 of cells
+     - 695cbe5 with -no_obstruction_aware
+   * - top-grt-4
+     - rsch_top
+     - global route, rebuilt against the new slice's outline, bank split
+     - +4.9
+     - 0
+     - +5.9, 150 hold buffers
+     - 0
+     - not run
+     - 82.3%
+     - f93d681
+   * - top-grt-5
+     - rsch_top
+     - global route, leaves cut to 30 um, M7 straps at 2.7 um
+     - +4.4
+     - 0
+     - +10.0, 72 hold buffers; 47 scan-enable pins at 430 ps
+     - 0
+     - not run
+     - 82.3%
+     - 5011d9f
+   * - top-cts-6
+     - rsch_top
+     - clock tree with the test controls' hold multiplier in launch cycles; discarded
+     - -378
+     - not read
+     - hold chains of hundreds of buffers behind test_mode
+     - not run
+     - not run
+     - not read
+     - 183a94a
+   * - top-grt-7
+     - rsch_top
+     - global route, leaf buffers moved, test controls at eight periods
+     - +20.5
+     - 0
+     - +10.0, 62 hold buffers
+     - 0
+     - not run
+     - 82.3%
+     - 4146f65
+   * - top-grt-budget
+     - rsch_top
+     - global route, trial moving the slice-facing clock gates up the tree
+     - +4.2
+     - 0
+     - +7.5, 160 hold buffers
+     - 0
+     - not run
+     - not read
+     - 4146f65 with a trial step
 
 Records:
 
@@ -288,3 +358,7 @@ Records:
 - ``2026-12-21-slice-eco.rst``: the slice's setup miss closed by threshold swaps on the routed database
 - ``2026-12-21-top-final.rst``: the top against the routed slice, to GDS and its first full sign-off
 - ``2026-12-21-slice-pdn.rst``: the slice's static drop with M5 straps at half the pitch, a trial
+- ``2026-12-21-ring-gap.rst``: a second ring request at every gap, the wedge it showed and the node's fix
+- ``2026-12-21-slice-rebuild.rst``: the slice rebuilt with the ring fix, the denser grid and the output hold budget
+- ``2026-12-21-survivors.rst``: mutant survivors and unreachable branches, by test or proof
+- ``2026-12-21-top-clock.rst``: the top's clock tree, with its buffers beside their registers
