@@ -1082,6 +1082,21 @@ Top tree
   top's registers then have a mean latency of 417 ps at SS and 252 ps at FF, port registers lie within 16 ps of
   the mean, and each slice meets the mean within 21 ps (top-cts-2).
 
+  The builder treats the two flow-table banks as one obstruction and moved every buffer meant for the
+  registers between them to the banks' outer edges, 20 to 40 um away, so those leaves crossed a bank on M2 and
+  M3 and gave 276 ps of clock slew at TT (top-final-1). The builder now keeps its own places
+  (``-no_obstruction_aware``), and ``top_cts_post.tcl`` cuts any leaf whose registers lie on both sides of a
+  bank or span more than 30 um into groups, each with a copy of the leaf buffer at its centre, and moves any
+  other leaf buffer more than 10 um from its registers' centre to it. Each slice's ``ring_clk`` pin gets its
+  own cluster. Global routing keeps its clock layers (M4 to M7) for nets that drive buffers only, so the leaves
+  stay on M2 and M3 and must be short. With these steps no clock pin reads over 60 ps at TT on global-route
+  parasitics (top-grt-7, against 352 for top-final-1); ``2026-12-21-top-clock.rst`` has the steps.
+
+  Without a mode, the flow would time ``scan_en`` and ``test_mode`` at one ``core_clk`` period, which never
+  applies, and its setup repair then took out the buffers that slew repair had put on the scan-enable tree. The
+  constraints give their paths eight periods (the 100 MHz shift clock) where no mode is set, with the hold
+  check left at the launch edge; sign-off holds both by case analysis in each mode.
+
 Timing so far, at SS with 5% on-chip variation and hold at FF. Figures of routed runs come from sign-off, the
 others from the flow. Paths through the memories rest on their abstract, typical-only views, so those figures
 are estimates.
@@ -1130,6 +1145,14 @@ are estimates.
      - top, routed, sign-off
      - +11.9 ps
      - hold -6.7 ps at FF (11 endpoints), clock slew 275.9 ps at TT on leaf nets routed on M2 and M3
+   * - slice-final-2
+     - slice with the ring fix, M5 at 2.7 um and outputs held 50 ps, routed, sign-off (PASS)
+     - +1.7 ps
+     - +300.0 ps at TT, +432.8 ps at FF; hold +2.5 ps at FF, +12.8 ps at SS; output hold +9.6 ps at FF
+   * - top-grt-7
+     - top rebuilt with the tree steps above, global route
+     - +20.5 ps
+     - hold +10.0 ps after 62 hold buffers, no slew or capacitance violation, no overflow
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
 ``scan_en``. We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
@@ -1176,10 +1199,15 @@ Power
 
 The digital supply is ``VDD`` and ``VSS`` at 0.7 V. The sensor has its own rail, ``VDDA`` and ``VSSA`` at 0.7 V.
 
-- Slice grid: M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and the M6 straps as the slice's supply pins.
-  The register files' supply pins are M4 bars across each macro, reached by vias from the M5 straps over them.
-- Top grid: rails and M5 and M6 straps in the spine and channels, M7 straps that also land on the slices' M6
-  pins, and an M8 and M9 mesh fed from bump points.
+- Slice grid: M1 and M2 rails, M5 straps of each net every 2.7 um and M6 straps every 5.4 um, and the M6 straps
+  as the slice's supply pins. The register files' supply pins are M4 bars across each macro, reached by vias
+  from the M5 straps over them. At a 5.4 um M5 pitch the rows beside a register file's halo ended up to 4.3 um
+  from a strap and the slice read 0.68% (slice-eco-2).
+- Top grid: rails and M5 and M6 straps in the spine and channels, M7 straps of each net every 2.7 um that also
+  land on the slices' M6 pins, and an M8 and M9 mesh of 2 um straps every 6 um (two thirds of each layer), fed
+  from bumps on a 40 um grid, ``VDD`` and ``VSS`` in a checkerboard, each 16 um bump feeding the M9 straps under
+  it. Sign-off feeds each slice's current in at the middle of its M6 pins, so the M7 pitch sets how far that
+  current runs on the pins before it climbs.
 - Sensor rail: separate bump points on M8 and M9 above the sensor and separate straps down through M7 to the
   sensor's M6 bars, apart from the digital mesh. The digital grid keeps M5 and below off the sensor (the
   blockage covers them) and leaves the sensor's footprint free on M6 and M7.
@@ -1277,7 +1305,20 @@ and the static inputs 0.25 ns:
      -
      - ``core_clk``
 
-Minimum delays are zero, so hold is closed inside the slice without credit from the top's wire. ``slice_id`` is
+Minimum input delays are zero, so hold is closed inside the slice without credit from the top's wire. Every
+output holds its value for 50 ps after the slice's mean clock arrival (a minimum output delay of -50 ps in both
+modes), because the registers at the top that take the outputs are not clocked with the slice's mean:
+
+- The top builds the slice's ``core_clk`` branch so that its registers meet the top's own mean register latency
+  at both corners; it leaves each slice within about 25 ps of that mean, earlier at SS and later at FF, since
+  the slice's latency scales less between corners than the top's tree (top-cts-7: -24.7 to -4.5 ps at SS,
+  0 to +30.8 ps at FF).
+- Port-side registers at the top may lie up to 30 ps from the top's mean, the figure that sign-off holds the
+  top's own port registers to.
+- A receiving register's hold time at SS and FF is under 5 ps, and the top's wire from the pin only helps.
+
+So the top may need an output held up to about 25 + 30 ps past the slice's mean, and 50 ps is the budget. The
+slice meets it with 9.6 ps to spare at FF (slice-final-2). ``slice_id`` is
 tied at the top, and the test controls change only between tests. Each of them arrives after the top's
 distribution to the four slices alone, which 0.25 ns covers. They also reach ``ring_clk`` registers, and those
 paths are timed from the same ``core_clk`` launch with one ``core_clk`` period, because the ``ring_clk`` edges

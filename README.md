@@ -14,11 +14,10 @@ The routed top (302.56 x 161.46 um): the four slices as their abstracts in the c
 with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the 11.74 um
 channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-The design is **not signed off**. Both levels are routed, streamed out and through a full sign-off run, and
-both end OPEN, every miss listed in `signoff/pending`. The slice misses its static drop share. The top misses
-hold at FF by 6.7 ps and its clock slew, and its power and drop are not measured because a limit names a macro
-that only the slice holds. The figures
-below name the run that gave them (see `runs/runs.rst`), and the RTL is frozen (see below).
+The design is **not signed off**. The slice is: its rebuild with the ring-node fix, the denser M5 grid and
+its output hold budget gives SIGNOFF PASS (slice-final-2). The top is being rebuilt against it with a new clock
+tree and upper grid; its last full sign-off (top-final-1, OPEN) predates those changes, and every miss stands in
+`signoff/pending`. The figures below name the run that gave them (see `runs/runs.rst`).
 
 ## Targets
 
@@ -27,18 +26,18 @@ names the commit of every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +8.3 ps at SS, +287.9 ps at TT, +416.9 ps at FF; hold +1.8 ps at FF, +15.8 ps at SS; shift met | sign-off, slice-eco-2 |
+| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +1.7 ps at SS, +300.0 ps at TT, +432.8 ps at FF; hold +2.5 ps at FF, +12.8 ps at SS; outputs held 50 ps past the mean with 9.6 ps to spare; shift met | sign-off, slice-final-2 |
 | core clock, top | as above | setup +11.9 ps at SS; hold -6.7 ps at FF (11 endpoints, router 3 into router 2); flat across both levels setup met, hold -6.7 ps at FF and -1.7 ps at SS | sign-off and `make flat-timing`, top-final-1 |
 | ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | sign-off |
 | admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
 | release latency | 16 cycles or fewer | 11 cycles | bench run latency |
-| slice utilization | 54% at the start, outline about 1.4:1 | 54.0% at the start with scan flops, 58.9% routed; 102.33 x 73.75 um (1.39:1) | slice-final-1 |
+| slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 58.9% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | slice-final-2 |
 | top outline | about 1.8:1, plain channels at most 12 um | 302.56 x 161.46 um (1.87:1, die 48,852 um2, core 47,854 um2), channels 11.74 um with no rows | top-final-1 |
 | sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.6 um from the centre, no cell in the keep-out, no wire or via below M6 over it | `make check-targets`, top-final-1 |
 | SLVT share | at most 32% at each level | 0% at the slice (18,977 cells) and at the top (38,216 cells) | `make check-targets` |
 | clock slew | 60 ps at TT | slice met; top 275.9 ps at 334 of 8,497 clock pins, on leaf nets routed on M2 and M3 | sign-off, top-final-1 |
 | cells | 26,000 a slice and 16,000 top (estimates) | 17,185 a slice after synthesis with 24 dispatch entries, 18,977 routed; 33,116 at the top after synthesis, 41,081 routed with taps; the specification's planned sizes are corrected | sign-off |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.68% VDD and 0.71% VSS (over its share); top not measured (see Sign-off status) | sign-off |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD and 0.31% VSS (slice-final-2); top 2.74% VDD and 3.07% VSS on top-final-1's grid, 1.33% and 1.39% estimated for the new grid on the rebuilt top's placement | sign-off; `runs/2026-12-21-top-ir.rst` |
 | sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-1 |
 | scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
 | coverage | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1% | sign-off coverage |
@@ -48,48 +47,44 @@ names the commit of every run.
 
 `signoff run` has been made in full at both levels on the routed layouts.
 
-- The slice ends OPEN: 26 checks pass, setup, hold, DRC and LVS among them, and the static drop misses the
-  slice's 0.5% share (0.68% VDD, 0.71% VSS), beside a register file's clock buffer where the M5 straps feed the
-  rails too sparsely.
+- The slice gives SIGNOFF PASS: 28 checks pass, setup, hold, static drop, DRC and LVS among them
+  (slice-final-2, recorded in `runs/signoff.csv`).
 - The top ends OPEN: 23 checks pass, routing, DRC, LVS, parasitics, crossings, equivalence, gatesim, bench,
   coverage, mutants and the goals among them. Hold misses by 6.7 ps at FF on 11 endpoints, clock slew reaches
   275.9 ps against 60 ps on leaf nets that the router ran on M2 and M3, and 19 pins are up to 12 ps over the
   0.32 ns data slew limit.
-- The top's limits give a power for `fakeregfile_128x64`, which sits inside the hardened slice and is no macro of
-  the top's layout, so sign-off stops the top's power run with an error and measures neither its power nor its
-  static drop. The limit misstates the design; it stays open in `signoff/pending`.
+- The top's limits no longer list the slice's register file as a macro of the top, and its power and drop are
+  measured: on top-final-1's grid the drop was 2.74% on VDD and 3.07% on VSS against 1.5%.
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the Murphi models of the message protocol and
-the slice pipeline (`make model`, six rule faults found and fixed), the full RTL of both levels, the testbench
-(twelve runs, passing on the RTL and on the netlists of both levels), coverage and mutants at both levels,
-constraints for both modes, full scan with its own shift simulation, both levels from RTL to GDS with their
-hand-off views (`make handoff`), the slice's setup closed by a threshold-swap ECO on the routed database, the
-build tracking its stages by content, and our own checks for flat timing, slice port budgets and layout
-targets, each seen to fail on a damaged input.
+the slice pipeline (`make model`), the full RTL of both levels, the testbench (twelve runs, passing on the RTL
+and on the netlists of both levels), coverage and mutants at both levels, constraints for both modes, full scan
+with its own shift simulation, the slice signed off from RTL to GDS with its hand-off views, the build tracking
+its stages by content, and our own checks for flat timing, slice port budgets, layout targets and the hand-off
+GDS, each seen to fail on a damaged input. The ring node's wedge, found by a bench probe, is fixed: a node answers
+only with its crossing idle and refuses a second request with the busy error (`runs/2026-12-21-ring-gap.rst`).
+Two mutant survivors are now killed by the bench, seven are proved unobservable and two uncovered branches
+unreachable (`make formal`, `runs/2026-12-21-survivors.rst`).
 
 Open (the records in `runs/` give the figures):
 
-- the top's clock slew and hold at FF: the leaf nets of the router input buffers' entry clocks were routed on
-  M2 and M3 although the platform names M4 to M7 for clocks, and the tree was planned with M5's resistance;
-- the top's data slew on 19 pins, 12 ps over at most;
-- the top's power and static drop, which sign-off does not measure while the limits name the slice's register
-  file as a macro of the top;
-- the slice's static drop: a trial with M5 straps at half the pitch met the share (0.31% VDD, 0.32% VSS,
-  slice-pdn-1) and waits for a rebuild of the slice and of the top against its views;
-- the hold side of the slice budgets: the top's receiving registers are clocked later than the slices' mean,
-  and the slice promises 0 ps of hold at its outputs;
-- three branches that no input at the top's ports reaches (see `runs/2026-12-20-coverage.rst`), and mutant
-  survivors that were argued equivalent or unobservable by reasoning only.
+- the top's rebuild against the signed-off slice: its clock tree now keeps its buffers beside their registers
+  (no clock pin over 60 ps at TT at global route, top-grt-7, `runs/2026-12-21-top-clock.rst`) and its upper
+  grid is denser (`runs/2026-12-21-top-ir.rst`); its routing, sign-off and our checks on it are not done;
+- the hold side of the slice budgets: the slice holds its outputs 50 ps past its mean, but at SS the top's
+  gated receiving registers come up to 86 ps after a slice's mean at global route (six groups up to 35.9 ps
+  over); a trial that moves their clock gates up the tree left three groups, up to 30.0 ps (top-grt-budget);
+- mutant survivors top 110 and slice 100 and the credit-underflow branch, which rest on reasoning only.
 
 ## RTL freeze
 
-The RTL is frozen at its state of commit af6bc9a, the last to change `rtl/`. The first full pass through both
-levels called for no RTL change. A later change needs a reason from a report, a review or a failing test, named
-in its commit.
+The RTL was frozen at commit af6bc9a. It changed once since, at f322e5a, for the ring node's wedge that the
+bench run `ring_gap` showed (`runs/2026-12-21-ring-gap.rst`), and both levels were built again. A later change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Building and testing
 
