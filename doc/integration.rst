@@ -2,179 +2,480 @@ Integration notes
 =================
 
 Rectorite-SCH is the ordered event scheduler of the DPU, one instance per chip. It is a hard block of
-280.96 x 156.07 um (1.80:1) in ASAP7, built from four placements of the slice ``rsch_slice`` and the top
-``rsch_top``, with 18 memories and the thermal group's sensor inside its outline. It holds about 108,000
-standard cells so far, before the top's clock tree. The ports and registers are specified in
-*Rectorite-SCH interface*, and the design and its budgets in *Rectorite-SCH specification*.
+303.210 x 162.000 um (1.87:1) in ASAP7, built from the top ``rsch_top`` and four placements of the hardened slice
+``rsch_slice`` (102.708 x 73.992 um). Its outline also holds the two flow-table banks, the slices' 16 register
+files and the thermal group's sensor ``tv_sensor``. The ports and registers are specified in *Rectorite-SCH
+interface*, and the design and its budgets in *Rectorite-SCH specification*.
+
+The slice is signed off (SIGNOFF PASS, slice-final-2). The top is being rebuilt against it and its sign-off is
+pending, so the figures of the top in these notes are left open (see Status).
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed databases of both levels. None of them is kept in the
-repository.
+``make handoff`` brings both levels up to date, up to the routed GDS and the timing views, and copies the views
+into ``build/handoff``. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 34 66
 
-   * - View
+   * - File in ``build/handoff``
      - Content
-     - Corners and modes
-   * - GDS
-     - the assembled top with the four slices and the two flow-table banks. The sensor is an empty black box, and
-       its layout comes from the thermal group.
-     -
-   * - LEF
-     - the top's abstract: outline, signal pins, supply pins on M9, obstructions on M1 to M9
-     -
-   * - Liberty
-     - timing model of ``rsch_top``
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), mode ``func``
-   * - Netlist
-     - Verilog of ``rsch_top`` and ``rsch_slice`` as routed
-     -
-   * - SPEF
-     - extracted parasitics of the top, and of the slice for each of its four instances
-     - SS and FF
-   * - SDC
-     - the block's constraints with the port budgets
-     - ``func`` and ``shift``
-   * - Sensor views
-     - ``views/tv_sensor.lef``, ``views/tv_sensor_ss.lib``, ``tv_sensor_tt.lib`` and ``tv_sensor_ff.lib``,
-       ``views/tv_sensor.cdl`` (LVS) and ``views/tv_sensor.sv`` (behavioural model), written by us from the
-       thermal group's figures
-     - SS, TT and FF with the same figures
-   * - Reports
-     - the slice's port budgets and the flat timing reports across both levels with extracted parasitics
-     - SS and FF, both modes
+   * - ``rsch_top/6_final.gds``
+     - the assembled top, with the slices' layout merged in
+   * - ``rsch_top/rsch_top.lef``
+     - abstract: outline, signal pins, supply pins on M9, obstructions on M1 to M9 over the whole outline
+   * - ``rsch_top/rsch_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS, TT and FF
+   * - ``rsch_top/6_final.v``
+     - routed netlist without physical-only cells, the slices as instances of ``rsch_slice``
+   * - ``rsch_top/6_final.spef``
+     - parasitics extracted by the flow
+   * - ``rsch_top/6_final.sdc``
+     - constraints as the flow wrote them at its last stage
+   * - ``rsch_slice/``
+     - the same eight files for the slice, for timing and checks that descend into it
+   * - ``tv_sensor/``
+     - ``tv_sensor.lef``, ``tv_sensor_ss.lib``, ``tv_sensor_tt.lib``, ``tv_sensor_ff.lib``, ``tv_sensor.cdl`` (LVS)
+       and ``tv_sensor.sv`` (behavioural model)
+   * - ``reports/flat_timing/MODE-CORNER/``
+     - flat timing across both levels: ``summary.txt``, ``setup.rpt``, ``hold.rpt``
+   * - ``reports/budgets/MODE-CORNER/``
+     - the slice's port budgets in all four placements: ``budgets.txt``
+   * - ``reports/gds_cells.txt``
+     - shapes of the slice's and the sensor's cells in the top's GDS
+   * - ``MANIFEST``
+     - the commit and the SHA-1 of every other file
 
-The Liberty is written one corner per session, from an SDC without a driving cell on the inputs, because a
-driving cell there would be counted into every arc. The memories' timing rests on the platform's abstract
-models, which have a typical view only, so the block's timing views are estimates in that respect. They carry
-10% derate on the memory arcs.
+The views are made as follows:
 
-Placement in the chip
----------------------
+- The LEF and Liberty views of each level are written by ``flow/scripts/timing_view.tcl`` from the final database
+  and its SPEF, one corner per session, because a second corner loaded beside the first takes over its clock arcs.
+  The constraints are read at the function-mode clocks and without a driving cell on the inputs, since
+  ``write_timing_model`` would count that cell into every arc. The clocks' source latency is set to zero, so each
+  view carries its level's own tree insertion delay from the clock pin.
+- The SPEF is the flow's extraction with the platform's rules. The kit has one set of RC rules, which serves the
+  slow and the fast corner alike.
+- The SDC gives each port budget against a reference register next to the mean arrival of its clock, as the flow
+  resolved it, and sets no mode. The source constraints are ``flow/sdc/rsch_top.sdc`` and
+  ``flow/sdc/rsch_slice.sdc``. They take the mode from ``SIGNOFF_MODE`` and set ``scan_en`` and ``test_mode`` by
+  case analysis (0 in ``func``, 1 in ``shift``).
+- The sensor's views are written by us from the thermal group's figures (specification, section Sensor). The
+  Liberty gives the same figures at every corner, and the CDL is a black box with pins only. The sensor's layout
+  comes from the thermal group and is not in our GDS.
+- The reports are copied as ``make flat-timing`` and ``make check-budgets`` last left them in ``build/checks``.
+  ``make handoff`` does not run them, while ``make signoff`` runs both before it. Flat timing reads both levels'
+  final netlists with the parasitics that sign-off extracted for each instance, in ``func`` and ``shift`` at SS
+  and FF.
+- ``flow/check_gds_cells.py`` writes ``gds_cells.txt``. It counts the shapes of ``rsch_slice`` with every cell
+  placed in it, and stops the hand-off when there are none, as in a top streamed out before the slice's layout
+  was merged. It reports ``tv_sensor`` and every other cell without a shape but does not fail on them.
+  ``make handoff-check-bad`` shows it refusing a small top whose slice cell is empty.
+- ``MANIFEST`` begins with ``# commit`` and the output of ``git rev-parse HEAD``. If the working tree differed
+  from that commit, the lines of ``git status --porcelain`` follow, each behind ``#``. Then comes one line for
+  each file, its SHA-1 and its path in ``build/handoff``, sorted by path. A copy is checked in its folder with
+  ``grep -v '^#' MANIFEST | sha1sum -c``.
 
-The block is placed in R0. The pins are grouped by edge:
+Outline and pins
+----------------
 
-- West edge: the event and completion links, at the mouth of the west channel, on M2, M4 and M6.
-- East edge: the dispatch and release links, at the mouth of the east channel, on M2, M4 and M6.
-- North edge: the ring, ``ring_clk`` and ``ring_rst_n``, over the spine.
-- South edge: ``core_clk``, ``core_rst_n`` and the test ports, over the spine.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``rsch_top``
+     - ``rsch_slice``
+   * - Outline
+     - 303.210 x 162.000 um (``DIE_AREA`` of ``build/rsch_top/floorplan.mk``)
+     - 102.708 x 73.992 um (``SIZE`` of ``rsch_slice.lef``)
+   * - Signal pins
+     - 400 on all four edges, on M2, M4 and M6 (west, east) and M5 and M7 (north, south)
+     - 305 on M4, all on the east edge as drawn (R0)
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on the M9 straps, ``VDDA`` and ``VSSA`` on the sensor rail's M9 straps
+     - ``VDD`` and ``VSS`` on the M6 straps, each net every 5.4 um across the core
+   * - Layers
+     - signals on M1 to M7, M8 and M9 for power only, all nine obstructed over the whole outline
+     - M1 to M6, all obstructed
+
+The block is placed in R0. Its pins are grouped by edge:
+
+- West: the event and completion links, in the mouth of the west channel between the north and south slices,
+  near mid-height.
+- East: the dispatch and release links, in the mouth of the east channel.
+- North: the ring, ``ring_clk`` and ``ring_rst_n``, over the spine.
+- South: ``core_clk``, ``core_rst_n`` and the test ports, over the spine.
 
 The packet input and the far side of the completion network sit to the west of the block, and the consumers of
-dispatches and releases to the east. Their wires must fit the delays outside the block given in
-*Rectorite-SCH interface*, section Ports (560 ps for events, 680 ps for completions and dispatches, 500 ps for
-releases, 2.0 ns for the ring).
+dispatches and releases to the east. No chip wiring may cross the block, because it uses every layer over its
+whole outline.
 
-The block uses M1 to M7 for signals and M8 and M9 for power over its whole outline, so no chip wiring may cross
-it. The sensor inside needs its separate rail bumps above it (see Power).
-
-Clocks, resets and test
------------------------
+The slices stand in the four corners with their pins facing the spine and their mesh pins nearest the channel:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 20 20 40
 
-   * - Port
-     - What the chip provides
+   * - Instance
+     - Corner
+     - Orientation
+     - Queues
+   * - ``u_slice0``
+     - NW
+     - R0
+     - 0 to 255
+   * - ``u_slice1``
+     - NE
+     - MY
+     - 256 to 511
+   * - ``u_slice2``
+     - SW
+     - MX
+     - 512 to 767
+   * - ``u_slice3``
+     - SE
+     - R180
+     - 768 to 1023
+
+Port budgets
+------------
+
+Top
+~~~
+
+A budget is the delay outside the block. It counts from the clock as it reaches the block's registers, at the
+mean arrival of the built tree, and not from the clock pin. The Liberty views carry that insertion delay, so chip
+timing with them sees the same budget. Minimum delays are zero. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and
+outputs see 10 fF, in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 14 40
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget
+   * - ``evt_valid``, ``evt_data``, ``evt_ready``
+     - west
+     - ``core_clk``
+     - 560 ps
+   * - ``cmp_valid``, ``cmp_data``, ``cmp_credit``
+     - west
+     - ``core_clk``
+     - 680 ps
+   * - ``dsp_valid``, ``dsp_data``, ``dsp_credit``
+     - east
+     - ``core_clk``
+     - 680 ps
+   * - ``rel_valid``, ``rel_data``, ``rel_ready``
+     - east
+     - ``core_clk``
+     - 500 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - north
+     - ``ring_clk``
+     - 2.0 ns
+   * - ``scan_in``, ``scan_out``
+     - south
+     - the chain's
+     - 40% of the chain's period: 500 ps or 2.0 ns in ``func``, 4.0 ns in ``shift`` (3.0 ns for ``scan_in``)
+   * - ``scan_en``, ``test_mode``
+     - south
+     - ``core_clk``
+     - 0 ps, settled before the test starts
+   * - ``core_rst_n``, ``ring_rst_n``
+     - south, north
+     - its own
+     - at most 1.25 ns to every register, no hold check
+
+Every output comes straight from a flip-flop except ``evt_ready`` and ``rel_valid``, which pass through an AND
+with the top's core reset synchronizer. Chip timing therefore sees a path from ``core_rst_n`` to both.
+
+Slice
+~~~~~
+
+Each signal port of the slice goes straight into a flip-flop or comes straight from one, and each side of a path
+across the boundary gets 40% of the period. Every output holds its value for 50 ps after the slice's mean clock
+arrival, because the top's receiving registers may be clocked that much later than the slice's. Inputs are
+driven by ``BUFx2_ASAP7_75t_R`` and outputs see 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Ports
+     - Clock
+     - Maximum
+     - Minimum
+   * - ``mesh_valid``, ``mesh_data``, ``dsp_credit``, ``rel_credit``
+     - ``core_clk``
+     - 0.50 ns
+     - 0
+   * - ``mesh_credit``, ``dsp_valid``, ``dsp_data``, ``rel_valid``, ``rel_data``
+     - ``core_clk``
+     - 0.50 ns
+     - -50 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - 2.0 ns
+     - 0
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 2.0 ns
+     - -50 ps
+   * - ``scan_in`` (chains 0 to 2 on ``core_clk``, chain 3 on ``ring_clk``)
+     - the chain's
+     - 0.50 ns or 2.0 ns, 4.0 ns in ``shift``
+     - 0
+   * - ``scan_out``
+     - the chain's
+     - as ``scan_in``
+     - -50 ps
+   * - ``slice_id``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 0.25 ns, 4.0 ns in ``shift``
+     - 0
+   * - ``core_rst_n``, ``ring_rst_n``
+     - its own
+     - 1.25 ns to every register
+     - no hold check
+
+The slice meets its outputs' hold budget with 9.6 ps to spare at FF (slice-final-2). ``make check-budgets``
+holds every pin of the four placements to these budgets in the flat design. On the rebuilt top: FIGURE-TBD.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Net
+     - Voltage
+     - Use
+   * - ``VDD``, ``VSS``
+     - 0.7 V
+     - digital supply of both levels, the banks and the register files
+   * - ``VDDA``, ``VSSA``
+     - 0.7 V
+     - the sensor's analog rail and its ground, connected to nothing else in the block
+
+The grids are built as follows:
+
+- Slice: M1 and M2 rails, M5 straps of each net every 2.7 um and M6 straps every 5.4 um. The M6 straps are the
+  slice's supply pins.
+- Top: rails and M5 and M6 straps in the spine and channels, M7 straps of each net every 2.7 um, which also land
+  on the slices' M6 pins, and an M8 and M9 mesh of 2 um straps every 6 um. The M9 straps are the block's supply
+  pins.
+- Sensor rail: its own M9, M8 and M7 straps over the sensor, down to the sensor's M6 bars. The digital straps
+  keep 6 um away from the sensor on every layer, and no signal runs below M6 over it.
+
+We feed the mesh from bumps on a 40 um grid centred on the outline, seven columns by four rows, at
+x = 31.605 + 40i um and y = 21.0 + 40j um (i from 0 to 6, j from 0 to 3). A site carries ``VDD`` where i + j is
+even and ``VSS`` where it is odd, and each 16 um bump feeds the M9 straps of its own net under it. The site over
+the sensor (151.605, 101.0) carries the sensor rail instead, as two 10 um bumps on the rail's own M9 straps,
+``VDDA`` 8 um to the west and ``VSSA`` 8 um to the east. That gives 14 ``VDD``, 13 ``VSS``, one ``VDDA`` and one
+``VSSA`` bump. ``flow/scripts/top_bumps.tcl`` writes the points, and the top's sign-off configuration
+(``signoff/rsch_top.toml``, table ``[power]``) takes them as the sources of its drop analysis. The chip's bump
+map must match these sites, or the drop must be analysed again with the chip's own. The chip brings ``VDDA`` and
+``VSSA`` from its analog supply to their two bumps and connects nothing else there.
+
+The specification allows 2% static drop on each rail. Because the drops of the two levels add, we share it out
+as 0.5% inside the slice and 1.5% at the top. The sensor rail exists only at the top and is held to 1.5%. The
+chip's own grid drop comes on top of these and must be budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Rail
+     - Limit
+     - Measured
+     - Run
+   * - slice ``VDD``, ``VSS``
+     - 0.5%
+     - 0.31%, 0.31%
+     - slice-final-2
+   * - top ``VDD``, ``VSS``
+     - 1.5%
+     - 1.34%, 1.39%
+     - top-final-2
+   * - sensor ``VDDA``, ``VSSA``
+     - 1.5%
+     - 0.05%, 0.05%
+     - top-final-2
+
+Macro power is taken as the specification states it: 1.5 mW for each register file, 3 mW for each flow-table bank
+and 0.4 mW for the sensor. Logic power comes from the workload run's activity. Sign-off gives 26.7 mW for one
+slice (slice-final-2). The block's total is 123.8 mW (top-final-2).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
    * - ``core_clk``
-     - 800 MHz in function mode, the 100 MHz scan clock in shift mode
+     - 800 MHz
+     - 100 MHz
+     - all data paths, memories and the flow table, the core side of each ring bridge
    * - ``ring_clk``
-     - 200 MHz, asynchronous to ``core_clk``, the 100 MHz scan clock in shift mode
-   * - ``core_rst_n``
-     - active low, asserted asynchronously, held for at least four ``core_clk`` cycles with the clock running.
-       It also resets the cores' side of the completion and dispatch links. ``evt_ready`` and ``rel_valid``
-       fall with it, through an AND with the block's reset synchronizer, so chip timing sees a path from
-       ``core_rst_n`` to both. The block is ready for traffic within 300 ``core_clk`` cycles after it rises.
-   * - ``ring_rst_n``
-     - active low, asserted asynchronously, held for at least four ``ring_clk`` cycles with the clock running
-   * - ``test_mode``, ``scan_en``
-     - low in function mode, high in shift mode, settled before the test starts
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 16 chains, 3, 7, 11 and 15 on ``ring_clk`` and the rest on ``core_clk``
+     - 200 MHz
+     - 100 MHz
+     - ring nodes, the ring side of each bridge, the sensor node and the sensor
 
-A reset port that is low from power-up, with no falling edge, resets the logic at the first clock edges. The
-chip may therefore hold both resets low from power-up, as long as the clocks run for the four cycles above
-before each reset rises.
+The two clocks are asynchronous to each other. The block builds its own trees, and the chip delivers each clock
+to its pin with the insertion delay and skew that its own tree budget allows. The top's registers see a mean
+``core_clk`` insertion delay of 382 ps at SS and 227 ps at FF from the pin (top-final-2).
 
-The block builds its own clock trees. The chip delivers each clock to its pin with the insertion delay and skew
-that its own tree budget allows. The block's registers see a mean ``core_clk`` insertion delay of 417 ps at SS and
-252 ps at FF from its pin (top-cts-2, before detailed routing), and the slices are balanced to that mean.
+``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously. Each level releases each reset
+through its own three-stage synchronizer in the reset's domain, and the logic behind it resets synchronously.
+The clock must therefore run during reset, and a reset must stay low for at least four cycles of its clock. A
+reset that is low from power-up, with no falling edge, resets the logic at the first clock edges.
 
-Power
------
+The resets need no order between them, and each one alone leaves the other domain running. We bring the block up
+in this order:
 
-- ``VDD`` and ``VSS``: the digital supply at 0.7 V, on the block's M8 and M9 mesh, fed from the chip's bump
-  points over the whole outline.
-- ``VDDA`` and ``VSSA``: the sensor's 0.7 V analog rail and its ground, on their own bump points on M8 and M9
-  above the sensor, apart from the digital mesh. The chip must bring these two nets to those bumps from its
-  analog supply and connect nothing else there. The sensor draws about 0.4 mW.
+#. Start both clocks with both resets low, and keep them low for at least four cycles of each clock. The cores,
+   as partners on the completion and dispatch links, are held in reset with ``core_rst_n``.
+#. Release both resets, in either order. The ring logic leaves reset at the third ``ring_clk`` rising edge after
+   ``ring_rst_n`` rises, and words that reach ``ring_in`` before then are dropped.
+#. After ``core_rst_n`` rises, each slice clears its memories (128 cycles) and the ingress clears the flow table
+   (256 cycles). Within 300 ``core_clk`` cycles ``evt_ready`` rises, the eight completion credits follow and the
+   ``status`` register reads 1. Until then ring accesses to nodes 0 to 5 are answered with error 1. The sensor
+   node (6) answers as soon as the ring is out of reset.
 
-The block's static drop is held to 2% of each supply, 0.5% inside the slice and 1.5% at the top, measured from
-its own bump points. The chip's own grid drop comes on top of that and must be budgeted by the chip. Macro power
-is taken at 1.5 mW for each of the 16 register files, 3 mW for each of the two flow-table banks and 0.4 mW for
-the sensor. The block's total power comes from the workload run's activity and has not been measured yet.
+After initialization every flow-table entry is not valid, so events go to ``default_queue`` (0) until the host
+has written the table.
+
+A later ``core_rst_n`` alone clears all queues and the flow table and runs the same initialization, while the ring
+keeps running. A later ``ring_rst_n`` alone loses the words on the ring, and a pending access gets no answer.
+
+Configuration ring host
+-----------------------
+
+The ring enters and leaves on the north edge. A word is 48 bits {kind 2, node 3, address 11, data 32}, sent with
+its valid high for one ``ring_clk`` cycle, at most one a cycle and with no back-pressure. Node 0 holds the top's
+registers, node 1 the flow table, nodes 2 to 5 the slices and node 6 the sensor. The node that owns a request
+answers it in its place, with kind 2 and the data, or kind 3 and an error code.
+
+The host must keep these rules:
+
+- It keeps one request outstanding and waits for its answer on ``ring_out`` before it sends the next. It must not
+  rely on a fixed latency. An access to a top or slice node is answered about 17 ``ring_clk`` cycles after it is
+  sent in simulation (``ring_gap`` run), more when answers meet passing words.
+- It repeats an access that got error 1 (not ready), which comes while the core side is in reset or initializing.
+- After a ring reset it assumes that a cut access may have been carried out once, and reads back any register
+  whose write was cut.
+
+A host that breaks the first rule still gets an answer to every request, and the ring keeps working. A second
+request that reaches its node while the node still holds one comes back as kind 3 with error 4 (busy), carrying
+the request's node and address, and is not carried out. The host may send it again once the first answer is back.
+A second request that reaches its node after the node has answered is carried out as usual. Nodes 0 and 1 share
+one ring node, so a request for either is refused while it holds one for the other. Errors 2 (value out of range)
+and 3 (no such register) are given in *Rectorite-SCH interface*, section Registers.
 
 Link partners' obligations
 --------------------------
 
-- The cores, as partners on the completion and dispatch links, are reset by ``core_rst_n`` together with the
-  block. After a core reset they discard all dispatched events and all pending completions before they accept
-  new dispatches. Their completion credit count starts at zero and their dispatch buffer holds 16 free entries.
+- The cores are reset by ``core_rst_n`` together with the block. After a core reset they discard all dispatched
+  events and all pending completions before they accept new dispatches. Their completion credit count starts at
+  zero and their dispatch buffer holds 16 free entries.
 - The cores send one completion for each dispatched event, with the queue and sequence of its dispatch, and one
   ``dsp_credit`` pulse for each dispatch entry they free.
 - The completion partner sends only with a credit.
 - The event source and the release consumer follow the valid/ready rule and are not reset with the block.
-  ``evt_ready`` and ``rel_valid`` fall as soon as ``core_rst_n`` falls, so nothing is transferred during a
-  reset. Events already taken and releases not yet taken are lost.
-- The ring host keeps one transaction outstanding, waits for its answer, repeats an access that got error 1 and
-  reads back after a ring reset any register whose write was cut.
+  ``evt_ready`` and ``rel_valid`` fall as soon as ``core_rst_n`` falls, so nothing is transferred during a reset.
+  Events already taken and releases not yet taken are lost.
 
-*Rectorite-SCH interface*, section Obligations of the link partners, shows what happens when the cores break
-the first two rules. The block cannot detect it.
+*Rectorite-SCH interface*, section Obligations of the link partners, shows what happens when the cores break the
+first two rules. The block cannot detect it.
+
+Test
+----
+
+The scan is full. In ``func`` both ``scan_en`` and ``test_mode`` are low. In ``shift`` both are high, both clock
+ports carry the 100 MHz scan clock and ``test_mode`` hands each reset straight to its port. Every flip-flop is on a
+chain except the first stage of each synchronizer and the three flops of each reset synchronizer, which keep
+their asynchronous clear. Chains stay inside one clock domain and are balanced within it. Every stage of a chain
+is an ``SDFH`` scan flop, whose output is inverted, so a chain inverts once per flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level
+     - Chains
+     - Lengths
+   * - ``rsch_slice``
+     - 4
+     - chains 0 to 2 on ``core_clk`` with 1,317 flops each, chain 3 on ``ring_clk`` with 185
+       (``make scan-shift-slice``, slice-final-2)
+   * - ``rsch_top``
+     - 16
+     - chain 4s + c carries chain c of slice s and a share of the top's flip-flops of the same domain, so chains 3,
+       7, 11 and 15 are on ``ring_clk``. Lengths: FIGURE-TBD
+
+``make scan-shift-slice`` and ``make scan-shift-top`` shift two patterns through every chain of the final
+netlists. No test patterns are part of the hand-off.
+
+Estimates
+---------
+
+The memories are the platform's abstract models, ``fakeregfile_128x64`` (four in each slice) and
+``fakeram_256x128`` (the two banks). Each has a LEF and a Liberty view at the typical corner only, and no layout,
+so their cells in the GDS are empty and LVS takes them as their LEF pins. Timing at SS and FF uses the typical
+view with 10% derate on their arcs. Every path through a memory, the Liberty views of both levels and the flat
+timing are therefore estimates in that respect.
+
+The flow reads the memories' Liberty without internal power, since the platform's register file alone would
+imply about 4.4 mW at 800 MHz, and sign-off adds the figures that the specification states. The power and static
+drop figures rest on those figures and are estimates. So is the sensor, whose views we wrote from its stated
+figures.
 
 Status
 ------
 
-The layout is not signed off yet. Both levels are routed, streamed out and through a full sign-off run. The slice
-ends OPEN with its static drop as the one miss. The top ends OPEN too, with misses on hold at FF, on clock slew
-at the router input buffers and on data slew at 19 pins, and its power and drop are not measured, since its
-limits name the slice's register file as a macro of the top. The hand-off views of both levels are built by
-``make handoff``. The run records in ``runs/`` give what was run and what failed, and ``signoff/pending`` lists
-every miss.
+The design is not signed off. The slice passes sign-off, and the top's sign-off is pending.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 40 20
+   :widths: 34 46 20
 
    * - Figure
      - Result
      - Run
-   * - slice size
-     - 18,977 cells routed, 102.33 x 73.75 um
-     - slice-final-1
-   * - slice timing, sign-off
-     - setup +8.3 ps at SS, hold +1.8 ps at FF
-     - slice-eco-2
-   * - slice static drop
-     - 0.68% on VDD, 0.71% on VSS, against its 0.5% share
-     - slice-eco-2
-   * - top outline
-     - 302.56 x 161.46 um (1.87:1), die 48,852 um², core 47,854 um²
-     - top-final-1
-   * - top size
-     - 41,081 cells routed with taps, 5,778 um² of cells
-     - top-final-1
-   * - top timing, sign-off
-     - setup +11.9 ps at SS, hold -6.7 ps at FF (11 endpoints)
-     - top-final-1
+   * - slice sign-off
+     - SIGNOFF PASS, 28 checks
+     - slice-final-2
+   * - slice outline, cells
+     - 102.708 x 73.992 um, 19,455 placed cells, 58.9% utilization
+     - slice-final-2
+   * - slice timing
+     - setup +1.7 ps at SS, hold +2.5 ps at FF, output hold +9.6 ps at FF
+     - slice-final-2
+   * - top sign-off
+     - not signed off: 23 checks pass (clocks, drop, DRC and power among them); LVS finds 4 shorts and the slice's
+       abstract differs from the one the top was routed against; hold and 3 slew pins miss (see below)
+     - top-final-2
+   * - top timing
+     - setup +34.0 ps at SS; hold -12.2 ps at FF and -5.3 ps at TT on the event input register; clock slew
+       40.4 ps at TT
+     - top-final-2
    * - flat timing across both levels
-     - setup met; hold -6.7 ps at FF on the top's own paths, -1.7 ps at SS from a slice's dispatch link into the
-       egress
-     - top-final-1, slice-eco-2
+     - FIGURE-TBD
+     - FIGURE-TBD
+   * - slice budgets in four placements
+     - FIGURE-TBD
+     - FIGURE-TBD
    * - release latency
      - 11 cycles (limit 16)
      - sign-off bench
@@ -182,7 +483,5 @@ every miss.
      - 1,000 per 1,000 cycles each, home slice in turn
      - sign-off bench
 
-With the home slice drawn at random for each event, the workload gave 975 to 983 per 1,000 cycles over three
-seeds. Each event costs three operations at its home slice, and short bursts for one slice exceed its one
-operation per cycle. Paths and power through the memories rest on their abstract models, so those figures are
-estimates.
+``runs/2026-12-21-slice-rebuild.rst`` records the slice's run, and ``signoff/pending`` lists every open miss with
+its figure.

@@ -1153,6 +1153,11 @@ are estimates.
      - top rebuilt with the tree steps above, global route
      - +20.5 ps
      - hold +10.0 ps after 62 hold buffers, no slew or capacitance violation, no overflow
+   * - top-final-2
+     - top, routed, sign-off
+     - +34.0 ps
+     - +243.2 ps at TT; hold -12.2 ps at FF and -5.3 ps at TT on the event input register from ``evt_data``;
+       clock slew 40.4 ps at TT, no pin over 60 ps
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
 ``scan_en``. We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
@@ -1213,14 +1218,43 @@ The digital supply is ``VDD`` and ``VSS`` at 0.7 V. The sensor has its own rail,
   blockage covers them) and leaves the sensor's footprint free on M6 and M7.
 
 The specification allows 2% static drop on each rail. Because the drops of the two levels add, we share it out:
-0.5% inside the slice and 1.5% at the top, on each supply net. The sensor rail exists only at the top and is
+0.5% inside the slice and 1.5% at the top, on each supply net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Slice (limit 0.5%)
+     - Top (limit 1.5%)
+     - Both levels (limit 2%)
+   * - ``VDD``
+     - 0.31% (slice-final-2)
+     - 1.34% (top-final-2)
+     - 1.65%
+   * - ``VSS``
+     - 0.31% (slice-final-2)
+     - 1.39% (top-final-2)
+     - 1.70%
+   * - ``VDDA``
+     - none
+     - 0.05% (top-final-2)
+     - 0.05%
+   * - ``VSSA``
+     - none
+     - 0.05% (top-final-2)
+     - 0.05%
+
+Sign-off feeds the bumps' current in at points on the M9 straps under each bump, and each slice's current at the
+middle of its M6 supply pins, at the power of its own run (26.7 mW). The top's worst points are therefore the
+slices' centres. The sensor rail exists only at the top and is
 held to the top's 1.5% although no slice drop adds to it. Its load is 0.4 mW, about 0.6 mA at 0.7 V, so the rail
 may have up to 18 ohms from bump to pin, far more than its straps have.
 
 Macro power is taken as the specification states: 1.5 mW for each ``fakeregfile_128x64``, 3 mW for each
 ``fakeram_256x128`` and 0.4 mW for the sensor. The platform Liberty of the register file implies about 4.4 mW at
 800 MHz, so the flow uses run-time copies of the memories' Liberty without internal power and enters the stated
-figures separately. Logic power comes from the workload run's activity and has not been measured yet.
+figures separately. Logic power comes from the workload run's activity: 26.7 mW for a slice (slice-final-2) and
+123.8 mW for the block with its four slices (top-final-2).
 
 The flow offers LVT and RVT cells only, so neither level uses SLVT cells (the specification allows 32%). The
 placed reports of slice-cts-1 and top-place-2 count none.
@@ -1345,21 +1379,14 @@ ring ports get the same share of their 5 ns period. The longest ring hop, from s
 spine, is about 110 um and needs well under 1 ns.
 
 ``make check-budgets`` holds every pin of the four slices to these budgets in the flat design. On the routed top
-with the routed slices (top-final-1), every max-side group fits: the links with about 200 ps to spare, the ring
-with 1.3 ns, and the scan inputs in ``shift`` once the top's own scan input ports take 30% of the period there,
-because each runs straight into a slice's scan input, whose 40% must also cover the top's wire. In ``func`` the
-scan ports are reported without a budget, since ``scan_en`` is low and no path inside the slice starts or ends
-at them. The check fails on the hold side:
-
-- The top's paths from the slices' dispatch, release and (in ``shift``) scan outputs need up to 119 ps of hold
-  from the slice, which promises 0 ps, because the top's receiving registers (the egress and router input
-  buffers, behind their entry clock gates) are clocked later than the slices' mean. Flat timing meets most of
-  these paths, -1.7 ps at SS at worst, since the top's hold repair reads the slices' real clock-to-output from
-  their views. Either the slice promises a minimum clock-to-output at these ports, or the top balances the
-  slices to its receiving registers rather than to its mean.
-
-An earlier top, balanced to the slice's clock-tree views rather than its routed ones, missed flat hold by
-32.6 ps on the same links (top-grt-2).
+with the routed slices (top-final-2) every max-side group fits in both modes, and the min side fits at FF. At SS
+it misses on the slices' dispatch and release outputs in all four placements: the top's receiving registers
+there are the egress's dispatch and release buffers, each behind an entry clock gate and two buffers below a leaf
+of the register tree, and they come up to 88 ps after a slice's mean, so six groups miss by up to 38.2 ps. Flat
+timing meets these paths, since the slices' real clock-to-output exceeds what the budget promises. Two attempts
+have not closed it: the 50 ps output hold with the rebuilt tree (top-grt-7, up to 35.9 ps over at global route)
+and moving those clock gates up the tree (trial top-grt-budget, three groups, up to 30.0 ps). The next step is to
+balance the gated receiving registers to the slices at SS as well as FF.
 
 Decisions
 ---------

@@ -340,6 +340,16 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not run
      - not read
      - 4146f65 with a trial step
+   * - top-final-2
+     - rsch_top
+     - GDS against the signed-off slice; sign-off FAIL (LVS shorts and the slice abstract from the early view set, hold on the event input register, 3 slew pins)
+     - +34.0
+     - 0
+     - -12.2 at FF (12 endpoints)
+     - 0
+     - 0 router violations; sign-off DRC passed; 4 LVS shorts
+     - 5,585 um2 of cells, 82.3%
+     - 4146f65
 
 Records:
 
@@ -362,3 +372,5 @@ Records:
 - ``2026-12-21-slice-rebuild.rst``: the slice rebuilt with the ring fix, the denser grid and the output hold budget
 - ``2026-12-21-survivors.rst``: mutant survivors and unreachable branches, by test or proof
 - ``2026-12-21-top-clock.rst``: the top's clock tree, with its buffers beside their registers
+- ``2026-12-21-top-ir.rst``: the top's static drop, first measured, and the denser upper grid
+- ``2026-12-21-top-final2.rst``: the top rebuilt against the signed-off slice, to GDS and its sign-off

@@ -10,53 +10,55 @@ and the thermal sensor.
 
 ![Routed top](runs/rsch_top_routed.png)
 
-The routed top (302.56 x 161.46 um): the four slices as their abstracts in the corners, the spine between them
-with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the 11.74 um
-channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
+The routed top (303.21 x 162.00 um): the four slices as their abstracts in the corners, the spine between them
+with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the channels to the
+west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-The design is **not signed off**. The slice is: its rebuild with the ring-node fix, the denser M5 grid and
-its output hold budget gives SIGNOFF PASS (slice-final-2). The top is being rebuilt against it with a new clock
-tree and upper grid; its last full sign-off (top-final-1, OPEN) predates those changes, and every miss stands in
-`signoff/pending`. The figures below name the run that gave them (see `runs/runs.rst`).
+The design is **not signed off**. The slice is: rebuilt with the ring-node fix, the denser M5 grid and its
+output hold budget, it gives SIGNOFF PASS (slice-final-2). The top, rebuilt against it with a new clock tree and
+upper grid (top-final-2), passes 23 checks, its clock slew, static drop, power and DRC among them, but fails LVS
+with 4 shorts and the slice abstract comparison, because it was routed against an early abstract of the rebuilt
+slice; hold misses by 12.2 ps at FF on the ingress's event input register, and 3 pins are up to 16 ps over the
+data slew limit. Every miss stands in `signoff/pending`. The figures below name the run that gave them (see
+`runs/runs.rst`).
 
 ## Targets
 
-The figures come from the files of commit 67bbef7 (the slice's ECO and the top's full build); `runs/runs.rst`
-names the commit of every run.
+The slice's figures come from slice-final-2 (commit 119d16a) and the top's from top-final-2 (flow files of commit
+4146f65); `runs/runs.rst` names the commit of every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +1.7 ps at SS, +300.0 ps at TT, +432.8 ps at FF; hold +2.5 ps at FF, +12.8 ps at SS; outputs held 50 ps past the mean with 9.6 ps to spare; shift met | sign-off, slice-final-2 |
-| core clock, top | as above | setup +11.9 ps at SS; hold -6.7 ps at FF (11 endpoints, router 3 into router 2); flat across both levels setup met, hold -6.7 ps at FF and -1.7 ps at SS | sign-off and `make flat-timing`, top-final-1 |
+| core clock, top | as above | setup +34.0 ps at SS, +243.2 ps at TT, +300.3 ps at FF; hold -12.2 ps at FF and -5.3 ps at TT (the event input register), +1.7 ps at SS; flat across both levels: setup met (+11.4 ps), hold -2.3 ps on the same register in function mode, met in shift | sign-off and `make flat-timing`, top-final-2 |
 | ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | sign-off |
 | admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
 | release latency | 16 cycles or fewer | 11 cycles | bench run latency |
 | slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 58.9% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | slice-final-2 |
-| top outline | about 1.8:1, plain channels at most 12 um | 302.56 x 161.46 um (1.87:1, die 48,852 um2, core 47,854 um2), channels 11.74 um with no rows | top-final-1 |
-| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.6 um from the centre, no cell in the keep-out, no wire or via below M6 over it | `make check-targets`, top-final-1 |
-| SLVT share | at most 32% at each level | 0% at the slice (18,977 cells) and at the top (38,216 cells) | `make check-targets` |
-| clock slew | 60 ps at TT | slice met; top 275.9 ps at 334 of 8,497 clock pins, on leaf nets routed on M2 and M3 | sign-off, top-final-1 |
-| cells | 26,000 a slice and 16,000 top (estimates) | 17,185 a slice after synthesis with 24 dispatch entries, 18,977 routed; 33,116 at the top after synthesis, 41,081 routed with taps; the specification's planned sizes are corrected | sign-off |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD and 0.31% VSS (slice-final-2); top 2.74% VDD and 3.07% VSS on top-final-1's grid, 1.33% and 1.39% estimated for the new grid on the rebuilt top's placement | sign-off; `runs/2026-12-21-top-ir.rst` |
-| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-1 |
+| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 | 303.21 x 162.00 um (1.87:1, die 49,120 um2, core 48,120 um2) | top-final-2 |
+| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it; channels 11.83 um | `make check-targets`, top-final-2 |
+| SLVT share | at most 32% at each level | 0% at the slice (19,455 cells) and at the top (35,633 cells) | `make check-targets`, slice-final-2 and top-final-2 |
+| clock slew | 60 ps at TT | slice 33.4 ps; top 40.4 ps, no pin over (275.9 ps at 334 pins in top-final-1) | sign-off, slice-final-2 and top-final-2 |
+| cells | 26,000 a slice and 16,000 top (estimates) | 17,492 a slice after synthesis with 24 dispatch entries, 19,455 placed; 33,337 at the top after synthesis, 35,633 placed; the specification's planned sizes are corrected | sign-off, slice-final-2 and top-final-2 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD, 0.31% VSS; top 1.34% VDD, 1.39% VSS, 0.05% on VDDA and VSSA; both levels 1.65% VDD, 1.70% VSS | sign-off, slice-final-2 and top-final-2 |
+| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-2 |
 | scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
 | coverage | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1% | sign-off coverage |
-| flat timing, budgets | both levels signed off | flat timing fails on hold (above); the slice budgets fail on the hold side of the slices' outputs in all four placements | `make flat-timing`, `make check-budgets` |
+| flat timing, budgets | both levels signed off | flat timing: setup met, hold -2.3 ps in function mode on the event input register (a top port path), shift met; slice budgets: the hold side of the dispatch and release outputs misses at SS in all four placements (six groups, up to 38.2 ps), FF passes | `make flat-timing`, `make check-budgets`, top-final-2 |
 
 ## Sign-off status
 
-`signoff run` has been made in full at both levels on the routed layouts.
+`signoff run --record` has been made in full at both levels on the routed layouts.
 
 - The slice gives SIGNOFF PASS: 28 checks pass, setup, hold, static drop, DRC and LVS among them
-  (slice-final-2, recorded in `runs/signoff.csv`).
-- The top ends OPEN: 23 checks pass, routing, DRC, LVS, parasitics, crossings, equivalence, gatesim, bench,
-  coverage, mutants and the goals among them. Hold misses by 6.7 ps at FF on 11 endpoints, clock slew reaches
-  275.9 ps against 60 ps on leaf nets that the router ran on M2 and M3, and 19 pins are up to 12 ps over the
-  0.32 ns data slew limit.
-- The top's limits no longer list the slice's register file as a macro of the top, and its power and drop are
-  measured: on top-final-1's grid the drop was 2.74% on VDD and 3.07% on VSS against 1.5%.
-
-Every miss stands in `signoff/pending` with its figure and cause.
+  (slice-final-2).
+- The top gives SIGNOFF FAIL with every miss now in `signoff/pending` (top-final-2): 23 checks pass, clocks,
+  static drop on all four rails, power, DRC, routing, equivalence, gate-level simulation, bench, coverage and
+  mutants among them. LVS finds 4 shorts and the slice's abstract differs from the one the top was routed
+  against, because the top was placed and routed against an early abstract of the rebuilt slice, whose
+  obstructions stopped 1 um inside three of its edges (a shortcut of this pass, not of the flow). Hold misses
+  by 12.2 ps at FF on 12 endpoints, all on paths from `evt_data` into the ingress's event input register, and
+  3 pins are up to 16 ps over the 0.32 ns data slew limit.
 
 ## Closed and open
 
@@ -72,12 +74,13 @@ unreachable (`make formal`, `runs/2026-12-21-survivors.rst`).
 
 Open (the records in `runs/` give the figures):
 
-- the top's rebuild against the signed-off slice: its clock tree now keeps its buffers beside their registers
-  (no clock pin over 60 ps at TT at global route, top-grt-7, `runs/2026-12-21-top-clock.rst`) and its upper
-  grid is denser (`runs/2026-12-21-top-ir.rst`); its routing, sign-off and our checks on it are not done;
+- the top's LVS shorts and abstract difference, which a build against the slice's final views removes (the
+  flow builds so from a clean checkout; this pass did not, to save the time of a second detailed route);
+- the top's hold at FF on the event input register (-12.2 ps), and 3 pins over the data slew limit at SS;
 - the hold side of the slice budgets: the slice holds its outputs 50 ps past its mean, but at SS the top's
-  gated receiving registers come up to 86 ps after a slice's mean at global route (six groups up to 35.9 ps
-  over); a trial that moves their clock gates up the tree left three groups, up to 30.0 ps (top-grt-budget);
+  gated receiving registers come up to 88 ps after a slice's mean (six groups up to 38.2 ps over, top-final-2);
+  a trial that moves their clock gates up the tree left three groups, up to 30.0 ps, at global route;
+- flat timing: hold -2.3 ps in function mode on the same event input register;
 - mutant survivors top 110 and slice 100 and the credit-underflow branch, which rest on reasoning only.
 
 ## RTL freeze
