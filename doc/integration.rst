@@ -244,7 +244,9 @@ driven by ``BUFx2_ASAP7_75t_R`` and outputs see 10 fF.
      - no hold check
 
 The slice meets its outputs' hold budget with 9.6 ps to spare at FF (slice-final-2). ``make check-budgets``
-holds every pin of the four placements to these budgets in the flat design. On the rebuilt top: FIGURE-TBD.
+holds every pin of the four placements to these budgets in the flat design. On the rebuilt top (top-final-2) every
+group fits at FF, and at SS six hold-side groups of the dispatch and release outputs miss by up to 38.2 ps, because
+the egress's gated receiving registers are clocked up to 88 ps after a slice's mean there.
 
 Supplies and bumps
 ------------------
@@ -422,7 +424,8 @@ is an ``SDFH`` scan flop, whose output is inverted, so a chain inverts once per 
    * - ``rsch_top``
      - 16
      - chain 4s + c carries chain c of slice s and a share of the top's flip-flops of the same domain, so chains 3,
-       7, 11 and 15 are on ``ring_clk``. Lengths: FIGURE-TBD
+       7, 11 and 15 are on ``ring_clk``. With the slices' chains, the 12 ``core_clk`` chains hold 1,989 or 1,990
+       flops and the 4 ``ring_clk`` chains 289 (``make scan-shift-top``, top-final-2)
 
 ``make scan-shift-slice`` and ``make scan-shift-top`` shift two patterns through every chain of the final
 netlists. No test patterns are part of the hand-off.
@@ -471,11 +474,11 @@ The design is not signed off. The slice passes sign-off, and the top's sign-off 
        40.4 ps at TT
      - top-final-2
    * - flat timing across both levels
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - setup met (+11.4 ps at SS); hold -2.3 ps in function mode on the event input register, shift met
+     - top-final-2
    * - slice budgets in four placements
-     - FIGURE-TBD
-     - FIGURE-TBD
+     - FF passes; at SS six hold-side output groups miss by up to 38.2 ps
+     - top-final-2
    * - release latency
      - 11 cycles (limit 16)
      - sign-off bench

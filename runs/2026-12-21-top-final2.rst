@@ -78,3 +78,27 @@ from ``evt_data`` into the ingress's event input register, which kept about 10 p
 
 With the slice's own 0.31% on each rail, the two levels together drop 1.65% on VDD and 1.70% on VSS against the
 specification's 2%.
+
+Our checks
+----------
+
+On copies of sign-off's netlists and parasitics of both levels (``SIGNOFF_OUT=build/signoff_copy``):
+
+::
+
+   FLAT TIMING FAIL func slow: hold slack -2.3 ps      (evt_data[18] -> u_ingress/event_data_in[18]; setup +11.4 ps)
+   FLAT TIMING FAIL func fast: hold slack -2.3 ps      (same path)
+   FLAT TIMING PASS shift slow
+   FLAT TIMING PASS shift fast
+   BUDGETS FAIL func slow: 6 groups over budget        (u_slice1 dsp_* output min -38.2 ps worst)
+   BUDGETS PASS func fast
+   BUDGETS FAIL shift slow: 6 groups over budget       (the same groups)
+   BUDGETS PASS shift fast
+   TARGETS PASS rsch_slice                             (SLVT 0%, starting utilization 53.8%, 1.39:1)
+   TARGETS PASS rsch_top                               (SLVT 0%, 1.87:1, channels 11.83 um, sensor 16.3 um from the centre)
+   SCAN SHIFT PASS rsch_slice: 4 chains (core_clk 3 of 1317, ring_clk 1 of 185 flops)
+   SCAN SHIFT PASS rsch_top: 16 chains (core_clk 12 of 1989 to 1990, ring_clk 4 of 289 flops)
+
+No path inside a slice or across a slice's boundary misses in flat timing; the only miss is a top port path
+that sign-off lists too. The budget check's hold-side misses are paths that flat timing meets: the top relies
+on more clock-to-output than the slice promises.

@@ -42,7 +42,7 @@ The slice's figures come from slice-final-2 (commit 119d16a) and the top's from 
 | cells | 26,000 a slice and 16,000 top (estimates) | 17,492 a slice after synthesis with 24 dispatch entries, 19,455 placed; 33,337 at the top after synthesis, 35,633 placed; the specification's planned sizes are corrected | sign-off, slice-final-2 and top-final-2 |
 | static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD, 0.31% VSS; top 1.34% VDD, 1.39% VSS, 0.05% on VDDA and VSSA; both levels 1.65% VDD, 1.70% VSS | sign-off, slice-final-2 and top-final-2 |
 | sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-2 |
-| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top` |
+| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top`, slice-final-2 and top-final-2 |
 | coverage | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1% | sign-off coverage |
 | flat timing, budgets | both levels signed off | flat timing: setup met, hold -2.3 ps in function mode on the event input register (a top port path), shift met; slice budgets: the hold side of the dispatch and release outputs misses at SS in all four placements (six groups, up to 38.2 ps), FF passes | `make flat-timing`, `make check-budgets`, top-final-2 |
 
