@@ -1680,6 +1680,12 @@ must fail on a damaged input kept in ``tests/cases/``.
      - Final databases: SLVT share, utilization, outlines, channels, the sensor's place, keep-out and blockage;
        skew and insertion delay are reported
      - ``make check-targets-bad``
+   * - ``make handoff`` (``flow/check_gds_cells.py``)
+     - The assembled top GDS holds shapes in the slice's cell; the sensor's black box is reported
+     - ``make handoff-check-bad``
+   * - ``make formal``
+     - Each proof of a mutant survivor or an uncovered branch passes, and its control task fails
+     - the control tasks
 
 In ``shift``, flat timing leaves ``scan_en`` free instead of holding it high, because OpenSTA passes no clock
 edge through a clock gate whose test enable is held at 1. Function and shift paths are then both timed at the
