@@ -7,7 +7,8 @@ FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
 # Another copy of the slice views can be named in the environment.
 SLICE_RESULTS ?= $(abspath $(WORK_HOME)/../rsch_slice/results)
 
-export NUM_CORES = 8
+# The top runs on 12 threads (15 cores on the build machine); results repeat at this count.
+export NUM_CORES = 12
 export OR_SEED = 7
 
 # SOURCES

@@ -31,6 +31,74 @@ foreach entry $::memory_clock_pins {
   puts "memory clocks: $name on a copy of [$leaf getName] from [$trunk_net getName]"
 }
 
+# GATED SUBTREES
+# Under each clock gate, an ICGx1 (RVT), the builder grew a tree of its own with two levels of BUFx12, so gated
+# registers came about 100 ps after the gate's own leaf at the slow corner. The egress's gated registers take the
+# slices' outputs, which a slice holds only 50 ps past its mean arrival, and came up to 88 ps after that mean
+# (top-final-2). Where a gate's subtree has a middle level, that level goes and the gate drives the leaf buffers
+# itself from the middle buffer's place. Every gate then becomes an LVT gate sized for its load, like the tree's
+# buffers.
+set collapsed 0
+set gate_masters [dict create small [$db findMaster ICGx3_ASAP7_75t_L] large [$db findMaster ICGx5_ASAP7_75t_L]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set middles {}
+  set leaves {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set middle [$iterm getInst]
+    set loads {}
+    if {[string match BUF* [[$middle getMaster] getName]]} {
+      foreach load [[[$middle findITerm Y] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set loads {}
+          break
+        }
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} {
+      set middles {}
+      break
+    }
+    lappend middles $middle
+    lappend leaves {*}$loads
+  }
+  if {[llength $middles] && [llength $leaves] <= 16} {
+    if {[llength $middles] == 1} {
+      $inst setLocation {*}[[lindex $middles 0] getLocation]
+    }
+    foreach middle $middles {
+      set below [[$middle findITerm Y] getNet]
+      odb::dbInst_destroy $middle
+      odb::dbNet_destroy $below
+    }
+    foreach leaf $leaves {
+      $leaf connect $gated
+    }
+    incr collapsed
+  }
+  set fanout 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr fanout
+    }
+  }
+  $inst swapMaster [dict get $gate_masters [expr {$fanout <= 4 ? "small" : "large"}]]
+}
+puts "gated subtrees: $collapsed middle levels removed"
+
 # LEAF SPREAD
 # Some gated registers sit on both sides of a flow-table bank, or spread over 100 um of the spine (the ingress's
 # admit buffer), and the slices' ring_clk pins share one leaf across the spine. Such leaf nets run long on M2 and
@@ -453,6 +521,100 @@ foreach name [dict keys $late_leaves] {
   puts "port registers: $name moved up to [[[[$parent getInst] findITerm A] getNet] getName]"
 }
 estimate_parasitics -placement
+
+# SLICE-FACING REGISTERS
+# The slices hold their outputs 50 ps past their own mean arrival, so the registers that take them must be clocked
+# no later than that, less their hold time, the uncertainty and about 40 ps of derate on either tree at the slow
+# corner. Most are gated (the egress's dispatch and release buffers), and even without a middle level a gated
+# subtree hangs a gate and a buffer below a leaf of the register tree. While such a register comes after its
+# slice's mean at the slow corner, the clock gate above it, or its leaf buffer where it has none, moves one level up
+# the tree, three times at most. A gate hung straight on an upper net made it a leaf net, which global routing
+# keeps off the clock layers (up to 102 ps of clock slew at TT), so a moved gate gets a buffer of its own beside it,
+# and later moves lift that buffer.
+proc clock_source_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set lift [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$lift ne "NULL" && [string match clkbuf_lift_* [[$lift getInst] getName]]} {
+        return [list [$lift getInst] A]
+      }
+      return [list $inst CLK]
+    }
+    if {$depth == 0 && [string match clkbuf_leaf_* [$inst getName]]} {
+      return [list $inst A]
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set lifted 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set slice_means {}
+  foreach entry $::slice_clock_pins {
+    set slice [lindex $entry 0]
+    dict set slice_means $slice [expr {[dict get [clock_arrival [get_pins $slice/core_clk]] slow] + [slice_latency slow]}]
+  }
+  set raised {}
+  foreach path [find_timing_paths -from [get_pins u_slice*/core_clk] -path_delay min -group_path_count 10000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set endpoint [get_property $path endpoint]
+    set slice [lindex [split [get_full_name [get_property $path startpoint]] /] 0]
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if {$cell eq "" || ![dict exists $slice_means $slice]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1 || ![dict exists $pins $clock_pin]} {
+      continue
+    }
+    set late [expr {[dict get $pins $clock_pin slow] - [dict get $slice_means $slice]}]
+    if {$late > 0} {
+      set source [clock_source_above [sta::sta_to_db_pin $clock_pin]]
+      if {[llength $source]} {
+        dict set raised [[lindex $source 0] getName] [lindex $source 1]
+      }
+    }
+  }
+  if {![dict size $raised]} {
+    break
+  }
+  dict for {name mterm} $raised {
+    set inst [$block findInst $name]
+    set driver [[[$inst findITerm $mterm] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set lift [odb::dbInst_create $block $buffer_master "clkbuf_lift_$lifted"]
+      set branch [odb::dbNet_create $block "clknet_lift_$lifted"]
+      $branch setSigType CLOCK
+      [$lift findITerm A] connect $upper
+      [$lift findITerm Y] connect $branch
+      [$inst findITerm CLK] connect $branch
+      $lift setLocation {*}[$inst getLocation]
+      $lift setPlacementStatus PLACED
+      incr lifted
+    } else {
+      [$inst findITerm $mterm] connect $upper
+    }
+  }
+  puts "slice-facing registers: pass $pass moved [dict size $raised] clock gates and leaves up one level"
+  estimate_parasitics -placement
+}
+puts "slice-facing registers: $lifted clock gates with a buffer of their own"
 
 # The chains are stitched again by leaf clock net, as in the slice, so that few scan paths cross between leaves.
 source [file join [file dirname [info script]] scan_reorder.tcl]

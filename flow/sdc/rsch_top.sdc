@@ -85,6 +85,14 @@ set_output_delay {*}$core -min 0 $release_outputs
 set_input_delay {*}$core -max 500 [get_ports rel_ready]
 set_input_delay {*}$core -min 0 [get_ports rel_ready]
 
+# FLOW HOLD MARGIN
+# Without a mode, in the implementation flow, the core links' inputs ask 20 ps more hold than sign-off does. Between
+# global route and the routed database the event inputs' paths lost 22 ps of hold at the fast corner (top-final-2),
+# where the flow had left them only its 10 ps margin, and sign-off found 12 of them short by up to 12.2 ps.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core -min -20 [get_ports {evt_valid evt_data[*] cmp_valid cmp_data[*] dsp_credit rel_ready}]
+}
+
 # CONFIGURATION RING (NORTH)
 set ring [at_mean_arrival ring_clk]
 
