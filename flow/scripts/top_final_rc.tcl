@@ -1,3 +1,140 @@
 # The platform gives M8 and M9 no resistance. These are the extraction rules' figures for the supply mesh.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# THRESHOLD SWAPS
+# Detailed routing leaves a few hold paths just short and a few pins just over the 320 ps slew limit at SS, and no
+# repair runs after it. Low- and regular-threshold twins share footprint and pins, so the routing stands and only
+# the layout's threshold layers change. The routed database gets its own extraction, in a process of its own so
+# that the final report's extraction that follows starts from a database without parasitics.
+set swap_spef $::env(OBJECTS_DIR)/threshold_swap.spef
+set swap_script $::env(OBJECTS_DIR)/threshold_swap_extract.tcl
+set handle [open $swap_script w]
+puts $handle "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $handle "write_spef $swap_spef"
+close $handle
+exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit $swap_script \
+  >& $::env(LOG_DIR)/6_threshold_swap_extract.log
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $swap_spef
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc swap_report {label} {
+  puts [format "threshold swap %s: worst setup %.2f ps, worst hold %.2f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+swap_report start
+
+# HOLD
+# Low-threshold drivers on paths under 3 ps of hold take their regular-threshold twins where they keep 20 ps of
+# setup. The paths' pins are listed before any slack is read, since reading one retimes the design and the
+# listed paths go stale.
+set hold_swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max 3 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+        dict set drivers [get_full_name $pin] 1
+      }
+    }
+  }
+  set names {}
+  foreach name [dict keys $drivers] {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack < 20} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base] && \
+        [$db findMaster ${base}_ASAP7_75t_R] ne "NULL"} {
+      lappend names [$inst getName]
+    }
+  }
+  if {![llength $names]} {
+    break
+  }
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+    lappend hold_swapped $name
+  }
+  swap_report "hold round $round"
+}
+puts "threshold swap: [llength $hold_swapped] cells to regular threshold for hold: $hold_swapped"
+
+# A path still short of hold after that starts at a register whose data path has no low-threshold cell left. Its
+# leaf clock buffer takes the regular-threshold twin, which clocks the leaf's registers a few ps later. A round
+# that leaves setup under 3 ps is undone.
+set leaves {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"]
+  if {[llength $clock_pin] == 1} {
+    dict set leaves [get_full_name $clock_pin] 1
+  }
+}
+set leaf_swapped {}
+foreach name [dict keys $leaves] {
+  set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(BUF.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base] && \
+      [lsearch -exact $leaf_swapped [$inst getName]] < 0} {
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+    lappend leaf_swapped [$inst getName]
+  }
+}
+if {[llength $leaf_swapped] && [sta::worst_slack_cmd max] < 3e-12} {
+  foreach name $leaf_swapped {
+    set inst [$block findInst $name]
+    regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+  }
+  puts "threshold swap: leaf buffers undone, setup fell under 3 ps"
+  set leaf_swapped {}
+}
+puts "threshold swap: [llength $leaf_swapped] leaf clock buffers to regular threshold: $leaf_swapped"
+swap_report "leaf round"
+
+# SLEW
+# The regular-threshold driver of any net with a pin over 300 ps takes its low-threshold twin.
+set slew_swapped {}
+foreach driver [get_pins -hierarchical -quiet -filter "direction == output"] {
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^(.*)_ASAP7_75t_R$} [get_property $cell ref_name] -> base] || \
+      [$db findMaster ${base}_ASAP7_75t_L] eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > 300} {
+    set inst [sta::sta_to_db_inst $cell]
+    lappend slew_swapped [list [$inst getName] $base $worst]
+  }
+}
+foreach entry $slew_swapped {
+  lassign $entry name base worst
+  [$block findInst $name] swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+  puts [format "threshold swap: %s to low threshold for slew (%.1f ps)" $name $worst]
+}
+swap_report end
