@@ -1092,10 +1092,25 @@ Top tree
   stay on M2 and M3 and must be short. With these steps no clock pin reads over 60 ps at TT on global-route
   parasitics (top-grt-7, against 352 for top-final-1); ``2026-12-21-top-clock.rst`` has the steps.
 
+  Below each clock gate, an ``ICGx1`` (RVT), the builder grew a subtree with two levels of ``BUFx12``, so gated
+  registers came about 100 ps after the gate's own leaf at SS. The egress's dispatch and release buffers, which
+  take the slices' outputs, are gated, and came up to 88 ps after a slice's mean (top-final-2). The flow now
+  removes each gate's middle level, so the gate drives the leaf buffers itself, and makes every gate an LVT gate
+  sized for its load (``ICGx3`` up to four loads, ``ICGx5`` above). A register that takes a slice's output and
+  still comes after that slice's mean at SS then has its gate, or its leaf buffer, lifted one level up the tree,
+  three times at most. A lifted gate gets a ``BUFx12`` of its own beside it, because global routing keeps the
+  clock layers only for nets that drive buffers, and gates hung straight on upper nets read up to 102 ps at TT
+  (top-grt-8, discarded). In top-grt-9, 122 middle levels went, 130 lifts were made and 37 gates got their own
+  buffer, and one clock pin reads over 60 ps at TT on global-route parasitics (69.6 ps).
+
   Without a mode, the flow would time ``scan_en`` and ``test_mode`` at one ``core_clk`` period, which never
   applies, and its setup repair then took out the buffers that slew repair had put on the scan-enable tree. The
   constraints give their paths eight periods (the 100 MHz shift clock) where no mode is set, with the hold
   check left at the launch edge; sign-off holds both by case analysis in each mode.
+
+  Where no mode is set, the core links' inputs also carry a minimum input delay of -20 ps, so the flow leaves
+  those paths 30 ps of hold with its own 10 ps margin. Detailed routing took 22 ps of hold from the event inputs'
+  paths in top-final-2, and sign-off found 12 of them short at FF by up to 12.2 ps.
 
 Timing so far, at SS with 5% on-chip variation and hold at FF. Figures of routed runs come from sign-off, the
 others from the flow. Paths through the memories rest on their abstract, typical-only views, so those figures
@@ -1158,9 +1173,17 @@ are estimates.
      - +34.0 ps
      - +243.2 ps at TT; hold -12.2 ps at FF and -5.3 ps at TT on the event input register from ``evt_data``;
        clock slew 40.4 ps at TT, no pin over 60 ps
+   * - top-grt-9
+     - top with the gated subtrees cut and the slice-facing gates lifted, global route
+     - +3.6 ps
+     - hold +10.0 ps after 66 hold buffers, no overflow
+   * - top-final-4
+     - top, routed against the final slice views, threshold swaps at the end, sign-off
+     - +16.9 ps
+     - hold met at every corner; clock slew 60.285 ps at TT on one pin (limit 60 ps); no data slew pin over
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
-``scan_en``. We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
+``scan_en``. At the top the tree step makes them LVT gates sized for their load (see Top tree). We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
 data registers that load only with a transfer (flit, link and port output registers). The
 platform bars scan flip-flops (``SDF*``) and clock gates (``ICG*``) from synthesis and repair, and we keep that
 bar. The clock gates come from the wrapper and the scan flops from the flow's own scan step, so no repair step
@@ -1378,15 +1401,18 @@ side has about twice what it needs, and the top keeps 0.23 ns in hand. The
 ring ports get the same share of their 5 ns period. The longest ring hop, from slice 2 to slice 3 across the
 spine, is about 110 um and needs well under 1 ns.
 
-``make check-budgets`` holds every pin of the four slices to these budgets in the flat design. On the routed top
-with the routed slices (top-final-2) every max-side group fits in both modes, and the min side fits at FF. At SS
-it misses on the slices' dispatch and release outputs in all four placements: the top's receiving registers
-there are the egress's dispatch and release buffers, each behind an entry clock gate and two buffers below a leaf
-of the register tree, and they come up to 88 ps after a slice's mean, so six groups miss by up to 38.2 ps. Flat
-timing meets these paths, since the slices' real clock-to-output exceeds what the budget promises. Two attempts
-have not closed it: the 50 ps output hold with the rebuilt tree (top-grt-7, up to 35.9 ps over at global route)
-and moving those clock gates up the tree (trial top-grt-budget, three groups, up to 30.0 ps). The next step is to
-balance the gated receiving registers to the slices at SS as well as FF.
+``make check-budgets`` holds every pin of the four slices to these budgets in the flat design. Every max-side
+group fits in both modes. The min side does not yet. On top-final-2 the egress's dispatch and release buffers,
+which take the slices' outputs, each sat behind an entry clock gate and two buffers below a leaf of the register
+tree and came up to 88 ps after a slice's mean at SS, so six groups missed by up to 38.2 ps. The tree step now
+cuts the gates' middle levels and lifts the slice-facing gates (see Top tree). On top-final-4, three groups miss
+at SS, u_slice1's release outputs by 21.6 ps the worst, and two at FF on the release credit inputs, by up to
+4.5 ps. Flat timing meets all these paths, since the slices' real clock-to-output and input hold lie well inside
+what the budgets assume. The flow repairs the top's hold against the slice's timing view rather than against
+the budgets. A copy of the view that asks the budgets (hold checks at the slice's mean latency, outputs
+changing at the mean plus 50 ps), read for the fast corner, closed the FF side at placement (trial
+top-cts-budget-view). The slow corner needs the real clock-to-output for setup, so the next build should read
+that copy in a third, hold-only slow corner.
 
 Decisions
 ---------

@@ -350,6 +350,66 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 0 router violations; sign-off DRC passed; 4 LVS shorts
      - 5,585 um2 of cells, 82.3%
      - 4146f65
+   * - top-cts-gated
+     - rsch_top
+     - clock tree, trial with the gates' middle levels removed and the slice-facing lift of top-grt-budget
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - d6a4121 with the trial's lift settings
+   * - top-grt-8
+     - rsch_top
+     - global route with the slice-facing gates lifted onto upper nets; discarded (21 clock pins over 60 ps at TT)
+     - -5.0
+     - -5.0
+     - +10.0
+     - 0
+     - not run
+     - not read
+     - d6a4121 without the lift buffers
+   * - top-grt-9
+     - rsch_top
+     - global route, lifted gates with a buffer of their own
+     - +3.6
+     - 0
+     - +10.0, 66 hold buffers
+     - 0
+     - not run
+     - not read
+     - d6a4121
+   * - top-cts-budget-view
+     - rsch_top
+     - clock tree, trial reading the slice's budget view at the fast corner
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - d6a4121 with a trial view
+   * - top-final-3
+     - rsch_top
+     - GDS against the signed-off slice's final views; sign-off FAIL (hold, clock slew 0.3 ps over at one pin, 1 data slew pin)
+     - +16.9
+     - 0
+     - -4.7 at FF (9 endpoints)
+     - 0
+     - 0 router violations; sign-off DRC and LVS passed
+     - 5,582 um2 of cells, 82.3%
+     - d6a4121
+   * - top-final-4
+     - rsch_top
+     - top-final-3 with threshold swaps in the final stage; sign-off FAIL (one clock pin 0.285 ps over at TT)
+     - +16.9
+     - 0
+     - +4.7 at FF
+     - 0
+     - 0 router violations; sign-off DRC and LVS passed
+     - 5,582 um2 of cells, 82.3%
+     - 91a3b09
 
 Records:
 
@@ -374,3 +434,5 @@ Records:
 - ``2026-12-21-top-clock.rst``: the top's clock tree, with its buffers beside their registers
 - ``2026-12-21-top-ir.rst``: the top's static drop, first measured, and the denser upper grid
 - ``2026-12-21-top-final2.rst``: the top rebuilt against the signed-off slice, to GDS and its sign-off
+- ``2026-12-21-top-budgets.rst``: the slices' hold budgets and the gated registers that take their outputs
+- ``2026-12-21-top-final3.rst``: the top rebuilt against the slice's final views, with threshold swaps at the end
