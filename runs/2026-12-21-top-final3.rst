@@ -75,6 +75,10 @@ Sign-off of top-final-4, on the same routed layout:
      - clean
      - clean
 
+Once the rows that top-final-4 no longer fails were taken out of ``signoff/pending``, ``signoff run --only
+macros,lvs,slack,clocks,electrical`` passed macros, electrical, slack and LVS and left clocks open on its
+pending rows (SIGNOFF PARTIAL, as an ``--only`` run must be).
+
 The clock slew miss is one leaf of router 2's input 1, entry 1. Its buffer stands at the west flow-table bank's
 outer edge, about 23 um from the registers between the banks, and the leaf also carries a dummy load that the
 tree builder added (a ``CKINVDCx8``). Trying the six registers at regular threshold in a timing session gave
@@ -89,3 +93,16 @@ Our checks on top-final-4
   ``ring_clk``).
 - ``make check-budgets``: see ``2026-12-21-top-budgets.rst``.
 - ``make check-targets``: see the README.
+
+Weaknesses found
+----------------
+
+- The slice's threshold-swap hook (``vt_swap.tcl``) passes its 3 ps target to ``find_timing_paths -slack_max``
+  as 3e-12 and compares a pin's ``slack_max`` with 20e-12, but both take ps (a timing session on top-final-4
+  read 1074.5 for a pin's ``slack_max`` where ``sta::worst_slack_cmd`` reads seconds). Its setup and hold passes
+  therefore act only on paths below 0 ps, and its hold pass asks for non-negative setup rather than 20 ps. The
+  slice was signed off with it as it stands; any edit rebuilds the slice's final stage, so it is left for the
+  next slice build. The top's hook uses ps throughout.
+- The build's content stamps include each level's design description, whose bench list does not reach
+  synthesis, so an edit to that list alone re-synthesizes the level. It happened once in this pass; the slice's
+  synthesis result was restored from a clean CI clone, whose database has the same SHA-1.
