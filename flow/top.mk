@@ -14,12 +14,30 @@ top-final: $(TOP_RESULTS)/6_final.gds
 top-views: $(TOP_RESULTS)/rsch_top.lef
 top-routed-report: runs/rsch_top_routed.png
 
-TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) designs/rsch_top.json
+# The design description feeds synthesis only through its file list, so the list is stamped, not the description:
+# a change to its bench list leaves the top's stages alone.
+TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) $(TOP_BUILD)/rtl_files.txt
+
+$(TOP_BUILD)/rtl_files.txt: designs/rsch_top.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"], sep="\n")' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# BUDGET VIEWS
+# The flow repairs hold against copies of the slice's fast and slow views that ask the slice's port budgets
+# (budget_view.py): the fast copy for the fast corner, the slow copy for a third corner, slowhold, that only hold
+# repair needs. The real views stay the slow corner's and sign-off's.
+build/rsch_top/macros/rsch_slice_%_budget.lib: $(SLICE_VIEWS)/rsch_slice_%.lib flow/budget_view.py
+	@mkdir -p $(@D)
+	python3 flow/budget_view.py $< $@
+
+.SECONDARY: build/rsch_top/macros/rsch_slice_fast_budget.lib build/rsch_top/macros/rsch_slice_slow_budget.lib
 # Each stage depends on the settings, the macros' views, its own scripts and the previous stage's database, all by
 # content (flow.mk).
 TOP_SETTINGS := $(call stamp,flow/rsch_top/config.mk flow/sdc/rsch_top.sdc flow/scripts/set_rc.tcl \
   views/tv_sensor.lef views/tv_sensor_ss.lib views/tv_sensor_ff.lib build/rsch_top/macros/fakeram_256x128.lib \
-  $(SLICE_VIEWS)/rsch_slice.lef $(SLICE_VIEWS)/rsch_slice_slow.lib $(SLICE_VIEWS)/rsch_slice_fast.lib)
+  $(SLICE_VIEWS)/rsch_slice.lef $(SLICE_VIEWS)/rsch_slice_slow.lib $(SLICE_VIEWS)/rsch_slice_fast.lib \
+  build/rsch_top/macros/rsch_slice_fast_budget.lib build/rsch_top/macros/rsch_slice_slow_budget.lib)
 
 $(TOP_RESULTS)/1_synth.odb: $(call stamp,$(TOP_RTL)) $(TOP_SETTINGS)
 	$(top_orfs) clean_synth

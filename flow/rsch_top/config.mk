@@ -33,11 +33,17 @@ export ADDITIONAL_GDS = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*|tv_sensor$(if $(SLICE_GDS),,|rsch_slice)
 
 # CORNERS
+# Repair against the slice's own views kept less hold at the slice's ports than its budgets ask (check-budgets,
+# top-final-4). The fast corner reads a copy of the slice's fast view that asks the budgets, and a third corner,
+# slowhold, reads the slow copy for hold repair at the slow corner (budget_view.py, made by top.mk). The slow
+# corner keeps the slice's own view for setup. Sign-off and our checks read only the slice's own views.
 export CORNER = WC
-export CORNERS = slow fast
+export CORNERS = slow fast slowhold
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/macros/fakeram_256x128.lib \
-  $(PROJECT_DIR)/views/tv_sensor_ff.lib $(SLICE_RESULTS)/rsch_slice_fast.lib
+  $(PROJECT_DIR)/views/tv_sensor_ff.lib $(WORK_HOME)/macros/rsch_slice_fast_budget.lib
+export SLOWHOLD_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WORK_HOME)/macros/fakeram_256x128.lib \
+  $(PROJECT_DIR)/views/tv_sensor_ss.lib $(WORK_HOME)/macros/rsch_slice_slow_budget.lib
 # The typical corner serves only the top's own views.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(WORK_HOME)/macros/fakeram_256x128.lib \
   $(PROJECT_DIR)/views/tv_sensor_tt.lib $(SLICE_RESULTS)/rsch_slice_typical.lib

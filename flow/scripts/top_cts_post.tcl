@@ -126,10 +126,10 @@ proc leaf_groups {iterms banks} {
         lappend east $iterm
       }
       if {$y >= [$bank yMin] && $y <= [$bank yMax] && $x > [$bank xMax]} {
-        incr straddles 1
+        set straddles [expr {$straddles | 1}]
       }
       if {$y >= [$bank yMin] && $y <= [$bank yMax] && $x < [$bank xMin]} {
-        incr straddles 2
+        set straddles [expr {$straddles | 2}]
       }
     }
     if {[llength $west] && [llength $east] && ($straddles & 1) && ($straddles & 2)} {
