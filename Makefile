@@ -76,17 +76,25 @@ handoff-check-bad: tests/cases/empty_slice_gds.py flow/check_gds_cells.py
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each, the project's own checks with the damaged inputs that each
 # must reject, and the hand-off views. Every step runs, and the target fails at the end if any of them failed.
+# The slice's sign-off runs while the top is built, since the top reads only the slice's views. SIGNOFF_ARGS is
+# passed to the sign-off command (--record for a run that is recorded).
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top flat-timing \
   check-budgets check-targets xcheck-bad check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad \
   flat-timing-bad check-budgets-bad check-targets-bad handoff-check-bad handoff
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory slice-final slice-abstract top-final
+	$(MAKE) --no-print-directory slice-final slice-abstract
+	rm -f build/signoff_rsch_slice.log build/signoff_rsch_slice.rc
 	failed=""; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || failed="$$failed $$level"; \
-	done; \
+	{ signoff run signoff/rsch_slice.toml $(SIGNOFF_ARGS) > build/signoff_rsch_slice.log 2>&1; \
+	  echo $$? > build/signoff_rsch_slice.rc; } & \
+	$(MAKE) --no-print-directory top-final || failed="$$failed top-final"; \
+	wait; \
+	cat build/signoff_rsch_slice.log; \
+	test "$$(cat build/signoff_rsch_slice.rc 2>/dev/null)" = 0 || failed="$$failed rsch_slice"; \
+	signoff run signoff/rsch_top.toml $(SIGNOFF_ARGS) || failed="$$failed rsch_top"; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
