@@ -30,6 +30,109 @@ proc swap_report {label} {
 }
 swap_report start
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 62.5 ps of its clock's mean arrival at each corner. The tree
+# step lifts the clock gates of registers that take a slice's output, and on top-final-5 two of the ingress's event
+# buffer registers, which are on port paths too, came 71 ps before the mean at SS. The constraints are read again
+# with the tree built, so that arrivals and port budgets count from the routed layout's mean, as at sign-off. For a
+# port register more than 50 ps before the mean at either corner, the low-threshold cells of its gated branch (the
+# leaf buffer, the gate and a lift buffer above it) take their regular-threshold twins. Ungated registers share
+# their leaf with others and are only listed.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+
+proc port_registers {} {
+  set inputs [get_ports {evt_valid evt_data* cmp_valid cmp_data* dsp_credit rel_ready ring_in_* scan_in*}]
+  set outputs [get_ports {evt_ready cmp_credit dsp_valid dsp_data* rel_valid rel_data* ring_out_* scan_out*}]
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell ne ""} {
+      lappend registers {*}[get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      lappend registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Port registers more than limit seconds before their clock's mean at the worse corner, {name seconds}.
+proc early_port_registers {registers limit} {
+  set early {}
+  foreach clock {core_clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    foreach register $registers {
+      set pin_name [get_full_name $register]
+      if {![dict exists $pins $register]} {
+        continue
+      }
+      set lead 0.0
+      foreach corner {slow fast} {
+        set lead [expr {max($lead, [dict get $means $corner] - [dict get $pins $register $corner])}]
+      }
+      if {$lead > $limit} {
+        dict set early $pin_name $lead
+      }
+    }
+  }
+  return $early
+}
+
+set port_pins [port_registers]
+set early [early_port_registers $port_pins 50e-12]
+set port_swapped {}
+dict for {name lead} $early {
+  set line [format "threshold swap: port register %s %.1f ps before the mean" $name [expr {$lead * 1e12}]]
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set branch {}
+  set gated 0
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend branch $inst
+      set gated 1
+      set above [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$above ne "NULL" && [string match clkbuf_lift_* [[$above getInst] getName]]} {
+        lappend branch [$above getInst]
+      }
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    lappend branch $inst
+    set iterm [$inst findITerm A]
+  }
+  if {!$gated} {
+    puts "$line: ungated, left as it is"
+    continue
+  }
+  foreach inst $branch {
+    if {[regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base] && \
+        [lsearch -exact $port_swapped [$inst getName]] < 0} {
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+      lappend port_swapped [$inst getName]
+    }
+  }
+  puts "$line: [llength $branch] clock cells of its branch"
+}
+puts "threshold swap: [llength $port_swapped] clock cells to regular threshold for port registers: $port_swapped"
+dict for {name lead} [early_port_registers $port_pins 40e-12] {
+  puts [format "threshold swap: port register %s now %.1f ps before the mean" $name [expr {$lead * 1e12}]]
+}
+swap_report "port registers"
+
 # HOLD
 # Low-threshold drivers on paths under 3 ps of hold take their regular-threshold twins where they keep 20 ps of
 # setup. The paths' pins are listed before any slack is read, since reading one retimes the design and the
@@ -75,21 +178,29 @@ puts "threshold swap: [llength $hold_swapped] cells to regular threshold for hol
 # A path still short of hold after that starts at a register whose data path has no low-threshold cell left. Its
 # leaf clock buffer takes the regular-threshold twin, which clocks the leaf's registers a few ps later. A round
 # that leaves setup under 3 ps is undone.
+# Each path short of hold is listed with what the step made of it.
 set leaves {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
   set start [get_property $path_end startpoint]
+  set line [format "threshold swap: hold %.2f ps from %s to %s" [get_property $path_end slack] \
+    [get_full_name $start] [get_full_name [get_property $path_end endpoint]]]
   if {[get_property $start is_port]} {
+    puts "$line: starts at a port, no leaf"
     continue
   }
   set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"]
   if {[llength $clock_pin] == 1} {
     dict set leaves [get_full_name $clock_pin] 1
+    puts "$line: leaf of [get_full_name $clock_pin]"
+  } else {
+    puts "$line: [llength $clock_pin] clock pins on the start's cell, no leaf"
   }
 }
 set leaf_swapped {}
 foreach name [dict keys $leaves] {
   set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
   if {$driver eq "NULL"} {
+    puts "threshold swap: $name has no driver"
     continue
   }
   set inst [$driver getInst]
@@ -97,6 +208,8 @@ foreach name [dict keys $leaves] {
       [lsearch -exact $leaf_swapped [$inst getName]] < 0} {
     $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
     lappend leaf_swapped [$inst getName]
+  } else {
+    puts "threshold swap: $name is driven by [$inst getName] ([[$inst getMaster] getName]), not swapped"
   }
 }
 if {[llength $leaf_swapped] && [sta::worst_slack_cmd max] < 3e-12} {
