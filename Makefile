@@ -77,7 +77,8 @@ handoff-check-bad: tests/cases/empty_slice_gds.py flow/check_gds_cells.py
 # Both levels to GDS, the sign-off command at each, the project's own checks with the damaged inputs that each
 # must reject, and the hand-off views. Every step runs, and the target fails at the end if any of them failed.
 # The slice's sign-off runs while the top is built, since the top reads only the slice's views. SIGNOFF_ARGS is
-# passed to the sign-off command (--record for a run that is recorded).
+# passed to the sign-off command (--record for a run that is recorded). The four runs of flat timing and of the
+# budget check, one for each mode and corner, run side by side.
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top flat-timing \
   check-budgets check-targets xcheck-bad check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad \
@@ -96,7 +97,8 @@ signoff:
 	test "$$(cat build/signoff_rsch_slice.rc 2>/dev/null)" = 0 || failed="$$failed rsch_slice"; \
 	signoff run signoff/rsch_top.toml $(SIGNOFF_ARGS) || failed="$$failed rsch_top"; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  case $$step in flat-timing|check-budgets) jobs=-j4 ;; *) jobs= ;; esac; \
+	  $(MAKE) --no-print-directory $$jobs $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"

@@ -244,9 +244,9 @@ driven by ``BUFx2_ASAP7_75t_R`` and outputs see 10 fF.
      - no hold check
 
 The slice meets its outputs' hold budget with 9.6 ps to spare at FF (slice-final-2). ``make check-budgets``
-holds every pin of the four placements to these budgets in the flat design. On top-final-4 every max-side group
-fits. On the hold side u_slice0 and u_slice1 miss, at SS on their release and dispatch outputs by up to 21.6 ps
-and at FF on their release credit inputs by up to 4.5 ps. Flat timing meets all these paths.
+holds every pin of the four placements to these budgets in the flat design. On top-final-6 every group fits in
+both modes at SS and FF; the hold side keeps at least 29.8 ps at FF and 34.5 ps at SS. The top's flow repairs its
+hold against copies of the slice's views that ask these budgets (see the specification, Slice port budgets).
 
 Supplies and bumps
 ------------------
@@ -304,15 +304,15 @@ chip's own grid drop comes on top of these and must be budgeted by the chip.
    * - top ``VDD``, ``VSS``
      - 1.5%
      - 1.34%, 1.39%
-     - top-final-4
+     - top-final-6
    * - sensor ``VDDA``, ``VSSA``
      - 1.5%
      - 0.05%, 0.05%
-     - top-final-4
+     - top-final-6
 
 Macro power is taken as the specification states it: 1.5 mW for each register file, 3 mW for each flow-table bank
 and 0.4 mW for the sensor. Logic power comes from the workload run's activity. Sign-off gives 26.7 mW for one
-slice (slice-final-2). The block's total is 124.0 mW (top-final-4).
+slice (slice-final-2). The block's total is 124.2 mW (top-final-6).
 
 Clocks and resets
 -----------------
@@ -336,7 +336,8 @@ Clocks and resets
 
 The two clocks are asynchronous to each other. The block builds its own trees, and the chip delivers each clock
 to its pin with the insertion delay and skew that its own tree budget allows. The top's registers see a mean
-``core_clk`` insertion delay of 387 ps at SS and 233 ps at FF from the pin (top-final-4).
+``core_clk`` insertion delay of 414 ps at SS and 253 ps at FF from the pin (sign-off's port skew check,
+top-final-6).
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously. Each level releases each reset
 through its own three-stage synchronizer in the reset's domain, and the logic behind it resets synchronously.
@@ -425,7 +426,7 @@ is an ``SDFH`` scan flop, whose output is inverted, so a chain inverts once per 
      - 16
      - chain 4s + c carries chain c of slice s and a share of the top's flip-flops of the same domain, so chains 3,
        7, 11 and 15 are on ``ring_clk``. With the slices' chains, the 12 ``core_clk`` chains hold 1,989 or 1,990
-       flops and the 4 ``ring_clk`` chains 289 (``make scan-shift-top``, top-final-4)
+       flops and the 4 ``ring_clk`` chains 289 (``make scan-shift-top``, top-final-6)
 
 ``make scan-shift-slice`` and ``make scan-shift-top`` shift two patterns through every chain of the final
 netlists. No test patterns are part of the hand-off.
@@ -447,8 +448,8 @@ figures.
 Status
 ------
 
-The design is not signed off. The slice passes sign-off. The top misses one sign-off check, the clock slew
-limit at TT, at one clock pin by 0.285 ps.
+The design is not signed off. The slice passes sign-off. At the top one sign-off item is open: one data pin,
+the hold buffer on the ``evt_data[21]`` port net, reads 0.3263 ns of slew at SS against 0.32 ns.
 
 .. list-table::
    :header-rows: 1
@@ -467,18 +468,18 @@ limit at TT, at one clock pin by 0.285 ps.
      - setup +1.7 ps at SS, hold +2.5 ps at FF, output hold +9.6 ps at FF
      - slice-final-2
    * - top sign-off
-     - not signed off: setup, hold, drop, power, DRC and LVS pass; one clock pin reads 60.285 ps at TT against
-       60 ps
-     - top-final-4
+     - OPEN, not signed off: 28 checks pass (setup, hold, clocks, drop, power, DRC and LVS among them); one data
+       pin reads 0.3263 ns of slew at SS against 0.32 ns
+     - top-final-6
    * - top timing
-     - setup +16.9 ps at SS; hold +4.7 ps at FF, +10.9 ps at TT, +13.3 ps at SS
-     - top-final-4
+     - setup +32.5 ps at SS; hold +3.2 ps at FF, +9.8 ps at TT, +16.1 ps at SS
+     - top-final-6
    * - flat timing across both levels
      - met at SS and FF in both modes
-     - top-final-4
+     - top-final-6
    * - slice budgets in four placements
-     - hold side misses for u_slice0 and u_slice1: up to 21.6 ps at SS (outputs), up to 4.5 ps at FF (inputs)
-     - top-final-4
+     - met in both modes at SS and FF; hold side at least 29.8 ps at FF, 34.5 ps at SS
+     - top-final-6
    * - release latency
      - 11 cycles (limit 16)
      - sign-off bench

@@ -1103,6 +1103,15 @@ Top tree
   (top-grt-8, discarded). In top-grt-9, 122 middle levels went, 130 lifts were made and 37 gates got their own
   buffer, and one clock pin reads over 60 ps at TT on global-route parasitics (69.6 ps).
 
+  That pin's leaf had five registers and a dummy load west of a flow-table bank and one register east of it, and
+  was never split, because the split summed its two bank-side flags where it should have or-ed them. Mended, the
+  step split 27 leaves (22 before), no clock pin read over 52 ps at TT on global-route parasitics (top-grt-10), and
+  sign-off read 27.2 ps at worst (top-final-5). The slice-facing lift also moved the gate of the ingress's event
+  buffer entry 1, whose registers take the ``evt_data`` ports, and sign-off found two of them 71.4 ps before the
+  mean at SS, against 62.5 ps for port registers. The final stage now swaps the gated branch of any port register
+  more than 50 ps early to regular threshold (``top_cts_post.tcl`` itself still lifts such gates; that is listed
+  in ``runs/2026-12-21-top-final5.rst``).
+
   Without a mode, the flow would time ``scan_en`` and ``test_mode`` at one ``core_clk`` period, which never
   applies, and its setup repair then took out the buffers that slew repair had put on the scan-enable tree. The
   constraints give their paths eight periods (the 100 MHz shift clock) where no mode is set, with the hold
@@ -1181,6 +1190,11 @@ are estimates.
      - top, routed against the final slice views, threshold swaps at the end, sign-off
      - +16.9 ps
      - hold met at every corner; clock slew 60.285 ps at TT on one pin (limit 60 ps); no data slew pin over
+   * - top-final-6
+     - top rebuilt with hold repair against the slice's budget views, port-register swaps at the end, sign-off
+     - +32.5 ps
+     - hold +3.2 ps at FF, +16.1 ps at SS; clock slew 27.2 ps at TT; port skew 59.4 ps at SS (limit 62.5 ps);
+       one data slew pin 0.3263 ns at SS (limit 0.32 ns), open; slice budgets met in all four placements
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
 ``scan_en``. At the top the tree step makes them LVT gates sized for their load (see Top tree). We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
@@ -1402,17 +1416,19 @@ ring ports get the same share of their 5 ns period. The longest ring hop, from s
 spine, is about 110 um and needs well under 1 ns.
 
 ``make check-budgets`` holds every pin of the four slices to these budgets in the flat design. Every max-side
-group fits in both modes. The min side does not yet. On top-final-2 the egress's dispatch and release buffers,
-which take the slices' outputs, each sat behind an entry clock gate and two buffers below a leaf of the register
-tree and came up to 88 ps after a slice's mean at SS, so six groups missed by up to 38.2 ps. The tree step now
-cuts the gates' middle levels and lifts the slice-facing gates (see Top tree). On top-final-4, three groups miss
-at SS, u_slice1's release outputs by 21.6 ps the worst, and two at FF on the release credit inputs, by up to
-4.5 ps. Flat timing meets all these paths, since the slices' real clock-to-output and input hold lie well inside
-what the budgets assume. The flow repairs the top's hold against the slice's timing view rather than against
-the budgets. A copy of the view that asks the budgets (hold checks at the slice's mean latency, outputs
-changing at the mean plus 50 ps), read for the fast corner, closed the FF side at placement (trial
-top-cts-budget-view). The slow corner needs the real clock-to-output for setup, so the next build should read
-that copy in a third, hold-only slow corner.
+group fits in both modes. The min side took three builds. On top-final-2 the egress's dispatch and release
+buffers, which take the slices' outputs, each sat behind an entry clock gate and two buffers below a leaf of the
+register tree and came up to 88 ps after a slice's mean at SS, so six groups missed by up to 38.2 ps. The tree
+step then cut the gates' middle levels and lifted the slice-facing gates (see Top tree), and on top-final-4 three
+groups missed at SS, by 21.6 ps the worst, and two at FF, by up to 4.5 ps, because the flow repaired the top's
+hold against the slice's timing view, whose real clock-to-output and input hold lie well inside what the
+budgets assume. The flow now repairs against copies of the view that ask the budgets (``flow/budget_view.py``):
+every hold check at a slice input is at least the slice's mean clock latency, and every output changes no later
+than that mean plus the 50 ps output hold. The fast corner reads the fast copy; a third corner, ``slowhold``,
+reads the slow copy, while the slow corner keeps the real view, whose clock-to-output setup needs. Sign-off and
+our checks read only the real views. On top-final-6 every group of all four placements fits in both modes at
+both corners: the min side keeps at least 29.8 ps at FF (mesh inputs) and 34.5 ps at SS (release outputs), and
+23.5 ps on the scan outputs in shift mode at SS. Flat timing meets these paths too.
 
 Decisions
 ---------

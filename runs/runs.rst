@@ -410,6 +410,46 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 0 router violations; sign-off DRC and LVS passed
      - 5,582 um2 of cells, 82.3%
      - 91a3b09
+   * - top-cts-5
+     - rsch_top
+     - clock tree, hold repair against the slice's budget views (fast and slowhold corners), leaf split mended
+     - +3.6
+     - not read
+     - +10.0, 1,795 hold buffers
+     - not run
+     - not run
+     - not read
+     - a985d22
+   * - top-grt-10
+     - rsch_top
+     - global route; budgets (estimated) pass with 30.5 ps in hand, no clock pin over 52 ps at TT
+     - +0.7
+     - 0
+     - +10.0, 205 hold buffers
+     - 0
+     - not run
+     - 39,670 um2 with the banks, 82%
+     - a985d22
+   * - top-final-5
+     - rsch_top
+     - GDS; sign-off FAIL (port skew 71.4 ps at two event buffer registers, one data slew pin 0.3263 ns)
+     - +32.5
+     - 0
+     - +3.2 at FF
+     - 0
+     - 0 router violations; sign-off DRC and LVS passed
+     - 5,660 um2 of cells
+     - a985d22 (final stage with ae0725f's listing)
+   * - top-final-6
+     - rsch_top
+     - top-final-5 with port-register swaps in the final stage; sign-off OPEN (one data slew pin, pending); our checks all pass
+     - +32.5
+     - 0
+     - +3.2 at FF
+     - 0
+     - 0 router violations; sign-off DRC and LVS passed
+     - 5,660 um2 of cells, 82.4%
+     - ae0725f
 
 Records:
 
@@ -436,3 +476,4 @@ Records:
 - ``2026-12-21-top-final2.rst``: the top rebuilt against the signed-off slice, to GDS and its sign-off
 - ``2026-12-21-top-budgets.rst``: the slices' hold budgets and the gated registers that take their outputs
 - ``2026-12-21-top-final3.rst``: the top rebuilt against the slice's final views, with threshold swaps at the end
+- ``2026-12-21-top-final5.rst``: the top with hold repair against the slice's budgets, and the port registers

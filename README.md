@@ -15,35 +15,37 @@ with the ingress, flow-table banks, mesh routers and egress, the sensor above th
 west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
 The design is **not signed off**. The slice is: rebuilt with the ring-node fix, the denser M5 grid and its
-output hold budget, it gives SIGNOFF PASS (slice-final-2). The top, rebuilt against the slice's final views with
-a reworked clock tree and threshold swaps at the end (top-final-4), meets setup and hold at every corner, static
-drop, power, DRC and LVS, and misses one check by a hair: one clock pin reads 60.285 ps at TT against the 60 ps
-limit. Our slice budget check still fails on the hold side of two slices. Every miss stands in
-`signoff/pending`. The figures below name the run that gave them (see `runs/runs.rst`).
+output hold budget, it gives SIGNOFF PASS (slice-final-2). The top, rebuilt with hold repair against the slice's
+port budgets (top-final-6), meets setup, hold, clock slew, port skew, static drop, power, DRC and LVS, and our
+own checks pass on it (flat timing, slice budgets, layout targets, scan shift). One sign-off item is open: one
+data pin reads 0.3263 ns of slew at SS against 0.32 ns, on a port net that crosses the row-free west channel on
+M2. It stands in `signoff/pending`, so sign-off gives OPEN, not PASS. The figures below name the run that gave
+them (see `runs/runs.rst`).
 
 ## Targets
 
-The slice's figures come from slice-final-2 (commit 119d16a) and the top's from top-final-4 (commit 91a3b09);
+The slice's figures come from slice-final-2 (commit 119d16a) and the top's from top-final-6 (commit ae0725f);
 `runs/runs.rst` names the commit of every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +1.7 ps at SS, +300.0 ps at TT, +432.8 ps at FF; hold +2.5 ps at FF, +12.8 ps at SS; outputs held 50 ps past the mean with 9.6 ps to spare; shift met | sign-off, slice-final-2 |
-| core clock, top | as above | setup +16.9 ps at SS, +240.0 ps at TT, +317.0 ps at FF; hold +4.7 ps at FF, +10.9 ps at TT, +13.3 ps at SS; flat across both levels: met at SS and FF in both modes | sign-off and `make flat-timing`, top-final-4 |
+| core clock, top | as above | setup +32.5 ps at SS, +252.7 ps at TT, +310.1 ps at FF; hold +3.2 ps at FF, +9.8 ps at TT, +16.1 ps at SS; flat across both levels: met at SS and FF in both modes | sign-off and `make flat-timing`, top-final-6 |
 | ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | sign-off |
 | admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
 | release latency | 16 cycles or fewer | 11 cycles | bench run latency |
 | slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 58.9% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | slice-final-2 |
-| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 | 303.21 x 162.00 um (1.87:1, die 49,120 um2, core 48,120 um2) | top-final-4 |
-| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it; channels 11.83 um | `make check-targets`, top-final-4 |
-| SLVT share | at most 32% at each level | 0% at the slice (19,455 cells) and at the top (35,597 cells) | `make check-targets`, slice-final-2 and top-final-4 |
-| clock slew | 60 ps at TT | slice 33.4 ps; top 60.285 ps at one of 8,497 pins, the rest under 60 ps (40.4 ps in top-final-2, 275.9 ps in top-final-1) | sign-off, slice-final-2 and top-final-4 |
-| cells | 26,000 a slice and 16,000 top (estimates) | 17,492 a slice after synthesis with 24 dispatch entries, 19,455 placed; 33,337 at the top after synthesis, 35,597 placed; the specification's planned sizes are corrected | sign-off, slice-final-2 and top-final-4 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD, 0.31% VSS; top 1.34% VDD, 1.39% VSS, 0.05% on VDDA and VSSA; both levels 1.65% VDD, 1.70% VSS | sign-off, slice-final-2 and top-final-4 |
-| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-4 |
-| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top`, slice-final-2 and top-final-4 |
+| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 | 303.21 x 162.00 um (1.87:1, die 49,120 um2, core 48,120 um2) | top-final-6 |
+| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it; channels 11.83 um | `make check-targets`, top-final-6 |
+| SLVT share | at most 32% at each level | 0% at the slice (19,455 cells) and at the top (36,440 cells) | `make check-targets`, slice-final-2 and top-final-6 |
+| clock slew | 60 ps at TT | slice 33.4 ps; top 27.2 ps (60.285 ps at one pin in top-final-4, 275.9 ps in top-final-1) | sign-off, slice-final-2 and top-final-6 |
+| data slew | 0.32 ns | slice met; top 0.3263 ns at one pin at SS (hold5411/A on the `evt_data[21]` port net), the rest under 0.32 ns; open | sign-off, top-final-6 |
+| cells | 26,000 a slice and 16,000 top (estimates) | 17,492 a slice after synthesis with 24 dispatch entries, 19,455 placed; 33,337 at the top after synthesis, 36,440 placed; the specification's planned sizes are corrected | sign-off, slice-final-2 and top-final-6 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD, 0.31% VSS; top 1.34% VDD, 1.39% VSS, 0.05% on VDDA and VSSA; both levels 1.65% VDD, 1.70% VSS | sign-off, slice-final-2 and top-final-6 |
+| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-6 |
+| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top`, slice-final-2 and top-final-6 |
 | coverage | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1% | sign-off coverage |
-| flat timing, budgets | both levels signed off | flat timing: met at SS and FF in both modes; slice budgets: the hold side misses for u_slice0 and u_slice1, at SS on their release and dispatch outputs (three groups, up to 21.6 ps) and at FF on their release credit inputs (up to 4.5 ps) | `make flat-timing`, `make check-budgets`, top-final-4 |
+| flat timing, budgets | both levels signed off | flat timing: met at SS and FF in both modes (hold +3.2 ps at FF); slice budgets: met in all four placements, both modes and both corners, the hold side with at least 29.8 ps at FF and 34.5 ps at SS | `make flat-timing`, `make check-budgets`, top-final-6 |
 
 ## Sign-off status
 
@@ -51,15 +53,19 @@ The slice's figures come from slice-final-2 (commit 119d16a) and the top's from 
 
 - The slice gives SIGNOFF PASS: 28 checks pass, setup, hold, static drop, DRC and LVS among them
   (slice-final-2).
-- The top gives SIGNOFF FAIL (top-final-4): setup and hold are met at every corner in both modes, and static
-  drop on all four rails, power, DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage and
-  mutants pass. The clocks check fails on one of 8,497 clock pins, at 60.285 ps against 60 ps at TT: that leaf's
-  buffer stands at a flow-table bank's outer edge, 23 um from its registers. The run also failed on the pending
-  rows of top-final-2's misses, which it no longer has; those rows are removed.
+- The top gives SIGNOFF OPEN (top-final-6): 28 checks pass, among them setup and hold at every corner in both
+  modes, clocks (slew, port skew), static drop on all four rails, power, DRC, LVS, routing, equivalence,
+  gate-level simulation, bench, coverage and mutants. The electrical check is open on its pending rows: one pin,
+  the hold buffer on the `evt_data[21]` port net, reads 0.3263 ns of slew at SS against 0.32 ns. That net runs
+  104 um on M2 across the west channel, which has no rows, from the die edge to its first cell, driven by the
+  port budget's `BUFx2`; no threshold swap mends it, and the fix belongs to the routing of the channels' port
+  nets (`runs/2026-12-21-top-final5.rst`). top-final-5, the same routed layout before the final stage's
+  port-register step, failed port skew at two event buffer registers (71.4 ps at SS against 62.5 ps).
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model, the Murphi models of the message protocol and
+Closed: the slice's port budgets in all four placements (`make check-budgets`, top-final-6), the top's clock
+slew and port skew, the specification and interface, the reference model, the Murphi models of the message protocol and
 the slice pipeline (`make model`), the full RTL of both levels, the testbench (twelve runs, passing on the RTL
 and on the netlists of both levels), coverage and mutants at both levels, constraints for both modes, full scan
 with its own shift simulation, the slice signed off from RTL to GDS with its hand-off views, the build tracking
@@ -71,11 +77,10 @@ unreachable (`make formal`, `runs/2026-12-21-survivors.rst`).
 
 Open (the records in `runs/` give the figures):
 
-- the top's clock slew at one pin (60.285 ps at TT against 60 ps, top-final-4);
-- the hold side of the slice budgets (`make check-budgets`): at SS on the release and dispatch outputs of
-  u_slice0 and u_slice1, up to 21.6 ps, and at FF on their release credit inputs, up to 4.5 ps (top-final-4;
-  top-final-2 had six groups up to 38.2 ps at SS). Three attempts are recorded; the flow repairs hold against the
-  slice's timing view, not the budgets, and a copy of the view that asks the budgets is the next step;
+- the top's data slew at one pin (0.3263 ns at SS against 0.32 ns, top-final-6): the channels' port nets need
+  routing on M4 and above, or a slew estimate at M2's resistance, before detailed routing;
+- the tree step still lifts clock gates of port registers as slice-facing (mended in the final stage by
+  threshold swaps, top-final-6), and the final stage's slew step leaves about 370 harmless OpenSTA warnings;
 - the release run and `signoff run --release`, which wait for SIGNOFF PASS at the top;
 - mutant survivors top 110 and slice 100 and the credit-underflow branch, which rest on reasoning only.
 
