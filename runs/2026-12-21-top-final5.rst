@@ -121,7 +121,12 @@ Causes left for the next build
 - The slice-facing step should leave a gate whose registers are on port paths where it is, and rely on hold
   repair against the budget views, which now covers the slices' output hold.
 - The channels' port nets should be routed on M4 and above, or the flow should rate them at M2's resistance, so
-  that repair sees their slew.
+  that repair sees their slew. The edge pins cycle through M2, M4 and M6 (``top_pins.tcl``), and every net whose
+  pin is on M2 keeps M2 across the channel: ``evt_data[21]``'s pin is on M2, ``evt_data[5]``'s on M6. A trial
+  global route on top-final-5's tree database with M2's capacity cut by 99% over both channels
+  (``set_global_routing_region_adjustment``) cut the channel nets with more than 20 um of M2 guide from 20 to 6,
+  but ``evt_data[21]`` and ``cmp_data[11]`` kept M2 from their pins. Placing the edge pins on M4 and M6 only is
+  the change that reaches the cause; it rebuilds the top from its floorplan.
 
 Weaknesses found
 ----------------

@@ -77,8 +77,9 @@ unreachable (`make formal`, `runs/2026-12-21-survivors.rst`).
 
 Open (the records in `runs/` give the figures):
 
-- the top's data slew at one pin (0.3263 ns at SS against 0.32 ns, top-final-6): the channels' port nets need
-  routing on M4 and above, or a slew estimate at M2's resistance, before detailed routing;
+- the top's data slew at one pin (0.3263 ns at SS against 0.32 ns, top-final-6): a third of the edge pins are
+  on M2, and their nets keep M2 across the 104 um channels; the pins belong on M4 and M6, which rebuilds the top
+  from its floorplan;
 - the tree step still lifts clock gates of port registers as slice-facing (mended in the final stage by
   threshold swaps, top-final-6), and the final stage's slew step leaves about 370 harmless OpenSTA warnings;
 - the release run and `signoff run --release`, which wait for SIGNOFF PASS at the top;
