@@ -76,18 +76,22 @@ handoff-check-bad: tests/cases/empty_slice_gds.py flow/check_gds_cells.py
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each, the project's own checks with the damaged inputs that each
 # must reject, and the hand-off views. Every step runs, and the target fails at the end if any of them failed.
-# The slice's sign-off runs while the top is built, since the top reads only the slice's views. SIGNOFF_ARGS is
-# passed to the sign-off command (--record for a run that is recorded). The four runs of flat timing and of the
-# budget check, one for each mode and corner, run side by side.
+# The slice's sign-off runs while the top is built, since the top reads only the slice's views. The top's sign-off
+# runs beside the top's views and the checks that read only the build (SIGNOFF_LOCAL_STEPS); the checks that read
+# the sign-off's netlists and extracted SPEF (SIGNOFF_READ_STEPS) follow it. SIGNOFF_ARGS is passed to the
+# sign-off command (--record for a run that is recorded). The four runs of flat timing and of the budget check,
+# one for each mode and corner, run side by side.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top flat-timing \
-  check-budgets check-targets xcheck-bad check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad \
-  flat-timing-bad check-budgets-bad check-targets-bad handoff-check-bad handoff
+SIGNOFF_LOCAL_STEPS := top-views xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top xcheck-bad \
+  check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad handoff-check-bad
+SIGNOFF_READ_STEPS := flat-timing check-budgets check-targets flat-timing-bad check-budgets-bad check-targets-bad \
+  handoff
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-final slice-abstract
-	rm -f build/signoff_rsch_slice.log build/signoff_rsch_slice.rc
+	rm -f build/signoff_rsch_slice.log build/signoff_rsch_slice.rc build/signoff_rsch_top.log \
+	  build/signoff_rsch_top.rc
 	failed=""; \
 	{ signoff run signoff/rsch_slice.toml $(SIGNOFF_ARGS) > build/signoff_rsch_slice.log 2>&1; \
 	  echo $$? > build/signoff_rsch_slice.rc; } & \
@@ -95,8 +99,15 @@ signoff:
 	wait; \
 	cat build/signoff_rsch_slice.log; \
 	test "$$(cat build/signoff_rsch_slice.rc 2>/dev/null)" = 0 || failed="$$failed rsch_slice"; \
-	signoff run signoff/rsch_top.toml $(SIGNOFF_ARGS) || failed="$$failed rsch_top"; \
-	for step in $(SIGNOFF_STEPS); do \
+	{ signoff run signoff/rsch_top.toml $(SIGNOFF_ARGS) > build/signoff_rsch_top.log 2>&1; \
+	  echo $$? > build/signoff_rsch_top.rc; } & \
+	for step in $(SIGNOFF_LOCAL_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	wait; \
+	cat build/signoff_rsch_top.log; \
+	test "$$(cat build/signoff_rsch_top.rc 2>/dev/null)" = 0 || failed="$$failed rsch_top"; \
+	for step in $(SIGNOFF_READ_STEPS); do \
 	  case $$step in flat-timing|check-budgets) jobs=-j4 ;; *) jobs= ;; esac; \
 	  $(MAKE) --no-print-directory $$jobs $$step || failed="$$failed $$step"; \
 	done; \
