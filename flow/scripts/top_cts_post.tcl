@@ -491,9 +491,12 @@ proc port_registers {} {
   }
   foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
       -unique_paths_to_endpoint] {
-    lappend registers [get_property $path startpoint]
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      lappend registers {*}[get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock == 1"]
+    }
   }
-  return $registers
+  return [lsort -unique $registers]
 }
 
 lassign [::clock_arrival::measure core_clk] name pins means
@@ -558,7 +561,42 @@ proc clock_source_above {iterm} {
   return {}
 }
 
+# Registers on port paths must stay within 62.5 ps of the mean too (top-final-5 lifted the gate of the ingress's
+# event buffer, whose registers take the evt_data ports, and put them 71 ps early). A gate or leaf with such a
+# register anywhere below it stays where it is; hold repair against the slice's budget views covers those paths.
+set port_register_names {}
+foreach pin [port_registers] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set port_register_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+}
+proc holds_port_register {inst names} {
+  set nets [list [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set below [$iterm getInst]
+      set master [[$below getMaster] getName]
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$below findITerm GCLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        lappend nets [[$below findITerm Y] getNet]
+      } elseif {[dict exists $names [$below getName]/[[$iterm getMTerm] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set lifted 0
+set kept {}
 for {set pass 0} {$pass < 3} {incr pass} {
   lassign [::clock_arrival::measure core_clk] name pins means
   set slice_means {}
@@ -583,7 +621,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$late > 0} {
       set source [clock_source_above [sta::sta_to_db_pin $clock_pin]]
       if {[llength $source]} {
-        dict set raised [[lindex $source 0] getName] [lindex $source 1]
+        set source_inst [lindex $source 0]
+        if {[holds_port_register $source_inst $port_register_names]} {
+          dict set kept [$source_inst getName] 1
+        } else {
+          dict set raised [$source_inst getName] [lindex $source 1]
+        }
       }
     }
   }
@@ -615,6 +658,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 puts "slice-facing registers: $lifted clock gates with a buffer of their own"
+puts "slice-facing registers: [dict size $kept] gates or leaves kept in place above port registers: [dict keys $kept]"
 
 # The chains are stitched again by leaf clock net, as in the slice, so that few scan paths cross between leaves.
 source [file join [file dirname [info script]] scan_reorder.tcl]

@@ -9,13 +9,15 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 # WEST: EVENT AND COMPLETION
-# Both links enter at the mouth of the west channel, completion to the south.
+# Both links enter at the mouth of the west channel, completion to the south. The channels have no rows, so a port
+# net runs about 104 um from its pin to its first cell; on M2 one reached 0.3263 ns of slew at SS (top-final-6), so
+# the edge pins use M4 and M6 only.
 set west [port_names {cmp_credit cmp_data[*] cmp_valid evt_ready evt_data[*] evt_valid}]
-place_edge_pins $west west $edge(u_slice2,yMax) $edge(u_slice0,yMin) {M2 M4 M6}
+place_edge_pins $west west $edge(u_slice2,yMax) $edge(u_slice0,yMin) {M4 M6}
 
 # EAST: DISPATCH AND RELEASE
 set east [port_names {dsp_credit dsp_data[*] dsp_valid rel_ready rel_data[*] rel_valid}]
-place_edge_pins $east east $edge(u_slice3,yMax) $edge(u_slice1,yMin) {M2 M4 M6}
+place_edge_pins $east east $edge(u_slice3,yMax) $edge(u_slice1,yMin) {M4 M6}
 
 # NORTH: RING
 set north [port_names {ring_in_valid ring_in_data[*] ring_clk ring_rst_n ring_out_valid ring_out_data[*]}]
