@@ -133,6 +133,53 @@ dict for {name lead} [early_port_registers $port_pins 40e-12] {
 }
 swap_report "port registers"
 
+# SETUP
+# A regular-threshold cell on a path under 3 ps of setup takes its low-threshold twin where its output keeps 10 ps
+# of hold. The tree can clock a slice-facing register well before the register that launches into it (top-final-7:
+# router 3's slice data registers, 69 ps), and detailed routing leaves no repair to make up for it. The paths' pins
+# are listed before any slack is read, as in the hold rounds below, which leave alone any cell under 20 ps of setup.
+set setup_swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max 3 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+        dict set drivers [get_full_name $pin] 1
+      }
+    }
+  }
+  set names {}
+  foreach name [dict keys $drivers] {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack < 10} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base] && \
+        [$db findMaster ${base}_ASAP7_75t_L] ne "NULL"} {
+      lappend names [$inst getName]
+    }
+  }
+  if {![llength $names]} {
+    break
+  }
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+    lappend setup_swapped $name
+  }
+  swap_report "setup round $round"
+}
+puts "threshold swap: [llength $setup_swapped] cells to low threshold for setup: $setup_swapped"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+  puts [format "threshold swap: setup %.2f ps from %s to %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+
 # HOLD
 # Low-threshold drivers on paths under 3 ps of hold take their regular-threshold twins where they keep 20 ps of
 # setup. The paths' pins are listed before any slack is read, since reading one retimes the design and the
