@@ -91,7 +91,7 @@ Outline and pins
      - 303.210 x 162.000 um (``DIE_AREA`` of ``build/rsch_top/floorplan.mk``)
      - 102.708 x 73.992 um (``SIZE`` of ``rsch_slice.lef``)
    * - Signal pins
-     - 400 on all four edges, on M2, M4 and M6 (west, east) and M5 and M7 (north, south)
+     - 400 on all four edges, on M4 and M6 (west, east) and M5 and M7 (north, south)
      - 305 on M4, all on the east edge as drawn (R0)
    * - Supply pins
      - ``VDD`` and ``VSS`` on the M9 straps, ``VDDA`` and ``VSSA`` on the sensor rail's M9 straps

@@ -918,10 +918,18 @@ Channels
 ~~~~~~~~
 
 The channels between the north and south slices are plain: wires only, with no rows. The specification allows
-12 um. The width is set by the pins at their mouths. The east mouth carries 148 signals (dispatch and
-release). With pins on every fourth track of M2, M4 and M6, one micron of edge holds 16 pins, so the east links
-need 9.2 um. The west mouth carries 116 signals and needs 7.2 um. The script takes the largest core of whole
-rows whose channel stays within 12 um, and the slices, which stand on the M4 pitch, leave 11.74 um between them.
+12 um. The script takes the largest core of whole rows whose channel stays within 12 um, and the slices, which
+stand on the M4 pitch, leave 11.74 um between them. The pins at each mouth are spread evenly over it, alternately
+on M4 and M6: the east mouth carries 148 signals (dispatch and release), 80 nm apart, so that the pins of one
+layer stand 160 nm apart (3.3 tracks of M4, 2.5 of M6); the west mouth carries 116 signals, 102 nm apart.
+
+A port net runs about 104 um across its channel before its first cell, driven by the port budget's ``BUFx2``.
+On M2 such a net reached 0.3263 ns of slew at SS against 0.32 ns (top-final-6, when a third of the edge pins
+stood on M2). The pins therefore stand on M4 and M6 only, and global routing closes M2 over each channel and
+1 um into the slices on either side, where a slice's abstract leaves a strip of M2 free along its edge. Plain
+global routes of the tree stage's database counted the nets with more than 20 um of M2 there: 122 with pins on
+M2, M4 and M6; 73 with pins on M4 and M6; 27 when M2's capacity over the channels was cut by 99%; none with the
+blockage. The blockage is a routing rule only and is not written to the GDS.
 
 Sensor and flow table
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1009,8 +1017,8 @@ split around the sensor. Routing has not been run.
 
 Pins of the top:
 
-- The event and completion links on the west edge across the mouth of the west channel, on M2, M4 and M6.
-- The dispatch and release links on the east edge across the mouth of the east channel, on M2, M4 and M6.
+- The event and completion links on the west edge across the mouth of the west channel, on M4 and M6.
+- The dispatch and release links on the east edge across the mouth of the east channel, on M4 and M6.
 - The ring, ``ring_clk`` and ``ring_rst_n`` on the north edge over the spine, on M5 and M7.
 - ``core_clk``, ``core_rst_n`` and the test ports on the south edge over the spine, on M5 and M7.
 
