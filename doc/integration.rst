@@ -7,8 +7,8 @@ Rectorite-SCH is the ordered event scheduler of the DPU, one instance per chip. 
 files and the thermal group's sensor ``tv_sensor``. The ports and registers are specified in *Rectorite-SCH
 interface*, and the design and its budgets in *Rectorite-SCH specification*.
 
-The slice is signed off (SIGNOFF PASS, slice-final-2). The top is being rebuilt against it and its sign-off is
-pending, so the figures of the top in these notes are left open (see Status).
+Both levels are signed off: the slice gives SIGNOFF PASS in slice-final-2 and the top, built against its views,
+in top-final-7 (see Status).
 
 Hand-off views
 --------------
@@ -244,8 +244,8 @@ driven by ``BUFx2_ASAP7_75t_R`` and outputs see 10 fF.
      - no hold check
 
 The slice meets its outputs' hold budget with 9.6 ps to spare at FF (slice-final-2). ``make check-budgets``
-holds every pin of the four placements to these budgets in the flat design. On top-final-6 every group fits in
-both modes at SS and FF; the hold side keeps at least 29.8 ps at FF and 34.5 ps at SS. The top's flow repairs its
+holds every pin of the four placements to these budgets in the flat design. On top-final-7 every group fits in
+both modes at SS and FF; the hold side keeps at least 27.8 ps at FF and 25.3 ps at SS. The top's flow repairs its
 hold against copies of the slice's views that ask these budgets (see the specification, Slice port budgets).
 
 Supplies and bumps
@@ -304,15 +304,15 @@ chip's own grid drop comes on top of these and must be budgeted by the chip.
    * - top ``VDD``, ``VSS``
      - 1.5%
      - 1.34%, 1.39%
-     - top-final-6
+     - top-final-7
    * - sensor ``VDDA``, ``VSSA``
      - 1.5%
      - 0.05%, 0.05%
-     - top-final-6
+     - top-final-7
 
 Macro power is taken as the specification states it: 1.5 mW for each register file, 3 mW for each flow-table bank
 and 0.4 mW for the sensor. Logic power comes from the workload run's activity. Sign-off gives 26.7 mW for one
-slice (slice-final-2). The block's total is 124.2 mW (top-final-6).
+slice (slice-final-2). The block's total is 124.1 mW (top-final-7).
 
 Clocks and resets
 -----------------
@@ -336,8 +336,8 @@ Clocks and resets
 
 The two clocks are asynchronous to each other. The block builds its own trees, and the chip delivers each clock
 to its pin with the insertion delay and skew that its own tree budget allows. The top's registers see a mean
-``core_clk`` insertion delay of 414 ps at SS and 253 ps at FF from the pin (sign-off's port skew check,
-top-final-6).
+``core_clk`` insertion delay of 393 ps at SS and 235 ps at FF from the pin (sign-off's port skew check,
+top-final-7).
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously. Each level releases each reset
 through its own three-stage synchronizer in the reset's domain, and the logic behind it resets synchronously.
@@ -426,7 +426,7 @@ is an ``SDFH`` scan flop, whose output is inverted, so a chain inverts once per 
      - 16
      - chain 4s + c carries chain c of slice s and a share of the top's flip-flops of the same domain, so chains 3,
        7, 11 and 15 are on ``ring_clk``. With the slices' chains, the 12 ``core_clk`` chains hold 1,989 or 1,990
-       flops and the 4 ``ring_clk`` chains 289 (``make scan-shift-top``, top-final-6)
+       flops and the 4 ``ring_clk`` chains 289 (``make scan-shift-top``, top-final-7)
 
 ``make scan-shift-slice`` and ``make scan-shift-top`` shift two patterns through every chain of the final
 netlists. No test patterns are part of the hand-off.
@@ -448,8 +448,8 @@ figures.
 Status
 ------
 
-The design is not signed off. The slice passes sign-off. At the top one sign-off item is open: one data pin,
-the hold buffer on the ``evt_data[21]`` port net, reads 0.3263 ns of slew at SS against 0.32 ns.
+The design is signed off: one ``signoff run --record`` at each level gives SIGNOFF PASS, and our own checks pass
+on the same layouts. The release run, one ``make signoff`` from a clean checkout, has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -468,18 +468,17 @@ the hold buffer on the ``evt_data[21]`` port net, reads 0.3263 ns of slew at SS 
      - setup +1.7 ps at SS, hold +2.5 ps at FF, output hold +9.6 ps at FF
      - slice-final-2
    * - top sign-off
-     - OPEN, not signed off: 28 checks pass (setup, hold, clocks, drop, power, DRC and LVS among them); one data
-       pin reads 0.3263 ns of slew at SS against 0.32 ns
-     - top-final-6
+     - SIGNOFF PASS, 29 checks (setup, hold, clocks, slew, drop, power, DRC, LVS and levels among them)
+     - top-final-7
    * - top timing
-     - setup +32.5 ps at SS; hold +3.2 ps at FF, +9.8 ps at TT, +16.1 ps at SS
-     - top-final-6
+     - setup +13.7 ps at SS; hold +6.8 ps at FF, +11.3 ps at TT, +15.0 ps at SS
+     - top-final-7
    * - flat timing across both levels
-     - met at SS and FF in both modes
-     - top-final-6
+     - met at SS and FF in both modes; setup +11.4 ps at SS, hold +5.2 ps at FF
+     - top-final-7
    * - slice budgets in four placements
-     - met in both modes at SS and FF; hold side at least 29.8 ps at FF, 34.5 ps at SS
-     - top-final-6
+     - met in both modes at SS and FF; hold side at least 27.8 ps at FF, 25.3 ps at SS
+     - top-final-7
    * - release latency
      - 11 cycles (limit 16)
      - sign-off bench
@@ -487,5 +486,5 @@ the hold buffer on the ``evt_data[21]`` port net, reads 0.3263 ns of slew at SS 
      - 1,000 per 1,000 cycles each, home slice in turn
      - sign-off bench
 
-``runs/2026-12-21-slice-rebuild.rst`` records the slice's run, and ``signoff/pending`` lists every open miss with
-its figure.
+``runs/2026-12-21-slice-rebuild.rst`` records the slice's run and ``runs/2026-12-22-top-final7.rst`` the top's.
+``signoff/pending`` is empty.

@@ -1117,8 +1117,16 @@ Top tree
   sign-off read 27.2 ps at worst (top-final-5). The slice-facing lift also moved the gate of the ingress's event
   buffer entry 1, whose registers take the ``evt_data`` ports, and sign-off found two of them 71.4 ps before the
   mean at SS, against 62.5 ps for port registers. The final stage now swaps the gated branch of any port register
-  more than 50 ps early to regular threshold (``top_cts_post.tcl`` itself still lifts such gates; that is listed
-  in ``runs/2026-12-21-top-final5.rst``).
+  more than 50 ps early to regular threshold, and since top-final-7 the slice-facing step leaves a gate or leaf
+  in place when it drives a port register (ten of them in top-cts-6), relying on hold repair against the slices'
+  budget views.
+
+  The slice-facing registers hang on the tree that also clocks the slices, ahead of the registers that launch
+  into them. In top-final-7 the tree clocked router 3's slice data registers 126 ps before the input buffer
+  registers that feed them (46 ps in top-final-6), and setup after detailed routing fell to -20.2 ps at SS. The
+  final stage therefore also swaps the regular-threshold cells of any path under 3 ps of setup to their
+  low-threshold twins, where each keeps 10 ps of hold: 48 cells in router 3, and setup rose to +13.7 ps in the
+  flow's own timing (``runs/2026-12-22-top-final7.rst``).
 
   Without a mode, the flow would time ``scan_en`` and ``test_mode`` at one ``core_clk`` period, which never
   applies, and its setup repair then took out the buffers that slew repair had put on the scan-enable tree. The
@@ -1203,6 +1211,12 @@ are estimates.
      - +32.5 ps
      - hold +3.2 ps at FF, +16.1 ps at SS; clock slew 27.2 ps at TT; port skew 59.4 ps at SS (limit 62.5 ps);
        one data slew pin 0.3263 ns at SS (limit 0.32 ns), open; slice budgets met in all four placements
+   * - top-final-7
+     - top rebuilt with the edge pins on M4 and M6 and M2 blocked over the channels, setup swaps at the end,
+       sign-off (PASS)
+     - +13.7 ps
+     - hold +6.8 ps at FF, +15.0 ps at SS; clock slew 24.4 ps at TT; port skew 47.4 ps at SS; data slew
+       0.2995 ns at SS; flat timing and slice budgets met
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``rsch_clock_gate``, with their test enable from
 ``scan_en``. At the top the tree step makes them LVT gates sized for their load (see Top tree). We use them for register arrays written one entry at a time (FIFO entries and buffers) and for
@@ -1436,7 +1450,8 @@ than that mean plus the 50 ps output hold. The fast corner reads the fast copy; 
 reads the slow copy, while the slow corner keeps the real view, whose clock-to-output setup needs. Sign-off and
 our checks read only the real views. On top-final-6 every group of all four placements fits in both modes at
 both corners: the min side keeps at least 29.8 ps at FF (mesh inputs) and 34.5 ps at SS (release outputs), and
-23.5 ps on the scan outputs in shift mode at SS. Flat timing meets these paths too.
+23.5 ps on the scan outputs in shift mode at SS. Flat timing meets these paths too. On top-final-7 the min side keeps at least 27.8 ps at FF
+(mesh inputs) and 25.3 ps at SS (dispatch outputs).
 
 Decisions
 ---------

@@ -450,6 +450,36 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 0 router violations; sign-off DRC and LVS passed
      - 5,660 um2 of cells, 82.4%
      - ae0725f
+   * - top-cts-6
+     - rsch_top
+     - clock tree with the edge pins on M4 and M6; ten gates or leaves over port registers kept in place
+     - not read
+     - not read
+     - 1,590 hold buffers
+     - not run
+     - not run
+     - not read
+     - 8ad6788
+   * - top-grt-11
+     - rsch_top
+     - global route with M2 blocked over the channels (no port net with 20 um of M2 there); budgets (estimated) pass with 22.3 ps in hand
+     - +1.5
+     - 0
+     - +6.0, 251 hold buffers
+     - 0
+     - not run
+     - not read
+     - 7e796c9
+   * - top-final-7
+     - rsch_top
+     - GDS; setup swaps in the final stage (48 cells); sign-off PASS; our checks all pass
+     - +13.7
+     - 0
+     - +6.8 at FF
+     - 0
+     - 0 router violations; sign-off DRC and LVS passed
+     - 5,643 um2 of cells, 82.4%
+     - b269514
 
 Records:
 
@@ -477,3 +507,4 @@ Records:
 - ``2026-12-21-top-budgets.rst``: the slices' hold budgets and the gated registers that take their outputs
 - ``2026-12-21-top-final3.rst``: the top rebuilt against the slice's final views, with threshold swaps at the end
 - ``2026-12-21-top-final5.rst``: the top with hold repair against the slice's budgets, and the port registers
+- ``2026-12-22-top-final7.rst``: the channels' port nets on M4 and M6, setup swaps at the end, and the top's PASS

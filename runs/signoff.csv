@@ -20,16 +20,16 @@ rsch_top,bench_admit_per_kcycle,1000
 rsch_top,bench_complete_per_kcycle,1000
 rsch_top,bench_release_latency_cycles,11
 rsch_top,bench_release_per_kcycle,1000
-rsch_top,cell_area_um2,5659.59
+rsch_top,cell_area_um2,5643.19
 rsch_top,core_area_um2,48119.8
 rsch_top,die_area_um2,49120
 rsch_top,excepted_endpoints,1680
 rsch_top,exceptions,8
-rsch_top,hold_slack_ns,0.003191
+rsch_top,hold_slack_ns,0.006793
 rsch_top,max_delays_ns,1.25
 rsch_top,period_ns,1.25
-rsch_top,power_mw,124.19
-rsch_top,setup_slack_ns,0.032542
+rsch_top,power_mw,124.145
+rsch_top,setup_slack_ns,0.013709
 rsch_top,synth_cells,33337
 rsch_top,timed_endpoints,34654
-rsch_top,wire_length_um,323473
+rsch_top,wire_length_um,320976

@@ -14,75 +14,77 @@ The routed top (303.21 x 162.00 um): the four slices as their abstracts in the c
 with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the channels to the
 west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-The design is **not signed off**. The slice is: rebuilt with the ring-node fix, the denser M5 grid and its
-output hold budget, it gives SIGNOFF PASS (slice-final-2). The top, rebuilt with hold repair against the slice's
-port budgets (top-final-6), meets setup, hold, clock slew, port skew, static drop, power, DRC and LVS, and our
-own checks pass on it (flat timing, slice budgets, layout targets, scan shift). One sign-off item is open: one
-data pin reads 0.3263 ns of slew at SS against 0.32 ns, on a port net that crosses the row-free west channel on
-M2. It stands in `signoff/pending`, so sign-off gives OPEN, not PASS. The figures below name the run that gave
-them (see `runs/runs.rst`).
+Both levels are **signed off**: `signoff run --record` gives SIGNOFF PASS on the slice (slice-final-2) and on
+the top built against its views (top-final-7), with `signoff/pending` empty, and our own checks pass on the same
+layouts (flat timing across both levels, slice budgets in all four placements, layout targets, scan shift). The
+release run, one `make signoff` from a clean checkout, and `signoff run --release` have not been made yet. The
+figures below name the run that gave them (see `runs/runs.rst`).
 
 ## Targets
 
-The slice's figures come from slice-final-2 (commit 119d16a) and the top's from top-final-6 (commit ae0725f);
+The slice's figures come from slice-final-2 (commit 119d16a) and the top's from top-final-7 (commit b269514);
 `runs/runs.rst` names the commit of every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +1.7 ps at SS, +300.0 ps at TT, +432.8 ps at FF; hold +2.5 ps at FF, +12.8 ps at SS; outputs held 50 ps past the mean with 9.6 ps to spare; shift met | sign-off, slice-final-2 |
-| core clock, top | as above | setup +32.5 ps at SS, +252.7 ps at TT, +310.1 ps at FF; hold +3.2 ps at FF, +9.8 ps at TT, +16.1 ps at SS; flat across both levels: met at SS and FF in both modes | sign-off and `make flat-timing`, top-final-6 |
+| core clock, top | as above | setup +13.7 ps at SS, +231.8 ps at TT, +297.4 ps at FF; hold +6.8 ps at FF, +11.3 ps at TT, +15.0 ps at SS; flat across both levels: met at SS and FF in both modes | sign-off and `make flat-timing`, top-final-7 |
 | ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | sign-off |
 | admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
 | release latency | 16 cycles or fewer | 11 cycles | bench run latency |
 | slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 58.9% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | slice-final-2 |
-| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 | 303.21 x 162.00 um (1.87:1, die 49,120 um2, core 48,120 um2) | top-final-6 |
-| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it; channels 11.83 um | `make check-targets`, top-final-6 |
-| SLVT share | at most 32% at each level | 0% at the slice (19,455 cells) and at the top (36,440 cells) | `make check-targets`, slice-final-2 and top-final-6 |
-| clock slew | 60 ps at TT | slice 33.4 ps; top 27.2 ps (60.285 ps at one pin in top-final-4, 275.9 ps in top-final-1) | sign-off, slice-final-2 and top-final-6 |
-| data slew | 0.32 ns | slice met; top 0.3263 ns at one pin at SS (hold5411/A on the `evt_data[21]` port net), the rest under 0.32 ns; open | sign-off, top-final-6 |
-| cells | 26,000 a slice and 16,000 top (estimates) | 17,492 a slice after synthesis with 24 dispatch entries, 19,455 placed; 33,337 at the top after synthesis, 36,440 placed; the specification's planned sizes are corrected | sign-off, slice-final-2 and top-final-6 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD, 0.31% VSS; top 1.34% VDD, 1.39% VSS, 0.05% on VDDA and VSSA; both levels 1.65% VDD, 1.70% VSS | sign-off, slice-final-2 and top-final-6 |
-| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-6 |
-| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top`, slice-final-2 and top-final-6 |
+| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 | 303.21 x 162.00 um (1.87:1, die 49,120 um2, core 48,120 um2) | top-final-7 |
+| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it; channels 11.83 um | `make check-targets`, top-final-7 |
+| SLVT share | at most 32% at each level | 0% at the slice (19,455 cells) and at the top (36,281 cells) | `make check-targets`, slice-final-2 and top-final-7 |
+| clock slew | 60 ps at TT | slice 33.4 ps; top 24.4 ps (60.285 ps at one pin in top-final-4, 275.9 ps in top-final-1) | sign-off, slice-final-2 and top-final-7 |
+| data slew | 0.32 ns | slice met; top 0.2995 ns at SS at worst (0.3263 ns in top-final-6, on a port net that crossed a channel on M2) | sign-off, top-final-7 |
+| cells | 26,000 a slice and 16,000 top (estimates) | 17,492 a slice after synthesis with 24 dispatch entries, 19,455 placed; 33,337 at the top after synthesis, 36,281 placed; the specification's planned sizes are corrected | sign-off, slice-final-2 and top-final-7 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD, 0.31% VSS; top 1.34% VDD, 1.39% VSS, 0.05% on VDDA and VSSA; both levels 1.65% VDD, 1.70% VSS | sign-off, slice-final-2 and top-final-7 |
+| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-7 |
+| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top`, slice-final-2 and top-final-7 |
 | coverage | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1% | sign-off coverage |
-| flat timing, budgets | both levels signed off | flat timing: met at SS and FF in both modes (hold +3.2 ps at FF); slice budgets: met in all four placements, both modes and both corners, the hold side with at least 29.8 ps at FF and 34.5 ps at SS | `make flat-timing`, `make check-budgets`, top-final-6 |
+| flat timing, budgets | both levels signed off | flat timing: met at SS and FF in both modes (setup +11.4 ps at SS, hold +5.2 ps at FF); slice budgets: met in all four placements, both modes and both corners, the hold side with at least 27.8 ps at FF and 25.3 ps at SS | `make flat-timing`, `make check-budgets`, top-final-7 |
 
 ## Sign-off status
 
-`signoff run --record` has been made in full at both levels on the routed layouts.
+`signoff run --record` has been made in full at both levels on the routed layouts, and `runs/signoff.csv` holds
+their figures.
 
 - The slice gives SIGNOFF PASS: 28 checks pass, setup, hold, static drop, DRC and LVS among them
   (slice-final-2).
-- The top gives SIGNOFF OPEN (top-final-6): 28 checks pass, among them setup and hold at every corner in both
-  modes, clocks (slew, port skew), static drop on all four rails, power, DRC, LVS, routing, equivalence,
-  gate-level simulation, bench, coverage and mutants. The electrical check is open on its pending rows: one pin,
-  the hold buffer on the `evt_data[21]` port net, reads 0.3263 ns of slew at SS against 0.32 ns. That net runs
-  104 um on M2 across the west channel, which has no rows, from the die edge to its first cell, driven by the
-  port budget's `BUFx2`; no threshold swap mends it, and the fix belongs to the routing of the channels' port
-  nets (`runs/2026-12-21-top-final5.rst`). top-final-5, the same routed layout before the final stage's
-  port-register step, failed port skew at two event buffer registers (71.4 ps at SS against 62.5 ps).
+- The top gives SIGNOFF PASS (top-final-7): 29 checks pass, among them setup and hold at every corner in both
+  modes, clocks (slew, port skew), data slew, static drop on all four rails, power with each slice at its own
+  run's figure, levels, DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage and mutants. The
+  last open item of top-final-6, a port net that crossed the row-free west channel on M2 and read 0.3263 ns of
+  slew at SS, is closed by edge pins on M4 and M6 and a routing blockage on M2 over the channels; a setup miss
+  that the new clock tree left at router 3 after routing (-20.2 ps) is closed by threshold swaps in the final
+  stage (`runs/2026-12-22-top-final7.rst`).
 
 ## Closed and open
 
-Closed: the slice's port budgets in all four placements (`make check-budgets`, top-final-6), the top's clock
-slew and port skew, the specification and interface, the reference model, the Murphi models of the message protocol and
-the slice pipeline (`make model`), the full RTL of both levels, the testbench (twelve runs, passing on the RTL
-and on the netlists of both levels), coverage and mutants at both levels, constraints for both modes, full scan
-with its own shift simulation, the slice signed off from RTL to GDS with its hand-off views, the build tracking
-its stages by content, and our own checks for flat timing, slice port budgets, layout targets and the hand-off
-GDS, each seen to fail on a damaged input. The ring node's wedge, found by a bench probe, is fixed: a node answers
-only with its crossing idle and refuses a second request with the busy error (`runs/2026-12-21-ring-gap.rst`).
-Two mutant survivors are now killed by the bench, seven are proved unobservable and two uncovered branches
-unreachable (`make formal`, `runs/2026-12-21-survivors.rst`).
+Closed: both levels signed off with our own checks passing on the same layouts, the slice's port budgets in all
+four placements (`make check-budgets`, top-final-7), the top's clock slew, port skew and data slew, the
+specification and interface, the reference model, the Murphi models of the message protocol and the slice
+pipeline (`make model`), the full RTL of both levels, the testbench (twelve runs, passing on the RTL and on the
+netlists of both levels), coverage and mutants at both levels, constraints for both modes, full scan with its
+own shift simulation, the hand-off views, the build tracking its stages by content, and our own checks for flat
+timing, slice port budgets, layout targets and the hand-off GDS, each seen to fail on a damaged input. The ring
+node's wedge, found by a bench probe, is fixed: a node answers only with its crossing idle and refuses a second
+request with the busy error (`runs/2026-12-21-ring-gap.rst`). Two mutant survivors are now killed by the bench,
+seven are proved unobservable and two uncovered branches unreachable (`make formal`,
+`runs/2026-12-21-survivors.rst`).
 
 Open (the records in `runs/` give the figures):
 
-- the top's data slew at one pin (0.3263 ns at SS against 0.32 ns, top-final-6): a third of the edge pins are
-  on M2, and their nets keep M2 across the 104 um channels; the pins belong on M4 and M6, which rebuilds the top
-  from its floorplan;
-- the tree step still lifts clock gates of port registers as slice-facing (mended in the final stage by
-  threshold swaps, top-final-6), and the final stage's slew step leaves about 370 harmless OpenSTA warnings;
-- the release run and `signoff run --release`, which wait for SIGNOFF PASS at the top;
+- the release run (`make signoff` from a clean checkout with an empty build folder) and `signoff run --release`
+  at both levels, and with them release 1.0;
+- the top's setup margin at SS is 13.7 ps, held by 48 low-threshold swaps in router 3, whose slice data
+  registers the tree clocks 126 ps before the registers that feed them; the worst data slew at SS is 0.2995 ns
+  against 0.32 ns;
+- the final stage's slew step leaves about 370 harmless OpenSTA warnings;
+- the slice's threshold swap step (`flow/scripts/vt_swap.tcl`) gives its 3 ps target to `find_timing_paths` in
+  seconds where the command reads ps, so it picks only failing paths, and the slice's setup ends at +1.7 ps, not
+  3 ps; it is left for the slice's next build, since mending it rebuilds the slice;
 - mutant survivors top 110 and slice 100 and the credit-underflow branch, which rest on reasoning only.
 
 ## RTL freeze
