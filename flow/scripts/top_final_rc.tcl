@@ -280,8 +280,13 @@ foreach driver [get_pins -hierarchical -quiet -filter "direction == output"] {
       [$db findMaster ${base}_ASAP7_75t_L] eq "NULL"} {
     continue
   }
+  # An output with no net (a clock tree's dummy load, for one) comes back as NULL, which get_pins would warn of.
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
   set worst 0.0
-  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver]] {
+  foreach pin [get_pins -quiet -of_objects $net] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst} {
       set worst $slew
