@@ -171,4 +171,7 @@ Weaknesses left
   the slices' tree at router 3, which the final stage covers with threshold swaps rather than a tree that keeps
   the two in step.
 - The worst data slew at SS is 0.2995 ns against 0.32 ns, on an output port's buffer.
-- The final stage's slew step still prints about 370 OpenSTA warnings (STA-0101).
+- The final stage's slew step printed about 350 OpenSTA warnings (STA-0101), one for each output without a
+  net. It skips those outputs since commit e63d400; the final stage run again with it on the same routed
+  database printed none and wrote the same database, netlist and DEF (SHA-1), and the same SPEF and GDS but for
+  their dates.

@@ -81,7 +81,6 @@ Open (the records in `runs/` give the figures):
 - the top's setup margin at SS is 13.7 ps, held by 48 low-threshold swaps in router 3, whose slice data
   registers the tree clocks 126 ps before the registers that feed them; the worst data slew at SS is 0.2995 ns
   against 0.32 ns;
-- the final stage's slew step leaves about 370 harmless OpenSTA warnings;
 - the slice's threshold swap step (`flow/scripts/vt_swap.tcl`) gives its 3 ps target to `find_timing_paths` in
   seconds where the command reads ps, so it picks only failing paths, and the slice's setup ends at +1.7 ps, not
   3 ps; it is left for the slice's next build, since mending it rebuilds the slice;
