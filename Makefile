@@ -125,8 +125,11 @@ check-supplies: slice-place
 # FOUR-STATE CHECK
 # Icarus with the kit's cell models, read where they are installed; no control output may be unknown after reset.
 XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-xcheck_sources = $(1)/common/rsch_pkg.sv $(filter-out %/rsch_pkg.sv,$(sort $(wildcard $(1)/common/*.sv))) \
-  $(sort $(wildcard $(1)/slice/*.sv)) $(sort $(wildcard $(1)/top/*.sv)) \
+# The file list is taken from rtl/ and moved to the copy's folder, because make expands it before the recipe
+# that makes the copy runs.
+xcheck_rtl := rtl/common/rsch_pkg.sv $(filter-out %/rsch_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+xcheck_sources = $(patsubst rtl/%,$(1)/%,$(xcheck_rtl)) \
   views/fakeregfile_128x64.sv views/fakeram_256x128.sv views/tv_sensor.sv $(XCHECK_CELLS) tb/rsch_xcheck_tb.sv
 
 .PHONY: xcheck xcheck-bad
