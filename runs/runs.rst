@@ -508,3 +508,4 @@ Records:
 - ``2026-12-21-top-final3.rst``: the top rebuilt against the slice's final views, with threshold swaps at the end
 - ``2026-12-21-top-final5.rst``: the top with hold repair against the slice's budgets, and the port registers
 - ``2026-12-22-top-final7.rst``: the channels' port nets on M4 and M6, setup swaps at the end, and the top's PASS
+- ``2026-12-22-credit-proofs.rst``: proofs for mutant slice 100 and the CREDIT underflow branch, and what is left
