@@ -449,7 +449,10 @@ Status
 ------
 
 The design is signed off: one ``signoff run --record`` at each level gives SIGNOFF PASS, and our own checks pass
-on the same layouts. The release run, one ``make signoff`` from a clean checkout, has not been made yet.
+on the same layouts. The release run at commit 9879faf, one ``make signoff`` from a clean clone, gave the same
+figures and SIGNOFF PASS at both levels, and ``signoff run --release`` passed at both. It failed one of our
+damaged-input checks, which could not compile in a clean build folder, so release 1.0 is not yet made and the
+views in ``build/handoff`` are not yet a release.
 
 .. list-table::
    :header-rows: 1

@@ -17,13 +17,17 @@ west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 Both levels are **signed off**: `signoff run --record` gives SIGNOFF PASS on the slice (slice-final-2) and on
 the top built against its views (top-final-7), with `signoff/pending` empty, and our own checks pass on the same
 layouts (flat timing across both levels, slice budgets in all four placements, layout targets, scan shift). The
-release run, one `make signoff` from a clean checkout, and `signoff run --release` have not been made yet. The
-figures below name the run that gave them (see `runs/runs.rst`).
+release run at 9879faf, one `make signoff` from a clean clone with an empty build folder, rebuilt both levels
+with the same figures to the last digit and gave SIGNOFF PASS at both, and `signoff run --release` passed at
+both. It still ended with a failure, because our check `xcheck-bad` could not compile in a clean build folder (a
+fault of the Makefile, fixed at 87464b4), so release 1.0 is not tagged and the release run is to be made again
+(`runs/2026-12-22-release.rst`). The figures below name the run that gave them (see `runs/runs.rst`).
 
 ## Targets
 
 The slice's figures come from slice-final-2 (commit 119d16a) and the top's from top-final-7 (commit b269514);
-`runs/runs.rst` names the commit of every run.
+`runs/runs.rst` names the commit of every run. The release run at 9879faf gave the same figures at both levels
+and in our own checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,19 +76,23 @@ timing, slice port budgets, layout targets and the hand-off GDS, each seen to fa
 node's wedge, found by a bench probe, is fixed: a node answers only with its crossing idle and refuses a second
 request with the busy error (`runs/2026-12-21-ring-gap.rst`). Two mutant survivors are now killed by the bench,
 seven are proved unobservable and two uncovered branches unreachable (`make formal`,
-`runs/2026-12-21-survivors.rst`).
+`runs/2026-12-21-survivors.rst`). Slice 100 is proved equivalent, and the slice's half of the credit-underflow
+branch is proved under the rule that it never receives more credit than it released
+(`runs/2026-12-22-credit-proofs.rst`).
 
 Open (the records in `runs/` give the figures):
 
-- the release run (`make signoff` from a clean checkout with an empty build folder) and `signoff run --release`
-  at both levels, and with them release 1.0;
+- release 1.0: the release run at 9879faf passed at both levels and in `--release`, but failed `xcheck-bad`,
+  which the Makefile could not compile in a clean build folder; it must be made again at a commit with the fix;
 - the top's setup margin at SS is 13.7 ps, held by 48 low-threshold swaps in router 3, whose slice data
   registers the tree clocks 126 ps before the registers that feed them; the worst data slew at SS is 0.2995 ns
   against 0.32 ns;
 - the slice's threshold swap step (`flow/scripts/vt_swap.tcl`) gives its 3 ps target to `find_timing_paths` in
   seconds where the command reads ps, so it picks only failing paths, and the slice's setup ends at +1.7 ps, not
   3 ps; it is left for the slice's next build, since mending it rebuilds the slice;
-- mutant survivors top 110 and slice 100 and the credit-underflow branch, which rest on reasoning only.
+- mutant survivor top 110, which rests on reasoning only, and the mesh and egress half of the credit-underflow
+  branch (that a slice never receives more credit than it released), which no proof has closed
+  (`runs/2026-12-22-credit-proofs.rst`).
 
 ## RTL freeze
 
