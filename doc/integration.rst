@@ -449,10 +449,10 @@ Status
 ------
 
 The design is signed off: one ``signoff run --record`` at each level gives SIGNOFF PASS, and our own checks pass
-on the same layouts. The release run at commit 9879faf, one ``make signoff`` from a clean clone, gave the same
-figures and SIGNOFF PASS at both levels, and ``signoff run --release`` passed at both. It failed one of our
-damaged-input checks, which could not compile in a clean build folder, so release 1.0 is not yet made and the
-views in ``build/handoff`` are not yet a release.
+on the same layouts. Release 1.0 is commit b447097, tagged ``v1.0``. One ``make signoff`` from a clean clone of
+it rebuilt both levels with the same figures, gave SIGNOFF PASS at both and passed every check of ours, and
+``signoff run --release`` passed at both levels. The views in ``build/handoff`` that ``make handoff`` writes from
+that tag are the release's views, and ``MANIFEST`` names the commit.
 
 .. list-table::
    :header-rows: 1
@@ -489,5 +489,6 @@ views in ``build/handoff`` are not yet a release.
      - 1,000 per 1,000 cycles each, home slice in turn
      - sign-off bench
 
-``runs/2026-12-21-slice-rebuild.rst`` records the slice's run and ``runs/2026-12-22-top-final7.rst`` the top's.
+``runs/2026-12-21-slice-rebuild.rst`` records the slice's run, ``runs/2026-12-22-top-final7.rst`` the top's and
+``runs/2026-12-22-release-1.0.rst`` the release run.
 ``signoff/pending`` is empty.

@@ -501,6 +501,26 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - sign-off DRC and LVS passed
      - 5,643 um2 of cells, 82.4%
      - 9879faf
+   * - release-1.0, slice
+     - rsch_slice
+     - GDS from a clean clone; sign-off PASS, --release PASS; same figures as slice-final-2
+     - +1.7
+     - 0
+     - +2.5 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 3,092 um2 of cells, 58.9%
+     - b447097
+   * - release-1.0, top
+     - rsch_top
+     - GDS from a clean clone; sign-off PASS, --release PASS; same figures as top-final-7; make signoff passed
+     - +13.7
+     - 0
+     - +6.8 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 5,643 um2 of cells, 82.4%
+     - b447097
 
 Records:
 
@@ -531,3 +551,4 @@ Records:
 - ``2026-12-22-top-final7.rst``: the channels' port nets on M4 and M6, setup swaps at the end, and the top's PASS
 - ``2026-12-22-credit-proofs.rst``: proofs for mutant slice 100 and the CREDIT underflow branch, and what is left
 - ``2026-12-22-release.rst``: the release run at 9879faf, both levels PASS, and the check that failed in a clean folder
+- ``2026-12-22-release-1.0.rst``: release 1.0 at b447097, one clean ``make signoff`` and ``--release`` at both levels

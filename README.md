@@ -14,20 +14,19 @@ The routed top (303.21 x 162.00 um): the four slices as their abstracts in the c
 with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the channels to the
 west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-Both levels are **signed off**: `signoff run --record` gives SIGNOFF PASS on the slice (slice-final-2) and on
-the top built against its views (top-final-7), with `signoff/pending` empty, and our own checks pass on the same
-layouts (flat timing across both levels, slice budgets in all four placements, layout targets, scan shift). The
-release run at 9879faf, one `make signoff` from a clean clone with an empty build folder, rebuilt both levels
-with the same figures to the last digit and gave SIGNOFF PASS at both, and `signoff run --release` passed at
-both. It still ended with a failure, because our check `xcheck-bad` could not compile in a clean build folder (a
-fault of the Makefile, fixed at 87464b4), so release 1.0 is not tagged and the release run is to be made again
-(`runs/2026-12-22-release.rst`). The figures below name the run that gave them (see `runs/runs.rst`).
+Both levels are **signed off**. **Release 1.0** is commit b447097, tagged `v1.0`. One `make signoff` from a
+clean clone of that commit with an empty build folder rebuilt both levels to GDS in 2 h 38 min, gave
+SIGNOFF PASS at the slice and at the top built against its views, with the same figures as slice-final-2 and
+top-final-7 to the last digit, and passed every check of ours (flat timing across both levels, slice budgets in
+all four placements, layout targets, scan shift, the four-state check, and each damaged-input check rejecting
+its input). `signoff run --release` then passed at both levels (`runs/2026-12-22-release-1.0.rst`).
+`signoff/pending` is empty. The figures below name the run that gave them (see `runs/runs.rst`).
 
 ## Targets
 
 The slice's figures come from slice-final-2 (commit 119d16a) and the top's from top-final-7 (commit b269514);
-`runs/runs.rst` names the commit of every run. The release run at 9879faf gave the same figures at both levels
-and in our own checks.
+`runs/runs.rst` names the commit of every run. The release 1.0 run at b447097 gave the same figures at both
+levels and in our own checks, and the first release run at 9879faf did too.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -66,7 +65,8 @@ their figures.
 
 ## Closed and open
 
-Closed: both levels signed off with our own checks passing on the same layouts, the slice's port budgets in all
+Closed: release 1.0 from one clean `make signoff` with `--release` passing at both levels, both levels signed
+off with our own checks passing on the same layouts, the slice's port budgets in all
 four placements (`make check-budgets`, top-final-7), the top's clock slew, port skew and data slew, the
 specification and interface, the reference model, the Murphi models of the message protocol and the slice
 pipeline (`make model`), the full RTL of both levels, the testbench (twelve runs, passing on the RTL and on the
@@ -82,8 +82,6 @@ branch is proved under the rule that it never receives more credit than it relea
 
 Open (the records in `runs/` give the figures):
 
-- release 1.0: the release run at 9879faf passed at both levels and in `--release`, but failed `xcheck-bad`,
-  which the Makefile could not compile in a clean build folder; it must be made again at a commit with the fix;
 - the top's setup margin at SS is 13.7 ps, held by 48 low-threshold swaps in router 3, whose slice data
   registers the tree clocks 126 ps before the registers that feed them; the worst data slew at SS is 0.2995 ns
   against 0.32 ns;
