@@ -91,7 +91,8 @@ Open (the records in `runs/` give the figures):
   seconds where the command reads ps, so it picks only failing paths, and the slice's setup ends at +1.7 ps, not
   3 ps; it is left for the slice's next build, since mending it rebuilds the slice;
 - mutant survivor top 110, which rests on reasoning only, and the mesh and egress half of the credit-underflow
-  branch (that a slice never receives more credit than it released), which no proof has closed
+  branch (that a slice never receives at its mesh port more credit than it released), which no proof has
+  closed. The slice's input buffers are proved to carry that rule from the mesh port to the pipeline
   (`runs/2026-12-22-credit-proofs.rst`).
 
 ## RTL freeze
