@@ -38,7 +38,7 @@ set vt_swapped {}
 for {set round 1} {$round <= 10 && $vt_setup < $vt_target} {incr round} {
   set names {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$vt_target * 1e-12}] -sort_by_slack] {
+      -slack_max $vt_target -sort_by_slack] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_hierarchical]} { continue }
@@ -78,23 +78,30 @@ puts "vt_swap: [llength $vt_swapped] cells swapped to low threshold: $vt_swapped
 # HOLD
 # Detailed routing can leave a path a little short of hold, with no repair after it. Low-threshold cells on paths
 # that miss hold by less than the target, and keep 20 ps of setup slack through them, take their regular-threshold
-# twins. A round that costs setup below the target is undone.
+# twins. A round that costs setup below the target is undone. The paths' pins are listed before any slack is read,
+# since reading one retimes the design and the listed paths go stale (a crash in OpenSTA otherwise).
 set vt_slowed {}
 for {set round 1} {$round <= 5 && $vt_hold < $vt_target} {incr round} {
-  set names {}
+  set drivers {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [expr {$vt_target * 1e-12}] -sort_by_slack] {
+      -slack_max $vt_target -sort_by_slack] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} { continue }
-      set slack [get_property $pin slack_max]
-      if {$slack eq "" || $slack < 20e-12} { continue }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [lsearch -exact $vt_swapped [$inst getName]] >= 0} { continue }
-      if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} { continue }
-      if {[$db findMaster ${base}_ASAP7_75t_R] eq "NULL"} { continue }
-      if {[lsearch -exact $names [$inst getName]] < 0} { lappend names [$inst getName] }
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+        dict set drivers [get_full_name $pin] 1
+      }
     }
+  }
+  set names {}
+  foreach driver [dict keys $drivers] {
+    set pin [get_pins $driver]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack < 20} { continue }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [lsearch -exact $vt_swapped [$inst getName]] >= 0} { continue }
+    if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} { continue }
+    if {[$db findMaster ${base}_ASAP7_75t_R] eq "NULL"} { continue }
+    if {[lsearch -exact $names [$inst getName]] < 0} { lappend names [$inst getName] }
   }
   if {[llength $names] == 0} {
     puts "vt_swap hold round $round: no low-threshold cell with setup slack left on the failing paths"
