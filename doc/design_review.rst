@@ -88,7 +88,8 @@ found the case and the run that replays it, or the closest run where none does y
      - The platform Liberty of ``fakeregfile_128x64`` at 800 MHz gives about 4.4 mW against the stated 1.5 mW.
      - minor
      - Run-time Liberty copies without internal power. The stated figures enter the power analysis separately.
-     - sign-off power report of both levels
+     - sign-off power and drop of release 1.0's layouts on the stripped Liberty, each register file at 1.5 mW
+       and each bank at 3.0 mW plus leakage (``runs/2026-12-23-power-basis.rst``)
    * - R10
      - The platform's register-file model is single-ported against its LEF, and both memory models OR the write
        data, so a cleared window bit stays set.

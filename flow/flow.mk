@@ -66,7 +66,12 @@ build/%/macros/fakeram_256x128.lib: $(ORFS_PLATFORM)/lib/NLDM/fakeram_256x128.li
 	python3 flow/strip_internal_power.py $< $@
 
 # Made by a pattern rule and reached only through their stamps, they would count as intermediate and be removed.
-.SECONDARY: build/rsch_slice/macros/fakeregfile_128x64.lib build/rsch_top/macros/fakeram_256x128.lib
+MEMORY_VIEWS := build/rsch_slice/macros/fakeregfile_128x64.lib build/rsch_top/macros/fakeram_256x128.lib
+.SECONDARY: $(MEMORY_VIEWS)
+
+# Sign-off reads the same copies, so every target that runs it makes them first.
+.PHONY: memory-views
+memory-views: $(MEMORY_VIEWS)
 
 # SLICE
 # Each stage depends on the settings (config.mk, the SDC, the layer parasitics), its own scripts and the previous

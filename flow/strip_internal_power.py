@@ -4,6 +4,7 @@ import re
 import sys
 
 GROUP_START = re.compile(r"\binternal_power\s*\(\s*\)\s*\{")
+CELL_LEAKAGE = re.compile(r"\bcell_leakage_power\s*:\s*[0-9.eE+-]+\s*;")
 
 
 def strip_groups(text):
@@ -33,7 +34,7 @@ def strip_groups(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy a Liberty file without its internal_power groups.")
+    parser = argparse.ArgumentParser(description="Copy a memory's Liberty file without its internal power and leakage.")
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -43,6 +44,12 @@ def main():
     stripped = strip_groups(text)
     if "internal_power" in stripped:
         sys.exit(f"{args.source}: internal_power left after stripping")
+    # The stated figure covers the memory's leakage as well.
+    stripped, count = CELL_LEAKAGE.subn("cell_leakage_power : 0;", stripped)
+    if count != 1:
+        sys.exit(f"{args.source}: expected one cell_leakage_power, found {count}")
+    if re.search(r"\bleakage_power\s*\(", stripped):
+        sys.exit(f"{args.source}: leakage_power groups are not handled")
     with open(args.target, "w") as handle:
         handle.write(stripped)
 

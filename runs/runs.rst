@@ -552,3 +552,4 @@ Records:
 - ``2026-12-22-credit-proofs.rst``: proofs for mutant slice 100 and the CREDIT underflow branch, and what is left
 - ``2026-12-22-release.rst``: the release run at 9879faf, both levels PASS, and the check that failed in a clean folder
 - ``2026-12-22-release-1.0.rst``: release 1.0 at b447097, one clean ``make signoff`` and ``--release`` at both levels
+- ``2026-12-23-power-basis.rst``: power and drop of release 1.0 on the memories' stated figures and the traffic window

@@ -10,14 +10,28 @@ synth = "build/rsch_slice/results/1_2_yosys.v"
 odb = "build/rsch_slice/results/$stage.odb"
 gds = "build/rsch_slice/results/6_final.gds"
 
+# POWER
+# Activity is taken over the workload's measurement window, core edges 1988 to 3987 of the bench, where admissions,
+# completions and releases run at one a cycle. The ring configuration before it and the drain after it would
+# otherwise dilute the figure.
+[power]
+from_ns = 2483.281
+to_ns = 4983.281
+
+# MEMORIES
+# Sign-off reads the flow's copies of the memories' Liberty, which have no internal power or leakage, at every
+# corner. Each memory then counts with the specification's figure from macro_mw, and the platform's clock pin
+# energy is not added on top.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.sv"]
+lib = { slow = "build/rsch_slice/macros/fakeregfile_128x64.lib", typical = "build/rsch_slice/macros/fakeregfile_128x64.lib", fast = "build/rsch_slice/macros/fakeregfile_128x64.lib" }
 
 # Models for the rest of the top, which the bench builds around the slice
 [[macro]]
 name = "fakeram_256x128"
 model = ["views/fakeram_256x128.sv"]
+lib = { slow = "build/rsch_top/macros/fakeram_256x128.lib", typical = "build/rsch_top/macros/fakeram_256x128.lib", fast = "build/rsch_top/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "tv_sensor"
