@@ -9,12 +9,13 @@ PYTHON ?= python3
 all: ci
 
 # CI
-ci: model-test xcheck bench check-floorplan check-supplies early
+ci: model-test xcheck router-class-bad bench check-floorplan check-supplies early
 
 model-test:
 	$(PYTHON) -m pytest -q tests
 
-bench:
+# The sign-off configurations name the memories' Liberty copies in the build folder, which a clean clone lacks.
+bench: memory-views
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; \
 	done
@@ -22,7 +23,7 @@ bench:
 # The top is synthesized against the slice's views. CI takes those of the placed slice, so that it need not build
 # the slice's tree or route it.
 early:
-	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=3_place slice-place top-synth
+	$(MAKE) --no-print-directory SLICE_VIEW_STAGE=3_place slice-place top-synth memory-views
 	signoff run signoff/rsch_slice.toml --early build/rsch_slice/results/3_3_place_gp.odb
 	signoff run signoff/rsch_top.toml --early build/rsch_top/results/1_2_yosys.v
 
@@ -83,13 +84,13 @@ handoff-check-bad: tests/cases/empty_slice_gds.py flow/check_gds_cells.py
 # one for each mode and corner, run side by side.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCAL_STEPS := top-views xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top xcheck-bad \
-  check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad handoff-check-bad
+  router-class-bad check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad handoff-check-bad
 SIGNOFF_READ_STEPS := flat-timing check-budgets check-targets flat-timing-bad check-budgets-bad check-targets-bad \
   handoff
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory slice-final slice-abstract
+	$(MAKE) --no-print-directory slice-final slice-abstract memory-views
 	rm -f build/signoff_rsch_slice.log build/signoff_rsch_slice.rc build/signoff_rsch_top.log \
 	  build/signoff_rsch_top.rc
 	failed=""; \
@@ -138,6 +139,19 @@ xcheck:
 	iverilog -g2012 -o build/xcheck/sim -s rsch_xcheck_tb $(call xcheck_sources,rtl)
 	vvp -n build/xcheck/sim | tee build/xcheck/sim.log
 	tail -2 build/xcheck/sim.log | grep -q "^XCHECK PASS"
+
+# The router's link-class assertions must stop a flit of the wrong class at an injection port.
+ROUTER_CLASS_SOURCES := rtl/common/rsch_pkg.sv rtl/common/rsch_clock_gate.sv rtl/common/rsch_fifo.sv \
+  rtl/top/rsch_round_robin.sv rtl/top/rsch_router_arbiter.sv rtl/top/rsch_router.sv $(XCHECK_CELLS) \
+  tests/cases/router_wrong_class_tb.sv
+
+.PHONY: router-class-bad
+router-class-bad:
+	mkdir -p build/router_class_bad
+	iverilog -g2012 -o build/router_class_bad/sim -s router_wrong_class_tb $(ROUTER_CLASS_SOURCES)
+	vvp -n build/router_class_bad/sim > build/router_class_bad/sim.log
+	grep -q "^ROUTER CLASS RUN END" build/router_class_bad/sim.log
+	grep -m1 "^ERROR: rtl/top/rsch_router.sv" build/router_class_bad/sim.log
 
 # The same check on a copy with one reset removed must fail.
 xcheck-bad:

@@ -171,6 +171,31 @@ the output register, so an uncontended hop takes one cycle. Following X then Y, 
 can take any output, a flit from the X neighbour only the Y output or the slice, and a flit from the Y neighbour
 only the slice.
 
+Each link between routers carries one class, so an input buffer and the X and Y output registers keep only a
+flit's destination and the payload bits that its class uses, from bit 0 up. The class bits are constant on the
+link and the other payload bits are zero, so the flit is rebuilt whole at the head of the buffer. The slice
+output register keeps the class and the 72 payload bits of ADMIT, since the slice reads neither the destination
+nor the reserved bits. A Y output takes flits only from the input whose class its link carries. With the
+injection points above no flit needs any other turn, and the bench asserts in every run that each input sees only
+its link's class and that no head asks for a turn that its link does not carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Input buffers and output registers
+     - Class
+     - Bits kept
+   * - R0 injection, X link from R0 to R1, Y links from R0 to R2 and from R1 to R3
+     - ADMIT
+     - 74
+   * - R2 injection, X link from R2 to R3, Y links from R2 to R0 and from R3 to R1
+     - COMPLETE
+     - 21
+   * - R1 and R3 injection, X links from R1 to R0 and from R3 to R2
+     - CREDIT
+     - 17
+
 Where two inputs compete for an output, the injection port wins, and the neighbour inputs take turns round
 robin. An injected stream of one flit a cycle cannot make up a lost cycle, while a neighbour's stream is slower
 and can. A neighbour input that has lost to the injection port for 8 cycles in a row wins the next cycle, so no
@@ -185,7 +210,8 @@ Egress
 ~~~~~~
 
 The egress takes each slice link into a four-entry buffer and merges the four dispatch links and the four
-release links round robin. A dispatch leaves only with a port credit, and the counter restarts at
+release links round robin. A dispatch link's buffer keeps 78 of the 80 bits, because the top two bits of the
+queue name the home slice and are restored at the head. A dispatch leaves only with a port credit, and the counter restarts at
 ``DSP_CREDITS`` (16) after a core reset. The incoming ``dsp_credit`` pulse is registered before it is counted.
 
 A release moves from its link buffer into a four-entry staging buffer only when the staging buffer has room and
@@ -1314,6 +1340,16 @@ Macro power is taken as the specification states: 1.5 mW for each ``fakeregfile_
 800 MHz, so the flow uses run-time copies of the memories' Liberty without internal power and enters the stated
 figures separately. Logic power comes from the workload run's activity: 26.7 mW for a slice (slice-final-2) and
 123.8 mW for the block with its four slices (top-final-2).
+
+At sign-off each memory's power enters the same way. The ``[[macro]]`` entries of both configurations name the
+flow's copies of the Liberty without internal power and leakage for every corner, and the locked limits add the
+stated figure to each instance through ``macro_mw``. A register file therefore counts 1.5 mW and a flow-table
+bank 3.0 mW, with a few microwatts of switching on their outputs.
+Activity is taken over the workload's measurement window, from 2,483.281 to 4,983.281 ns, where the block
+sustains one event a cycle. On this basis release 1.0's layouts give 10.41 mW for a slice and 57.77 mW for the
+block, with a static drop of 0.23% in the slice and 0.59% at the top (``runs/2026-12-23-power-basis.rst``). The
+figures above and in the drop table are release 1.0's own, which counted each memory's clock pin energy from
+the platform's Liberty as well and averaged over the ring configuration.
 
 The flow offers LVT and RVT cells only, so neither level uses SLVT cells (the specification allows 32%). The
 placed reports of slice-cts-1 and top-place-2 count none.

@@ -16,6 +16,7 @@ from floorplan import scan_master  # noqa: E402
 SLVT_SHARE = 0.32
 ASPECT = {"rsch_slice": 1.4, "rsch_top": 1.8}
 ASPECT_TOLERANCE = 0.05  # relative
+ASPECT_MAX = {"rsch_top": 1.82}
 SENSOR_TOP_LAYER = "M6"  # nothing below this layer may cross the sensor
 PIN_ACCESS = 0.1  # a route may end on the sensor's own pins, which lie inside its north edge
 
@@ -77,6 +78,8 @@ def check_aspect(checker, level):
     checker.check(abs(ratio / target - 1) <= ASPECT_TOLERANCE,
                   f"{level}: outline {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um, {ratio:.2f}:1 "
                   f"(about {target}:1, within {100 * ASPECT_TOLERANCE:.0f}%)")
+    if level in ASPECT_MAX:
+        checker.check(ratio <= ASPECT_MAX[level], f"{level}: outline {ratio:.3f}:1 (at most {ASPECT_MAX[level]}:1)")
 
 
 def check_channels(checker):

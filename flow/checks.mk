@@ -72,7 +72,8 @@ flat_env = SIGNOFF_MODE=$(1) CORNER=$(2) LIBERTY="$(LIBERTY_$(2))" SDC=flow/sdc/
 
 FLAT_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)-$(corner)))
 
-.PHONY: flat-timing check-budgets check-targets flat-timing-bad check-budgets-bad check-targets-bad
+.PHONY: flat-timing check-budgets check-targets flat-timing-bad check-budgets-bad check-targets-bad area-table \
+  area-table-bad
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
@@ -119,6 +120,14 @@ check-targets-rsch_top:
 	  > $(CHECKS)/targets/rsch_top.log 2>&1; status=$$?; \
 	  grep -E "^(ok|MISS|note|TARGETS|  )" $(CHECKS)/targets/rsch_top.log; exit $$status
 
+# AREA BY UNIT
+# The top's standard cells after synthesis, by unit and kind, as a table for the specification and run records.
+AREA_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
+AREA_TABLE ?= $(TOP_BUILD)/area_table.rst
+
+area-table:
+	python3 flow/area_table.py $(AREA_NETLIST) -o $(AREA_TABLE)
+
 # BAD INPUTS
 # Each check must reject a damaged copy of its input, for the reason named in the grep.
 CASES := $(CHECKS)/cases
@@ -150,3 +159,14 @@ check-targets-bad:
 	grep "^MISS  rsch_top: no wire or via below M6 over the sensor, found 1 (\['crossing_wire on M3'\])" \
 	  $(CASES)/targets_broken.log
 	grep "^MISS  rsch_top: no cell within" $(CASES)/targets_broken.log
+	grep "^MISS  rsch_top: outline [0-9.]*:1 (at most 1.82:1)" $(CASES)/targets_broken.log
+
+# A netlist cut off inside a cell's connections: the table must not be written from the part that was read.
+area-table-bad:
+	mkdir -p $(CASES)/area_table
+	rm -f $(CASES)/area_table/area_table.rst
+	python3 flow/area_table.py tests/cases/area_table_cut.v -o $(CASES)/area_table/area_table.rst \
+	  > $(CASES)/area_table/area_table.log 2>&1; test $$? -ne 0
+	grep "^AREA TABLE FAIL: .*the file ends inside the statement that begins at line 49" \
+	  $(CASES)/area_table/area_table.log
+	test ! -e $(CASES)/area_table/area_table.rst

@@ -27,8 +27,10 @@ ROUTER_STRIP = 12.0  # least room beside a bank for the router of the south slic
 SENSOR_OFFSET = 20.0  # upper limit from the outline centre to the sensor's centre
 SENSOR_KEEPOUT = 6.0
 MACRO_HALO = 2.0  # rows cut around each macro
-TOP_GROWTH = 1.35  # top cell area after scan, the tree and hold repair over synthesis (4,592 to 6,069 um2)
-SPINE_UTILIZATION = 0.65  # of the spine's rows, which hold all of the top's cells
+# Growth and fill are those of top-final-7, which routed with no overflow. Its cells grew from 4,607 um2 after
+# synthesis to 5,643 um2 routed (scan flops, clock tree, hold and repair buffers) and filled 57.8% of the rows.
+TOP_GROWTH = 1.23
+SPINE_UTILIZATION = 0.58
 
 
 def on_grid(value, step, rounding=math.ceil):

@@ -119,4 +119,4 @@ check-floorplan-moved-sensor: $(TOP_RESULTS)/3_3_place_gp.odb tests/cases/sensor
 top-bumps: $(TOP_BUILD)/bumps.toml
 
 $(TOP_BUILD)/bumps.toml: $(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/scripts/top_bumps.tcl)
-	BUMPS_STAGE=$< BUMPS_FILE=$@ openroad -no_splash -exit flow/scripts/top_bumps.tcl
+	BUMPS_STAGE=$(TOP_RESULTS)/2_floorplan.odb BUMPS_FILE=$@ openroad -no_splash -exit flow/scripts/top_bumps.tcl

@@ -14,52 +14,62 @@ gds = "build/rsch_top/results/6_final.gds"
 # The digital bumps stand on a 40 um grid, VDD and VSS in a checkerboard, and feed the M8/M9 mesh at points on
 # their own net's M9 straps under each 16 um pad. The sensor's rail has two bumps of its own on its M9 straps.
 [power]
+# Activity over the workload's measurement window, core edges 1988 to 3987, where the bench sustains one event a
+# cycle. The slice's configuration uses the same window.
+from_ns = 2483.281
+to_ns = 4983.281
+
 # Written by flow/scripts/top_bumps.tcl from 2_floorplan.odb, a line for each bump
 sources.VDD = [
-  ["M9", 38.842, 15.000], ["M9", 38.842, 19.000], ["M9", 38.842, 23.000], ["M9", 38.842, 27.000], ["M9", 33.080, 15.000], ["M9", 33.080, 19.000], ["M9", 33.080, 23.000], ["M9", 33.080, 27.000], ["M9", 27.080, 15.000], ["M9", 27.080, 19.000], ["M9", 27.080, 23.000], ["M9", 27.080, 27.000],
-  ["M9", 117.080, 15.000], ["M9", 117.080, 19.000], ["M9", 117.080, 23.000], ["M9", 117.080, 27.000], ["M9", 111.080, 15.000], ["M9", 111.080, 19.000], ["M9", 111.080, 23.000], ["M9", 111.080, 27.000], ["M9", 105.080, 15.000], ["M9", 105.080, 19.000], ["M9", 105.080, 23.000], ["M9", 105.080, 27.000],
-  ["M9", 195.080, 15.000], ["M9", 195.080, 19.000], ["M9", 195.080, 23.000], ["M9", 195.080, 27.000], ["M9", 189.080, 15.000], ["M9", 189.080, 19.000], ["M9", 189.080, 23.000], ["M9", 189.080, 27.000],
-  ["M9", 278.842, 15.000], ["M9", 278.842, 19.000], ["M9", 278.842, 23.000], ["M9", 278.842, 27.000], ["M9", 273.080, 15.000], ["M9", 273.080, 19.000], ["M9", 273.080, 23.000], ["M9", 273.080, 27.000], ["M9", 267.080, 15.000], ["M9", 267.080, 19.000], ["M9", 267.080, 23.000], ["M9", 267.080, 27.000],
-  ["M9", 75.080, 55.000], ["M9", 75.080, 59.000], ["M9", 75.080, 63.000], ["M9", 75.080, 67.000], ["M9", 69.080, 55.000], ["M9", 69.080, 59.000], ["M9", 69.080, 63.000], ["M9", 69.080, 67.000],
-  ["M9", 158.843, 55.000], ["M9", 158.843, 59.000], ["M9", 158.843, 63.000], ["M9", 158.843, 67.000], ["M9", 153.080, 55.000], ["M9", 153.080, 59.000], ["M9", 153.080, 63.000], ["M9", 153.080, 67.000], ["M9", 147.080, 55.000], ["M9", 147.080, 59.000], ["M9", 147.080, 63.000], ["M9", 147.080, 67.000],
-  ["M9", 237.080, 55.000], ["M9", 237.080, 59.000], ["M9", 237.080, 63.000], ["M9", 237.080, 67.000], ["M9", 231.080, 55.000], ["M9", 231.080, 59.000], ["M9", 231.080, 63.000], ["M9", 231.080, 67.000], ["M9", 225.080, 55.000], ["M9", 225.080, 59.000], ["M9", 225.080, 63.000], ["M9", 225.080, 67.000],
-  ["M9", 38.842, 95.000], ["M9", 38.842, 99.000], ["M9", 38.842, 103.000], ["M9", 38.842, 107.000], ["M9", 33.080, 95.000], ["M9", 33.080, 99.000], ["M9", 33.080, 103.000], ["M9", 33.080, 107.000], ["M9", 27.080, 95.000], ["M9", 27.080, 99.000], ["M9", 27.080, 103.000], ["M9", 27.080, 107.000],
-  ["M9", 117.080, 95.000], ["M9", 117.080, 99.000], ["M9", 117.080, 103.000], ["M9", 117.080, 107.000], ["M9", 111.080, 95.000], ["M9", 111.080, 99.000], ["M9", 111.080, 103.000], ["M9", 111.080, 107.000], ["M9", 105.080, 95.000], ["M9", 105.080, 99.000], ["M9", 105.080, 103.000], ["M9", 105.080, 107.000],
-  ["M9", 195.080, 95.000], ["M9", 195.080, 99.000], ["M9", 195.080, 103.000], ["M9", 195.080, 107.000], ["M9", 189.080, 95.000], ["M9", 189.080, 99.000], ["M9", 189.080, 103.000], ["M9", 189.080, 107.000],
-  ["M9", 278.842, 95.000], ["M9", 278.842, 99.000], ["M9", 278.842, 103.000], ["M9", 278.842, 107.000], ["M9", 273.080, 95.000], ["M9", 273.080, 99.000], ["M9", 273.080, 103.000], ["M9", 273.080, 107.000], ["M9", 267.080, 95.000], ["M9", 267.080, 99.000], ["M9", 267.080, 103.000], ["M9", 267.080, 107.000],
-  ["M9", 75.080, 135.000], ["M9", 75.080, 139.000], ["M9", 75.080, 143.000], ["M9", 75.080, 147.000], ["M9", 69.080, 135.000], ["M9", 69.080, 139.000], ["M9", 69.080, 143.000], ["M9", 69.080, 147.000],
-  ["M9", 158.843, 135.000], ["M9", 158.843, 139.000], ["M9", 158.843, 143.000], ["M9", 158.843, 147.000], ["M9", 153.080, 135.000], ["M9", 153.080, 139.000], ["M9", 153.080, 143.000], ["M9", 153.080, 147.000], ["M9", 147.080, 135.000], ["M9", 147.080, 139.000], ["M9", 147.080, 143.000], ["M9", 147.080, 147.000],
-  ["M9", 237.080, 135.000], ["M9", 237.080, 139.000], ["M9", 237.080, 143.000], ["M9", 237.080, 147.000], ["M9", 231.080, 135.000], ["M9", 231.080, 139.000], ["M9", 231.080, 143.000], ["M9", 231.080, 147.000], ["M9", 225.080, 135.000], ["M9", 225.080, 139.000], ["M9", 225.080, 143.000], ["M9", 225.080, 147.000],
+  ["M9", 32.940, 15.000], ["M9", 32.940, 19.000], ["M9", 32.940, 23.000], ["M9", 32.940, 27.000], ["M9", 27.080, 15.000], ["M9", 27.080, 19.000], ["M9", 27.080, 23.000], ["M9", 27.080, 27.000], ["M9", 21.080, 15.000], ["M9", 21.080, 19.000], ["M9", 21.080, 23.000], ["M9", 21.080, 27.000],
+  ["M9", 111.080, 15.000], ["M9", 111.080, 19.000], ["M9", 111.080, 23.000], ["M9", 111.080, 27.000], ["M9", 105.080, 15.000], ["M9", 105.080, 19.000], ["M9", 105.080, 23.000], ["M9", 105.080, 27.000], ["M9", 99.080, 15.000], ["M9", 99.080, 19.000], ["M9", 99.080, 23.000], ["M9", 99.080, 27.000],
+  ["M9", 189.080, 15.000], ["M9", 189.080, 19.000], ["M9", 189.080, 23.000], ["M9", 189.080, 27.000], ["M9", 183.080, 15.000], ["M9", 183.080, 19.000], ["M9", 183.080, 23.000], ["M9", 183.080, 27.000],
+  ["M9", 272.940, 15.000], ["M9", 272.940, 19.000], ["M9", 272.940, 23.000], ["M9", 272.940, 27.000], ["M9", 267.080, 15.000], ["M9", 267.080, 19.000], ["M9", 267.080, 23.000], ["M9", 267.080, 27.000], ["M9", 261.080, 15.000], ["M9", 261.080, 19.000], ["M9", 261.080, 23.000], ["M9", 261.080, 27.000],
+  ["M9", 69.080, 55.000], ["M9", 69.080, 59.000], ["M9", 69.080, 63.000], ["M9", 69.080, 67.000], ["M9", 63.080, 55.000], ["M9", 63.080, 59.000], ["M9", 63.080, 63.000], ["M9", 63.080, 67.000],
+  ["M9", 152.940, 55.000], ["M9", 152.940, 59.000], ["M9", 152.940, 63.000], ["M9", 152.940, 67.000], ["M9", 147.080, 55.000], ["M9", 147.080, 59.000], ["M9", 147.080, 63.000], ["M9", 147.080, 67.000], ["M9", 141.080, 55.000], ["M9", 141.080, 59.000], ["M9", 141.080, 63.000], ["M9", 141.080, 67.000],
+  ["M9", 231.080, 55.000], ["M9", 231.080, 59.000], ["M9", 231.080, 63.000], ["M9", 231.080, 67.000], ["M9", 225.080, 55.000], ["M9", 225.080, 59.000], ["M9", 225.080, 63.000], ["M9", 225.080, 67.000], ["M9", 219.080, 55.000], ["M9", 219.080, 59.000], ["M9", 219.080, 63.000], ["M9", 219.080, 67.000],
+  ["M9", 32.940, 95.000], ["M9", 32.940, 99.000], ["M9", 32.940, 103.000], ["M9", 32.940, 107.000], ["M9", 27.080, 95.000], ["M9", 27.080, 99.000], ["M9", 27.080, 103.000], ["M9", 27.080, 107.000], ["M9", 21.080, 95.000], ["M9", 21.080, 99.000], ["M9", 21.080, 103.000], ["M9", 21.080, 107.000],
+  ["M9", 111.080, 95.000], ["M9", 111.080, 99.000], ["M9", 111.080, 103.000], ["M9", 111.080, 107.000], ["M9", 105.080, 95.000], ["M9", 105.080, 99.000], ["M9", 105.080, 103.000], ["M9", 105.080, 107.000], ["M9", 99.080, 95.000], ["M9", 99.080, 99.000], ["M9", 99.080, 103.000], ["M9", 99.080, 107.000],
+  ["M9", 189.080, 95.000], ["M9", 189.080, 99.000], ["M9", 189.080, 103.000], ["M9", 189.080, 107.000], ["M9", 183.080, 95.000], ["M9", 183.080, 99.000], ["M9", 183.080, 103.000], ["M9", 183.080, 107.000],
+  ["M9", 272.940, 95.000], ["M9", 272.940, 99.000], ["M9", 272.940, 103.000], ["M9", 272.940, 107.000], ["M9", 267.080, 95.000], ["M9", 267.080, 99.000], ["M9", 267.080, 103.000], ["M9", 267.080, 107.000], ["M9", 261.080, 95.000], ["M9", 261.080, 99.000], ["M9", 261.080, 103.000], ["M9", 261.080, 107.000],
+  ["M9", 69.080, 135.000], ["M9", 69.080, 139.000], ["M9", 69.080, 143.000], ["M9", 69.080, 147.000], ["M9", 63.080, 135.000], ["M9", 63.080, 139.000], ["M9", 63.080, 143.000], ["M9", 63.080, 147.000],
+  ["M9", 152.940, 135.000], ["M9", 152.940, 139.000], ["M9", 152.940, 143.000], ["M9", 152.940, 147.000], ["M9", 147.080, 135.000], ["M9", 147.080, 139.000], ["M9", 147.080, 143.000], ["M9", 147.080, 147.000], ["M9", 141.080, 135.000], ["M9", 141.080, 139.000], ["M9", 141.080, 143.000], ["M9", 141.080, 147.000],
+  ["M9", 231.080, 135.000], ["M9", 231.080, 139.000], ["M9", 231.080, 143.000], ["M9", 231.080, 147.000], ["M9", 225.080, 135.000], ["M9", 225.080, 139.000], ["M9", 225.080, 143.000], ["M9", 225.080, 147.000], ["M9", 219.080, 135.000], ["M9", 219.080, 139.000], ["M9", 219.080, 143.000], ["M9", 219.080, 147.000],
 ]
 sources.VSS = [
-  ["M9", 78.080, 15.000], ["M9", 78.080, 19.000], ["M9", 78.080, 23.000], ["M9", 78.080, 27.000], ["M9", 72.080, 15.000], ["M9", 72.080, 19.000], ["M9", 72.080, 23.000], ["M9", 72.080, 27.000], ["M9", 66.080, 15.000], ["M9", 66.080, 19.000], ["M9", 66.080, 23.000], ["M9", 66.080, 27.000],
-  ["M9", 156.080, 15.000], ["M9", 156.080, 19.000], ["M9", 156.080, 23.000], ["M9", 156.080, 27.000], ["M9", 150.080, 15.000], ["M9", 150.080, 19.000], ["M9", 150.080, 23.000], ["M9", 150.080, 27.000], ["M9", 144.343, 15.000], ["M9", 144.343, 19.000], ["M9", 144.343, 23.000], ["M9", 144.343, 27.000],
-  ["M9", 234.080, 15.000], ["M9", 234.080, 19.000], ["M9", 234.080, 23.000], ["M9", 234.080, 27.000], ["M9", 228.080, 15.000], ["M9", 228.080, 19.000], ["M9", 228.080, 23.000], ["M9", 228.080, 27.000],
-  ["M9", 36.080, 55.000], ["M9", 36.080, 59.000], ["M9", 36.080, 63.000], ["M9", 36.080, 67.000], ["M9", 30.080, 55.000], ["M9", 30.080, 59.000], ["M9", 30.080, 63.000], ["M9", 30.080, 67.000], ["M9", 24.342, 55.000], ["M9", 24.342, 59.000], ["M9", 24.342, 63.000], ["M9", 24.342, 67.000],
-  ["M9", 114.080, 55.000], ["M9", 114.080, 59.000], ["M9", 114.080, 63.000], ["M9", 114.080, 67.000], ["M9", 108.080, 55.000], ["M9", 108.080, 59.000], ["M9", 108.080, 63.000], ["M9", 108.080, 67.000],
-  ["M9", 198.080, 55.000], ["M9", 198.080, 59.000], ["M9", 198.080, 63.000], ["M9", 198.080, 67.000], ["M9", 192.080, 55.000], ["M9", 192.080, 59.000], ["M9", 192.080, 63.000], ["M9", 192.080, 67.000], ["M9", 186.080, 55.000], ["M9", 186.080, 59.000], ["M9", 186.080, 63.000], ["M9", 186.080, 67.000],
-  ["M9", 276.080, 55.000], ["M9", 276.080, 59.000], ["M9", 276.080, 63.000], ["M9", 276.080, 67.000], ["M9", 270.080, 55.000], ["M9", 270.080, 59.000], ["M9", 270.080, 63.000], ["M9", 270.080, 67.000], ["M9", 264.342, 55.000], ["M9", 264.342, 59.000], ["M9", 264.342, 63.000], ["M9", 264.342, 67.000],
-  ["M9", 78.080, 95.000], ["M9", 78.080, 99.000], ["M9", 78.080, 103.000], ["M9", 78.080, 107.000], ["M9", 72.080, 95.000], ["M9", 72.080, 99.000], ["M9", 72.080, 103.000], ["M9", 72.080, 107.000], ["M9", 66.080, 95.000], ["M9", 66.080, 99.000], ["M9", 66.080, 103.000], ["M9", 66.080, 107.000],
-  ["M9", 234.080, 95.000], ["M9", 234.080, 99.000], ["M9", 234.080, 103.000], ["M9", 234.080, 107.000], ["M9", 228.080, 95.000], ["M9", 228.080, 99.000], ["M9", 228.080, 103.000], ["M9", 228.080, 107.000],
-  ["M9", 36.080, 135.000], ["M9", 36.080, 139.000], ["M9", 36.080, 143.000], ["M9", 36.080, 147.000], ["M9", 30.080, 135.000], ["M9", 30.080, 139.000], ["M9", 30.080, 143.000], ["M9", 30.080, 147.000], ["M9", 24.342, 135.000], ["M9", 24.342, 139.000], ["M9", 24.342, 143.000], ["M9", 24.342, 147.000],
-  ["M9", 114.080, 135.000], ["M9", 114.080, 139.000], ["M9", 114.080, 143.000], ["M9", 114.080, 147.000], ["M9", 108.080, 135.000], ["M9", 108.080, 139.000], ["M9", 108.080, 143.000], ["M9", 108.080, 147.000],
-  ["M9", 198.080, 135.000], ["M9", 198.080, 139.000], ["M9", 198.080, 143.000], ["M9", 198.080, 147.000], ["M9", 192.080, 135.000], ["M9", 192.080, 139.000], ["M9", 192.080, 143.000], ["M9", 192.080, 147.000], ["M9", 186.080, 135.000], ["M9", 186.080, 139.000], ["M9", 186.080, 143.000], ["M9", 186.080, 147.000],
-  ["M9", 276.080, 135.000], ["M9", 276.080, 139.000], ["M9", 276.080, 143.000], ["M9", 276.080, 147.000], ["M9", 270.080, 135.000], ["M9", 270.080, 139.000], ["M9", 270.080, 143.000], ["M9", 270.080, 147.000], ["M9", 264.342, 135.000], ["M9", 264.342, 139.000], ["M9", 264.342, 143.000], ["M9", 264.342, 147.000],
+  ["M9", 72.080, 15.000], ["M9", 72.080, 19.000], ["M9", 72.080, 23.000], ["M9", 72.080, 27.000], ["M9", 66.080, 15.000], ["M9", 66.080, 19.000], ["M9", 66.080, 23.000], ["M9", 66.080, 27.000], ["M9", 60.080, 15.000], ["M9", 60.080, 19.000], ["M9", 60.080, 23.000], ["M9", 60.080, 27.000],
+  ["M9", 150.080, 15.000], ["M9", 150.080, 19.000], ["M9", 150.080, 23.000], ["M9", 150.080, 27.000], ["M9", 144.080, 15.000], ["M9", 144.080, 19.000], ["M9", 144.080, 23.000], ["M9", 144.080, 27.000], ["M9", 138.440, 15.000], ["M9", 138.440, 19.000], ["M9", 138.440, 23.000], ["M9", 138.440, 27.000],
+  ["M9", 228.080, 15.000], ["M9", 228.080, 19.000], ["M9", 228.080, 23.000], ["M9", 228.080, 27.000], ["M9", 222.080, 15.000], ["M9", 222.080, 19.000], ["M9", 222.080, 23.000], ["M9", 222.080, 27.000],
+  ["M9", 30.080, 55.000], ["M9", 30.080, 59.000], ["M9", 30.080, 63.000], ["M9", 30.080, 67.000], ["M9", 24.080, 55.000], ["M9", 24.080, 59.000], ["M9", 24.080, 63.000], ["M9", 24.080, 67.000], ["M9", 18.440, 55.000], ["M9", 18.440, 59.000], ["M9", 18.440, 63.000], ["M9", 18.440, 67.000],
+  ["M9", 108.080, 55.000], ["M9", 108.080, 59.000], ["M9", 108.080, 63.000], ["M9", 108.080, 67.000], ["M9", 102.080, 55.000], ["M9", 102.080, 59.000], ["M9", 102.080, 63.000], ["M9", 102.080, 67.000],
+  ["M9", 192.080, 55.000], ["M9", 192.080, 59.000], ["M9", 192.080, 63.000], ["M9", 192.080, 67.000], ["M9", 186.080, 55.000], ["M9", 186.080, 59.000], ["M9", 186.080, 63.000], ["M9", 186.080, 67.000], ["M9", 180.080, 55.000], ["M9", 180.080, 59.000], ["M9", 180.080, 63.000], ["M9", 180.080, 67.000],
+  ["M9", 270.080, 55.000], ["M9", 270.080, 59.000], ["M9", 270.080, 63.000], ["M9", 270.080, 67.000], ["M9", 264.080, 55.000], ["M9", 264.080, 59.000], ["M9", 264.080, 63.000], ["M9", 264.080, 67.000], ["M9", 258.440, 55.000], ["M9", 258.440, 59.000], ["M9", 258.440, 63.000], ["M9", 258.440, 67.000],
+  ["M9", 72.080, 95.000], ["M9", 72.080, 99.000], ["M9", 72.080, 103.000], ["M9", 72.080, 107.000], ["M9", 66.080, 95.000], ["M9", 66.080, 99.000], ["M9", 66.080, 103.000], ["M9", 66.080, 107.000], ["M9", 60.080, 95.000], ["M9", 60.080, 99.000], ["M9", 60.080, 103.000], ["M9", 60.080, 107.000],
+  ["M9", 228.080, 95.000], ["M9", 228.080, 99.000], ["M9", 228.080, 103.000], ["M9", 228.080, 107.000], ["M9", 222.080, 95.000], ["M9", 222.080, 99.000], ["M9", 222.080, 103.000], ["M9", 222.080, 107.000],
+  ["M9", 30.080, 135.000], ["M9", 30.080, 139.000], ["M9", 30.080, 143.000], ["M9", 30.080, 147.000], ["M9", 24.080, 135.000], ["M9", 24.080, 139.000], ["M9", 24.080, 143.000], ["M9", 24.080, 147.000], ["M9", 18.440, 135.000], ["M9", 18.440, 139.000], ["M9", 18.440, 143.000], ["M9", 18.440, 147.000],
+  ["M9", 108.080, 135.000], ["M9", 108.080, 139.000], ["M9", 108.080, 143.000], ["M9", 108.080, 147.000], ["M9", 102.080, 135.000], ["M9", 102.080, 139.000], ["M9", 102.080, 143.000], ["M9", 102.080, 147.000],
+  ["M9", 192.080, 135.000], ["M9", 192.080, 139.000], ["M9", 192.080, 143.000], ["M9", 192.080, 147.000], ["M9", 186.080, 135.000], ["M9", 186.080, 139.000], ["M9", 186.080, 143.000], ["M9", 186.080, 147.000], ["M9", 180.080, 135.000], ["M9", 180.080, 139.000], ["M9", 180.080, 143.000], ["M9", 180.080, 147.000],
+  ["M9", 270.080, 135.000], ["M9", 270.080, 139.000], ["M9", 270.080, 143.000], ["M9", 270.080, 147.000], ["M9", 264.080, 135.000], ["M9", 264.080, 139.000], ["M9", 264.080, 143.000], ["M9", 264.080, 147.000], ["M9", 258.440, 135.000], ["M9", 258.440, 139.000], ["M9", 258.440, 143.000], ["M9", 258.440, 147.000],
 ]
 sources.VDDA = [
-  ["M9", 143.656, 97.165], ["M9", 143.656, 99.495], ["M9", 143.656, 101.825], ["M9", 143.656, 104.155],
+  ["M9", 137.800, 97.165], ["M9", 137.800, 99.495], ["M9", 137.800, 101.825], ["M9", 137.800, 104.155],
 ]
 sources.VSSA = [
-  ["M9", 158.656, 97.250], ["M9", 158.656, 99.750], ["M9", 158.656, 102.250], ["M9", 158.656, 104.750],
+  ["M9", 158.300, 97.250], ["M9", 158.300, 99.750], ["M9", 158.300, 102.250], ["M9", 158.300, 104.750], ["M9", 152.800, 97.250], ["M9", 152.800, 99.750], ["M9", 152.800, 102.250], ["M9", 152.800, 104.750],
 ]
 
+# MEMORIES
+# The flow's copies of the memories' Liberty without internal power or leakage, at every corner, so that each
+# memory counts with its macro_mw figure.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.sv"]
+lib = { slow = "build/rsch_slice/macros/fakeregfile_128x64.lib", typical = "build/rsch_slice/macros/fakeregfile_128x64.lib", fast = "build/rsch_slice/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["views/fakeram_256x128.sv"]
+lib = { slow = "build/rsch_top/macros/fakeram_256x128.lib", typical = "build/rsch_top/macros/fakeram_256x128.lib", fast = "build/rsch_top/macros/fakeram_256x128.lib" }
 
 [[macro]]
 name = "tv_sensor"
@@ -195,3 +205,9 @@ output_ns = [0.0, 2.0]
 name = ["scan_in*", "scan_out*"]
 input_pct = [0, 30]
 output_pct = [0, 40]
+
+# OUTLINE
+# The outline that flow/floorplan.py builds from the synthesized cell area at 1.8:1, 291.6 x 162.0 um.
+[[goal]]
+figure = "die_area_um2"
+max = 47239.2

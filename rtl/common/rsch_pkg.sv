@@ -60,6 +60,15 @@ package rsch_pkg;
   localparam int CREDIT_COUNT_MSB = 6;
   localparam int CREDIT_COUNT_LSB = 0;
 
+  // Payload bits that a class uses, from bit 0 up. The rest of a flit's payload is zero.
+  function automatic int payload_width(logic [1:0] flit_class);
+    case (flit_class)
+      CLASS_ADMIT: return ADMIT_QUEUE_MSB + 1;
+      CLASS_COMPLETE: return COMPLETE_QUEUE_MSB + 1;
+      default: return CREDIT_QUEUE_MSB + 1;
+    endcase
+  endfunction
+
   // PORT WORDS
   localparam int FLOW_MSB = 11;
   localparam int FLOW_LSB = 0;

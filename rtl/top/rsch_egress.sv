@@ -84,21 +84,29 @@ module rsch_egress #(parameter int DSP_CREDITS = 16) (
   logic [1:0] inject_clk;
 
   // DISPATCH LINKS
+  // The two top bits of a dispatch's queue name its home slice, so a link buffer keeps only the other 78 bits.
   for (genvar s = 0; s < 4; s++) begin : g_dispatch
-    rsch_fifo #(.WIDTH(80), .DEPTH(LINK_ENTRIES)) u_buffer (
+    logic [77:0] arriving;
+    logic [77:0] queued;
+
+    assign arriving = {slice_dsp_data[s][DSP_DESCRIPTOR_MSB:DSP_DESCRIPTOR_LSB], slice_dsp_data[s][DSP_QUEUE_MSB-2:0]};
+
+    rsch_fifo #(.WIDTH(78), .DEPTH(LINK_ENTRIES)) u_buffer (
       .clk(clk),
       .rst_sync_n(rst_sync_n),
       .scan_en(scan_en),
       .push(slice_dsp_valid[s]),
-      .push_data(slice_dsp_data[s]),
+      .push_data(arriving),
       .pop(dispatch_pop[s]),
-      .head_data(dispatch_head[s]),
+      .head_data(queued),
       .empty(dispatch_empty[s]),
       /* verilator lint_off PINCONNECTEMPTY */
       .full(),
       .count()
       /* verilator lint_on PINCONNECTEMPTY */
     );
+
+    assign dispatch_head[s] = {queued[77:DSP_DESCRIPTOR_LSB-2], 2'(s), queued[DSP_QUEUE_MSB-2:0]};
   end
 
   // DISPATCH MERGE

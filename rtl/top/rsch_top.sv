@@ -132,9 +132,30 @@ module rsch_top (
   );
 
   // MESH
-  // Router r sits at column r % 2 and row r / 2, so its X neighbour is r ^ 1 and its Y neighbour r ^ 2.
+  // Router r sits at column r % 2 and row r / 2, so its X neighbour is r ^ 1 and its Y neighbour r ^ 2. ADMIT
+  // enters at R0, COMPLETE at R2 and CREDIT at R1 and R3. The X link from a router carries the class injected
+  // there. The Y link from a west router carries its injected class, and from an east router the class that
+  // arrives from the west.
+  function automatic logic [1:0] inject_class(int router);
+    case (router)
+      0: return rsch_pkg::CLASS_ADMIT;
+      2: return rsch_pkg::CLASS_COMPLETE;
+      default: return rsch_pkg::CLASS_CREDIT;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] y_link_class(int router);
+    return inject_class(router & 2);
+  endfunction
+
   for (genvar r = 0; r < 4; r++) begin : g_router
-    rsch_router #(.POSITION(r)) u_router (
+    rsch_router #(
+      .POSITION(r),
+      .INJECT_CLASS(inject_class(r)),
+      .X_IN_CLASS(inject_class(r ^ 1)),
+      .Y_IN_CLASS(y_link_class(r ^ 2)),
+      .Y_OUT_CLASS(y_link_class(r))
+    ) u_router (
       .clk(core_clk),
       .rst_sync_n(core_rst_sync_n),
       .scan_en(scan_en),

@@ -33,4 +33,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The die 10 um wider to the east, 1.86:1.
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [ord::microns_to_dbu 10.0]}] [$die yMax]]
+
 write_db $::env(BROKEN_ODB)
