@@ -87,9 +87,10 @@ found the case and the run that replays it, or the closest run where none does y
    * - R9
      - The platform Liberty of ``fakeregfile_128x64`` at 800 MHz gives about 4.4 mW against the stated 1.5 mW.
      - minor
-     - Run-time Liberty copies without internal power. The stated figures enter the power analysis separately.
-     - sign-off power and drop of release 1.0's layouts on the stripped Liberty, each register file at 1.5 mW
-       and each bank at 3.0 mW plus leakage (``runs/2026-12-23-power-basis.rst``)
+     - Run-time Liberty copies without internal power or leakage, read by the flow and by sign-off. The stated
+       figures enter the power analysis separately.
+     - sign-off power of release 1.0's layouts on those copies, each register file at 1.500 to 1.504 mW and each
+       bank at 3.000 to 3.011 mW (``runs/2026-12-23-power-basis.rst``)
    * - R10
      - The platform's register-file model is single-ported against its LEF, and both memory models OR the write
        data, so a cleared window bit stays set.

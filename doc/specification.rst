@@ -928,14 +928,56 @@ After the clock tree the slice is at 58% (slice-cts-2), and routed at 58.9% (sli
 Top outline
 ~~~~~~~~~~~
 
-The top's height follows from the slices. Two slices of 73.75 um, a channel of at most 12 um and the margins
-give 161.46 um, cut to whole rows. Every cell of the top stands in the spine, because the channels hold no rows.
-The floorplan script therefore sizes the spine from the top's own cells: the synthesized cell area (4,592 um²)
-times 1.35, the growth that scan, the tree and hold repair gave at top-cts-1, may fill at most 65% of the spine's
-rows beside the two banks, the sensor's keep-out and the macros' 2 um halos. That gives a spine of 95.74 um and a
-die of 302.56 x 161.46 um (1.87:1), wider than the 1.8:1 that the specification asks for about. At 1.8:1 the spine
-was 81.70 um and 86% of its rows were used after the tree, and global route overflowed (top-grt-1). The height is
-set by the slices and the channel, so only the width could grow.
+The top's height follows from the slices. Two slices of 73.99 um, a channel of at most 12 um and the margins
+give 162.00 um, cut to whole rows. Every cell of the top stands in the spine, because the channels hold no rows.
+The spine takes the largest of three widths: the one that the 1.8:1 outline leaves between the slices, the two
+banks with their lookup gap and a 12 um router strip beside each, and the one that the top's cells need.
+
+The cells' width comes from the synthesized cell area, a growth factor and the fill at which the spine's rows
+still route. We take both from top-final-7 (release 1.0), the last top that routed with no overflow, by kind of
+cell between its synthesized and its routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cells
+     - Area (um²)
+     - Share of synthesis
+   * - after synthesis, 33,337 cells with 8,497 flip-flops
+     - 4,607.0
+     - 100%
+   * - scan flip-flops in place of the plain ones (0.073 um² each)
+     - +618.7
+     - +13.4%
+   * - clock tree, 1,699 buffers, and the resized clock gates
+     - +308.6
+     - +6.7%
+   * - hold buffers, 1,479
+     - +145.4
+     - +3.2%
+   * - port and repair buffers, 860
+     - +86.7
+     - +1.9%
+   * - logic resized or removed by repair
+     - -123.3
+     - -2.7%
+   * - routed (6_1_fill)
+     - 5,643.2
+     - 122.5%
+
+The growth is therefore 1.23. The routed cells filled 57.8% of the spine's 9,757.9 um² of rows, so the script
+allows a fill of 58%. Scan and the tree scale with the flip-flops, which make up about the same share of the
+top's area after the link buffers were narrowed (53% against 54%), so the growth carries over. At 1.8:1 with the
+release 1.0 spine's 65% fill, global routing had overflowed (top-grt-1, 86% of the rows after the tree), so the
+fill is held to what has routed.
+
+For release 1.1 the synthesized area is 3,333.1 um². At a growth of 1.23 and a fill of 58% the cells need 7,068
+um² of rows, a spine of about 80 um. The 1.8:1 outline leaves 84.02 um, which therefore sets the spine, and the
+cells are expected to fill about 53% of it. The die is 291.6 x 162.0 um (1.80:1, 47,239 um²), against 303.21 x
+162.00 um (1.87:1, 49,120 um²) at release 1.0, and the top's configuration holds that area as a goal. The sensor's
+centre is 16.3 um from the outline's centre. Global routing of that outline (top-grt-12, against release 1.0's
+slice views) had no overflow and +126 ps of setup.
 
 Global placement put cells into the channels until the floorplan put a placement blockage over each (top-place-3).
 The channels now hold no rows at all, and port buffers may move up to 110 um out of them in detailed placement.
@@ -1346,10 +1388,11 @@ flow's copies of the Liberty without internal power and leakage for every corner
 stated figure to each instance through ``macro_mw``. A register file therefore counts 1.5 mW and a flow-table
 bank 3.0 mW, with a few microwatts of switching on their outputs.
 Activity is taken over the workload's measurement window, from 2,483.281 to 4,983.281 ns, where the block
-sustains one event a cycle. On this basis release 1.0's layouts give 10.41 mW for a slice and 57.77 mW for the
-block, with a static drop of 0.23% in the slice and 0.59% at the top (``runs/2026-12-23-power-basis.rst``). The
-figures above and in the drop table are release 1.0's own, which counted each memory's clock pin energy from
-the platform's Liberty as well and averaged over the ring configuration.
+sustains one event a cycle. On this basis release 1.0's layouts give 9.90 mW for a slice and 55.45 mW for the
+block. The static drop is 0.231% on ``VDD`` and 0.233% on ``VSS`` in the slice, and 0.561% and 0.582% at the top,
+so 0.79% and 0.81% for the two levels together (``runs/2026-12-23-power-basis.rst``). The figures above and in
+the drop table are release 1.0's own, which counted each memory's clock pin energy from the platform's Liberty as
+well and averaged over the ring configuration.
 
 The flow offers LVT and RVT cells only, so neither level uses SLVT cells (the specification allows 32%). The
 placed reports of slice-cts-1 and top-place-2 count none.
