@@ -521,6 +521,27 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - sign-off DRC and LVS passed
      - 5,643 um2 of cells, 82.4%
      - b447097
+   * - slice-final-3
+     - rsch_slice
+     - GDS, rebuilt with the threshold swap's targets in ps (58 cells to LVT, 2 back for hold); sign-off: 28
+       checks pass, record fails on power (9.90 mW on the new basis against 26.67 recorded)
+     - +19.3
+     - 0
+     - +2.6 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 3,092 um2 of cells, 58.9%
+     - ef4e85e
+   * - top-grt-12
+     - rsch_top
+     - global route of the narrowed link buffers at 1.8:1 (291.6 x 162.0 um), against release 1.0's slice views
+     - +126.2
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 4,025 um2 of cells, 50.9% of the rows
+     - 6ffa9e9
 
 Records:
 
@@ -553,3 +574,5 @@ Records:
 - ``2026-12-22-release.rst``: the release run at 9879faf, both levels PASS, and the check that failed in a clean folder
 - ``2026-12-22-release-1.0.rst``: release 1.0 at b447097, one clean ``make signoff`` and ``--release`` at both levels
 - ``2026-12-23-power-basis.rst``: power and drop of release 1.0 on the memories' stated figures and the traffic window
+- ``2026-12-23-top-area.rst``: the top's cells by unit and kind, the narrowed link buffers, and why the top has
+  2.6 other cells a flip-flop
