@@ -93,12 +93,10 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
 # SYNTHESIS
-# Yosys found these registers constant and removed them: a class bit that one router input never carries, bit
-# 47 of a node's held answer, which every answer sets, and a turn flag with a single eligible requester.
+# Yosys found these registers constant and removed them: bit 47 of a node's held answer, which every answer sets,
+# and a turn flag with a single eligible requester.
 [[retimed]]
-registers = ["g_router[2].u_router.g_input[0].u_buffer.push_data[78]",
-  "g_router[1].u_router.g_input[0].u_buffer.push_data[79]", "g_router[3].u_router.g_input[0].u_buffer.push_data[79]",
-  "u_sensor_node.u_node.held_answer[47]", "u_registers.u_node.held_answer[47]",
+registers = ["u_sensor_node.u_node.held_answer[47]", "u_registers.u_node.held_answer[47]",
   "g_router[0].u_router.u_y_arbiter.u_turn.eligible", "g_router[1].u_router.u_y_arbiter.u_turn.eligible",
   "g_router[2].u_router.u_y_arbiter.u_turn.eligible", "g_router[3].u_router.u_y_arbiter.u_turn.eligible"]
 reason = "synthesis removed these registers as constant, so what they feed rests on the random runs"
