@@ -140,7 +140,7 @@ xcheck:
 	vvp -n build/xcheck/sim | tee build/xcheck/sim.log
 	tail -2 build/xcheck/sim.log | grep -q "^XCHECK PASS"
 
-# The router's link-class assertions must stop a flit of the wrong class at an injection port.
+# Each of the router's link-class and turn assertions must stop a flit that its link never carries.
 ROUTER_CLASS_SOURCES := rtl/common/rsch_pkg.sv rtl/common/rsch_clock_gate.sv rtl/common/rsch_fifo.sv \
   rtl/top/rsch_round_robin.sv rtl/top/rsch_router_arbiter.sv rtl/top/rsch_router.sv $(XCHECK_CELLS) \
   tests/cases/router_wrong_class_tb.sv
@@ -151,7 +151,12 @@ router-class-bad:
 	iverilog -g2012 -o build/router_class_bad/sim -s router_wrong_class_tb $(ROUTER_CLASS_SOURCES)
 	vvp -n build/router_class_bad/sim > build/router_class_bad/sim.log
 	grep -q "^ROUTER CLASS RUN END" build/router_class_bad/sim.log
-	grep -m1 "^ERROR: rtl/top/rsch_router.sv" build/router_class_bad/sim.log
+	for check in 'inject_data\[FLIT' 'x_in_data\[FLIT' 'y_in_data\[FLIT' 'to_y_inject && !INJECT_TO_Y' \
+	    'to_y_from_x && !X_IN_TO_Y'; do \
+	  line=$$(grep -n "assert (.*$$check" rtl/top/rsch_router.sv | cut -d: -f1); \
+	  test -n "$$line" || exit 1; \
+	  grep -m1 "^ERROR: rtl/top/rsch_router.sv:$$line:" build/router_class_bad/sim.log || exit 1; \
+	done
 
 # The same check on a copy with one reset removed must fail.
 xcheck-bad:
