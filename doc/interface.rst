@@ -791,7 +791,7 @@ flit that arrives. A flit of class 3 is never sent. The slice would drop it with
    * - [79:78]
      - class: 0 ADMIT, 1 COMPLETE, 2 CREDIT
    * - [77:76]
-     - destination slice
+     - destination slice on the links between routers; zero on ``mesh_data``, which the slice does not read
    * - [75:0]
      - payload, by class as below, other bits zero
 

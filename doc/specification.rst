@@ -850,54 +850,68 @@ left out). The plan's count was made for 16 entries.
      - 15,969
      - 13,170
 
-The top by unit, after synthesis:
+The top by unit, after synthesis, at release 1.0 and as built now (cells include buffers and inverters; the
+plan's figures counted the top's units without buffers). ``flow/area_table.py`` gives the full table by unit
+and kind (``runs/2026-12-23-top-area.rst``).
 
 .. list-table:: Top
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 44 14 14 14 14
 
    * - Unit
+     - Flip-flops, release 1.0
+     - Cells, release 1.0
      - Flip-flops
-     - Logic cells
-     - Plan
+     - Cells
    * - routers R0 to R3 without their input buffers
      - 1,084
-     - 6,675
-     - 6,120 with the buffers
-   * - router input buffers, 12 of 4 x 80 bits
+     - 7,151
+     - 739
+     - 3,923
+   * - router input buffers, 12 of four entries
      - 3,924
-     - 11,136
-     -
-   * - egress dispatch buffers, 4 of 4 x 80 bits
+     - 11,784
+     - 1,876
+     - 5,812
+   * - egress dispatch buffers, 4 of four entries
      - 1,308
-     - 3,712
-     - 5,080 for the egress
+     - 3,928
+     - 1,276
+     - 3,836
    * - egress release buffers, CREDIT queues, merges, staging, dispatch credits
      - 822
-     - 3,025
-     -
+     - 3,420
+     - 822
+     - 3,434
    * - ingress: skid buffer, lookup, ADMIT queue, completion buffer
      - 771
-     - 3,320
-     - 2,270 with the top registers
+     - 3,740
+     - 771
+     - 3,740
    * - top registers with their ring node and bridge
      - 400
-     - 1,848
-     -
-   * - sensor node, reset synchronizers, top-level gates
+     - 2,052
+     - 400
+     - 2,052
+   * - sensor node, reset synchronizers, top-level glue
      - 188
-     - 914
-     - 730
+     - 1,262
+     - 188
+     - 1,262
    * - after synthesis
      - 8,497
-     - 30,630
-     - 14,200
+     - 33,337
+     - 6,072
+     - 24,059
 
-Each router takes about 1,670 logic cells before its three input buffers. The sixteen buffers of four 80-bit
-entries (twelve router inputs and the egress's four dispatch links) take about 930 logic cells each, 327 of
-them flip-flops, and together 14,850 cells, about half the top. The plan had counted only the payload bits that
-each class uses in the router buffers, and synthesis keeps all 80 (its upper case, about 2,300 more
-flip-flops). It had also counted about 1.4 other cells for each flip-flop, while the top as built has 2.6.
+At release 1.0 the router input buffers kept all 80 flit bits in each of their four entries, and the X and Y
+output registers all 80 bits, while the plan had counted only the payload bits of each link's class. With
+hierarchical synthesis the constant class and zero payload bits that the ingress and egress drive never reach the
+routers' modules, so nothing there was removed. The buffers and registers now keep what their link's class
+carries (see Mesh), and the top has 24,059 cells after synthesis, 2,425 flip-flops fewer. The top still has about
+three other cells for each flip-flop. Each ``DFFHQNx1`` has only an inverted output, and a four-entry buffer reads
+its entries through an AND-OR tree, which gives each stored bit an inverter and about three AND-OR and NAND cells
+besides its four flip-flops.
 
 Dispatch buffer entries
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -987,7 +1001,7 @@ Channels
 
 The channels between the north and south slices are plain: wires only, with no rows. The specification allows
 12 um. The script takes the largest core of whole rows whose channel stays within 12 um, and the slices, which
-stand on the M4 pitch, leave 11.74 um between them. The pins at each mouth are spread evenly over it, alternately
+stand on the M4 pitch, leave 11.83 um between them. The pins at each mouth are spread evenly over it, alternately
 on M4 and M6: the east mouth carries 148 signals (dispatch and release), 80 nm apart, so that the pins of one
 layer stand 160 nm apart (3.3 tracks of M4, 2.5 of M6); the west mouth carries 116 signals, 102 nm apart.
 
@@ -1005,10 +1019,11 @@ Sensor and flow table
 The two flow-table banks are 16.72 x 84 um each (an estimate, from the abstract memory view). They stand side
 by side at the south end of the spine, flush with the south edge, 20 um apart with their pins facing each other
 across the lookup logic, and reach 85.1 um from the bottom of the outline. Together with their gap they take
-53.4 um of the spine and leave 14.1 um on each side.
+53.5 um of the 84.02 um spine and leave 15.3 um on each side.
 
-The sensor stands above the banks. The outline centre is 80.7 um from the bottom, so the script raises the
-sensor 16.47 um from the centred position, inside the specification's 20 um. The plan raised it by up to 10 um.
+The sensor stands above the banks. The outline centre is 81.0 um from the bottom, so the script raises the
+sensor 16.2 um from the centred position, and its centre lies 16.3 um from the outline's centre, inside the
+specification's 20 um. The plan raised it by up to 10 um.
 That could not hold because the slices came out 74 um tall rather than 86, which brought the outline centre down
 while the banks stayed 84 um tall. Banks that flank the sensor, with its keep-out between them, would need a
 wider spine still.
@@ -1045,8 +1060,8 @@ Floorplan
 Top
 ~~~
 
-The top is 280.96 x 156.07 um (1.80:1). The slices fill the four corners with their pin edges toward the
-spine. The positions below are those that the floorplan script wrote for top-place-2, from the outline's
+The top is 291.6 x 162.0 um (1.80:1). The slices fill the four corners with their pin edges toward the
+spine. The positions below are those that the floorplan script writes for release 1.1, from the outline's
 south-west corner.
 
 .. list-table::
@@ -1057,31 +1072,31 @@ south-west corner.
      - x (um)
      - y (um)
    * - ``u_slice2`` (MX), ``u_slice0`` (R0)
-     - 1.08 to 99.63
-     - 1.10 to 72.12, 83.95 to 154.97
+     - 1.08 to 103.79
+     - 1.10 to 75.10, 86.93 to 160.92
    * - ``u_slice3`` (R180), ``u_slice1`` (MY)
-     - 181.33 to 279.88
-     - 1.10 to 72.12, 83.95 to 154.97
+     - 187.81 to 290.52
+     - 1.10 to 75.10, 86.93 to 160.92
    * - west and east channels
-     - 0 to 99.63, 181.33 to 280.96
-     - 72.12 to 83.95
+     - 0 to 103.79, 187.81 to 291.60
+     - 75.10 to 86.93
    * - spine
-     - 99.63 to 181.33
-     - 0 to 156.07
+     - 103.79 to 187.81
+     - 0 to 162.00
    * - flow-table banks ``u_bank0`` (MY) and ``u_bank1`` (R0)
-     - 113.72 to 130.44, 150.50 to 167.22
+     - 119.07 to 135.79, 155.84 to 172.56
      - 1.08 to 85.08
    * - sensor ``u_sensor`` (R0)
-     - 125.50 to 155.50
+     - 130.79 to 160.79
      - 85.32 to 109.32
    * - sensor keep-out for cells
-     - 119.50 to 161.50
+     - 124.79 to 166.79
      - 79.32 to 115.32
 
 Inside the spine there are no reserved strips or placement regions. Global placement puts the routers, the
-ingress and the egress from their connections. The south routers R2 and R3 sit in the 14.1 um beside the banks,
+ingress and the egress from their connections. The south routers R2 and R3 sit in the 15.3 um beside the banks,
 next to the pins of slices 2 and 3, and the north routers R0 and R1 beside the sensor, so the north-south links
-split around the sensor. Routing has not been run.
+split around the sensor.
 
 Pins of the top:
 
