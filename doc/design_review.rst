@@ -202,6 +202,64 @@ completion credit loop against 8 entries, the top and slice outlines with the se
 the pin counts of channels and slice edges, the port budgets, the window update after a registered read at SS,
 ring and sensor timing at 200 MHz and the split of IR drop between the levels.
 
+Narrowed link buffers (release 1.1)
+-----------------------------------
+
+The change that sizes each mesh link buffer from its link's class (commit 6ffa9e9) and the 1.8:1 outline were
+reviewed in the same way, against the requirements, the specification and the change, by working each router's
+inputs and outputs, every legal class and destination, the bit positions that the ingress, egress and slice use,
+and the outline's derivation. Rows L1 to L6 are the faults that could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - L1
+     - The top's sign-off configuration still listed, as registers that synthesis removed, class bits of router
+       1, 2 and 3's injection buffers that are no longer stored. Sign-off's ``rtl`` check stopped on entries that
+       match no register, so the top could not sign off.
+     - serious
+     - The three entries removed (commit e93f72f)
+     - ``signoff run --only rtl`` on the new netlist, 6 of 6; release 1.1's sign-off
+   * - L2
+     - The interface gave bits [77:76] of ``mesh_data`` as the destination slice, which the router now drives to
+       zero. A slice-boundary check written from the interface would fail on an ADMIT for queue 0x300.
+     - minor
+     - The interface states that the bits are zero on the slice link and unread
+     - *Rectorite-SCH interface*, Flit table
+   * - L3
+     - The specification's sizes still described 80-bit buffers and 33,337 cells.
+     - minor
+     - Tables restated at release 1.0 and now
+     - ``runs/2026-12-23-top-area.rst``
+   * - L4
+     - The specification's floorplan table, bank, sensor and channel figures were those of an older outline.
+     - minor
+     - Restated from the script's output for 291.6 x 162.0 um
+     - ``flow/floorplan.py``, ``make check-targets``
+   * - L5
+     - The global route that the outline rests on had no row in the run table.
+     - minor
+     - Row top-grt-12 added
+     - ``runs/runs.rst``
+   * - L6
+     - ``make router-class-bad`` showed only the injection-class assertion firing, so an edit that emptied any
+       of the other four would pass.
+     - minor
+     - The damaged case drives all five, and the target requires each to fire
+     - ``make router-class-bad``
+
+The review also found sound: the class of each of the twelve router inputs, that no legal flit needs a turn that
+was removed, that no payload bit which the slice or the egress reads is dropped, the dispatch link's restored
+queue bits, resets and credits, scan, and the outline's growth and fill. The old and new RTL gave identical traces
+at every top port and on every mesh and slice link in all thirteen bench runs, and a bounded comparison of each
+router, old against new, found no difference to depth 12 or more.
+
 Reset cases
 -----------
 
