@@ -257,7 +257,7 @@ and the outline's derivation. Rows L1 to L6 are the faults that could be shown.
 The review also found sound: the class of each of the twelve router inputs, that no legal flit needs a turn that
 was removed, that no payload bit which the slice or the egress reads is dropped, the dispatch link's restored
 queue bits, resets and credits, scan, and the outline's growth and fill. The old and new RTL gave identical traces
-at every top port and on every mesh and slice link in all thirteen bench runs, and a bounded comparison of each
+at every top port and on every mesh and slice link in every bench run, ring_gap included, and a bounded comparison of each
 router, old against new, found no difference to depth 12 or more.
 
 Reset cases
