@@ -10,7 +10,7 @@ We build it in ASAP7 at 800 MHz in two levels. The slice ``rsch_slice`` is harde
 Each slice owns 256 queues and keeps their state in four 128x64 register files. The top ``rsch_top`` holds the
 ingress with the 4,096-entry flow table, a 2x2 mesh of routers in a vertical spine, the egress, the top node of
 the configuration ring and the thermal group's sensor. The specification puts the block at about 120,000 cells
-as placed, with 18 memories and the sensor macro. As built it comes to about 108,000 (see Sizes and margins).
+as placed, with 18 memories and the sensor macro. As built it comes to about 103,000 (see Sizes and margins).
 
 The ports, formats and registers are specified bit by bit in *Rectorite-SCH interface*. This document gives the
 design behind them, its budgets and its floorplan.
@@ -738,8 +738,10 @@ the other slices.
 The workload run measures the rates (``FIGURE admit_per_kcycle``, ``complete_per_kcycle`` and
 ``release_per_kcycle``, each at least 1,000) over 2,000 cycles after 500 cycles of warm-up. Its events are spread
 evenly over the four slices, with the home slice taken in turn, and the sign-off bench run measured 1,000 of
-each. The figure of 1,000 refers to that traffic. With the home slice drawn at random for each event, three seeds
-gave 975 to 983 per kcycle. Each event costs three operations at its home slice (ADMIT, COMPLETE and CREDIT), so
+each. The figure of 1,000 refers to that traffic. With the home slice drawn at random for each event (the
+workload run with ``traffic_balanced`` cleared, in a scratch copy of the bench), seeds 1, 2 and 3 give 966 to 982
+per kcycle, the same for each seed on release 1.0's RTL and on the narrowed link buffers
+(``runs/2026-12-23-release-1.1.rst``). Each event costs three operations at its home slice (ADMIT, COMPLETE and CREDIT), so
 a short burst of events for one slice asks more than its one operation per cycle, and the cycles lost there are
 not made up.
 
@@ -798,12 +800,14 @@ The slice takes about 19,000 cells routed with scan (18,977 at slice-final-1), 2
 cells after synthesis are 39% below it). The plan reached 26,000 from a count of 13,170 cells after synthesis,
 3,800 for repair and the tree, and 9,030 held as margin for trial synthesis. Synthesis gave 17,185 cells,
 with eight more dispatch entries than the count assumed, and repair and the tree added only 1,421, so the margin
-went unused. The top's own logic is about twice its estimate of 16,000. We neither pad the design toward the
-estimates nor cut it to them, and we take the measured figures as the sizes of record.
+went unused. The top's own logic came to about twice its estimate of 16,000 at release 1.0 (33,337 cells after
+synthesis, 36,281 placed). With the link buffers narrowed to their classes it is 24,059 after synthesis and
+25,612 placed in release 1.1, still about 1.6 times the estimate, for the reasons given below the top's table.
+We neither pad the design toward the estimates nor cut it to them, and we take the measured figures as the sizes
+of record.
 
-With four slices at 19,000 cells and the top at 33,100, the block comes to about 109,000 cells, against the
-specification's estimate of 120,000. The top's figure is from synthesis, so its clock tree and hold repair
-will add to it.
+With four slices at 19,455 placed cells and the top at 25,612 (release 1.1), the block comes to about 103,000
+cells, against the specification's estimate of 120,000.
 
 The slice by unit, after synthesis with 24 dispatch entries (logic cells include the flip-flops, buffers are
 left out). The plan's count was made for 16 entries.

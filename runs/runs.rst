@@ -542,6 +542,27 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - not run
      - 4,025 um2 of cells, 50.9% of the rows
      - 6ffa9e9
+   * - release-1.1, slice
+     - rsch_slice
+     - GDS from a clean clone; sign-off PASS, --release PASS; same figures as slice-final-3
+     - +19.3
+     - 0
+     - +2.6 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 3,092 um2 of cells, 58.9%
+     - e93f72f
+   * - release-1.1, top
+     - rsch_top
+     - GDS from a clean clone, 291.6 x 162.0 um; sign-off PASS, --release PASS; make signoff passed; no
+       threshold swap for setup
+     - +130.2
+     - 0
+     - +5.4 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 4,025 um2 of cells, 82.2%
+     - e93f72f
 
 Records:
 
@@ -576,3 +597,5 @@ Records:
 - ``2026-12-23-power-basis.rst``: power and drop of release 1.0 on the memories' stated figures and the traffic window
 - ``2026-12-23-top-area.rst``: the top's cells by unit and kind, the narrowed link buffers, and why the top has
   2.6 other cells a flip-flop
+- ``2026-12-23-release-1.1.rst``: release 1.1 at e93f72f, one clean ``make signoff`` and ``--release`` at both levels,
+  before and after against release 1.0

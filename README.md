@@ -10,94 +10,106 @@ and the thermal sensor.
 
 ![Routed top](runs/rsch_top_routed.png)
 
-The routed top (303.21 x 162.00 um): the four slices as their abstracts in the corners, the spine between them
-with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the channels to the
-west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
+The routed top of release 1.1 (291.60 x 162.00 um): the four slices as their abstracts in the corners, the spine
+between them with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the
+channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-Both levels are **signed off**. **Release 1.0** is commit b447097, tagged `v1.0`. One `make signoff` from a
-clean clone of that commit with an empty build folder rebuilt both levels to GDS in 2 h 38 min, gave
-SIGNOFF PASS at the slice and at the top built against its views, with the same figures as slice-final-2 and
-top-final-7 to the last digit, and passed every check of ours (flat timing across both levels, slice budgets in
-all four placements, layout targets, scan shift, the four-state check, and each damaged-input check rejecting
-its input). `signoff run --release` then passed at both levels (`runs/2026-12-22-release-1.0.rst`).
-`signoff/pending` is empty. The figures below name the run that gave them (see `runs/runs.rst`).
+Both levels are **signed off**. **Release 1.1** is commit e93f72f. One `make signoff` from a clean clone with an
+empty build folder rebuilt both levels to GDS in 2 h 13 min, gave SIGNOFF PASS at the slice and at the top, and
+passed every check of ours (flat timing across both levels, slice budgets in all four placements, layout
+targets, scan shift, the four-state check, and each damaged-input check rejecting its input). `signoff run
+--release` then passed at both levels. The clone was made at 6ffa9e9 and moved to e93f72f, which changes only
+the top's sign-off configuration, before the top's sign-off ran (`runs/2026-12-23-release-1.1.rst`). Release 1.1
+narrows the top's mesh link buffers to the bits that each link's class carries (33,337 to 24,059 cells after
+synthesis), builds the top at 1.80:1 and 47,239 um2, states power and drop with each memory at its stated figure
+over the traffic window, and mends the slice's threshold swap step.
+
+**Release 1.0** is commit b447097 (`runs/2026-12-22-release-1.0.rst`), built the same way, with the top at
+303.21 x 162.00 um (1.87:1, 49,120 um2), 33,337 cells after synthesis, setup +13.7 ps and hold +6.8 ps at the
+top and +1.7 ps and +2.5 ps in the slice, and 124.15 mW and 1.34% of drop at the top on the old power basis
+(55.45 mW and 0.56% on the new one). `signoff/pending` is empty. The figures below name the run that gave them
+(see `runs/runs.rst`).
 
 ## Targets
 
-The slice's figures come from slice-final-2 (commit 119d16a) and the top's from top-final-7 (commit b269514);
-`runs/runs.rst` names the commit of every run. The release 1.0 run at b447097 gave the same figures at both
-levels and in our own checks, and the first release run at 9879faf did too.
+The figures are release 1.1's (runs release-1.1, slice and top, commit e93f72f), with release 1.0's where they
+differ; `runs/runs.rst` names the commit of every run.
 
-| target | specification | measured | run |
+| target | specification | release 1.1 | release 1.0 |
 |---|---|---|---|
-| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +1.7 ps at SS, +300.0 ps at TT, +432.8 ps at FF; hold +2.5 ps at FF, +12.8 ps at SS; outputs held 50 ps past the mean with 9.6 ps to spare; shift met | sign-off, slice-final-2 |
-| core clock, top | as above | setup +13.7 ps at SS, +231.8 ps at TT, +297.4 ps at FF; hold +6.8 ps at FF, +11.3 ps at TT, +15.0 ps at SS; flat across both levels: met at SS and FF in both modes | sign-off and `make flat-timing`, top-final-7 |
-| ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | sign-off |
-| admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices | bench run workload |
-| release latency | 16 cycles or fewer | 11 cycles | bench run latency |
-| slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 58.9% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | slice-final-2 |
-| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 | 303.21 x 162.00 um (1.87:1, die 49,120 um2, core 48,120 um2) | top-final-7 |
-| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it; channels 11.83 um | `make check-targets`, top-final-7 |
-| SLVT share | at most 32% at each level | 0% at the slice (19,455 cells) and at the top (36,281 cells) | `make check-targets`, slice-final-2 and top-final-7 |
-| clock slew | 60 ps at TT | slice 33.4 ps; top 24.4 ps (60.285 ps at one pin in top-final-4, 275.9 ps in top-final-1) | sign-off, slice-final-2 and top-final-7 |
-| data slew | 0.32 ns | slice met; top 0.2995 ns at SS at worst (0.3263 ns in top-final-6, on a port net that crossed a channel on M2) | sign-off, top-final-7 |
-| cells | 26,000 a slice and 16,000 top (estimates) | 17,492 a slice after synthesis with 24 dispatch entries, 19,455 placed; 33,337 at the top after synthesis, 36,281 placed; the specification's planned sizes are corrected | sign-off, slice-final-2 and top-final-7 |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.31% VDD, 0.31% VSS; top 1.34% VDD, 1.39% VSS, 0.05% on VDDA and VSSA; both levels 1.65% VDD, 1.70% VSS | sign-off, slice-final-2 and top-final-7 |
-| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | sign-off, top-final-7 |
-| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,989 or 1,990 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | `make scan-shift-slice`, `make scan-shift-top`, slice-final-2 and top-final-7 |
-| coverage | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1% | sign-off coverage |
-| flat timing, budgets | both levels signed off | flat timing: met at SS and FF in both modes (setup +11.4 ps at SS, hold +5.2 ps at FF); slice budgets: met in all four placements, both modes and both corners, the hold side with at least 27.8 ps at FF and 25.3 ps at SS | `make flat-timing`, `make check-budgets`, top-final-7 |
+| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +19.3 ps at SS; hold +2.6 ps at FF; shift met | setup +1.7 ps, hold +2.5 ps |
+| core clock, top | as above | setup +130.2 ps at SS, +303.9 ps at TT, +362.3 ps at FF; hold +5.4 ps at FF, +16.4 ps at TT, +30.7 ps at SS; no threshold swap needed for setup | setup +13.7 ps with 48 LVT swaps; hold +6.8 ps |
+| flat timing, budgets | both levels signed off | flat: setup +24.1 ps at SS, hold +5.4 ps at FF, both modes; slice budgets met in all four placements, both modes and corners, hold side at least 30.7 ps at FF and 22.9 ps at SS | flat +11.4 and +5.2 ps; budgets 27.8 and 25.3 ps |
+| ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | met |
+| admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices; with the home slice at random, seeds 1 to 3 give 966 to 982, the same as release 1.0's RTL | same |
+| release latency | 16 cycles or fewer | 11 cycles | 11 |
+| slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 53.8% at the start, 58.9% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | same |
+| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 (release 1.1: at most 1.82:1 and 47,700 um2) | 291.60 x 162.00 um (1.80:1, 47,239 um2), channels 11.83 um | 303.21 x 162.00 um (1.87:1, 49,120 um2) |
+| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it | same |
+| SLVT share | at most 32% at each level | 0% at the slice (19,455 cells) and at the top (25,612 cells) | 0% |
+| clock slew | 60 ps at TT | slice 33.4 ps, top 24.7 ps | top 24.4 ps |
+| data slew | 0.32 ns | top 0.2944 ns at SS at worst | 0.2995 ns |
+| cells | 26,000 a slice and 16,000 top (estimates); release 1.1: top at most 28,000 after synthesis | slice 17,492 after synthesis, 19,455 placed; top 24,059 after synthesis, 25,612 placed; the specification's planned sizes are corrected | top 33,337 and 36,281 |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.231% VDD, 0.233% VSS; top 0.654% VDD, 0.603% VSS, 0.05% on VDDA and VSSA; both levels 0.89% VDD, 0.84% VSS | new basis: top 0.561% and 0.582%; old basis: slice 0.31%, top 1.34% and 1.39% |
+| power (not a target) | memories at 1.5 and 3.0 mW, sensor 0.4 mW | slice 9.90 mW, block 54.13 mW at TT over the traffic window | new basis 9.90 and 55.45 mW; old basis 26.67 and 124.15 mW |
+| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | met |
+| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,782 or 1,783 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | top 1,989 or 1,990 on `core_clk` |
+| coverage, mutants | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1%; top mutants 29 of 30 and 18 of 20 | same |
 
 ## Sign-off status
 
-`signoff run --record` has been made in full at both levels on the routed layouts, and `runs/signoff.csv` holds
+`signoff run --record` has been made in full at both levels in the release 1.1 run, and `runs/signoff.csv` holds
 their figures.
 
-- The slice gives SIGNOFF PASS: 28 checks pass, setup, hold, static drop, DRC and LVS among them
-  (slice-final-2).
-- The top gives SIGNOFF PASS (top-final-7): 29 checks pass, among them setup and hold at every corner in both
-  modes, clocks (slew, port skew), data slew, static drop on all four rails, power with each slice at its own
-  run's figure, levels, DRC, LVS, routing, equivalence, gate-level simulation, bench, coverage and mutants. The
-  last open item of top-final-6, a port net that crossed the row-free west channel on M2 and read 0.3263 ns of
-  slew at SS, is closed by edge pins on M4 and M6 and a routing blockage on M2 over the channels; a setup miss
-  that the new clock tree left at router 3 after routing (-20.2 ps) is closed by threshold swaps in the final
-  stage (`runs/2026-12-22-top-final7.rst`).
+- The slice gives SIGNOFF PASS: 28 checks pass, setup, hold, static drop, DRC and LVS among them.
+- The top gives SIGNOFF PASS: 29 checks pass, among them setup and hold at every corner in both modes, clocks
+  (slew, port skew), data slew, static drop on all four rails, power with each slice at its own run's figure,
+  levels, goals (the built outline's die area), DRC, LVS, routing, equivalence, gate-level simulation, bench,
+  coverage and mutants.
+- `signoff run --release` passes at both levels (29 and 30 checks).
 
 ## Closed and open
 
-Closed: release 1.0 from one clean `make signoff` with `--release` passing at both levels, both levels signed
-off with our own checks passing on the same layouts, the slice's port budgets in all
-four placements (`make check-budgets`, top-final-7), the top's clock slew, port skew and data slew, the
-specification and interface, the reference model, the Murphi models of the message protocol and the slice
-pipeline (`make model`), the full RTL of both levels, the testbench (twelve runs, passing on the RTL and on the
-netlists of both levels), coverage and mutants at both levels, constraints for both modes, full scan with its
-own shift simulation, the hand-off views, the build tracking its stages by content, and our own checks for flat
-timing, slice port budgets, layout targets and the hand-off GDS, each seen to fail on a damaged input. The ring
-node's wedge, found by a bench probe, is fixed: a node answers only with its crossing idle and refuses a second
-request with the busy error (`runs/2026-12-21-ring-gap.rst`). Two mutant survivors are now killed by the bench,
-seven are proved unobservable and two uncovered branches unreachable (`make formal`,
-`runs/2026-12-21-survivors.rst`). Slice 100 is proved equivalent, and the slice's half of the credit-underflow
-branch is proved under the rule that it never receives more credit than it released
-(`runs/2026-12-22-credit-proofs.rst`).
+Closed in release 1.1: the top's cells at their cause (`runs/2026-12-23-top-area.rst`: the table by unit and kind
+at release 1.0 and now, and why the top has about 2.6 other cells a flip-flop), the 1.8:1 outline with its growth
+and fill derived from top-final-7 in the specification, the memories' power counted once at their stated figures,
+power and drop over the traffic window (`runs/2026-12-23-power-basis.rst`), the slice's threshold swap step with
+its targets in ps, and router 3's setup without threshold swaps (its slice data registers are now clocked 29.4 ps
+before its input buffer registers, not 126 ps). The change was reviewed against the requirements and the
+specification (`doc/design_review.rst`, rows L1 to L6), and the router's link-class and turn assertions are each
+seen to fire on a damaged input (`make router-class-bad`).
+
+Closed before: both levels signed off with our own checks passing on the same layouts, the slice's port budgets
+in all four placements, the specification and interface, the reference model, the Murphi models of the message
+protocol and the slice pipeline (`make model`), the full RTL of both levels, the testbench (twelve runs, passing
+on the RTL and on the netlists of both levels), coverage and mutants at both levels, constraints for both modes,
+full scan with its own shift simulation, the hand-off views, the build tracking its stages by content, and our own
+checks for flat timing, slice port budgets, layout targets and the hand-off GDS, each seen to fail on a damaged
+input. The ring node's wedge is fixed (`runs/2026-12-21-ring-gap.rst`). Two mutant survivors are killed by the
+bench, seven are proved unobservable and two uncovered branches unreachable (`make formal`,
+`runs/2026-12-21-survivors.rst`), and the slice's half of the credit-underflow branch is proved
+(`runs/2026-12-22-credit-proofs.rst`). The proofs that read files changed in release 1.1 were run again and pass.
 
 Open (the records in `runs/` give the figures):
 
-- the top's setup margin at SS is 13.7 ps, held by 48 low-threshold swaps in router 3, whose slice data
-  registers the tree clocks 126 ps before the registers that feed them; the worst data slew at SS is 0.2995 ns
-  against 0.32 ns;
-- the slice's threshold swap step (`flow/scripts/vt_swap.tcl`) gives its 3 ps target to `find_timing_paths` in
-  seconds where the command reads ps, so it picks only failing paths, and the slice's setup ends at +1.7 ps, not
-  3 ps; it is left for the slice's next build, since mending it rebuilds the slice;
-- mutant survivor top 110, which rests on reasoning only, and the mesh and egress half of the credit-underflow
-  branch (that a slice never receives at its mesh port more credit than it released), which no proof has
-  closed. The slice's input buffers are proved to carry that rule from the mesh port to the pipeline
-  (`runs/2026-12-22-credit-proofs.rst`).
+- a one-hot read select in the shared buffer module would take the top from 24,059 to 20,124 cells after
+  synthesis and the slice from 17,492 to 15,039; it is measured but not built, since it rebuilds and reshapes
+  both levels (`runs/2026-12-23-top-area.rst`);
+- the top's static drop on the new basis rose from 0.56% to 0.65% on VDD with the narrower outline, within its
+  1.5%;
+- the slice budgets' least hold-side margin fell from 25.3 to 22.9 ps at SS (scan outputs in shift mode);
+- the specification's 975 to 983 per kcycle with the home slice at random came from an older bench whose seeds
+  were not recorded; seeds 1 to 3 give 966 to 982 on both release 1.0's and release 1.1's RTL;
+- mutant survivor top 109 (release 1.0's 110), which rests on reasoning only, and the mesh and egress half of the
+  credit-underflow branch (that a slice never receives at its mesh port more credit than it released), which no
+  proof has closed.
 
 ## RTL freeze
 
-The RTL was frozen at commit af6bc9a. It changed once since, at f322e5a, for the ring node's wedge that the
-bench run `ring_gap` showed (`runs/2026-12-21-ring-gap.rst`), and both levels were built again. A later change
-needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit af6bc9a. It changed at f322e5a, for the ring node's wedge that the bench run
+`ring_gap` showed (`runs/2026-12-21-ring-gap.rst`), and at 6ffa9e9, for the link buffers that the top's area
+table showed (`runs/2026-12-23-top-area.rst`); both levels were built again each time. A later change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Building and testing
 
@@ -105,11 +117,11 @@ The test command, which CI (`.ci/run`) calls on a clean clone, is
 
     make ci
 
-It takes 11 to 26 minutes, as the build machine and its load vary (11 min 36 s at 9acaa07, alone). A stage is redone when the content of one of its inputs
+It takes 11 to 26 minutes, as the build machine and its load vary (12 min 57 s at f0daf15, beside a release run). A stage is redone when the content of one of its inputs
 changes (sources, settings, scripts or the previous stage's database), as SHA-1 stamps in `build/stamps`
 record, not when a file is only touched. It runs the reference model's tests, a four-state Icarus
 simulation in which no control output may be unknown after reset (`make xcheck`), `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with
+lock,design,bench,coverage,mutants` at both levels, `make router-class-bad`, the slice flow through global placement with
 `flow/check_floorplan.py` (floorplan and scan chains) and `flow/scripts/check_supplies.tcl` on it, and `signoff
 run --early` at both levels. Other targets:
 
@@ -120,8 +132,9 @@ run --early` at both levels. Other targets:
 | `make slice-final`, `make top-final` | each level to GDS; databases per stage in `build/<level>/results` |
 | `make scan-shift-slice`, `make scan-shift-top` | our scan shift simulation through every chain of the final netlists |
 | `make flat-timing`, `make check-budgets`, `make check-targets` | flat timing across both levels, the slice's port budgets in all four placements, and the layout targets |
+| `make area-table` | the top's cells after synthesis by unit and kind, in `build/rsch_top/area_table.rst` |
 | `make model` | the Murphi models of the message protocol and the slice pipeline (needs the Debian package `rumur`; outside CI) |
-| `make xcheck-bad`, `make check-floorplan-cut-chain`, `make check-floorplan-moved-sensor`, `make scan-shift-bad`, `make flat-timing-bad`, `make check-budgets-bad`, `make check-targets-bad` | each of our checks failing on a damaged input from `tests/cases/` |
+| `make router-class-bad`, `make area-table-bad`, `make xcheck-bad`, `make check-floorplan-cut-chain`, `make check-floorplan-moved-sensor`, `make scan-shift-bad`, `make flat-timing-bad`, `make check-budgets-bad`, `make check-targets-bad` | each of our checks failing on a damaged input from `tests/cases/` |
 
 Tools the project needs, all installed on the build machine: the sign-off command `signoff` (the project's
 sign-off: only its SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
