@@ -2,13 +2,13 @@ Integration notes
 =================
 
 Rectorite-SCH is the ordered event scheduler of the DPU, one instance per chip. It is a hard block of
-303.210 x 162.000 um (1.87:1) in ASAP7, built from the top ``rsch_top`` and four placements of the hardened slice
+291.600 x 162.000 um (1.80:1) in ASAP7, built from the top ``rsch_top`` and four placements of the hardened slice
 ``rsch_slice`` (102.708 x 73.992 um). Its outline also holds the two flow-table banks, the slices' 16 register
 files and the thermal group's sensor ``tv_sensor``. The ports and registers are specified in *Rectorite-SCH
 interface*, and the design and its budgets in *Rectorite-SCH specification*.
 
-Both levels are signed off: the slice gives SIGNOFF PASS in slice-final-2 and the top, built against its views,
-in top-final-7 (see Status).
+Both levels are signed off in release 1.1: the slice and the top, built against the slice's views, each give
+SIGNOFF PASS (see Status).
 
 Hand-off views
 --------------
@@ -88,7 +88,7 @@ Outline and pins
      - ``rsch_top``
      - ``rsch_slice``
    * - Outline
-     - 303.210 x 162.000 um (``DIE_AREA`` of ``build/rsch_top/floorplan.mk``)
+     - 291.600 x 162.000 um (``DIE_AREA`` of ``build/rsch_top/floorplan.mk``)
      - 102.708 x 73.992 um (``SIZE`` of ``rsch_slice.lef``)
    * - Signal pins
      - 400 on all four edges, on M4 and M6 (west, east) and M5 and M7 (north, south)
@@ -243,9 +243,9 @@ driven by ``BUFx2_ASAP7_75t_R`` and outputs see 10 fF.
      - 1.25 ns to every register
      - no hold check
 
-The slice meets its outputs' hold budget with 9.6 ps to spare at FF (slice-final-2). ``make check-budgets``
-holds every pin of the four placements to these budgets in the flat design. On top-final-7 every group fits in
-both modes at SS and FF; the hold side keeps at least 27.8 ps at FF and 25.3 ps at SS. The top's flow repairs its
+The slice meets its outputs' hold budget with 9.6 ps to spare at FF (release 1.1). ``make check-budgets``
+holds every pin of the four placements to these budgets in the flat design. In release 1.1 every group fits in
+both modes at SS and FF; the hold side keeps at least 30.7 ps at FF and 22.9 ps at SS. The top's flow repairs its
 hold against copies of the slice's views that ask these budgets (see the specification, Slice port budgets).
 
 Supplies and bumps
@@ -276,9 +276,9 @@ The grids are built as follows:
   keep 6 um away from the sensor on every layer, and no signal runs below M6 over it.
 
 We feed the mesh from bumps on a 40 um grid centred on the outline, seven columns by four rows, at
-x = 31.605 + 40i um and y = 21.0 + 40j um (i from 0 to 6, j from 0 to 3). A site carries ``VDD`` where i + j is
+x = 25.8 + 40i um and y = 21.0 + 40j um (i from 0 to 6, j from 0 to 3). A site carries ``VDD`` where i + j is
 even and ``VSS`` where it is odd, and each 16 um bump feeds the M9 straps of its own net under it. The site over
-the sensor (151.605, 101.0) carries the sensor rail instead, as two 10 um bumps on the rail's own M9 straps,
+the sensor (145.8, 101.0) carries the sensor rail instead, as two 10 um bumps on the rail's own M9 straps,
 ``VDDA`` 8 um to the west and ``VSSA`` 8 um to the east. That gives 14 ``VDD``, 13 ``VSS``, one ``VDDA`` and one
 ``VSSA`` bump. ``flow/scripts/top_bumps.tcl`` writes the points, and the top's sign-off configuration
 (``signoff/rsch_top.toml``, table ``[power]``) takes them as the sources of its drop analysis. The chip's bump
@@ -299,20 +299,23 @@ chip's own grid drop comes on top of these and must be budgeted by the chip.
      - Run
    * - slice ``VDD``, ``VSS``
      - 0.5%
-     - 0.31%, 0.31%
-     - slice-final-2
+     - 0.231%, 0.233%
+     - release-1.1, slice
    * - top ``VDD``, ``VSS``
      - 1.5%
-     - 1.34%, 1.39%
-     - top-final-7
+     - 0.654%, 0.603%
+     - release-1.1, top
    * - sensor ``VDDA``, ``VSSA``
      - 1.5%
-     - 0.05%, 0.05%
-     - top-final-7
+     - 0.050%, 0.046%
+     - release-1.1, top
 
 Macro power is taken as the specification states it: 1.5 mW for each register file, 3 mW for each flow-table bank
-and 0.4 mW for the sensor. Logic power comes from the workload run's activity. Sign-off gives 26.7 mW for one
-slice (slice-final-2). The block's total is 124.1 mW (top-final-7).
+and 0.4 mW for the sensor. Logic power comes from the workload run's activity over its traffic window (2,483.281
+to 4,983.281 ns), where the block sustains one event a cycle. Sign-off gives 9.90 mW for one slice and 54.13 mW
+for the block (release 1.1). Release 1.0's figures of 26.7 and 124.1 mW also counted the memories' clock pin
+energy from the platform's Liberty and averaged over the ring configuration; on the present basis they are 9.90
+and 55.45 mW.
 
 Clocks and resets
 -----------------
@@ -336,8 +339,8 @@ Clocks and resets
 
 The two clocks are asynchronous to each other. The block builds its own trees, and the chip delivers each clock
 to its pin with the insertion delay and skew that its own tree budget allows. The top's registers see a mean
-``core_clk`` insertion delay of 393 ps at SS and 235 ps at FF from the pin (sign-off's port skew check,
-top-final-7).
+``core_clk`` insertion delay of 396 ps at SS and 241 ps at FF from the pin (sign-off's port skew check,
+release 1.1).
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asserted asynchronously. Each level releases each reset
 through its own three-stage synchronizer in the reset's domain, and the logic behind it resets synchronously.
@@ -421,12 +424,12 @@ is an ``SDFH`` scan flop, whose output is inverted, so a chain inverts once per 
    * - ``rsch_slice``
      - 4
      - chains 0 to 2 on ``core_clk`` with 1,317 flops each, chain 3 on ``ring_clk`` with 185
-       (``make scan-shift-slice``, slice-final-2)
+       (``make scan-shift-slice``, release 1.1)
    * - ``rsch_top``
      - 16
      - chain 4s + c carries chain c of slice s and a share of the top's flip-flops of the same domain, so chains 3,
-       7, 11 and 15 are on ``ring_clk``. With the slices' chains, the 12 ``core_clk`` chains hold 1,989 or 1,990
-       flops and the 4 ``ring_clk`` chains 289 (``make scan-shift-top``, top-final-7)
+       7, 11 and 15 are on ``ring_clk``. With the slices' chains, the 12 ``core_clk`` chains hold 1,782 or 1,783
+       flops and the 4 ``ring_clk`` chains 289 (``make scan-shift-top``, release 1.1)
 
 ``make scan-shift-slice`` and ``make scan-shift-top`` shift two patterns through every chain of the final
 netlists. No test patterns are part of the hand-off.
@@ -440,19 +443,19 @@ so their cells in the GDS are empty and LVS takes them as their LEF pins. Timing
 view with 10% derate on their arcs. Every path through a memory, the Liberty views of both levels and the flat
 timing are therefore estimates in that respect.
 
-The flow reads the memories' Liberty without internal power, since the platform's register file alone would
-imply about 4.4 mW at 800 MHz, and sign-off adds the figures that the specification states. The power and static
+The flow and sign-off read the memories' Liberty without internal power or leakage, since the platform's register
+file alone would imply about 4.4 mW at 800 MHz, and sign-off adds the figures that the specification states. The power and static
 drop figures rest on those figures and are estimates. So is the sensor, whose views we wrote from its stated
 figures.
 
 Status
 ------
 
-The design is signed off: one ``signoff run --record`` at each level gives SIGNOFF PASS, and our own checks pass
-on the same layouts. Release 1.0 is commit b447097, tagged ``v1.0``. One ``make signoff`` from a clean clone of
-it rebuilt both levels with the same figures, gave SIGNOFF PASS at both and passed every check of ours, and
-``signoff run --release`` passed at both levels. The views in ``build/handoff`` that ``make handoff`` writes from
-that tag are the release's views, and ``MANIFEST`` names the commit.
+The design is signed off. Release 1.1 is commit e93f72f: one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone rebuilt both levels, gave SIGNOFF PASS at both and passed every check of ours, and ``signoff run
+--release`` passed at both levels (``runs/2026-12-23-release-1.1.rst``). The views in ``build/handoff`` that
+``make handoff`` writes from that commit are the release's views, and ``MANIFEST`` names the commit. Release 1.0
+is commit b447097 (``runs/2026-12-22-release-1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -463,25 +466,28 @@ that tag are the release's views, and ``MANIFEST`` names the commit.
      - Run
    * - slice sign-off
      - SIGNOFF PASS, 28 checks
-     - slice-final-2
+     - release-1.1, slice
    * - slice outline, cells
      - 102.708 x 73.992 um, 19,455 placed cells, 58.9% utilization
-     - slice-final-2
+     - release-1.1, slice
    * - slice timing
-     - setup +1.7 ps at SS, hold +2.5 ps at FF, output hold +9.6 ps at FF
-     - slice-final-2
+     - setup +19.3 ps at SS, hold +2.6 ps at FF
+     - release-1.1, slice
    * - top sign-off
-     - SIGNOFF PASS, 29 checks (setup, hold, clocks, slew, drop, power, DRC, LVS and levels among them)
-     - top-final-7
+     - SIGNOFF PASS, 29 checks (setup, hold, clocks, slew, drop, power, DRC, LVS, levels and goals among them)
+     - release-1.1, top
+   * - top outline, cells
+     - 291.600 x 162.000 um, 24,059 cells after synthesis, 25,612 placed
+     - release-1.1, top
    * - top timing
-     - setup +13.7 ps at SS; hold +6.8 ps at FF, +11.3 ps at TT, +15.0 ps at SS
-     - top-final-7
+     - setup +130.2 ps at SS; hold +5.4 ps at FF, +16.4 ps at TT, +30.7 ps at SS
+     - release-1.1, top
    * - flat timing across both levels
-     - met at SS and FF in both modes; setup +11.4 ps at SS, hold +5.2 ps at FF
-     - top-final-7
+     - met at SS and FF in both modes; setup +24.1 ps at SS, hold +5.4 ps at FF
+     - release-1.1
    * - slice budgets in four placements
-     - met in both modes at SS and FF; hold side at least 27.8 ps at FF, 25.3 ps at SS
-     - top-final-7
+     - met in both modes at SS and FF; hold side at least 30.7 ps at FF, 22.9 ps at SS
+     - release-1.1
    * - release latency
      - 11 cycles (limit 16)
      - sign-off bench
@@ -489,6 +495,6 @@ that tag are the release's views, and ``MANIFEST`` names the commit.
      - 1,000 per 1,000 cycles each, home slice in turn
      - sign-off bench
 
-``runs/2026-12-21-slice-rebuild.rst`` records the slice's run, ``runs/2026-12-22-top-final7.rst`` the top's and
-``runs/2026-12-22-release-1.0.rst`` the release run.
+``runs/2026-12-23-release-1.1.rst`` records the release 1.1 run, and ``runs/2026-12-22-release-1.0.rst`` release
+1.0's.
 ``signoff/pending`` is empty.
