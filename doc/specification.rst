@@ -1374,44 +1374,40 @@ The specification allows 2% static drop on each rail. Because the drops of the t
      - Top (limit 1.5%)
      - Both levels (limit 2%)
    * - ``VDD``
-     - 0.31% (slice-final-2)
-     - 1.34% (top-final-2)
-     - 1.65%
+     - 0.231% (release 1.1)
+     - 0.654% (release 1.1)
+     - 0.89%
    * - ``VSS``
-     - 0.31% (slice-final-2)
-     - 1.39% (top-final-2)
-     - 1.70%
+     - 0.233% (release 1.1)
+     - 0.603% (release 1.1)
+     - 0.84%
    * - ``VDDA``
      - none
-     - 0.05% (top-final-2)
-     - 0.05%
+     - 0.050% (release 1.1)
+     - 0.050%
    * - ``VSSA``
      - none
-     - 0.05% (top-final-2)
-     - 0.05%
+     - 0.046% (release 1.1)
+     - 0.046%
 
 Sign-off feeds the bumps' current in at points on the M9 straps under each bump, and each slice's current at the
-middle of its M6 supply pins, at the power of its own run (26.7 mW). The top's worst points are therefore the
-slices' centres. The sensor rail exists only at the top and is
+middle of its M6 supply pins, at the power of its own run (9.90 mW). The sensor rail exists only at the top and is
 held to the top's 1.5% although no slice drop adds to it. Its load is 0.4 mW, about 0.6 mA at 0.7 V, so the rail
 may have up to 18 ohms from bump to pin, far more than its straps have.
 
 Macro power is taken as the specification states: 1.5 mW for each ``fakeregfile_128x64``, 3 mW for each
 ``fakeram_256x128`` and 0.4 mW for the sensor. The platform Liberty of the register file implies about 4.4 mW at
-800 MHz, so the flow uses run-time copies of the memories' Liberty without internal power and enters the stated
-figures separately. Logic power comes from the workload run's activity: 26.7 mW for a slice (slice-final-2) and
-123.8 mW for the block with its four slices (top-final-2).
+800 MHz, so the flow and sign-off both read run-time copies of the memories' Liberty without internal power or
+leakage, and the locked limits add the stated figure to each instance through ``macro_mw``. A register file
+therefore counts 1.5 mW and a flow-table bank 3.0 mW, with a few microwatts of switching on their outputs. Logic
+power comes from the workload run's activity over its measurement window, from 2,483.281 to 4,983.281 ns, where
+the block sustains one event a cycle. Release 1.1 gives 9.90 mW for a slice and 54.13 mW for the block with its
+four slices.
 
-At sign-off each memory's power enters the same way. The ``[[macro]]`` entries of both configurations name the
-flow's copies of the Liberty without internal power and leakage for every corner, and the locked limits add the
-stated figure to each instance through ``macro_mw``. A register file therefore counts 1.5 mW and a flow-table
-bank 3.0 mW, with a few microwatts of switching on their outputs.
-Activity is taken over the workload's measurement window, from 2,483.281 to 4,983.281 ns, where the block
-sustains one event a cycle. On this basis release 1.0's layouts give 9.90 mW for a slice and 55.45 mW for the
-block. The static drop is 0.231% on ``VDD`` and 0.233% on ``VSS`` in the slice, and 0.561% and 0.582% at the top,
-so 0.79% and 0.81% for the two levels together (``runs/2026-12-23-power-basis.rst``). The figures above and in
-the drop table are release 1.0's own, which counted each memory's clock pin energy from the platform's Liberty as
-well and averaged over the ring configuration.
+Release 1.0's figures (26.7 mW for a slice, 124.1 mW for the block, and 0.31% and 1.34% of drop on ``VDD``) also
+counted each memory's clock pin energy from the platform's Liberty and averaged over the ring configuration. On
+the present basis its layouts give 9.90 and 55.45 mW, and 0.231% and 0.561% of drop
+(``runs/2026-12-23-power-basis.rst``), so the change from release 1.0 to 1.1 is almost all the change of basis.
 
 The flow offers LVT and RVT cells only, so neither level uses SLVT cells (the specification allows 32%). The
 placed reports of slice-cts-1 and top-place-2 count none.
