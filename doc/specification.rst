@@ -795,6 +795,24 @@ each slice and 16,000 for the top as placed, about 120,000 for the block. The bu
      - 2,486
      - 4,344 um² of logic cells
      - top-place-2
+   * - top
+     - synthesis, release 1.0
+     - 33,337 in all
+     -
+     - 4,607 um² of cells
+     - release-1.0, top
+   * - top
+     - synthesis, narrowed link buffers
+     - 24,059 in all
+     -
+     - 3,333 um² of cells
+     - release-1.1, top
+   * - top
+     - routed, with scan, narrowed link buffers
+     - 25,612 placed cells in all
+     -
+     - 4,025 um² of cells
+     - release-1.1, top
 
 The slice takes about 19,000 cells routed with scan (18,977 at slice-final-1), 27% below the estimate of 26,000 (its 15,969 logic
 cells after synthesis are 39% below it). The plan reached 26,000 from a count of 13,170 cells after synthesis,
