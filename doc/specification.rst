@@ -705,7 +705,8 @@ the cycles for which a credit is away. Each depth below follows from its loop.
    * - router input
      - 4
      - Send at the output register, arrival and onward move in the next cycle, the credit registered back in
-       the cycle after: 3 cycles. We keep one spare entry.
+       the cycle after: 3 cycles. We keep one spare entry. Each entry holds only its link class's bits (see
+       Mesh), which leaves the loop unchanged.
    * - slice class buffer
      - 4 per class
      - Router output register, slice input register, operation start and credit register, router counter
@@ -720,7 +721,8 @@ the cycles for which a credit is away. Each depth below follows from its loop.
        east port and the staging of CREDIT flits.
    * - egress link buffers
      - 4 per link
-     - Slice output register, egress buffer, pop and credit register, slice counter update: 4 cycles.
+     - Slice output register, egress buffer, pop and credit register, slice counter update: 4 cycles. A
+       dispatch entry holds 78 bits (see Egress), which leaves the loop unchanged.
    * - cores' dispatch entries
      - 16
      - ``DSP_CREDITS``. The cores may take up to 16 cycles between receiving a dispatch and returning its credit

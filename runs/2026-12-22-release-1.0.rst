@@ -6,7 +6,8 @@ folder, start to end, with the slice's flow at 8 threads and the top's at 12 (th
 ``flow/rsch_slice/config.mk`` and ``flow/rsch_top/config.mk``). The run ended with exit status 0 and
 ``signoff: every level and check passed``. Both levels gave SIGNOFF PASS with the same figures as
 slice-final-2 and top-final-7, every check of ours passed, each damaged-input check rejected its input, and
-``signoff run --release`` passed at both levels. This commit is release 1.0, tagged ``v1.0``.
+``signoff run --release`` passed at both levels. This commit is release 1.0. A tag made for it in the build
+machine's checkout does not reach a clone of main, so the release is named by its commit.
 
 The commit differs from 9879faf, the first release run, only in the fix to ``xcheck-bad`` (87464b4), the CREDIT
 proofs in ``formal/``, and the records and documents. Nothing that the flow or the sign-off command reads
