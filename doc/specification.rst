@@ -932,10 +932,11 @@ At release 1.0 the router input buffers kept all 80 flit bits in each of their f
 output registers all 80 bits, while the plan had counted only the payload bits of each link's class. With
 hierarchical synthesis the constant class and zero payload bits that the ingress and egress drive never reach the
 routers' modules, so nothing there was removed. The buffers and registers now keep what their link's class
-carries (see Mesh), and the top has 24,059 cells after synthesis, 2,425 flip-flops fewer. The top still has about
-three other cells for each flip-flop. Each ``DFFHQNx1`` has only an inverted output, and a four-entry buffer reads
-its entries through an AND-OR tree, which gives each stored bit an inverter and about three AND-OR and NAND cells
-besides its four flip-flops.
+carries (see Mesh), and the top has 24,059 cells after synthesis, 2,425 flip-flops fewer. The top still has 2.6
+other cells for each flip-flop, buffers left out. Each ``DFFHQNx1`` has only an inverted output, and a four-entry
+buffer reads its entries on a binary pointer, which takes about seven cells for each bit (two inverters, two
+AO21, an OA211, a NOR2 and a NAND2) beside its four flip-flops. A one-hot read select would save about one cell
+a stored bit, but the buffer module serves the slice too (``runs/2026-12-23-top-area.rst``).
 
 Dispatch buffer entries
 ~~~~~~~~~~~~~~~~~~~~~~~
