@@ -117,7 +117,7 @@ The test command, which CI (`.ci/run`) calls on a clean clone, is
 
     make ci
 
-It takes 11 to 26 minutes, as the build machine and its load vary (12 min 57 s at f0daf15, beside a release run). A stage is redone when the content of one of its inputs
+It takes 11 to 26 minutes, as the build machine and its load vary (11 min 41 s at ab775fb, alone). A stage is redone when the content of one of its inputs
 changes (sources, settings, scripts or the previous stage's database), as SHA-1 stamps in `build/stamps`
 record, not when a file is only touched. It runs the reference model's tests, a four-state Icarus
 simulation in which no control output may be unknown after reset (`make xcheck`), `signoff run --only
