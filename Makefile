@@ -9,7 +9,7 @@ PYTHON ?= python3
 all: ci
 
 # CI
-ci: model-test xcheck router-class-bad bench check-floorplan check-supplies early
+ci: model-test xcheck router-class-bad bench check-floorplan check-floorplan-spares-bad check-supplies early
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -34,8 +34,8 @@ include $(wildcard model/murphi/model.mk)
 include $(wildcard formal/formal.mk)
 
 # HAND-OFF VIEWS
-# What chip integration takes: each level's GDS, LEF, Liberty for each corner, netlist, SPEF and SDC, the
-# sensor's views, and the flat timing and slice budget reports. The top's GDS is checked for the slice's layout,
+# What chip integration takes: each level's GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and spare list,
+# the sensor's views, and the flat timing and slice budget reports. The top's GDS is checked for the slice's layout,
 # and MANIFEST gives the commit and the SHA-1 of every file.
 HANDOFF := build/handoff
 LEVEL_VIEWS = 6_final.gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib 6_final.v 6_final.spef 6_final.sdc
@@ -55,6 +55,10 @@ handoff: slice-abstract top-views
 	cp views/tv_sensor.lef views/tv_sensor_ss.lib views/tv_sensor_tt.lib views/tv_sensor_ff.lib views/tv_sensor.cdl \
 	  views/tv_sensor.sv $(HANDOFF)/tv_sensor/
 	cp -r build/checks/flat_timing build/checks/budgets $(HANDOFF)/reports/
+	for level in $(LEVELS); do \
+	  $(OPENROAD_PYTHON) flow/spare_list.py build/$$level/results/6_final.odb -o $(HANDOFF)/$$level/spares.csv \
+	    || exit 1; \
+	done
 	$(KLAYOUT_PYTHON) flow/check_gds_cells.py $(HANDOFF)/rsch_top/6_final.gds --filled rsch_slice \
 	  --black-box tv_sensor > $(HANDOFF)/reports/gds_cells.txt; status=$$?; \
 	  cat $(HANDOFF)/reports/gds_cells.txt; exit $$status
@@ -84,7 +88,8 @@ handoff-check-bad: tests/cases/empty_slice_gds.py flow/check_gds_cells.py
 # one for each mode and corner, run side by side.
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCAL_STEPS := top-views xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top xcheck-bad \
-  router-class-bad check-floorplan-cut-chain check-floorplan-moved-sensor scan-shift-bad handoff-check-bad
+  router-class-bad check-floorplan-cut-chain check-floorplan-moved-sensor check-floorplan-spares-bad scan-shift-bad \
+  handoff-check-bad
 SIGNOFF_READ_STEPS := flat-timing check-budgets check-targets flat-timing-bad check-budgets-bad check-targets-bad \
   handoff
 

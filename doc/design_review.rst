@@ -260,6 +260,69 @@ queue bits, resets and credits, scan, and the outline's growth and fill. The old
 at every top port and on every mesh and slice link in every bench run, ring_gap included, and a bounded comparison of each
 router, old against new, found no difference to depth 12 or more.
 
+Spare cells (release 1.2)
+-------------------------
+
+The plan to add spare cells at both levels was read against the flow's scripts before it was built, by
+following each step that places, repairs, swaps or deletes cells after the point where the spares go in. Rows
+S1 to S5 are the cases found then. S6 and S7 were found while the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - S1
+     - The scan reorder after the tree deleted every unloaded ``BUF*`` or ``HB*`` cell, so it would delete a
+       spare buffer, or stop with ODB-0362 on its ``dont_touch``, at the tree stage of both levels, past the
+       point that CI reaches
+     - serious
+     - The reorder deletes only the buffers that it passed on the chains and left without loads
+     - The tree stages of both levels in the release run, and the spare check on the final layouts
+   * - S2
+     - A spare flop off the chains fails CI's full-scan check and the scan shift simulation, and one on the
+       chains with every pin tied fails the tie-off check
+     - serious
+     - Spare flops are scan flops created before the stitch step, with only the data input tied
+     - CI's floorplan check (every scan flop on a chain, spare flops on the chains) and scan shift at both
+       levels
+   * - S3
+     - ``dont_touch`` holds no place (the legalizer and the tree's placement move such cells) and
+       ``global_connect`` skips ``dont_touch`` cells, so a spare moves or keeps its supplies open
+     - serious
+     - Spares and tie cells are placed on free sites, connected, fixed, and only then marked ``dont_touch``
+     - The comparison of each spare's cell, place and orientation in the final layout with the inserting
+       stage's, CI's supply check, LVS at both levels
+   * - S4
+     - Every stage after the spares sees a new placement, chain order and tree, so placed cells rise by more
+       than the spares
+     - moderate
+     - Placed cells are given by kind against release 1.1
+     - The table by kind in the release 1.2 record
+   * - S5
+     - A better bench test for mutant top 109 would break the locked bench
+     - moderate
+     - A proof in ``formal/``, or three attempts listed
+     - ``make formal``; the survivors' record
+   * - S6
+     - The same deletion in S1 also removed the tree builder's dummy loads (``clkload*``), whose outputs are
+       open by design, so the tree that was balanced was not the tree that was built (147 cells in the slice
+       and 71 at the top in release 1.1)
+     - moderate
+     - Fixed with S1; the slice's tree keeps its 158 dummy buffers
+     - The tree stage's log (``scan: 0 buffers without loads removed``) and the timing of the release run
+   * - S7
+     - The threshold swap's hold rounds turn low-threshold cells on short paths to regular threshold, and the
+       spare flops are low-threshold cells on the chains' shift paths without ``dont_touch``, so a spare flop
+       could change cell after the inserting stage
+     - minor
+     - The swap steps pass over every ``spare_*`` instance
+     - The spare check's comparison with the inserting stage
+
 Reset cases
 -----------
 

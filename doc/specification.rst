@@ -1147,6 +1147,105 @@ edge in MY, with its pins turned east. The head/next and credit pair stands in R
 pins facing the bitmaps across the bypass and window update logic. The rest of the logic and the buffers lie in
 the 60 um between that pair and the pin edge. The memories are flush with an edge or at least 14 um from it.
 
+Spare cells
+-----------
+
+Each level carries spare gates and flip-flops, so that a change of function found after the base layers are
+fixed can be made in metal only. The flow adds them after global placement (``flow/scripts/spares.tcl``, with
+the plan from ``flow/spares.py``), ahead of the scan stitch, so the RTL and the cells after synthesis are
+unchanged. The plan depends only on the rows, macros, blockages and the ring registers' places, so a rebuild
+gives the same spares.
+
+**Mix.** A group holds nine spares and a tie cell in two adjacent rows, about 3 um wide. Its kinds follow the
+shares of both levels' placed netlists at release 1.1 (slice 19,455 cells, top 25,612):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 12 12 12
+
+   * - Kind
+     - Spares in a group
+     - Group
+     - Slice
+     - Top
+   * - flip-flops
+     - 2 ``SDFHx1_ASAP7_75t_L`` on ``core_clk``
+     - 22%
+     - 21%
+     - 23%
+   * - inverters and buffers
+     - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 22%
+     - 27%
+     - 31%
+   * - AND-OR and OR-AND
+     - ``AO21x1_ASAP7_75t_R``, ``OA21x2_ASAP7_75t_R``
+     - 22%
+     - 24%
+     - 23%
+   * - other logic
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``, ``XOR2x2_ASAP7_75t_R``
+     - 33%
+     - 26%
+     - 21%
+
+These are the sizes and thresholds that the flow itself picks most for each function. A group with a ring
+register within 30 um adds a third ``SDFHx1_ASAP7_75t_L`` on ``ring_clk``.
+
+**Reach.** Every standard cell lies within 25 um, measured as x plus y, of every gate of some group, on one of
+the two L-shaped paths between them that crosses no macro, sensor keep-out or channel blockage. 25 um of signal
+wire in the flow's RC figures (32.3 ohm and 0.173 fF a um) is 0.81 kohm and 4.3 fF, so a spare that drives it
+from a ``BUFx2_ASAP7_75t_R`` at SS loses 1.8 ps in the wire and 20 ps in its driver and the next input's slower
+edge, about 22 ps in all, under 2% of the core clock's 1,250 ps.
+
+**Groups.** The script covers the rows' places, sampled 1 um apart, with groups on a plan reach around each
+group's centre, greedily, and shrinks that reach in steps of 0.5 um until the groups hold 1% of the level's
+standard cells. It then checks the exact rule on places 0.5 um apart and adds groups where it fails. The
+groups' places on the sites skip the tap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Slice
+     - Top
+   * - plan reach
+     - 19.5 um
+     - 22.0 um (coverage needs more than the share)
+   * - groups, with a ring flop
+     - 20, 8
+     - 26, 8
+   * - spares, area
+     - 188 cells, 30.3 um2
+     - 242 cells, 38.5 um2
+   * - tie cells, area
+     - 20, 0.9 um2
+     - 26, 1.1 um2
+   * - share of the standard cells at insertion
+     - 1.05% of 17,925
+     - 1.05% of 23,093
+
+The slice's 20 groups serve all four placements, since the slice is one macro. In the slice the two register
+file pairs split the rows into a west strip between them and the east part, joined by the corridor between the
+upper and lower files. The top's cells all lie in the spine, since the channels hold no rows, and the gap
+between the two flow-table banks, which the sensor's keep-out closes to the north, has five groups of its own.
+
+**Connections.** Every input of a spare gate, and each spare flop's data input, is tied to its group's
+``TIELOx1_ASAP7_75t_L``, and every spare gate's output is left open. The spare flops are scan flops on the
+ungated clock net of ``core_clk`` or ``ring_clk`` and on the level's scan enable, so the tree builder gives them
+a leaf of the register tree ahead of every clock gate, and the scan stitch puts them on the chains of their
+clock. Only their data input is tied. Each spare and tie cell stands on a free site, takes its supplies by
+``global_connect``, and is then fixed. The gates, the tie cells and the tie nets are then set ``dont_touch``,
+which keeps repair, resizing and the threshold swap off them. The flops are left without ``dont_touch``, since
+it would stop the tree builder and the scan reorder, and the threshold swap passes over every spare by name.
+
+The scan reorder after the tree (``flow/scripts/scan_reorder.tcl``) deletes only the buffers that it passed on
+the chains and left without loads. Up to release 1.1 it deleted every buffer or delay cell without a load,
+which would take the spare buffers and also took the tree builder's dummy loads (``clkload*``). Release 1.1
+lost 147 cells so in the slice and 71 at the top. The slice's tree now keeps all 158 of its unloaded dummy
+buffers.
+
 Clocking
 --------
 
@@ -1835,10 +1934,10 @@ must fail on a damaged input kept in ``tests/cases/``.
        it, with the inputs idle (Icarus, four-state)
      - CI; ``make xcheck-bad``
    * - ``make check-floorplan``
-     - Placed slice: utilization, pin edge, macro places and facing, supply pins, routing layers, and every
+     - Placed slice: utilization, pin edge, macro places and facing, supply pins, routing layers, every
        scan chain traced from port to port within one clock, balanced, with every flop but the synchronizer
-       stages on one
-     - CI; ``make check-floorplan-cut-chain``
+       stages on one, and the spare cells (as in ``make check-targets``, their reach over the rows' places)
+     - CI; ``make check-floorplan-cut-chain``, ``make check-floorplan-spares-bad`` (CI)
    * - ``make check-floorplan-top``
      - Placed top: slice orientations, pin edges, channels, the sensor's place, keep-out and blockage, chains
      - ``make check-floorplan-moved-sensor``
@@ -1857,8 +1956,12 @@ must fail on a damaged input kept in ``tests/cases/``.
      - In the flat design, every pin of each of the four slices within the slice's port budgets
      - ``make check-budgets-bad``
    * - ``make check-targets``
-     - Final databases: SLVT share, utilization, outlines, channels, the sensor's place, keep-out and blockage;
-       skew and insertion delay are reported
+     - Final databases: SLVT share, utilization, outlines, channels, the sensor's place, keep-out and
+       blockage, the chains, and the spare cells: each group complete, every input tied through a tie cell,
+       outputs open, flops on their clock ahead of every gate and on the chains, fixed, ``dont_touch``, on the
+       supplies, unchanged in cell, place and orientation since the inserting stage, about 1% of the standard
+       cells, and the reach of every cell, every place on the rows and every ``ring_clk`` register; skew and
+       insertion delay are reported
      - ``make check-targets-bad``
    * - ``make handoff`` (``flow/check_gds_cells.py``)
      - The assembled top GDS holds shapes in the slice's cell; the sensor's black box is reported

@@ -8,6 +8,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_check import check_spares  # noqa: E402
+
 SLICE_UTILIZATION = (0.50, 0.58)  # 54% planned, less where the stacked register files set the height
 EDGE_GAP = 14.0  # a macro is flush with an edge or leaves at least this much room
 FLUSH = 0.3
@@ -377,6 +380,7 @@ def check_chains(checker, level):
     for clock, counts in lengths.items():
         checker.check(max(counts) - min(counts) <= max(1, max(counts) // 50),
                       f"{clock} chains balanced ({min(counts)} to {max(counts)} flops)")
+    return on_chain
 
 
 def legalized(block):
@@ -411,7 +415,9 @@ def main():
         check_slice(checker)
     else:
         check_top(checker)
-    check_chains(checker, args.level)
+    on_chain = check_chains(checker, args.level)
+    # Cells are not legalized yet, so the spares' reach is held over the rows' places.
+    check_spares(checker, args.level, on_chain=on_chain, cells=False)
 
     if checker.misses:
         print(f"{len(checker.misses)} floorplan targets missed", file=sys.stderr)

@@ -10,7 +10,8 @@ import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import (  # noqa: E402
-    MAX_CHANNEL, SENSOR_KEEPOUT, SENSOR_OFFSET, SLICE_UTILIZATION, Checker, macros)
+    MAX_CHANNEL, SENSOR_KEEPOUT, SENSOR_OFFSET, SLICE_UTILIZATION, Checker, check_chains, macros)
+from spare_check import check_spares  # noqa: E402
 from floorplan import scan_master  # noqa: E402
 
 SLVT_SHARE = 0.32
@@ -240,13 +241,14 @@ def main():
     parser.add_argument("level", choices=["rsch_slice", "rsch_top"])
     parser.add_argument("database", help="the level's final .odb")
     parser.add_argument("--synth", help="synthesized .odb of the level, for the starting utilization")
+    parser.add_argument("--inserted", required=True, help=".odb of the stage that inserted the spares")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the slow corner")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--mode", default="func")
     parser.add_argument("--spef", help="the level's SPEF; without it parasitics are estimated")
     parser.add_argument("--estimate", default="placement", choices=["placement", "global_routing"])
     args = parser.parse_args()
-    for path in [args.database, args.sdc] + args.liberty + ([args.spef] if args.spef else []):
+    for path in [args.database, args.sdc, args.inserted] + args.liberty + ([args.spef] if args.spef else []):
         if not os.path.exists(path):
             sys.exit(f"check_targets: cannot read {path}")
 
@@ -261,6 +263,10 @@ def main():
     if args.level == "rsch_top":
         check_channels(checker)
         check_sensor(checker)
+    inserted_db = odb.dbDatabase.create()
+    odb.read_db(inserted_db, args.inserted)
+    on_chain = check_chains(checker, args.level)
+    check_spares(checker, args.level, inserted=inserted_db.getChip().getBlock(), on_chain=on_chain)
     clock_figures(design, args, checker)
 
     if checker.misses:

@@ -103,7 +103,7 @@ check-budgets-%: $(FLAT_VIEWS)
 # Each level's final database with its slow-corner SPEF, or estimated parasitics with PARASITICS=estimated. The
 # top's slices are timed by their Liberty here.
 targets_run = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -python -no_splash -exit flow/check_targets.py \
-  $(1) $(2) --sdc flow/sdc/$(1).sdc --liberty $(LIBERTY_slow) $(3) \
+  $(1) $(2) --sdc flow/sdc/$(1).sdc --liberty $(LIBERTY_slow) $(3) --inserted build/$(1)/results/3_3_place_gp.odb \
   $(if $(filter estimated,$(PARASITICS)),--estimate $(ESTIMATE),--spef $(4))
 
 check-targets: check-targets-rsch_slice check-targets-rsch_top
@@ -148,7 +148,8 @@ check-budgets-bad: $(FLAT_VIEWS)
 	  sta -no_splash -exit flow/check_budgets.tcl > $(CASES)/slow_ring/sta.log 2>&1; test $$? -ne 0
 	grep "^over budget: u_slice1 ring_\* input max" $(CASES)/slow_ring/sta.log
 
-# The top with 40% SLVT cells, an M3 wire across the sensor and a buffer inside its keep-out.
+# The top with 40% SLVT cells, an M3 wire across the sensor, a buffer inside its keep-out, a wider die, and
+# a spare group without its XOR between the banks and a spare input left open.
 check-targets-bad:
 	mkdir -p $(CASES)
 	TARGET_ODB=$(TOP_DATABASE) SLVT_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -160,6 +161,10 @@ check-targets-bad:
 	  $(CASES)/targets_broken.log
 	grep "^MISS  rsch_top: no cell within" $(CASES)/targets_broken.log
 	grep "^MISS  rsch_top: outline [0-9.]*:1 (at most 1.82:1)" $(CASES)/targets_broken.log
+	grep "^MISS  rsch_top: every spare group holds each kind" $(CASES)/targets_broken.log
+	grep "^MISS  rsch_top: every spare gate input .* tied through a tie cell" $(CASES)/targets_broken.log
+	grep "^MISS  rsch_top: each of [0-9]* places on the rows" $(CASES)/targets_broken.log
+	grep "^MISS  rsch_top: every spare and tie cell has the cell, place and orientation" $(CASES)/targets_broken.log
 
 # A netlist cut off inside a cell's connections: the table must not be written from the part that was read.
 area-table-bad:

@@ -39,7 +39,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract slice-report check-floorplan-cut-chain top-synth top-floorplan top-place \
-  top-report check-floorplan check-floorplan-top check-floorplan-moved-sensor
+  top-report check-floorplan check-floorplan-top check-floorplan-moved-sensor check-floorplan-spares-bad
 
 slice-synth: $(SLICE_RESULTS)/1_synth.odb
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
@@ -95,7 +95,11 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(call stamp,$(SLICE_BUILD)/floorplan.mk flow/
 	$(call orfs,rsch_slice) clean_floorplan
 	$(call orfs,rsch_slice) do-floorplan
 
-$(SLICE_RESULTS)/3_3_place_gp.odb: $(call stamp,$(SLICE_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl) \
+# Spares go in after global placement, ahead of the chains (place_post.tcl).
+PLACE_SCRIPTS := flow/scripts/place_post.tcl flow/scripts/spares.tcl flow/spares.py flow/scripts/clock_port.tcl \
+  flow/scripts/scan_stitch.tcl
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(call stamp,$(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)) \
     $(SLICE_SETTINGS)
 	$(call orfs,rsch_slice) clean_place
 	$(call orfs,rsch_slice) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -160,5 +164,16 @@ check-floorplan: $(SLICE_RESULTS)/3_3_place_gp.odb
 check-floorplan-cut-chain: $(SLICE_RESULTS)/3_3_place_gp.odb tests/cases/chain_cut.tcl
 	PLACED_ODB=$< CUT_DEF=$(SLICE_BUILD)/chain_cut.def openroad -no_splash -exit tests/cases/chain_cut.tcl
 	! $(OPENROAD_PYTHON) flow/check_floorplan.py rsch_slice $(SLICE_BUILD)/chain_cut.def --libraries $<
+
+# The check must reject a slice whose spare group in the middle strip lacks its XOR, and a spare input left open.
+check-floorplan-spares-bad: $(SLICE_RESULTS)/3_3_place_gp.odb tests/cases/spares_broken_placed.tcl \
+    tests/cases/spares_broken.tcl
+	PLACED_ODB=$< SPARE_REGION="19.4 37.0" BROKEN_ODB=$(SLICE_BUILD)/spares_broken.odb \
+	  openroad -no_splash -exit tests/cases/spares_broken_placed.tcl
+	$(OPENROAD_PYTHON) flow/check_floorplan.py rsch_slice $(SLICE_BUILD)/spares_broken.odb \
+	  > $(SLICE_BUILD)/spares_broken.log 2>&1; test $$? -ne 0
+	grep "^MISS  rsch_slice: every spare group holds each kind" $(SLICE_BUILD)/spares_broken.log
+	grep "^MISS  rsch_slice: every spare gate input .* tied through a tie cell" $(SLICE_BUILD)/spares_broken.log
+	grep "^MISS  rsch_slice: each of [0-9]* places on the rows" $(SLICE_BUILD)/spares_broken.log
 
 include flow/top.mk

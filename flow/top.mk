@@ -55,7 +55,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(call stamp,$(TOP_BUILD)/floorplan.mk $(TOP_BUI
 	$(top_orfs) clean_floorplan
 	$(top_orfs) do-floorplan
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/scripts/scan_stitch.tcl) \
+$(TOP_RESULTS)/3_3_place_gp.odb: $(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)) \
     $(TOP_SETTINGS)
 	$(top_orfs) clean_place
 	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

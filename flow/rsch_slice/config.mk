@@ -54,8 +54,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
-# The chains are stitched by location once the cells have places.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Spare groups are placed and fixed once the cells have places, and the chains are then stitched by location.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE

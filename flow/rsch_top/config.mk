@@ -71,7 +71,7 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_supply_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 export PLACE_DENSITY = 0.62
 # Global placement leaves some port buffers and their repair buffers inside the blocked channels, up to 32 um from
 # the spine, beyond the detailed placer's default reach of 27 um.

@@ -53,6 +53,7 @@ proc serpentine {items band} {
 
 set scale [$block getDbUnitsPerMicron]
 set dropped 0
+set chain_buffers [dict create]
 foreach chain $chain_list {
   if {$level eq "rsch_top"} {
     set head [[[$block findInst "u_slice[expr {$chain / 4}]"] findITerm "scan_out\[[expr {$chain % 4}]\]"] getNet]
@@ -80,6 +81,9 @@ foreach chain $chain_list {
     }
     if {[llength $found] != 1} {
       error "scan: chain $chain has [llength $found] successors on [$net getName]"
+    }
+    foreach buffer $passed {
+      dict set chain_buffers [$buffer getName] 1
     }
     set flop [[lindex $found 0] getInst]
     lappend flops $flop
@@ -118,17 +122,20 @@ foreach chain $chain_list {
   puts "scan: chain $chain restitched, [llength $flops] flops on [dict size $groups] clock leaves"
 }
 
-# Buffers that fed only scan inputs are left without loads.
+# Buffers that fed only scan inputs are left without loads. Only those passed on the chains go, since the
+# spare buffers have no loads either.
 set removed 1
 while {$removed} {
   set removed 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+  foreach name [dict keys $chain_buffers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && ![llength [$output getBTerms]])} {
       odb::dbInst_destroy $inst
+      dict unset chain_buffers $name
       if {$output ne "NULL"} {
         odb::dbNet_destroy $output
       }

@@ -3,7 +3,7 @@
 # less than VT_SWAP_TARGET ps at any corner is swapped for its low-threshold twin. The twins share footprint and pin
 # shapes, so the routing stands and only the layout's threshold layers change. A round that leaves hold worse than
 # before and below zero is undone. A target that is not reached is reported, and the layout goes on to sign-off,
-# which judges it.
+# which judges it. The spares keep their cells.
 #
 # The extraction runs in a process of its own, so that the final report's extraction that follows this hook starts
 # from a database without parasitics.
@@ -43,7 +43,7 @@ for {set round 1} {$round <= 10 && $vt_setup < $vt_target} {incr round} {
       set pin [get_property $point pin]
       if {[get_property $pin is_hierarchical]} { continue }
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL"} { continue }
+      if {$inst eq "NULL" || [string match spare_* [$inst getName]]} { continue }
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} { continue }
       if {[$db findMaster ${base}_ASAP7_75t_L] eq "NULL"} { continue }
@@ -98,7 +98,9 @@ for {set round 1} {$round <= 5 && $vt_hold < $vt_target} {incr round} {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack < 20} { continue }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [lsearch -exact $vt_swapped [$inst getName]] >= 0} { continue }
+    if {$inst eq "NULL" || [string match spare_* [$inst getName]] || [lsearch -exact $vt_swapped [$inst getName]] >= 0} {
+      continue
+    }
     if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} { continue }
     if {[$db findMaster ${base}_ASAP7_75t_R] eq "NULL"} { continue }
     if {[lsearch -exact $names [$inst getName]] < 0} { lappend names [$inst getName] }

@@ -3,10 +3,10 @@ read_lef $::env(SLVT_LEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Two cells in five go to SLVT, over the share of 32%.
+# Two cells in five go to SLVT, over the share of 32%. The spares keep theirs.
 set count 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(.*_ASAP7_75t_)[RL]$} [[$inst getMaster] getName] -> stem]} {
+  if {![regexp {^(.*_ASAP7_75t_)[RL]$} [[$inst getMaster] getName] -> stem] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[incr count] % 5 < 2} {
@@ -27,7 +27,7 @@ $encoder end
 
 # One buffer 3 um west of the sensor, inside its keep-out.
 foreach inst [$block getInsts] {
-  if {[string match BUFx2_* [[$inst getMaster] getName]]} {
+  if {[string match BUFx2_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     $inst setLocation [expr {[$outline xMin] - [ord::microns_to_dbu 3.0]}] [$outline yMin]
     break
   }
@@ -36,5 +36,10 @@ foreach inst [$block getInsts] {
 # The die 10 um wider to the east, 1.86:1.
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + [ord::microns_to_dbu 10.0]}] [$die yMax]]
+
+# The spare group in the middle of the gap between the flow-table banks loses its XOR, and another group's NAND
+# has an input left open.
+set ::env(SPARE_REGION) "145.8 40.0"
+source [file join [file dirname [info script]] spares_broken.tcl]
 
 write_db $::env(BROKEN_ODB)
