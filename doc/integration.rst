@@ -34,8 +34,11 @@ into ``build/handoff``. None of them is kept in the repository.
      - parasitics extracted by the flow
    * - ``rsch_top/6_final.sdc``
      - constraints as the flow wrote them at its last stage
+   * - ``rsch_top/spares.csv``
+     - the top's spare cells: instance, group, cell, place, orientation, status, each input with its tie cell and
+       net, outputs, clock and scan pins
    * - ``rsch_slice/``
-     - the same eight files for the slice, for timing and checks that descend into it
+     - the same nine files for the slice, for timing and checks that descend into it
    * - ``tv_sensor/``
      - ``tv_sensor.lef``, ``tv_sensor_ss.lib``, ``tv_sensor_tt.lib``, ``tv_sensor_ff.lib``, ``tv_sensor.cdl`` (LVS)
        and ``tv_sensor.sv`` (behavioural model)
@@ -76,6 +79,28 @@ The views are made as follows:
   from that commit, the lines of ``git status --porcelain`` follow, each behind ``#``. Then comes one line for
   each file, its SHA-1 and its path in ``build/handoff``, sorted by path. A copy is checked in its folder with
   ``grep -v '^#' MANIFEST | sha1sum -c``.
+
+Spare cells
+-----------
+
+Each level holds groups of spare cells for a change made in metal only (specification, section Spare cells):
+20 groups in the slice, which every placement of it carries, and 26 in the top's spine. A group has two scan
+flip-flops on ``core_clk`` (three with one on ``ring_clk`` near the ring logic), an inverter, a buffer, a NAND2,
+a NOR2, an AO21, an OA21 and an XOR2, and every standard cell of the level lies within 25 um (x plus y) of each
+gate of some group. ``spares.csv`` of each level lists them.
+
+A change uses them as follows:
+
+- Pick a group within reach of the logic to change, from the list's places. A slice change uses the slice's
+  groups and applies to all four placements.
+- Disconnect the gate's inputs from the group's tie net, wire them to the signals, and wire its output to its
+  new loads. Unused inputs stay on the tie net.
+- A spare flop's data input leaves the tie net for the new signal. Its clock, scan enable and scan connections
+  stay as they are, so the chains keep their length and order. Its ``QN`` already drives the next flop's scan
+  input and may drive new logic as well.
+- The spares are fixed and ``dont_touch`` in the database (the flops are only fixed), so an ECO run leaves their
+  places alone. The change is routed with the other wires held, re-extracted and signed off as an ECO with its
+  own configuration.
 
 Outline and pins
 ----------------

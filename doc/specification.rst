@@ -741,11 +741,33 @@ The workload run measures the rates (``FIGURE admit_per_kcycle``, ``complete_per
 ``release_per_kcycle``, each at least 1,000) over 2,000 cycles after 500 cycles of warm-up. Its events are spread
 evenly over the four slices, with the home slice taken in turn, and the sign-off bench run measured 1,000 of
 each. The figure of 1,000 refers to that traffic. With the home slice drawn at random for each event (the
-workload run with ``traffic_balanced`` cleared, in a scratch copy of the bench), seeds 1, 2 and 3 give 966 to 982
-per kcycle, the same for each seed on release 1.0's RTL and on the narrowed link buffers
-(``runs/2026-12-23-release-1.1.rst``). Each event costs three operations at its home slice (ADMIT, COMPLETE and CREDIT), so
-a short burst of events for one slice asks more than its one operation per cycle, and the cycles lost there are
-not made up.
+workload run with ``traffic_balanced`` cleared, in a scratch copy of the bench, Verilator's
+``+verilator+seed+N``), the rates fall below 1,000. Release 1.0's RTL and the narrowed link buffers of release
+1.1 gave the same figures for each seed (``runs/2026-12-23-release-1.1.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seed
+     - ``admit_per_kcycle``
+     - ``complete_per_kcycle``
+     - ``release_per_kcycle``
+   * - 1
+     - 967
+     - 966
+     - 967
+   * - 2
+     - 982
+     - 982
+     - 981
+   * - 3
+     - 974
+     - 974
+     - 975
+
+Each event costs three operations at its home slice (ADMIT, COMPLETE and CREDIT), so a short burst of events for
+one slice asks more than its one operation per cycle, and the cycles lost there are not made up.
 
 Sizes and margins
 -----------------
