@@ -75,4 +75,6 @@ export MAX_ROUTING_LAYER = M6
 # A setup ECO on the routed database: regular-threshold cells on paths short of VT_SWAP_TARGET ps take their
 # low-threshold twins, which keep footprint and pins (vt_swap.tcl).
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/vt_swap.tcl
-export VT_SWAP_TARGET = 3
+# The target is the release's setup target of 16 ps with 4 ps to spare, since the flow's extraction gave the
+# sign-off's slack to 0.01 ps (slice-spares-1).
+export VT_SWAP_TARGET = 20

@@ -152,14 +152,18 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set names {}
   foreach name [dict keys $drivers] {
-    set pin [get_pins $name]
+    # An output port ends a path as an output too, and is no cell's pin.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
     set slack [get_property $pin slack_min]
     if {$slack eq "" || $slack < 10} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base] && \
-        [$db findMaster ${base}_ASAP7_75t_L] ne "NULL"} {
+        [$db findMaster ${base}_ASAP7_75t_L] ne "NULL" && ![string match spare_* [$inst getName]]} {
       lappend names [$inst getName]
     }
   }
@@ -183,7 +187,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20 -endpoi
 # HOLD
 # Low-threshold drivers on paths under 3 ps of hold take their regular-threshold twins where they keep 20 ps of
 # setup. The paths' pins are listed before any slack is read, since reading one retimes the design and the
-# listed paths go stale.
+# listed paths go stale. The spare flops keep their cells.
 set hold_swapped {}
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
@@ -198,14 +202,17 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set names {}
   foreach name [dict keys $drivers] {
-    set pin [get_pins $name]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack < 20} {
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base] && \
-        [$db findMaster ${base}_ASAP7_75t_R] ne "NULL"} {
+        [$db findMaster ${base}_ASAP7_75t_R] ne "NULL" && ![string match spare_* [$inst getName]]} {
       lappend names [$inst getName]
     }
   }

@@ -9,6 +9,7 @@
 # from a database without parasitics.
 
 set vt_target [expr {[info exists ::env(VT_SWAP_TARGET)] ? $::env(VT_SWAP_TARGET) : 3.0}]
+set vt_hold_target [expr {[info exists ::env(VT_SWAP_HOLD_TARGET)] ? $::env(VT_SWAP_HOLD_TARGET) : 3.0}]
 set vt_spef $::env(OBJECTS_DIR)/vt_swap.spef
 set vt_script $::env(OBJECTS_DIR)/vt_swap_extract.tcl
 set vt_out [open $vt_script w]
@@ -77,14 +78,14 @@ puts "vt_swap: [llength $vt_swapped] cells swapped to low threshold: $vt_swapped
 
 # HOLD
 # Detailed routing can leave a path a little short of hold, with no repair after it. Low-threshold cells on paths
-# that miss hold by less than the target, and keep 20 ps of setup slack through them, take their regular-threshold
-# twins. A round that costs setup below the target is undone. The paths' pins are listed before any slack is read,
+# that miss hold by less than VT_SWAP_HOLD_TARGET ps, and keep 20 ps of setup slack through them, take their
+# regular-threshold twins. A round that costs setup below the target is undone. The paths' pins are listed before any slack is read,
 # since reading one retimes the design and the listed paths go stale (a crash in OpenSTA otherwise).
 set vt_slowed {}
-for {set round 1} {$round <= 5 && $vt_hold < $vt_target} {incr round} {
+for {set round 1} {$round <= 5 && $vt_hold < $vt_hold_target} {incr round} {
   set drivers {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $vt_target -sort_by_slack] {
+      -slack_max $vt_hold_target -sort_by_slack] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
@@ -94,7 +95,9 @@ for {set round 1} {$round <= 5 && $vt_hold < $vt_target} {incr round} {
   }
   set names {}
   foreach driver [dict keys $drivers] {
-    set pin [get_pins $driver]
+    # An output port ends a path as an output too, and is no cell's pin.
+    set pin [get_pins -quiet $driver]
+    if {$pin eq ""} { continue }
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack < 20} { continue }
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -133,6 +136,6 @@ lassign [::vt_swap_report end] vt_setup vt_hold
 if {$vt_setup < $vt_target} {
   puts [format "vt_swap: MISSED, worst setup %.2f ps stays below the target of %.2f ps" $vt_setup $vt_target]
 }
-if {$vt_hold < $vt_target} {
-  puts [format "vt_swap: MISSED, worst hold %.2f ps stays below the target of %.2f ps" $vt_hold $vt_target]
+if {$vt_hold < $vt_hold_target} {
+  puts [format "vt_swap: MISSED, worst hold %.2f ps stays below the target of %.2f ps" $vt_hold $vt_hold_target]
 }
