@@ -251,6 +251,10 @@ Lines from the logs:
    [build/formal/initialized_reset/ring/sby] engine_0: ##   0:00:06  Reached cover statement in step 66 at initialized_ring_cover: initialized_ring.sv:156.7-156.108 (_witness_.check_573)
    [build/formal/initialized_reset/control/sby] summary:   failed assertion initialized_reset_miter._witness_.assert_1857 at initialized_reset.sv:141.5-141.29 step 2
 
+``make -j2 -k formal``, started before ``credit_link`` joined the list, ran every other proof in ``formal/``
+and ended with exit status 0 in 19 min 33 s, every proof task passing and every control failing.
+``make formal-credit_link`` then passed on its own in 11 s.
+
 Tools: Yosys 0.69+post with ``read_slang``, SBY v0.68, Yices 2.7.0 and the ABC of that Yosys. The wall times
 are from a machine shared with layout runs, one task at a time. The sign-off command does not read these proofs,
 so its mutant and coverage figures do not change.
