@@ -5,7 +5,7 @@
 FORMAL := build/formal
 FORMAL_PROOFS := round_robin output_data_gate table table_bypass bridge_reset underflow_event node_write_flag \
   router_wait config_urgent credit_ready credit_underflow credit_input credit_mesh credit_link \
-  initialized_reset
+  credit_pipeline initialized_reset
 
 # Mutant patches in tests/cases for the proof task and the control task
 round_robin_patches := mutant_round_robin_turn mutant_round_robin_turn
@@ -22,6 +22,7 @@ credit_underflow_patches :=
 credit_input_patches :=
 credit_mesh_patches :=
 credit_link_patches :=
+credit_pipeline_patches :=
 initialized_reset_patches :=
 
 .PHONY: formal $(FORMAL_PROOFS:%=formal-%)
