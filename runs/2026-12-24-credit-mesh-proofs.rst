@@ -9,9 +9,10 @@ or 2 on the X link to router 0 or 2, which delivers it. The slice's half of the 
 (*CREDIT proofs for slice 100 and the underflow branch*). It assumes that every CREDIT arriving at the slice's
 mesh port for a queue carries no more than that queue is owed, and that the router's credits keep the slice's
 CREDIT buffer from overflowing. We wrote ``credit_mesh`` to prove the first over the top, ``credit_link`` for
-the second, and ``initialized_reset`` for the last mutant survivor of the top.
+the second, ``credit_pipeline`` for the rules of the pipeline that both of them assume, and
+``initialized_reset`` for the last mutant survivor of the top.
 
-All three pass. ``credit_mesh`` proves the owed-credit assumption of ``credit_input`` at all four mesh ports,
+All four pass. ``credit_mesh`` proves the owed-credit assumption of ``credit_input`` at all four mesh ports,
 with the owed count taken from the pipeline's release push as in ``credit_input``, and ``credit_link`` proves
 its buffer assumption. ``initialized_reset`` proves that mutant top 109 changes nothing in the core domain,
 and shows where it does reach a port. The ring answer to an access that meets the start of a core reset comes
@@ -37,7 +38,9 @@ Assumptions:
 - the core reset is low in the first cycle, as at power-up, and the checks start once it has acted,
 - one watched queue, any of the 256, held for the run and checked at every slice,
 - a release push carries its slice's number in bits 22 and 21 (``rsch_slice_pipeline.sv`` line 382),
-- the pipeline never pushes into a full release buffer (``release_room``, line 141, by reading).
+- the pipeline never pushes into a full release buffer (``release_room``, line 141).
+
+``credit_pipeline`` asserts the last two for the real pipeline.
 
 Each point of the path keeps a ghost total of the watched counts that have crossed it, one 6-bit total for
 each bit of the count. The points are the release push, the buffer's send, the link register, the egress
@@ -141,7 +144,7 @@ Router to slice (credit_link)
 top with the pipelines, the egress, the ingress, the ring and the sensor cut to free outputs, and keeps the
 four routers and every slice's ``rsch_slice_input`` as RTL. The pipeline's ``ready`` and its three takes are
 free, with one assumption, that a class is taken only when it is offered (``rsch_slice_pipeline.sv`` lines 143
-to 157, by reading). The same first-cycle reset as above starts the checks.
+to 157), which ``credit_pipeline`` asserts. The same first-cycle reset as above starts the checks.
 
 - Asserted: no flit of any class is pushed into a full buffer of any slice.
 - Helper assertions: for each slice and class, the router's credits, the flit in the router's slice register,
@@ -153,6 +156,19 @@ to 157, by reading). The same first-cycle reset as above starts the checks.
 - Control: the slices' credit returns are cut free, and the helper assertions are left out. A buffer
   overflows at step 7.
 
+Pipeline rules (credit_pipeline)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``credit_pipeline`` runs the whole ``rsch_slice`` with every port free, as ``credit_ready`` does, with
+``scan_en`` low, the four memories cut to free read data and the ring bridge's access outputs cut free. It
+asserts the three rules above: a release push carries the slice's number, the release buffer is never pushed
+when full, and each class is taken only when it is offered. One helper assertion says that the buffer holds at
+most seven while a completion is in its second cycle, which is the reservation of ``release_room``.
+
+- Result: PASS by k-induction at depth 2, 2 s.
+- Control: ``release_room`` and the pipeline's ``ready`` are cut free, so that initialization is skipped, with
+  ``abc bmc3`` to depth 24. The buffer is pushed while full at step 10.
+
 What it gives
 ~~~~~~~~~~~~~
 
@@ -161,8 +177,8 @@ count. The slice's proofs keep the owed count at 64 or less (``credit_underflow`
 helper that the count at the port is no more than at the pipeline), and there the 8-bit difference equals the
 exact one. With ``credit_link`` for the buffer, each slice's CREDIT input buffers and pipeline get both their
 assumptions from the mesh in every cycle. As with the slice's pair, the proofs do not argue in a circle. The
-bound on the owed count in a cycle follows from the counts taken before it, and neither ``credit_mesh`` nor
-``credit_link`` assumes anything that the slice's proofs assert.
+bound on the owed count in a cycle follows from the counts taken before it, neither ``credit_mesh`` nor
+``credit_link`` assumes anything that the slice's pair asserts, and ``credit_pipeline`` assumes nothing.
 
 Mutant top 109 (initialized_reset)
 ----------------------------------
@@ -224,6 +240,9 @@ Results
    * - CREDIT buffer of the slice input
      - the router's four credits, not proved
      - ``credit_link`` PASS; control fails at step 7
+   * - pipeline rules behind both
+     - reading
+     - ``credit_pipeline`` PASS; control fails at step 10
    * - mutant top 109
      - reading
      - ``initialized_reset`` PASS for the core domain; ``ring`` reaches the later answer; control fails at
@@ -247,13 +266,15 @@ Lines from the logs:
    [build/formal/credit_link/proof/sby] DONE (PASS, rc=0)
    [build/formal/credit_link/reach/sby] DONE (PASS, rc=0)
    [build/formal/credit_link/control/sby] summary:   failed assertion credit_link_check._witness_.assert_8555 at credit_link.sv:137.5-137.27 step 7
+   [build/formal/credit_pipeline/proof/sby] DONE (PASS, rc=0)
+   [build/formal/credit_pipeline/control/sby] summary:   failed assertion credit_pipeline_check._witness_.assert_6784 at credit_pipeline.sv:54.5-54.21 step 10
    [build/formal/initialized_reset/proof/sby] DONE (PASS, rc=0)
    [build/formal/initialized_reset/ring/sby] engine_0: ##   0:00:06  Reached cover statement in step 66 at initialized_ring_cover: initialized_ring.sv:156.7-156.108 (_witness_.check_573)
    [build/formal/initialized_reset/control/sby] summary:   failed assertion initialized_reset_miter._witness_.assert_1857 at initialized_reset.sv:141.5-141.29 step 2
 
-``make -j2 -k formal``, started before ``credit_link`` joined the list, ran every other proof in ``formal/``
+``make -j2 -k formal``, started before ``credit_link`` and ``credit_pipeline`` joined the list, ran every other proof in ``formal/``
 and ended with exit status 0 in 19 min 33 s, every proof task passing and every control failing.
-``make formal-credit_link`` then passed on its own in 11 s.
+``make formal-credit_link`` and ``make formal-credit_pipeline`` then passed on their own in 11 s and 5 s.
 
 Tools: Yosys 0.69+post with ``read_slang``, SBY v0.68, Yices 2.7.0 and the ABC of that Yosys. The wall times
 are from a machine shared with layout runs, one task at a time. The sign-off command does not read these proofs,
@@ -266,14 +287,14 @@ Commands
 
    make formal-credit_mesh
    make formal-credit_link
+   make formal-credit_pipeline
    make formal-initialized_reset
 
 Not done
 --------
 
-- The pipeline's three rules above (its slice's number in the release data, no push into a full release
-  buffer, and a class taken only when offered) rest on reading.
-- All three proofs run in mode ``func``. With ``scan_en`` high the clock gates are open and nothing here holds.
+- Every proof here runs in mode ``func``. With ``scan_en`` high the clock gates are open, and none of these
+  results is claimed.
 - ``initialized_reset`` cuts the ring side, and ``ring`` is a cover on an abstracted ingress, not a proof that
   the ring answers are otherwise the same. By reading, a host that keeps to one request at a time gets the same
   answer one ring cycle later, and a host that sends a second request against that rule can meet a node that
