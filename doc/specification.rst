@@ -1710,8 +1710,10 @@ Write data
   Every accepted write is answered with its full request data.
 
 Counters
-  A CREDIT whose count exceeds outstanding counts one underflow. The dropped-completion counter counts both
-  reasons for a drop. A completion dropped at the top because initialization has not ended is not counted.
+  A CREDIT whose count exceeds outstanding counts one underflow. With the top's own CREDIT flits this count
+  stays at zero in ``func``, since a slice never receives at its mesh port more CREDIT for a queue than its
+  pipeline has released for it since the last core reset, and no slice input buffer overflows (``make
+  formal``). The dropped-completion counter counts both reasons for a drop. A completion dropped at the top because initialization has not ended is not counted.
 
 Full parking buffer
   An ADMIT needs a free parking entry even when it would be dispatched, so a full parking buffer stops every
@@ -1935,8 +1937,10 @@ the RTL's author. It checks all ports against its scoreboard. Its runs are selec
 
 The mutant check of the sign-off command catches 27 of 30 mutants at each level, and 15 (slice) and 17 (top)
 of 20 in control logic, against bars of 26 and 14. The record of those runs in ``runs/`` lists the survivors
-with the reason each one does not show at the top's ports; those reasons were worked out by reading the RTL,
-not proved.
+with the reason each one does not show at the top's ports. Each is killed by a bench run or shown by a proof in
+``formal/`` to change no port, except top 109 (``rsch_ingress.sv`` line 201, the ingress's ``initialized``
+flag without its reset). Its one change is an error-1 ring answer one ring cycle later for an access that meets
+the start of a core reset, a latency that the interface leaves free (``runs/2026-12-23-credit-mesh-proofs.rst``).
 
 Other checks
 ~~~~~~~~~~~~
@@ -1989,7 +1993,8 @@ must fail on a damaged input kept in ``tests/cases/``.
      - The assembled top GDS holds shapes in the slice's cell; the sensor's black box is reported
      - ``make handoff-check-bad``
    * - ``make formal``
-     - Each proof of a mutant survivor or an uncovered branch passes, and its control task fails
+     - Each proof of a mutant survivor, an uncovered branch or a CREDIT rule passes, its cover tasks are
+       reached, and its control task fails
      - the control tasks
 
 In ``shift``, flat timing leaves ``scan_en`` free instead of holding it high, because OpenSTA passes no clock

@@ -563,6 +563,50 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - sign-off DRC and LVS passed
      - 4,025 um2 of cells, 82.2%
      - e93f72f
+   * - slice-spares-1
+     - rsch_slice
+     - GDS with 20 spare groups; sign-off PASS (29 checks), setup short of the release target after 26 threshold
+       swaps at a swap target of 3 ps
+     - +13.9
+     - 0
+     - +5.5 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 3,153 um2 of cells
+     - 915ec2f
+   * - top-spares-1
+     - rsch_top
+     - GDS with 26 spare groups, against slice-spares-1's views; sign-off passed every check but the record of
+       release 1.1's wire length
+     - +141.0
+     - 0
+     - +8.0 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 4,105 um2 of cells
+     - cf21a8e
+
+   * - release-1.2-run-1, slice
+     - rsch_slice
+     - GDS from a clean clone with the spares; sign-off PASS (28), --release PASS (29)
+     - +22.4
+     - 0
+     - +5.5 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 3,153 um2 of cells, 59.8%
+     - cf21a8e
+   * - release-1.2-run-1, top
+     - rsch_top
+     - GDS from a clean clone with the spares; sign-off PASS (29), --release PASS (30); make signoff failed on
+       flat timing (hold -3.1 ps at SS) and the slice budgets (-5.1 ps at SS)
+     - +141.0
+     - 0
+     - +8.0 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 4,105 um2 of cells, 82.4%
+     - cf21a8e
 
 Records:
 
@@ -599,3 +643,8 @@ Records:
   2.6 other cells a flip-flop
 - ``2026-12-23-release-1.1.rst``: release 1.1 at e93f72f, one clean ``make signoff`` and ``--release`` at both levels,
   before and after against release 1.0
+- ``2026-12-23-spares.rst``: spare cells at both levels, the tree's dummy loads that the scan reorder deleted, and
+  the slice's threshold swap aimed at the release target
+- ``2026-12-23-credit-mesh-proofs.rst``: proofs of the mesh and egress half of the CREDIT rules, and mutant top 109
+- ``2026-12-23-release-1.2-run.rst``: the first release run with the spares at cf21a8e, both levels PASS, flat
+  timing and one slice budget short at SS, and two trials that cost too much setup
