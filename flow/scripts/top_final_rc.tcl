@@ -24,9 +24,15 @@ foreach corner $::env(CORNERS) {
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+# The worst slack is read from the paths themselves. After a clock gate swapped there and back, the cached worst
+# slack read -1535.93 ps while every path report gave +141.3 ps.
+proc worst_slack {side} {
+  set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $path_end slack]
+}
 proc swap_report {label} {
-  puts [format "threshold swap %s: worst setup %.2f ps, worst hold %.2f ps" $label \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  puts [format "threshold swap %s: worst setup %.2f ps, worst hold %.2f ps" $label [worst_slack max] \
+    [worst_slack min]]
 }
 swap_report start
 
@@ -37,7 +43,10 @@ swap_report start
 # with the tree built, so that arrivals and port budgets count from the routed layout's mean, as at sign-off. For a
 # port register more than 50 ps before the mean at either corner, the low-threshold cells of its gated branch (the
 # leaf buffer, the gate and a lift buffer above it) take their regular-threshold twins. Ungated registers share
-# their leaf with others and are only listed.
+# their leaf with others and are only listed. A later clock costs the branch's registers hold: on
+# release-1.2-run-1, router 3's dispatch entry 2 from u_slice3 fell 9 ps short of hold in this view and 5.1 ps short
+# of the slice's output budget. A branch whose registers end with less hold than before, and under 0 ps, keeps its
+# cells, since 50 ps leaves 12.5 ps to the limit.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 
@@ -84,6 +93,56 @@ proc early_port_registers {registers limit} {
   return $early
 }
 
+# Registers below a clock gate, through its buffers.
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$inst eq $gate} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set below [[$inst findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend nets $below
+        }
+      } else {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+# Worst hold slack over the data and scan inputs of the registers, in ps.
+proc registers_hold {registers} {
+  set worst 1e9
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "CLK"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[$mterm getName]"]
+      if {$pin eq ""} {
+        error "port registers: no timing pin for [$inst getName]/[$mterm getName]"
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && abs($slack) < 1e6} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
 set port_pins [port_registers]
 set early [early_port_registers $port_pins 50e-12]
 set port_swapped {}
@@ -102,6 +161,7 @@ dict for {name lead} $early {
     if {[string match ICG* $master]} {
       lappend branch $inst
       set gated 1
+      set gate $inst
       set above [[[$inst findITerm CLK] getNet] getFirstOutput]
       if {$above ne "NULL" && [string match clkbuf_lift_* [[$above getInst] getName]]} {
         lappend branch [$above getInst]
@@ -118,14 +178,29 @@ dict for {name lead} $early {
     puts "$line: ungated, left as it is"
     continue
   }
+  set registers [gated_registers $gate]
+  set before [registers_hold $registers]
+  set swapped {}
   foreach inst $branch {
     if {[regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base] && \
         [lsearch -exact $port_swapped [$inst getName]] < 0} {
       $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
-      lappend port_swapped [$inst getName]
+      lappend swapped $inst
     }
   }
-  puts "$line: [llength $branch] clock cells of its branch"
+  set after [registers_hold $registers]
+  if {$after < 0 && $after < $before} {
+    foreach inst $swapped {
+      regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_L]
+    }
+    puts [format "%s: kept, hold of its %d registers would fall from %.1f to %.1f ps" $line [llength $registers] \
+      $before $after]
+    continue
+  }
+  lappend port_swapped {*}[lmap inst $swapped {$inst getName}]
+  puts [format "%s: %d clock cells of its branch, hold of its %d registers %.1f to %.1f ps" $line [llength $branch] \
+    [llength $registers] $before $after]
 }
 puts "threshold swap: [llength $port_swapped] clock cells to regular threshold for port registers: $port_swapped"
 dict for {name lead} [early_port_registers $port_pins 40e-12] {
@@ -266,7 +341,7 @@ foreach name [dict keys $leaves] {
     puts "threshold swap: $name is driven by [$inst getName] ([[$inst getMaster] getName]), not swapped"
   }
 }
-if {[llength $leaf_swapped] && [sta::worst_slack_cmd max] < 3e-12} {
+if {[llength $leaf_swapped] && [worst_slack max] < 3} {
   foreach name $leaf_swapped {
     set inst [$block findInst $name]
     regexp {^(.*)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base

@@ -86,11 +86,17 @@ set_input_delay {*}$core -max 500 [get_ports rel_ready]
 set_input_delay {*}$core -min 0 [get_ports rel_ready]
 
 # FLOW HOLD MARGIN
-# Without a mode, in the implementation flow, the core links' inputs ask 20 ps more hold than sign-off does. Between
+# Without a mode, in the implementation flow, the core links' inputs ask more hold than sign-off does. Between
 # global route and the routed database the event inputs' paths lost 22 ps of hold at the fast corner (top-final-2),
-# where the flow had left them only its 10 ps margin, and sign-off found 12 of them short by up to 12.2 ps.
+# where the flow had left them only its 10 ps margin, and sign-off found 12 of them short by up to 12.2 ps. The
+# west inputs ask 30 ps, because flat timing counts their delay from the mean over the slices' registers too,
+# which the top's tree clocks earlier than its own: at SS evt_data[25] had 18.2 ps at sign-off and -3.1 ps flat
+# (release-1.2-run-1). Hold buffers cost these paths three times as much at SS as at FF, and at 45 ps a cmp_data
+# path became the top's worst at global route (+95.7 ps, top-hold-1). The east inputs keep 20 ps, since
+# rel_ready's paths to the release output registers set the top's setup slack.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core -min -20 [get_ports {evt_valid evt_data[*] cmp_valid cmp_data[*] dsp_credit rel_ready}]
+  set_input_delay {*}$core -min -30 [get_ports {evt_valid evt_data[*] cmp_valid cmp_data[*]}]
+  set_input_delay {*}$core -min -20 [get_ports {dsp_credit rel_ready}]
 }
 
 # CONFIGURATION RING (NORTH)
