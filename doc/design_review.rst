@@ -265,7 +265,8 @@ Spare cells (release 1.2)
 
 The plan to add spare cells at both levels was read against the flow's scripts before it was built, by
 following each step that places, repairs, swaps or deletes cells after the point where the spares go in. Rows
-S1 to S5 are the cases found then. S6 and S7 were found while the change was built.
+S1 to S5 are the cases found then. S6 and S7 were found while the change was built, and S8 and S9 by its
+first release run.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +323,21 @@ S1 to S5 are the cases found then. S6 and S7 were found while the change was bui
      - minor
      - The swap steps pass over every ``spare_*`` instance
      - The spare check's comparison with the inserting stage
+   * - S8
+     - The top's final port register step moves a gated clock branch to regular threshold when one register is
+       more than 50 ps before the mean, without looking at the branch's hold; in the first release run it put
+       ``u_slice3``'s dispatch outputs 5.1 ps over their hold budget at SS
+     - serious
+     - The step keeps a branch whose registers it would leave under 0 ps of hold and worse than before
+     - The slice budget check in the release run, and the step's log line for each branch
+   * - S9
+     - Flat timing counts the input delays from the mean over every register of the block, which the slices'
+       registers pull about 21 ps earlier than the top's own mean at SS, so the west inputs that pass the top's
+       sign-off missed flat hold by up to 3.1 ps
+     - serious
+     - The flow asks 30 ps of extra hold at the west inputs (20 ps before), and 20 ps at the east inputs, whose
+       paths set the top's setup
+     - Flat timing in both modes at both corners in the release run
 
 Reset cases
 -----------

@@ -607,6 +607,59 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - sign-off DRC and LVS passed
      - 4,105 um2 of cells, 82.4%
      - cf21a8e
+   * - top-guard-1
+     - rsch_top
+     - release-1.2-run-1's routed top, final stage again with the port register guard; flat hold at SS still
+       -3.3 ps, slice budgets met
+     - +141.3
+     - 0
+     - -3.3 flat at SS
+     - 0
+     - not run
+     - 4,105 um2 of cells
+     - 7467729
+   * - top-hold-1
+     - rsch_top
+     - from release-1.2-run-1's placed top, 45 ps of flow hold at the west inputs; stopped in detailed routing
+     - +95.7 at global route
+     - 0
+     - +9.5 at global route
+     - 0
+     - not run
+     - not measured
+     - 7467729 with 45 ps
+   * - top-hold-2
+     - rsch_top
+     - from release-1.2-run-1's placed top, 30 ps of flow hold at the west inputs and the guard; routed, flat
+       timing and slice budgets met at SS
+     - +123.5 (flow)
+     - 0
+     - +8.1 flat at FF
+     - 0
+     - not run
+     - not measured
+     - 7467729
+   * - release-1.2-run-2, slice
+     - rsch_slice
+     - GDS from a clean clone; sign-off PASS (28), --release PASS (29); identical to release-1.2-run-1
+     - +22.4
+     - 0
+     - +5.5 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 3,153 um2 of cells, 59.8%
+     - 7467729
+   * - release-1.2-run-2, top
+     - rsch_top
+     - GDS from a clean clone; sign-off PASS (29), --release PASS (30); make signoff passed every check
+       (release 1.2)
+     - +123.1
+     - 0
+     - +8.1 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 4,110 um2 of cells, 82.4%
+     - 7467729
 
 Records:
 
@@ -648,3 +701,5 @@ Records:
 - ``2026-12-23-credit-mesh-proofs.rst``: proofs of the mesh and egress half of the CREDIT rules, and mutant top 109
 - ``2026-12-23-release-1.2-run.rst``: the first release run with the spares at cf21a8e, both levels PASS, flat
   timing and one slice budget short at SS, and two trials that cost too much setup
+- ``2026-12-23-release-1.2.rst``: the fixes for those two misses (top-guard-1, top-hold-1, top-hold-2) and the
+  release 1.2 run at 7467729

@@ -20,16 +20,16 @@ rsch_top,bench_admit_per_kcycle,1000
 rsch_top,bench_complete_per_kcycle,1000
 rsch_top,bench_release_latency_cycles,11
 rsch_top,bench_release_per_kcycle,1000
-rsch_top,cell_area_um2,4105.1
+rsch_top,cell_area_um2,4110.38
 rsch_top,core_area_um2,46264.1
 rsch_top,die_area_um2,47239.2
 rsch_top,excepted_endpoints,1668
 rsch_top,exceptions,8
-rsch_top,hold_slack_ns,0.008034
+rsch_top,hold_slack_ns,0.008097
 rsch_top,max_delays_ns,1.25
 rsch_top,period_ns,1.25
-rsch_top,power_mw,55.0353
-rsch_top,setup_slack_ns,0.140955
+rsch_top,power_mw,55.049
+rsch_top,setup_slack_ns,0.123123
 rsch_top,synth_cells,24059
 rsch_top,timed_endpoints,26348
-rsch_top,wire_length_um,242737
+rsch_top,wire_length_um,242918

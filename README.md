@@ -10,22 +10,23 @@ and the thermal sensor.
 
 ![Routed top](runs/rsch_top_routed.png)
 
-The routed top of release-1.2-run-1 (291.60 x 162.00 um): the four slices as their abstracts in the corners, the spine
+The routed top of release 1.2 (release-1.2-run-2, 291.60 x 162.00 um): the four slices as their abstracts in the corners, the spine
 between them with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the
 channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-**Release 1.2** adds spare cells to both levels, so that a later change of function can be made in metal
-only: 20 groups in the slice (188 spare gates and flip-flops, 30.3 um2, 0.95% of its placed cells) and 26 in the
-top's spine (242, 38.5 um2, 0.92%), each within 25 um of every cell it serves, with its inputs tied, its outputs
-open and its flops on the scan chains (specification, section Spare cells; `runs/2026-12-23-spares.rst`). The
-RTL and the cells after synthesis are unchanged. Its first release run, at commit cf21a8e from a clean clone
-(`runs/2026-12-23-release-1.2-run.rst`), gave SIGNOFF PASS at both levels and `signoff run --release` PASS at
-both, with slice setup +22.4 ps and top setup +141.0 ps at SS, but two of our own checks failed at SS: flat
-timing (hold -3.1 ps at two event and completion inputs) and the slice budgets (`u_slice3` dispatch outputs
-5.1 ps over their hold budget). **Release 1.2 is therefore not signed off**, and release 1.1 stays the
-signed-off release.
+Both levels of **release 1.2** are **signed off**. Release 1.2 is commit 7467729. It adds spare cells to both
+levels, so that a later change of function can be made in metal only: 20 groups in the slice (188 spare gates
+and flip-flops, 30.3 um2, 0.95% of its placed cells) and 26 in the top's spine (242, 38.5 um2, 0.92%), each
+within 25 um of every cell it serves, with its inputs tied, its outputs open and its flops on the scan chains
+(specification, section Spare cells; `runs/2026-12-23-spares.rst`). The RTL and the cells after synthesis are
+unchanged. One `make signoff` from a clean clone with an empty build folder rebuilt both levels to GDS in 1 h 59
+min, gave SIGNOFF PASS at the slice and at the top, and passed every check of ours. `signoff run --release` then
+passed at both levels (`runs/2026-12-23-release-1.2.rst`). The first release run, at cf21a8e, had missed flat
+hold at two west inputs and one slice budget at SS (`runs/2026-12-23-release-1.2-run.rst`). The top now asks
+30 ps of extra hold at the west inputs in its flow, and its final port register step keeps a clock branch that
+a later clock would leave short of hold.
 
-Both levels of **release 1.1** are **signed off**. Release 1.1 is commit e93f72f. One `make signoff` from a clean clone with an
+Release 1.1 is commit e93f72f. One `make signoff` from a clean clone with an
 empty build folder rebuilt both levels to GDS in 2 h 13 min, gave SIGNOFF PASS at the slice and at the top, and
 passed every check of ours (flat timing across both levels, slice budgets in all four placements, layout
 targets, scan shift, the four-state check, and each damaged-input check rejecting its input). `signoff run
@@ -43,34 +44,34 @@ top and +1.7 ps and +2.5 ps in the slice, and 124.15 mW and 1.34% of drop at the
 
 ## Targets
 
-The figures are release 1.1's (runs release-1.1, slice and top, commit e93f72f), with release 1.0's where they
-differ; `runs/runs.rst` names the commit of every run.
+The figures are release 1.2's (runs release-1.2-run-2, slice and top, commit 7467729), with release 1.1's (commit
+e93f72f) beside them; `runs/runs.rst` names the commit of every run.
 
-| target | specification | release 1.1 | release 1.0 |
+| target | specification | release 1.2 | release 1.1 |
 |---|---|---|---|
-| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF | setup +19.3 ps at SS; hold +2.6 ps at FF; shift met | setup +1.7 ps, hold +2.5 ps |
-| core clock, top | as above | setup +130.2 ps at SS, +303.9 ps at TT, +362.3 ps at FF; hold +5.4 ps at FF, +16.4 ps at TT, +30.7 ps at SS; no threshold swap needed for setup | setup +13.7 ps with 48 LVT swaps; hold +6.8 ps |
-| flat timing, budgets | both levels signed off | flat: setup +24.1 ps at SS, hold +5.4 ps at FF, both modes; slice budgets met in all four placements, both modes and corners, hold side at least 30.7 ps at FF and 22.9 ps at SS | flat +11.4 and +5.2 ps; budgets 27.8 and 25.3 ps |
+| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF (release 1.2: setup at least +16 ps) | setup +22.4 ps at SS; hold +5.5 ps at FF; shift met | setup +19.3 ps, hold +2.6 ps |
+| core clock, top | as above (release 1.2: setup at least +120 ps) | setup +123.1 ps at SS, +248.4 ps at TT, +311.7 ps at FF; hold +8.1 ps at FF, +14.8 ps at TT, +27.3 ps at SS; no threshold swap needed for setup | setup +130.2 ps, hold +5.4 ps |
+| flat timing, budgets | both levels signed off | flat: setup +32.2 ps at SS, hold +5.5 ps at FF and +26.8 ps at SS, both modes; slice budgets met in all four placements, both modes and corners, least margin 33.0 ps at FF and 19.3 ps at SS | flat +24.1 and +5.4 ps; budgets 30.7 and 22.9 ps |
 | ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | met |
 | admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices; with the home slice at random, seeds 1 to 3 give 967, 982 and 974 admissions (specification, Throughput) | same |
 | release latency | 16 cycles or fewer | 11 cycles | 11 |
-| slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 53.8% at the start, 58.9% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | same |
-| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 (release 1.1: at most 1.82:1 and 47,700 um2) | 291.60 x 162.00 um (1.80:1, 47,239 um2), channels 11.83 um | 303.21 x 162.00 um (1.87:1, 49,120 um2) |
+| slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 53.8% at the start, 59.8% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | 58.9% routed, same outline |
+| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 (release 1.1: at most 1.82:1 and 47,700 um2) | 291.60 x 162.00 um (1.80:1, 47,239 um2), channels 11.83 um | same |
 | sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it | same |
-| SLVT share | at most 32% at each level | 0% at the slice (19,455 cells) and at the top (25,612 cells) | 0% |
-| clock slew | 60 ps at TT | slice 33.4 ps, top 24.7 ps | top 24.4 ps |
-| data slew | 0.32 ns | top 0.2944 ns at SS at worst | 0.2995 ns |
-| cells | 26,000 a slice and 16,000 top (estimates); release 1.1: top at most 28,000 after synthesis | slice 17,492 after synthesis, 19,455 placed; top 24,059 after synthesis, 25,612 placed; the specification's planned sizes are corrected | top 33,337 and 36,281 |
-| spare cells (release 1.2) | about 1% of each level's placed cells, every cell within 25 um of each gate of a group | release-1.2-run-1 (cf21a8e): slice 188 (0.95%), top 242 (0.92%), reach, ties, chains and fixed places met at both levels; slice setup +22.4 ps, top +141.0 ps, hold +5.5 and +8.0 ps; flat hold -3.1 ps and slice budget -5.1 ps at SS (missed) | none |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.231% VDD, 0.233% VSS; top 0.654% VDD, 0.603% VSS, 0.05% on VDDA and VSSA; both levels 0.89% VDD, 0.84% VSS | new basis: top 0.561% and 0.582%; old basis: slice 0.31%, top 1.34% and 1.39% |
-| power (not a target) | memories at 1.5 and 3.0 mW, sensor 0.4 mW | slice 9.90 mW, block 54.13 mW at TT over the traffic window | new basis 9.90 and 55.45 mW; old basis 26.67 and 124.15 mW |
+| SLVT share | at most 32% at each level | 0% at the slice (19,860 cells) and at the top (26,251 cells) | 0% |
+| clock slew | 60 ps at TT | slice 27.1 ps, top 28.5 ps | 33.4 and 24.7 ps |
+| data slew | 0.32 ns | top 0.2998 ns at SS at worst | 0.2944 ns |
+| cells | 26,000 a slice and 16,000 top (estimates); release 1.1: top at most 28,000 after synthesis | slice 17,492 after synthesis, 19,860 placed; top 24,059 after synthesis, 26,251 placed; the specification's planned sizes are corrected | 19,455 and 25,612 placed |
+| spare cells (release 1.2) | about 1% of each level's placed cells, every cell within 25 um of each gate of a group | slice 188 (30.3 um2, 0.95%), top 242 (38.5 um2, 0.92%); reach, ties, open outputs, chains and fixed places met at both levels | none |
+| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.207% VDD, 0.265% VSS; top 0.690% VDD, 0.676% VSS, 0.05% on VDDA and VSSA; both levels 0.90% VDD, 0.94% VSS | slice 0.231% and 0.233%, top 0.654% and 0.603% |
+| power (not a target) | memories at 1.5 and 3.0 mW, sensor 0.4 mW | slice 10.05 mW, block 55.05 mW at TT over the traffic window | 9.90 and 54.13 mW |
 | sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | met |
-| scan | full scan, chains balanced per clock | slice 3 x 1,317 on `core_clk`, 185 on `ring_clk`; top 16 chains, 12 of 1,782 or 1,783 flops on `core_clk` and 4 of 289 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | top 1,989 or 1,990 on `core_clk` |
-| coverage, mutants | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1%; top mutants 29 of 30 and 18 of 20 | same |
+| scan | full scan, chains balanced per clock | slice 3 x 1,330 or 1,331 on `core_clk`, 193 on `ring_clk`; top 16 chains, 12 of 1,799 to 1,801 flops on `core_clk` and 4 of 299 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | 1,317 and 185; 1,782 or 1,783 and 289 |
+| coverage, mutants | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1%; mutants slice 28 of 30 and 16 of 20, top 29 of 30 and 18 of 20 | same |
 
 ## Sign-off status
 
-`signoff run --record` has been made in full at both levels in the release 1.1 run, and `runs/signoff.csv` holds
+`signoff run --record` has been made in full at both levels in the release 1.2 run, and `runs/signoff.csv` holds
 their figures.
 
 - The slice gives SIGNOFF PASS: 28 checks pass, setup, hold, static drop, DRC and LVS among them.
@@ -82,14 +83,18 @@ their figures.
 
 ## Closed and open
 
-Closed beside release 1.2: the spare cells at both levels with their checks (make-up, ties, open outputs,
+Closed in release 1.2: the spare cells at both levels with their checks (make-up, ties, open outputs,
 clocks, chains, fixed places against the inserting stage, count and reach) in the floorplan and layout target
 checks, each seen to fail on a damaged input (`make check-floorplan-spares-bad` in CI, `make
 check-targets-bad`), and the spare lists in the hand-off. The scan reorder no longer deletes the clock tree's
-dummy loads or the spare buffers (`doc/design_review.rst`, rows S1 to S7). The slice's threshold swap aims at
+dummy loads or the spare buffers (`doc/design_review.rst`, rows S1 to S9). The slice's threshold swap aims at
 the release's setup target. The mesh and egress half of the credit-underflow rule is proved, with the slice
 input buffers and the pipeline rules that both halves assume (`runs/2026-12-23-credit-mesh-proofs.rst`). The
-random-home rates are given once, by seed, in the specification.
+random-home rates are given once, by seed, in the specification. The first release run's two misses at SS are
+fixed in the top's flow (`runs/2026-12-23-release-1.2.rst`): flat timing takes the input delays from the mean
+over the slices' registers too, about 21 ps earlier than the top's own mean, so the west inputs ask 30 ps of
+extra hold in the flow, and the final port register step no longer moves a clock branch later where that
+leaves its registers short of hold (it had put `u_slice3`'s dispatch outputs 5.1 ps over their hold budget).
 
 Closed in release 1.1: the top's cells at their cause (`runs/2026-12-23-top-area.rst`: the table by unit and kind
 at release 1.0 and now, and why the top has about 2.6 other cells a flip-flop), the 1.8:1 outline with its growth
@@ -118,13 +123,12 @@ Open (the records in `runs/` give the figures):
   both levels (`runs/2026-12-23-top-area.rst`);
 - the top's static drop on the new basis rose from 0.56% to 0.65% on VDD with the narrower outline, within its
   1.5%;
-- the slice budgets' least hold-side margin fell from 25.3 to 22.9 ps at SS (scan outputs in shift mode);
+- the slice budgets' least hold-side margin is 19.3 ps at SS (release 1.1: 22.9 ps), at `u_slice0`'s dispatch
+  outputs;
+- the top's setup at SS is +123.1 ps, 3.1 ps over the release target: the hold buffers at the west inputs take
+  about three times as much delay at SS as at FF, and those paths now set it;
 - the specification's earlier 975 to 983 per kcycle with the home slice at random came from an older bench whose
   seeds were not recorded; the specification now gives seeds 1 to 3 (967, 982 and 974 admissions a kcycle);
-- release 1.2: flat hold at SS (-3.1 ps at `evt_data[25]`, -1.5 ps at `cmp_data[19]`) and the slice's
-  dispatch output hold budget at SS (-5.1 ps at `u_slice3`); a 30 ps hold margin cost the top 46 ps of setup and
-  45 ps of extra input hold in the flow cost 37 ps at global route, both below the +120 ps target, so a targeted
-  fix and a new release run are next (`runs/2026-12-23-release-1.2-run.rst`);
 - mutant survivor top 109 (release 1.0's 110): a proof shows its core domain equal to the original's, and its
   one change at the ports is an error-1 ring answer one ring cycle later for an access that meets the start of a
   core reset, which the interface leaves free; only a bench test that times that answer could kill it, and the
