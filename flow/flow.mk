@@ -177,3 +177,4 @@ check-floorplan-spares-bad: $(SLICE_RESULTS)/3_3_place_gp.odb tests/cases/spares
 	grep "^MISS  rsch_slice: each of [0-9]* places on the rows" $(SLICE_BUILD)/spares_broken.log
 
 include flow/top.mk
+include flow/eco.mk
