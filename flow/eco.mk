@@ -15,6 +15,91 @@ $(ECO_SOURCES)/patched.txt: $(call stamp,$(ECO_PATCHES) $(wildcard rtl/*/*.sv tb
 	cp -r rtl tb model $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -s -d $(ECO_SOURCES) -p1 < $$patch || exit 1; \
-	  echo $$patch >> $@.new; \
 	done
-	mv $@.new $@
+	cd $(ECO_SOURCES) && find rtl tb model -type f | LC_ALL=C sort | xargs sha1sum > patched.txt
+
+# One ORFS run of the ECO's configuration, against the slice's views as the base top.
+eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/rsch_top_eco1/config.mk) \
+  WORK_HOME=$(ECO_BUILD) \
+  RESULTS_DIR=$(ECO_RESULTS) \
+  LOG_DIR=$(ECO_BUILD)/logs \
+  REPORTS_DIR=$(ECO_BUILD)/reports \
+  OBJECTS_DIR=$(ECO_BUILD)/objects \
+  DONT_USE_CELLS='$(ORFS_DONT_USE)' \
+  SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
+
+.PHONY: eco-synth eco-rewire eco-route eco-final eco-views
+eco-synth: $(ECO_RESULTS)/1_synth.odb
+eco-rewire: $(ECO_BUILD)/objects/eco_rewired.odb
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+eco-final: $(ECO_RESULTS)/6_final.gds
+eco-views: $(ECO_RESULTS)/rsch_top.lef
+
+# SYNTHESIS
+# The patched RTL, synthesized as the base top was: sign-off's equivalence compares the rewired layout with it.
+ECO_MACROS := $(addprefix $(ECO_BUILD)/macros/,fakeram_256x128.lib rsch_slice_fast_budget.lib \
+  rsch_slice_slow_budget.lib)
+
+$(ECO_BUILD)/macros/%.lib: build/rsch_top/macros/%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_RESULTS)/1_synth.odb: $(call stamp,$(ECO_SOURCES)/patched.txt flow/rsch_top_eco1/config.mk) $(ECO_MACROS) \
+    $(TOP_SETTINGS)
+	$(eco_orfs) clean_synth
+	$(eco_orfs) synth
+
+# REWIRING
+# Spares picked, tied inputs freed and the new logic connected on release 1.2's routed top; every net whose pins
+# changed loses its wiring (eco1_rewire.py).
+ECO_OBJECTS := $(ECO_BUILD)/objects
+
+$(ECO_OBJECTS)/eco_rewired.odb: $(call stamp,$(TOP_RESULTS)/6_final.gds flow/scripts/eco1_rewire.py) $(ECO_MACROS)
+	mkdir -p $(ECO_OBJECTS)
+	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/eco1_rewire.py) RUN_LOG_NAME_STEM=eco_rewire \
+	  ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_OBJECTS=$(ECO_OBJECTS)
+
+# ROUTING
+# Only the ECO's nets are routed, in a scratch layout where every other net is fixed special wiring, and their
+# wiring is copied into the rewired database (eco1_route.py, eco1_route.tcl). The router's thread count is pinned.
+ECO_ROUTE_THREADS := 8
+eco_route_step = $(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG_NAME_STEM=eco_$(2) ECO_STEP=$(2) \
+  ECO_OBJECTS=$(ECO_OBJECTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
+
+# The scratch router leaves out corner and end-of-line spacing to special wiring, so each round checks the spliced
+# database and keeps the next round's routes off the markers (eco1_check.tcl), for at most ECO_ROUNDS rounds.
+ECO_ROUNDS := 4
+
+$(ECO_RESULTS)/6_1_fill.odb: $(call stamp,$(ECO_OBJECTS)/eco_rewired.odb flow/scripts/eco1_route.py \
+    flow/scripts/eco1_route.tcl flow/scripts/eco1_check.tcl)
+	rm -f $(ECO_OBJECTS)/eco_keepouts.txt $(ECO_OBJECTS)/eco_markers_*.txt $@
+	$(call eco_route_step,eco1_route.py,hold)
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(call eco_route_step,eco1_route.tcl,route) || exit 1; \
+	  test -s $(ECO_OBJECTS)/eco_routed.def || exit 1; \
+	  $(call eco_route_step,eco1_route.py,splice) || exit 1; \
+	  $(call eco_route_step,eco1_check.tcl,check) ECO_ROUND=$$round || exit 1; \
+	  if [ "$$(cat $(ECO_OBJECTS)/eco_markers_$$round.txt)" = 0 ]; then exit 0; fi; \
+	done; \
+	rm -f $@; echo "eco route: markers on the ECO's nets after $(ECO_ROUNDS) rounds"; exit 1
+
+# FINISHING
+# The final report and the GDS of the ORFS flow, with the base top's constraints. The final report's hook only
+# sets the supply mesh's resistance (eco_final_rc.tcl).
+$(ECO_RESULTS)/6_final.gds: $(call stamp,$(ECO_RESULTS)/6_1_fill.odb flow/scripts/eco_final_rc.tcl \
+    $(SLICE_VIEWS)/6_final.gds)
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(eco_orfs) do-6_report
+	$(eco_orfs) do-gds
+
+# HAND-OFF VIEWS
+# Release 1.3's abstract and Liberty views, from the ECO's database, each corner in a session of its own.
+$(ECO_RESULTS)/rsch_top.lef: $(call stamp,$(ECO_RESULTS)/6_final.gds flow/scripts/timing_view.tcl)
+	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=slow VIEW_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=timing_view_slow
+	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=fast VIEW_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=timing_view_fast
+	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=typical VIEW_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=timing_view_typical

@@ -1,0 +1,84 @@
+# Design rules around the ECO's nets in the spliced database, with the router's own checker, as sign-off reads
+# them. The scratch router sees the held nets only as special wiring, for which it leaves out corner and
+# end-of-line spacing, so each marker that names an ECO net becomes a keep-out on its layer for the next round.
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set block [ord::get_db_block]
+set handle [open $::env(ECO_OBJECTS)/eco_nets.txt]
+set eco_nets [lsearch -all -inline -not [split [read $handle] \n] {}]
+close $handle
+
+# CHECKED AREA
+# The cells on the ECO nets and 5 um around them, which holds their wiring.
+set box {}
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    puts "ECO CHECK FAIL: $name has no wiring"
+    exit 1
+  }
+  foreach iterm [$net getITerms] {
+    set bounds [[$iterm getInst] getBBox]
+    set edges [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+    if {$box eq {}} {
+      set box $edges
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+        [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+    }
+  }
+}
+set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+set box [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
+  [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]]
+
+# CHECK
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+if {[$block getGCellGrid] eq "NULL"} {
+  odb::dbGCellGrid_create $block
+}
+set grid [$block getGCellGrid]
+set die [$block getDieArea]
+set step [expr {int(13.1 * [$block getDbUnitsPerMicron] / 7)}]
+$grid resetGrid
+$grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+$grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+set report $::env(ECO_OBJECTS)/eco_drc_$::env(ECO_ROUND).rpt
+drt::check_drc -box $box -output_file $report -marker_name eco
+
+# KEEP-OUTS
+# A marker that names an ECO net, bloated by one M2 pitch, on its layer.
+set bloat 0.036
+set keepouts [open $::env(ECO_OBJECTS)/eco_keepouts.txt a]
+set found 0
+set handle [open $report]
+set type ""
+set sources {}
+while {[gets $handle line] >= 0} {
+  if {[regexp {^violation type: (.*)$} $line -> type]} {
+    continue
+  }
+  if {[regexp {srcs: (.*)$} $line -> names]} {
+    set sources [lmap source $names { string map {\\ ""} [regsub {^net:} $source ""] }]
+    continue
+  }
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+    set ours [llength [lmap source $sources { if {$source in $eco_nets} { set source } else { continue } }]]
+    if {$ours} {
+      incr found
+      puts "eco check: $type on $layer at $x1 $y1 between $sources"
+      puts $keepouts [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] \
+        [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+    }
+  }
+}
+close $handle
+close $keepouts
+puts "eco check: round $::env(ECO_ROUND), $found markers on the ECO's nets"
+set handle [open $::env(ECO_OBJECTS)/eco_markers_$::env(ECO_ROUND).txt w]
+puts $handle $found
+close $handle
