@@ -103,3 +103,58 @@ $(ECO_RESULTS)/rsch_top.lef: $(call stamp,$(ECO_RESULTS)/6_final.gds flow/script
 	  RUN_LOG_NAME_STEM=timing_view_fast
 	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=typical VIEW_STAGE=6_final \
 	  RUN_LOG_NAME_STEM=timing_view_typical
+
+# MODEL
+.PHONY: eco-model-test
+eco-model-test: eco-sources
+	$(PYTHON) -m pytest -q eco/test_model_eco.py
+
+# HAND MUTANTS
+# Each tests/cases/eco_mutant_*.patch breaks the drop_miss logic of the patched copy. The patched bench, built by
+# Verilator with the sign-off's macro models, must pass the runs that set the bit on the copy as it is, and fail at
+# least one of them on each mutant. The C++ is compiled without optimization, which saves more in the build than
+# the runs lose.
+ECO_MUTANTS := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/eco_mutant_*.patch))
+ECO_MUTANT_BUILD := build/rsch_top_eco1/mutants
+ECO_MUTANT_RUNS := workload core_reset ring_reset config
+ECO_CELL_MODELS := $(ORFS_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+eco_bench_sources = $(subst $(ECO_SOURCES)/,$(1)/,$(shell python3 -c 'import json; \
+  design = json.load(open("designs/rsch_top_eco1.json")); print(*design["files"], *design["bench"]["files"])'))
+
+.PHONY: eco-mutants-bad
+.PRECIOUS: $(ECO_MUTANT_BUILD)/%/obj/bench
+
+$(foreach mutant,$(ECO_MUTANTS),$(eval $(ECO_MUTANT_BUILD)/$(mutant)/obj/bench: tests/cases/$(mutant).patch))
+
+$(ECO_MUTANT_BUILD)/%/obj/bench: $(ECO_SOURCES)/patched.txt
+	rm -rf $(ECO_MUTANT_BUILD)/$*
+	mkdir -p $(ECO_MUTANT_BUILD)/$*
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_MUTANT_BUILD)/$*/
+	test $* = patched || patch -s -d $(ECO_MUTANT_BUILD)/$* -p1 < tests/cases/$*.patch
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+	  -j 8 --Mdir $(@D) --top-module rsch_tb -o bench views/fakeram_256x128.sv views/fakeregfile_128x64.sv \
+	  views/tv_sensor.sv $(ECO_CELL_MODELS) $(call eco_bench_sources,$(ECO_MUTANT_BUILD)/$*) \
+	  > $(ECO_MUTANT_BUILD)/$*/build.log 2>&1
+
+# The runs are repeated at every call. A run passes when its last line before Verilator's own is BENCH PASS and no
+# line says BENCH FAIL.
+$(ECO_MUTANT_BUILD)/%/result: $(ECO_MUTANT_BUILD)/%/obj/bench FORCE
+	for run in $(ECO_MUTANT_RUNS); do \
+	  timeout 300 $< +verilator+seed+1 +test=$$run +period_ns=1.25 > $(@D)/$$run.log 2>&1 & \
+	done; \
+	wait
+	for run in $(ECO_MUTANT_RUNS); do \
+	  if grep -v '^- ' $(@D)/$$run.log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(@D)/$$run.log; \
+	  then echo "$$run pass"; else echo "$$run fail"; fi; \
+	done > $@
+
+eco-mutants-bad: $(ECO_MUTANT_BUILD)/patched/result $(addprefix $(ECO_MUTANT_BUILD)/,$(addsuffix /result,$(ECO_MUTANTS)))
+	if grep fail $(ECO_MUTANT_BUILD)/patched/result; then echo "ECO MUTANTS FAIL: the patched copy fails"; exit 1; fi
+	echo "patched copy: every run passes ($(ECO_MUTANT_RUNS))"
+	for mutant in $(ECO_MUTANTS); do \
+	  caught=$$(grep fail $(ECO_MUTANT_BUILD)/$$mutant/result | cut -d' ' -f1 | tr '\n' ' '); \
+	  if [ -z "$$caught" ]; then echo "ECO MUTANTS FAIL: $$mutant passes every run"; exit 1; fi; \
+	  echo "$$mutant: caught by $$caught"; \
+	done
+	echo "ECO MUTANTS PASS"
