@@ -2,6 +2,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 LEVELS := rsch_slice rsch_top
+# Release 1.3's top is rsch_top_eco1, release 1.2's routed top changed in metal (flow/eco.mk).
+CONFIGS := $(LEVELS) rsch_top_eco1
 PYTHON ?= python3
 
 .PHONY: all ci model-test bench early check-supplies clean
@@ -9,16 +11,23 @@ PYTHON ?= python3
 all: ci
 
 # CI
-ci: model-test xcheck router-class-bad bench check-floorplan check-floorplan-spares-bad check-supplies early
+ci: model-test eco-model-test xcheck router-class-bad bench eco-mutants check-floorplan check-floorplan-spares-bad \
+  check-supplies early
 
 model-test:
 	$(PYTHON) -m pytest -q tests
 
 # The sign-off configurations name the memories' Liberty copies in the build folder, which a clean clone lacks.
-bench: memory-views
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants || exit 1; \
+# The ECO's configuration runs on the patched copy of the RTL and bench.
+bench: memory-views eco-sources
+	for config in $(CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants || exit 1; \
 	done
+
+# The hand mutants of the ECO's new logic, built and run side by side.
+.PHONY: eco-mutants
+eco-mutants:
+	$(MAKE) --no-print-directory -j4 eco-mutants-bad
 
 # The top is synthesized against the slice's views. CI takes those of the placed slice, so that it need not build
 # the slice's tree or route it.
@@ -35,35 +44,43 @@ include $(wildcard formal/formal.mk)
 
 # HAND-OFF VIEWS
 # What chip integration takes: each level's GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and spare list,
-# the sensor's views, and the flat timing and slice budget reports. The top's GDS is checked for the slice's layout,
-# and MANIFEST gives the commit and the SHA-1 of every file.
+# the sensor's views, and the flat timing and slice budget reports. Release 1.3's top is the ECO's, so every top
+# view, the reports across both levels and the top's spare list, with the used spares marked, come from the ECO's
+# database. The top's GDS is checked for the slice's layout, and MANIFEST gives the commit and the SHA-1 of every
+# file.
 HANDOFF := build/handoff
 LEVEL_VIEWS = 6_final.gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib 6_final.v 6_final.spef 6_final.sdc
+HANDOFF_RESULTS_rsch_slice := build/rsch_slice/results
+HANDOFF_RESULTS_rsch_top := build/rsch_top_eco1/results
+HANDOFF_SPARES_rsch_top := --used build/rsch_top_eco1/objects/eco_spares.csv
 # KLayout's Python module is installed for the tools' Python (PYTHON_EXE), not in CI's virtual environment.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: handoff handoff-check-bad
-handoff: slice-abstract top-views
+handoff: slice-abstract eco-views
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
+	  results=$(HANDOFF_RESULTS_rsch_top); \
+	  if [ $$level = rsch_slice ]; then results=$(HANDOFF_RESULTS_rsch_slice); fi; \
 	  for view in $(call LEVEL_VIEWS,$${level}); do \
-	    cp build/$$level/results/$$view $(HANDOFF)/$$level/ || exit 1; \
+	    cp $$results/$$view $(HANDOFF)/$$level/ || exit 1; \
 	  done; \
 	done
 	mkdir -p $(HANDOFF)/tv_sensor $(HANDOFF)/reports
 	cp views/tv_sensor.lef views/tv_sensor_ss.lib views/tv_sensor_tt.lib views/tv_sensor_ff.lib views/tv_sensor.cdl \
 	  views/tv_sensor.sv $(HANDOFF)/tv_sensor/
-	cp -r build/checks/flat_timing build/checks/budgets $(HANDOFF)/reports/
-	for level in $(LEVELS); do \
-	  $(OPENROAD_PYTHON) flow/spare_list.py build/$$level/results/6_final.odb -o $(HANDOFF)/$$level/spares.csv \
-	    || exit 1; \
-	done
+	cp -r $(ECO_CHECKS)/flat_timing $(ECO_CHECKS)/budgets $(HANDOFF)/reports/
+	$(OPENROAD_PYTHON) flow/spare_list.py $(HANDOFF_RESULTS_rsch_slice)/6_final.odb \
+	  -o $(HANDOFF)/rsch_slice/spares.csv
+	$(OPENROAD_PYTHON) flow/spare_list.py $(HANDOFF_RESULTS_rsch_top)/6_final.odb $(HANDOFF_SPARES_rsch_top) \
+	  -o $(HANDOFF)/rsch_top/spares.csv
 	$(KLAYOUT_PYTHON) flow/check_gds_cells.py $(HANDOFF)/rsch_top/6_final.gds --filled rsch_slice \
 	  --black-box tv_sensor > $(HANDOFF)/reports/gds_cells.txt; status=$$?; \
 	  cat $(HANDOFF)/reports/gds_cells.txt; exit $$status
 	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && { \
 	  echo "# commit $$commit"; \
+	  echo "# rsch_top: release 1.3, the ECO's database (build/rsch_top_eco1)"; \
 	  if [ -n "$$changes" ]; then \
 	    echo "# working tree differs from the commit:"; echo "$$changes" | sed 's/^/#   /'; \
 	  fi; \
@@ -79,42 +96,47 @@ handoff-check-bad: tests/cases/empty_slice_gds.py flow/check_gds_cells.py
 	grep "^GDS CELLS FAIL: rsch_slice holds no shape" $(CASES)/empty_slice/check.log
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command at each, the project's own checks with the damaged inputs that each
-# must reject, and the hand-off views. Every step runs, and the target fails at the end if any of them failed.
-# The slice's sign-off runs while the top is built, since the top reads only the slice's views. The top's sign-off
-# runs beside the top's views and the checks that read only the build (SIGNOFF_LOCAL_STEPS); the checks that read
-# the sign-off's netlists and extracted SPEF (SIGNOFF_READ_STEPS) follow it. SIGNOFF_ARGS is passed to the
-# sign-off command (--record for a run that is recorded). The four runs of flat timing and of the budget check,
-# one for each mode and corner, run side by side.
+# Both levels to GDS, the ECO of release 1.3 on the routed top, the sign-off command at each of the three
+# configurations, the project's own checks with the damaged inputs that each must reject, and the hand-off views.
+# Every step runs, and the target fails at the end if any of them failed. The slice's sign-off runs while the top
+# is built, since the top reads only the slice's views. The base top's and the ECO's sign-off run side by side,
+# beside the checks that read only the build (SIGNOFF_LOCAL_STEPS); the checks that read the sign-off's netlists
+# and extracted SPEF (SIGNOFF_READ_STEPS) follow them. SIGNOFF_ARGS is passed to the sign-off command (--record for
+# a run that is recorded). The four runs of flat timing and of the budget check, one for each mode and corner, run
+# side by side.
 SIGNOFF_ARGS ?=
-SIGNOFF_LOCAL_STEPS := top-views xcheck check-floorplan check-floorplan-top scan-shift-slice scan-shift-top xcheck-bad \
-  router-class-bad check-floorplan-cut-chain check-floorplan-moved-sensor check-floorplan-spares-bad scan-shift-bad \
-  handoff-check-bad
-SIGNOFF_READ_STEPS := flat-timing check-budgets check-targets flat-timing-bad check-budgets-bad check-targets-bad \
-  handoff
+SIGNOFF_LOCAL_STEPS := top-views eco-views xcheck eco-xcheck check-floorplan check-floorplan-top scan-shift-slice \
+  scan-shift-top eco-scan-shift xcheck-bad router-class-bad check-floorplan-cut-chain check-floorplan-moved-sensor \
+  check-floorplan-spares-bad scan-shift-bad handoff-check-bad
+SIGNOFF_READ_STEPS := flat-timing check-budgets check-targets eco-flat-timing eco-check-budgets eco-check-targets \
+  eco-paths flat-timing-bad check-budgets-bad check-targets-bad eco-paths-bad handoff
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-final slice-abstract memory-views
-	rm -f build/signoff_rsch_slice.log build/signoff_rsch_slice.rc build/signoff_rsch_top.log \
-	  build/signoff_rsch_top.rc
+	rm -f $(foreach config,$(CONFIGS),build/signoff_$(config).log build/signoff_$(config).rc)
 	failed=""; \
 	{ signoff run signoff/rsch_slice.toml $(SIGNOFF_ARGS) > build/signoff_rsch_slice.log 2>&1; \
 	  echo $$? > build/signoff_rsch_slice.rc; } & \
 	$(MAKE) --no-print-directory top-final || failed="$$failed top-final"; \
+	$(MAKE) --no-print-directory eco-sources eco-synth eco-final || failed="$$failed eco-final"; \
 	wait; \
 	cat build/signoff_rsch_slice.log; \
 	test "$$(cat build/signoff_rsch_slice.rc 2>/dev/null)" = 0 || failed="$$failed rsch_slice"; \
-	{ signoff run signoff/rsch_top.toml $(SIGNOFF_ARGS) > build/signoff_rsch_top.log 2>&1; \
-	  echo $$? > build/signoff_rsch_top.rc; } & \
+	for config in rsch_top rsch_top_eco1; do \
+	  { signoff run signoff/$$config.toml $(SIGNOFF_ARGS) > build/signoff_$$config.log 2>&1; \
+	    echo $$? > build/signoff_$$config.rc; } & \
+	done; \
 	for step in $(SIGNOFF_LOCAL_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	wait; \
-	cat build/signoff_rsch_top.log; \
-	test "$$(cat build/signoff_rsch_top.rc 2>/dev/null)" = 0 || failed="$$failed rsch_top"; \
+	for config in rsch_top rsch_top_eco1; do \
+	  cat build/signoff_$$config.log; \
+	  test "$$(cat build/signoff_$$config.rc 2>/dev/null)" = 0 || failed="$$failed $$config"; \
+	done; \
 	for step in $(SIGNOFF_READ_STEPS); do \
-	  case $$step in flat-timing|check-budgets) jobs=-j4 ;; *) jobs= ;; esac; \
+	  case $$step in flat-timing|check-budgets|eco-paths) jobs=-j4 ;; *) jobs= ;; esac; \
 	  $(MAKE) --no-print-directory $$jobs $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

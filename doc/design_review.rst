@@ -339,6 +339,65 @@ first release run.
        paths set the top's setup
      - Flat timing in both modes at both corners in the release run
 
+Metal-only drop_miss (release 1.3)
+----------------------------------
+
+The plan for ``drop_miss`` as a metal-only change of release 1.2's routed top was read against the sign-off's
+notes on ECOs, frozen layouts and equivalence, and against the flow's scripts, before it was built. Rows E1 to E5
+are the cases found then. E6 and E7 were found while the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - E1
+     - The top's design file already has twelve runs, the most that the bench check takes, and an extra bench is
+       neither run on the netlists nor counted at a release, so the new logic would go untested at gate level
+     - serious
+     - The patched bench is the ECO's main bench, with the new checks folded into the existing runs and every
+       check of the locked bench kept
+     - ``rsch_top_eco1`` bench, gate-level simulation, coverage and mutants; ``make eco-mutants-bad``
+   * - E2
+     - A full reroute moves neighbours and clock trunks where hold and port skew have a few ps and no buffer may
+       be added
+     - serious
+     - Only the ECO's nets are routed, every other net held as special wiring; a goal on ``nets_rerouted``
+     - ``frozen`` and ``goals`` of ``rsch_top_eco1``; hold, port skew, flat timing and budgets against release
+       1.2 in the release record
+   * - E3
+     - ``dont_touch`` on spares, tie cells and tie nets refuses the rewiring
+     - moderate
+     - The ECO step clears it on the spares it uses and on their tie nets, and marks the tie nets again
+     - The ECO stage of the release run; ``make eco-check-targets`` (unused spares still tied and marked)
+   * - E4
+     - The hand-off would pair the ECO's GDS with release 1.2's LEF and Liberty
+     - moderate
+     - Every top view of release 1.3, and the flat timing and budget reports, come from the ECO's database
+     - ``make handoff`` (MANIFEST)
+   * - E5
+     - A mutant of the new logic would pass CI
+     - moderate
+     - CI runs coverage and mutants of the ECO's configuration, and the hand mutants of the new logic
+     - ``make ci``
+   * - E6
+     - An inverter after the lookup's miss OR2 left the admit buffer's entry clock gates 29 ps of setup at SS,
+       under the 62.5 ps asked of a new path
+     - serious
+     - The hit is a NOR2 of the OR2's two inputs, and the push's OA21 stands beside it and drives the wire
+     - ``make eco-paths`` at both corners in both modes
+   * - E7
+     - The router leaves out corner and end-of-line spacing against special wiring, so routes that it finds
+       clean break those rules next to held nets once spliced (17 markers on the first try)
+     - serious
+     - Rounds of routing with the router's checker on the spliced database: keep-outs at the markers, and
+       another spare where a marker sits on a used spare's pins
+     - ``routing`` of ``rsch_top_eco1``
+
 Reset cases
 -----------
 

@@ -389,7 +389,7 @@ first, and each slice's node (2 to 5) answers as usual from then on. The top tak
 clear as the end of initialization. Then the status register reads 1, nodes 0 and 1 answer as usual,
 ``evt_ready`` rises and the eight completion credits follow. All of this happens within 300 ``core_clk`` cycles
 after ``core_rst_n`` rises. All queues then have head and next 0, outstanding 0, limit 64 and an empty window.
-All flow-table entries are zero (not valid), ``default_queue`` is 0 and the counters are 0.
+All flow-table entries are zero (not valid), ``default_queue`` is 0 (``drop_miss`` too) and the counters are 0.
 
 Resets at the ports
 -------------------
@@ -436,6 +436,8 @@ The first access after a reset behaves as follows:
   reset value of ``default_queue``), ``flow_miss_count`` becomes 1 and the event is dispatched with sequence 0.
   Its completion releases it with first sequence 0 and count 1. A completion for a queue with nothing outstanding
   is dropped and counted.
+- A ring reset alone leaves ``drop_miss`` as it was, since the register is in the core domain. A miss accepted in
+  the first cycle after a ring reset is dropped if the bit was set before it (release 1.3).
 - After a core reset, a ring access to nodes 0 to 5 in the first ``ring_clk`` cycle after ``core_rst_n`` rises
   gets error 1, because initialization is still running. Once the node answers, accesses behave as usual.
 - The ring logic leaves reset at the third ``ring_clk`` rising edge after ``ring_rst_n`` rises (its reset
@@ -501,7 +503,9 @@ Node 0, top registers
    * - 0x000
      - ``default_queue``
      - RW
-     - [9:0] queue for events whose flow entry is not valid. Bits [31:10] are ignored on write and read as 0.
+     - [9:0] queue for events whose flow entry is not valid. [10] ``drop_miss`` (release 1.3): while 1, such an
+       event is taken and counted in ``flow_miss_count`` but not sent to a slice, so it is neither sequenced nor
+       dispatched. Bits [31:11] are ignored on write and read as 0.
      - 0
    * - 0x001
      - ``flow_miss_count``
@@ -516,6 +520,10 @@ Node 0, top registers
      - 0
 
 Other addresses, and writes to read-only registers, get error 3.
+
+``drop_miss`` comes with release 1.3, which is a metal-only change (ECO) of release 1.2's routed top. The frozen
+RTL in ``rtl/`` lacks it, and a block built from that RTL alone (release 1.2) reads bit 10 as 0 and ignores it on
+write. ``eco/rtl.patch`` adds it to the copy of the RTL that the ECO's build patches.
 
 Node 1, flow table
 ~~~~~~~~~~~~~~~~~~
@@ -612,7 +620,9 @@ Flow-table write and a lookup of the same flow
   lookup wait as well.
 
 ``default_queue`` write and an event that misses
-  The same rule as for a flow-table write.
+  The same rule as for a flow-table write, for the queue and for ``drop_miss`` alike. An event accepted after the
+  write's answer has left ``ring_out`` goes to the new queue, or is dropped under the new ``drop_miss``. For an
+  event accepted earlier the order is free.
 
 Limit write against ADMIT and CREDIT of the same queue
   The write is an operation in the slice's pipeline, so the outcome equals one order of the operations. As seen

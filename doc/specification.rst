@@ -143,8 +143,9 @@ An accepted event is registered at the port and looked up straight from that reg
 empty, otherwise from the buffer's head. The read is registered, so a lookup takes two cycles, and the ingress
 starts one each cycle. A lookup starts only when its bank is free and the two-entry ADMIT queue behind it has
 room for every lookup in flight, because nothing stalls after the read. An event whose entry is not valid goes
-to the queue held in the ``default_queue`` register. The miss is registered and counted one cycle later. The
-ADMIT queue feeds the flit register that injects into R0, against four credits for R0's injection buffer.
+to the queue held in the ``default_queue`` register, or, from release 1.3 while its bit ``drop_miss`` is set, is
+not pushed into the ADMIT queue at all (section Release 1.3: drop_miss by ECO). The miss is registered and
+counted one cycle later in both cases. The ADMIT queue feeds the flit register that injects into R0, against four credits for R0's injection buffer.
 
 A ring access to the flow table reads the row in one cycle and, for a write, writes the merged row in the next.
 The bank is busy for one cycle on a read and two on a write. Events are looked up in order, so an event whose
@@ -1268,6 +1269,81 @@ which would take the spare buffers and also took the tree builder's dummy loads 
 lost 147 cells so in the slice and 71 at the top. The slice's tree now keeps all 158 of its unloaded dummy
 buffers.
 
+Release 1.3: drop_miss by ECO
+-----------------------------
+
+Release 1.3 adds one bit to node 0's register 0x000, ``drop_miss`` in bit [10], as the block's first change of
+function after its base layers were fixed. While it is 1, an event whose flow entry is not valid is taken from
+the event port and counted in ``flow_miss_count`` as before, but is not pushed into the ADMIT queue, so no slice
+sees it. It is reset to 0 by ``core_rst_n`` alone, and a write meets a lookup under the ``default_queue`` rule of
+*Rectorite-SCH interface*, section Where requests meet. The change is made in metal only on release 1.2's routed
+top. The frozen RTL, bench and reference model stay as they are, and their changes are patches in ``eco/`` that
+the build applies to a copy (``build/rsch_top_eco1/src``).
+
+**RTL.** The register sits beside ``default_queue`` in ``rsch_top_registers`` and is written and read with it. In
+the ingress the ADMIT queue's push becomes ``lookup_valid && !(drop_miss && !lookup_hit)``. A dropped miss held
+its room in the queue while in flight (``admit_room`` counts every lookup), so nothing else changes. The push
+feeds the whole queue, its entry clock gates included, so a dropped event writes no entry. This is the form that
+the rewiring matches register by register: every load of ``lookup_valid`` inside the queue moves to the new push.
+
+**Gates.** Each function is made of spare cells, nine in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Net
+     - Function
+     - Spare
+   * - ``drop_miss`` (QN)
+     - the register, on the ungated ``core_clk`` and its scan chain
+     - SDFHx1
+   * - ``eco_drop_miss_kept``
+     - NAND2(QN, hold), hold being the default queue's inverted write enable
+     - NAND2
+   * - ``eco_drop_miss_choice``
+     - OA21(access_data[10], hold, kept): the written bit or the held one
+     - OA21
+   * - ``eco_drop_miss_next``
+     - OA21(choice, choice, core_rst_sync_n), the register's data input
+     - OA21
+   * - ``eco_drop_miss_read``
+     - NOR2(write, QN): ``drop_miss`` on a read
+     - NOR2
+   * - ``eco_answer_bit10``
+     - AO21(write, access_data[10], read): bit 10 of the answer
+     - AO21
+   * - ``eco_address_low_zero``
+     - NOR2(address[0], address[1]): the answer's select for address 0
+     - NOR2
+   * - ``eco_lookup_hit``
+     - NOR2 of the two halves of the entry select whose OR2 is the miss
+     - NOR2
+   * - ``eco_admit_push``
+     - OA21(QN, hit, lookup_valid): the ADMIT queue's push
+     - OA21
+
+A spare flop has only QN and no reset pin, so the reset is logic on its data input and holding its value is too.
+Bit 10 of the answer enters the existing AO22 of that bit, whose write-echo pair now takes the two nets above in
+place of the written bit and the write select of address 0. The hit is taken from the two halves of the miss
+because the lookup's result arrives late from the flow table's read, and an inverter after the OR2 cost the
+admit buffer's entry clock gates all but 29 ps of setup at SS (trial eco-route-1).
+
+**Picking and rewiring.** ``flow/scripts/eco1_rewire.py`` finds each tapped signal from the registers that the
+RTL names (the bridge's access registers, ``default_queue``, ``lookup_valid``, ``miss``, ``register_result[10]``)
+and checks the cells that read them for the function above. It picks each spare as the nearest free one of its
+kind to the logic it serves, the push path's two gates first, clears ``dont_touch`` on it and on its group's tie
+net, moves its inputs from the tie net to their signals, and marks the tie net again. Every net whose pins change
+loses its wiring.
+
+**Routing.** Only those nets are routed. In a scratch layout read from the rewired DEF, every other net becomes
+special wiring with its own shapes, so the router treats it as fixed (``flow/scripts/eco1_route.py``,
+``eco1_route.tcl``), and the routed nets' wiring is copied path by path into the rewired database. The router
+leaves out corner and end-of-line spacing against special wiring, so the spliced database is checked with the
+router's own checker, as sign-off does (``eco1_check.tcl``). Each marker beside an ECO net becomes a keep-out on
+its layer for the next round, and one on a used spare's pins makes the next round pick another spare. Every
+other net, the clock tree and the supply keep their wiring exactly.
+
 Clocking
 --------
 
@@ -1706,7 +1782,8 @@ Limit encoding
 
 Write data
   A limit write takes the whole data word as the limit, so a stray high bit is refused with error 2 rather than
-  dropped. Writes of ``default_queue`` and of the sensor register use only [9:0] and [0] and ignore the rest.
+  dropped. Writes of ``default_queue`` and of the sensor register use only [9:0] (from release 1.3 [10:0]) and [0]
+  and ignore the rest.
   Every accepted write is answered with its full request data.
 
 Counters

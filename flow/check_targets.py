@@ -1,5 +1,6 @@
 #!/usr/bin/env -S openroad -python -no_splash -exit
 import argparse
+import csv
 import math
 import os
 import re
@@ -247,6 +248,7 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--spef", help="the level's SPEF; without it parasitics are estimated")
     parser.add_argument("--estimate", default="placement", choices=["placement", "global_routing"])
+    parser.add_argument("--used-spares", help="CSV of the spares that a metal-only change used (column spare)")
     args = parser.parse_args()
     for path in [args.database, args.sdc, args.inserted] + args.liberty + ([args.spef] if args.spef else []):
         if not os.path.exists(path):
@@ -266,7 +268,12 @@ def main():
     inserted_db = odb.dbDatabase.create()
     odb.read_db(inserted_db, args.inserted)
     on_chain = check_chains(checker, args.level)
-    check_spares(checker, args.level, inserted=inserted_db.getChip().getBlock(), on_chain=on_chain)
+    used = frozenset()
+    if args.used_spares:
+        with open(args.used_spares, newline="") as handle:
+            used = frozenset(row["spare"] for row in csv.DictReader(handle))
+        checker.check(bool(used), f"{args.level}: used spares listed in {args.used_spares}")
+    check_spares(checker, args.level, inserted=inserted_db.getChip().getBlock(), on_chain=on_chain, used=used)
     clock_figures(design, args, checker)
 
     if checker.misses:

@@ -29,9 +29,8 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(ORFS_DONT_USE)' \
   SLICE_RESULTS=$(abspath $(SLICE_VIEWS))
 
-.PHONY: eco-synth eco-rewire eco-route eco-final eco-views
+.PHONY: eco-synth eco-route eco-final eco-views
 eco-synth: $(ECO_RESULTS)/1_synth.odb
-eco-rewire: $(ECO_BUILD)/objects/eco_rewired.odb
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
 eco-views: $(ECO_RESULTS)/rsch_top.lef
@@ -50,32 +49,28 @@ $(ECO_RESULTS)/1_synth.odb: $(call stamp,$(ECO_SOURCES)/patched.txt flow/rsch_to
 	$(eco_orfs) clean_synth
 	$(eco_orfs) synth
 
-# REWIRING
-# Spares picked, tied inputs freed and the new logic connected on release 1.2's routed top; every net whose pins
-# changed loses its wiring (eco1_rewire.py).
+# REWIRING AND ROUTING
+# Spares are picked, their tied inputs freed and the new logic connected on release 1.2's routed top, and every net
+# whose pins changed loses its wiring (eco1_rewire.py). Only those nets are then routed, in a scratch layout where
+# every other net is fixed special wiring, and their wiring is copied into the rewired database (eco1_route.py,
+# eco1_route.tcl). The scratch router leaves out corner and end-of-line spacing to special wiring, so each round
+# checks the spliced database with the router's checker (eco1_check.tcl): a marker beside an ECO net becomes a
+# keep-out for the next round, and one on a used spare's pins makes the next round pick another spare. At most
+# ECO_ROUNDS rounds run. The router's thread count is pinned.
 ECO_OBJECTS := $(ECO_BUILD)/objects
-
-$(ECO_OBJECTS)/eco_rewired.odb: $(call stamp,$(TOP_RESULTS)/6_final.gds flow/scripts/eco1_rewire.py) $(ECO_MACROS)
-	mkdir -p $(ECO_OBJECTS)
-	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/eco1_rewire.py) RUN_LOG_NAME_STEM=eco_rewire \
-	  ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_OBJECTS=$(ECO_OBJECTS)
-
-# ROUTING
-# Only the ECO's nets are routed, in a scratch layout where every other net is fixed special wiring, and their
-# wiring is copied into the rewired database (eco1_route.py, eco1_route.tcl). The router's thread count is pinned.
+ECO_ROUNDS := 5
 ECO_ROUTE_THREADS := 8
 eco_route_step = $(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG_NAME_STEM=eco_$(2) ECO_STEP=$(2) \
   ECO_OBJECTS=$(ECO_OBJECTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
 
-# The scratch router leaves out corner and end-of-line spacing to special wiring, so each round checks the spliced
-# database and keeps the next round's routes off the markers (eco1_check.tcl), for at most ECO_ROUNDS rounds.
-ECO_ROUNDS := 4
-
-$(ECO_RESULTS)/6_1_fill.odb: $(call stamp,$(ECO_OBJECTS)/eco_rewired.odb flow/scripts/eco1_route.py \
-    flow/scripts/eco1_route.tcl flow/scripts/eco1_check.tcl)
-	rm -f $(ECO_OBJECTS)/eco_keepouts.txt $(ECO_OBJECTS)/eco_markers_*.txt $@
-	$(call eco_route_step,eco1_route.py,hold)
+$(ECO_RESULTS)/6_1_fill.odb: $(call stamp,$(TOP_RESULTS)/6_final.gds flow/scripts/eco1_rewire.py \
+    flow/scripts/eco1_route.py flow/scripts/eco1_route.tcl flow/scripts/eco1_check.tcl) $(ECO_MACROS)
+	mkdir -p $(ECO_OBJECTS)
+	rm -f $(ECO_OBJECTS)/eco_keepouts.txt $(ECO_OBJECTS)/eco_avoid.txt $(ECO_OBJECTS)/eco_markers_*.txt $@
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/eco1_rewire.py) RUN_LOG_NAME_STEM=eco_rewire \
+	    ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_OBJECTS=$(ECO_OBJECTS) || exit 1; \
+	  $(call eco_route_step,eco1_route.py,hold) || exit 1; \
 	  $(call eco_route_step,eco1_route.tcl,route) || exit 1; \
 	  test -s $(ECO_OBJECTS)/eco_routed.def || exit 1; \
 	  $(call eco_route_step,eco1_route.py,splice) || exit 1; \
@@ -158,3 +153,67 @@ eco-mutants-bad: $(ECO_MUTANT_BUILD)/patched/result $(addprefix $(ECO_MUTANT_BUI
 	  echo "$$mutant: caught by $$caught"; \
 	done
 	echo "ECO MUTANTS PASS"
+
+# CHECKS OF THE ECO'S TOP
+# Our own checks on release 1.3's top: the sign-off's netlist and extracted SPEF of rsch_top_eco1 in place of the
+# base top's, each in a folder of its own under ECO_CHECKS.
+ECO_CHECKS := build/checks/eco1
+ECO_SIGNOFF := $(SIGNOFF_OUT)/rsch_top_eco1
+eco_views = CHECKS=$(ECO_CHECKS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+  TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef \
+  TOP_DATABASE=$(ECO_RESULTS)/6_final.odb
+
+.PHONY: eco-flat-timing eco-check-budgets eco-check-targets eco-paths eco-paths-bad eco-scan-shift eco-xcheck
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory -j4 flat-timing $(eco_views)
+
+eco-check-budgets:
+	$(MAKE) --no-print-directory -j4 check-budgets $(eco_views)
+
+# The layout targets, with the used spares left out of the tie and open-output checks and the reach of the rest
+# reported.
+eco-check-targets:
+	mkdir -p $(ECO_CHECKS)/targets
+	$(call targets_run,rsch_top,$(ECO_RESULTS)/6_final.odb,$(SLICE_VIEW_slow),$(ECO_SIGNOFF)/parasitics/SS.spef) \
+	  --used-spares $(ECO_OBJECTS)/eco_spares.csv > $(ECO_CHECKS)/targets/rsch_top.log 2>&1; status=$$?; \
+	  grep -E "^(ok|MISS|note|TARGETS|  )" $(ECO_CHECKS)/targets/rsch_top.log; exit $$status
+
+# NEW PATHS
+# Every path through a net that the ECO made keeps 5% of the core clock's period, 62.5 ps, of setup and meets hold,
+# in both modes at both corners, timed flat across both levels.
+ECO_PATH_RUNS := $(FLAT_RUNS)
+eco_paths_env = $(call flat_env,$(1),$(2)) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+  TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef ECO_NETS=$(ECO_OBJECTS)/eco_nets.txt \
+  SETUP_MIN_PS=62.5 HOLD_MIN_PS=0
+
+eco-paths: $(addprefix eco-paths-,$(ECO_PATH_RUNS))
+
+eco-paths-%:
+	rm -rf $(ECO_CHECKS)/paths/$*
+	mkdir -p $(ECO_CHECKS)/paths/$*
+	$(call eco_paths_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) REPORTS=$(ECO_CHECKS)/paths/$* \
+	  sta -no_splash -exit flow/eco1_paths.tcl > $(ECO_CHECKS)/paths/$*/sta.log 2>&1 || true
+	grep "^ECO PATHS\|^miss" $(ECO_CHECKS)/paths/$*/sta.log || echo "ECO PATHS FAIL $*: no result"
+	grep -q "^ECO PATHS PASS" $(ECO_CHECKS)/paths/$*/sta.log
+
+# The new OA21s' nets fifty times longer: the admit buffer's push must miss its 62.5 ps.
+eco-paths-bad:
+	mkdir -p $(CASES)/eco_long_push
+	python3 tests/cases/edit_spef.py $(ECO_SIGNOFF)/parasitics/SS.spef $(CASES)/eco_long_push/rsch_top.spef \
+	  --scale 'spare_*_oa21:Y' 50
+	$(call eco_paths_env,func,slow) TOP_SPEF=$(CASES)/eco_long_push/rsch_top.spef REPORTS=$(CASES)/eco_long_push \
+	  sta -no_splash -exit flow/eco1_paths.tcl > $(CASES)/eco_long_push/sta.log 2>&1; test $$? -ne 0
+	grep "^miss: eco_admit_push: setup" $(CASES)/eco_long_push/sta.log
+
+# Scan shift through every chain of the ECO's netlist, the used spare flop on its chain.
+eco-scan-shift:
+	$(SCAN_SHIFT) --top rsch_top --netlist $(ECO_RESULTS)/6_final.v --netlist $(SCAN_SLICE_NETLIST) \
+	  --work build/scan/rsch_top_eco1
+
+# The four-state check on the patched RTL.
+eco-xcheck: eco-sources
+	mkdir -p build/xcheck_eco1
+	iverilog -g2012 -o build/xcheck_eco1/sim -s rsch_xcheck_tb $(call xcheck_sources,$(ECO_SOURCES)/rtl)
+	vvp -n build/xcheck_eco1/sim | tee build/xcheck_eco1/sim.log
+	tail -2 build/xcheck_eco1/sim.log | grep -q "^XCHECK PASS"

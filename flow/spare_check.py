@@ -80,9 +80,18 @@ def tie_driver(iterm):
     return drivers[0].getInst()
 
 
-def check_spares(checker, level, inserted=None, on_chain=None, cells=True):
-    """Spare groups of a level: make-up, ties, open outputs, clocks, chains, places, supplies, count and reach."""
+def check_spares(checker, level, inserted=None, on_chain=None, cells=True, used=frozenset()):
+    """Spare groups of a level: make-up, ties, open outputs, clocks, chains, places, supplies, count and reach.
+
+    Spares that a metal-only change has used (by instance name) keep their place, supplies, clock and chain, but not
+    their ties or open outputs, and the make-up and reach of what is left are reported, not held."""
     block = checker.block
+
+    def hold(passed, message):
+        if used:
+            print(f"note  {message}" + ("" if passed else " (not held: spares are used)"))
+        else:
+            checker.check(passed, message)
     scale = block.getDbUnitsPerMicron()
     groups = spare_groups(block)
     parts = [part for row in GROUP_ROWS for part, _ in row]
@@ -91,8 +100,16 @@ def check_spares(checker, level, inserted=None, on_chain=None, cells=True):
         return
 
     # MAKE-UP
-    incomplete = sorted(number for number, members in groups.items() if not set(parts) <= set(members))
-    checker.check(not incomplete, f"{level}: every spare group holds each kind of its mix "
+    missing = sorted(number for number, members in groups.items() if not set(parts) <= set(members))
+    checker.check(not missing, f"{level}: every spare group holds each kind of its mix "
+                  f"({', '.join(sorted(KINDS))}) and a tie cell" + (f", not groups {missing[:5]}" if missing else ""))
+    incomplete = sorted(number for number, members in groups.items()
+                        if not {part for part, inst in members.items() if inst.getName() not in used} >= set(parts))
+    if used:
+        unknown = sorted(set(used) - {inst.getName() for members in groups.values() for inst in members.values()})
+        checker.check(not unknown, f"{level}: {len(used)} used spares, all among the spare cells"
+                      + (f", not {unknown[:3]}" if unknown else ""))
+    hold(not incomplete, f"{level}: every spare group holds each kind of its mix unused "
                   f"({', '.join(sorted(KINDS))}) and a tie cell" + (f", not groups {incomplete[:5]}" if incomplete else ""))
 
     # TIES, OUTPUTS, CLOCKS
@@ -114,9 +131,12 @@ def check_spares(checker, level, inserted=None, on_chain=None, cells=True):
                     untouchable.append(inst.getName())
                 continue
             flop = part in FLOP_CLOCKS
+            in_use = inst.getName() in used
             for iterm in inst.getITerms():
                 name = iterm.getMTerm().getName()
                 if iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                    continue
+                if in_use and not flop:
                     continue
                 if iterm.isOutputSignal():
                     net = iterm.getNet()
@@ -135,20 +155,22 @@ def check_spares(checker, level, inserted=None, on_chain=None, cells=True):
                 elif flop and name == "SI":
                     if iterm.getNet() is None or iterm.getNet().getFirstOutput() is None and not iterm.getNet().getBTerms():
                         unchained.append(f"{inst.getName()}/SI")
+                elif in_use:
+                    continue
                 elif tie_driver(iterm) is None:
                     floating.append(f"{inst.getName()}/{name}")
-            if not flop and not inst.isDoNotTouch():
+            if not flop and not in_use and not inst.isDoNotTouch():
                 untouchable.append(inst.getName())
             if flop and on_chain is not None and inst.getName() not in on_chain:
                 unchained.append(inst.getName())
-    checker.check(not floating, f"{level}: every spare gate input and spare flop data input tied through a tie cell, "
+    checker.check(not floating, f"{level}: every unused spare gate input and spare flop data input tied through a tie cell, "
                   "every spare scan enable on scan_en" + (f", not {len(floating)} ({floating[:3]})" if floating else ""))
-    checker.check(not loaded, f"{level}: every spare gate output open" + (f", not {loaded[:3]}" if loaded else ""))
+    checker.check(not loaded, f"{level}: every unused spare gate output open" + (f", not {loaded[:3]}" if loaded else ""))
     checker.check(not clocked, f"{level}: spare flops on core_clk and ring_clk ahead of every clock gate"
                   + (f", not {clocked[:3]}" if clocked else ""))
     checker.check(not unchained, f"{level}: spare flops on the scan chains"
                   + (f", not {len(unchained)} ({unchained[:3]})" if unchained else ""))
-    checker.check(not untouchable, f"{level}: spare gates, tie cells and tie nets dont_touch"
+    checker.check(not untouchable, f"{level}: unused spare gates, tie cells and tie nets dont_touch"
                   + (f", not {untouchable[:3]}" if untouchable else ""))
     checker.check(not unsupplied, f"{level}: every spare and tie cell on VDD and VSS"
                   + (f", not {unsupplied[:3]}" if unsupplied else ""))
@@ -206,13 +228,13 @@ def check_spares(checker, level, inserted=None, on_chain=None, cells=True):
 
     samples = floor.samples(1, 0.5)
     missed = [p for p in samples if not reaches(p)]
-    checker.check(bool(samples) and not missed,
+    hold(bool(samples) and not missed,
                   f"{level}: each of {len(samples)} places on the rows, 0.5 um apart, within {REACH:.0f} um (x plus "
                   "y) of every gate of a spare group, on a path clear of macros, blockages and channels"
                   + (f", not {len(missed)} ({[(round(x, 1), round(y, 1)) for x, y in missed[:3]]})" if missed else ""))
     if cells:
         missed = [inst.getName() for inst in level_cells if not reaches(centre(inst, scale))]
-        checker.check(not missed, f"{level}: each of {len(level_cells)} standard cells within {REACH:.0f} um of every "
+        hold(not missed, f"{level}: each of {len(level_cells)} standard cells within {REACH:.0f} um of every "
                       "gate of a spare group" + (f", not {len(missed)} ({missed[:3]})" if missed else ""))
     rings = []
     for inst in block.getInsts():
@@ -223,6 +245,6 @@ def check_spares(checker, level, inserted=None, on_chain=None, cells=True):
             if port == "ring_clk":
                 rings.append(inst)
     missed = [inst.getName() for inst in rings if not reaches(centre(inst, scale), ring_only=True)]
-    checker.check(bool(rings) and not missed,
+    hold(bool(rings) and not missed,
                   f"{level}: each of {len(rings)} ring_clk registers within {REACH:.0f} um of every gate of a group "
                   "with a ring_clk spare flop" + (f", not {len(missed)} ({missed[:3]})" if missed else ""))

@@ -14,7 +14,12 @@ def main():
     parser = argparse.ArgumentParser(description="List a level's spare cells for a later change in metal.")
     parser.add_argument("database", help="the level's final .odb")
     parser.add_argument("-o", "--output", required=True, help="CSV file to write")
+    parser.add_argument("--used", help="CSV of the spares that a metal-only change used (columns spare, role)")
     args = parser.parse_args()
+    used = {}
+    if args.used:
+        with open(args.used, newline="") as handle:
+            used = {row["spare"]: row["role"] for row in csv.DictReader(handle)}
     db = odb.dbDatabase.create()
     odb.read_db(db, args.database)
     block = db.getChip().getBlock()
@@ -47,6 +52,7 @@ def main():
                     inputs.append(f"{pin}={tie.getName() if tie else 'not tied'}/{net.getName() if net else 'open'}")
             rows.append({
                 "instance": inst.getName(),
+                "used by": used.get(inst.getName(), ""),
                 "group": number,
                 "cell": inst.getMaster().getName(),
                 "x_um": f"{box.xMin() / scale:.3f}",
@@ -62,7 +68,10 @@ def main():
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
         writer.writeheader()
         writer.writerows(rows)
-    print(f"spare_list: {len(rows)} cells in {len(groups)} groups to {args.output}")
+    missing = sorted(set(used) - {row["instance"] for row in rows})
+    if missing:
+        sys.exit(f"spare_list: used spares not found: {missing}")
+    print(f"spare_list: {len(rows)} cells in {len(groups)} groups, {len(used)} used, to {args.output}")
 
 
 if __name__ == "__main__":

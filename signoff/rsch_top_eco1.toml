@@ -32,6 +32,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The 22 nets that the ECO connects (flow/scripts/eco1_rewire.py lists them): 8 new nets on the spares' outputs,
+# 10 nets that they tap and 4 that lose pins, the spares' tie nets among them. No other net is routed again.
+[[goal]]
+figure = "nets_rerouted"
+max = 22
+
 # SUPPLY BUMPS
 # The digital bumps stand on a 40 um grid, VDD and VSS in a checkerboard, and feed the M8/M9 mesh at points on
 # their own net's M9 straps under each 16 um pad. The sensor's rail has two bumps of its own on its M9 straps.

@@ -3,9 +3,11 @@
 # end-of-line spacing, so each marker that names an ECO net becomes a keep-out on its layer for the next round.
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set handle [open $::env(ECO_OBJECTS)/eco_nets.txt]
 set eco_nets [lsearch -all -inline -not [split [read $handle] \n] {}]
 close $handle
+set eco_names [lmap name $eco_nets { string map {\\ ""} $name }]
 
 # CHECKED AREA
 # The cells on the ECO nets and 5 um around them, which holds their wiring.
@@ -50,8 +52,20 @@ $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
 set report $::env(ECO_OBJECTS)/eco_drc_$::env(ECO_ROUND).rpt
 drt::check_drc -box $box -output_file $report -marker_name eco
 
-# KEEP-OUTS
-# A marker that names an ECO net, bloated by one M2 pitch, on its layer.
+# KEEP-OUTS AND AVOIDED SPARES
+# A marker that names an ECO net, bloated by one M2 pitch, becomes a keep-out on its layer. One on a used spare's
+# own pins would close their access, so that spare is avoided in the next round's picking instead.
+set spares {}
+set handle [open $::env(ECO_OBJECTS)/eco_spares.csv]
+gets $handle
+while {[gets $handle line] >= 0} {
+  set name [lindex [split $line ,] 0]
+  set box [[$block findInst $name] getBBox]
+  lappend spares $name [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $handle
+set avoid [open $::env(ECO_OBJECTS)/eco_avoid.txt a]
 set bloat 0.036
 set keepouts [open $::env(ECO_OBJECTS)/eco_keepouts.txt a]
 set found 0
@@ -67,17 +81,30 @@ while {[gets $handle line] >= 0} {
     continue
   }
   if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-    set ours [llength [lmap source $sources { if {$source in $eco_nets} { set source } else { continue } }]]
+    set ours [llength [lmap source $sources { if {$source in $eco_names} { set source } else { continue } }]]
     if {$ours} {
       incr found
-      puts "eco check: $type on $layer at $x1 $y1 between $sources"
-      puts $keepouts [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] \
-        [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+      set on_spare ""
+      foreach {name box} $spares {
+        lassign $box sx1 sy1 sx2 sy2
+        if {$x2 >= $sx1 && $x1 <= $sx2 && $y2 >= $sy1 && $y1 <= $sy2} {
+          set on_spare $name
+        }
+      }
+      if {$on_spare ne ""} {
+        puts "eco check: $type on $layer at $x1 $y1 between $sources, on $on_spare, avoided next round"
+        puts $avoid $on_spare
+      } else {
+        puts "eco check: $type on $layer at $x1 $y1 between $sources"
+        puts $keepouts [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] \
+          [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
+      }
     }
   }
 }
 close $handle
 close $keepouts
+close $avoid
 puts "eco check: round $::env(ECO_ROUND), $found markers on the ECO's nets"
 set handle [open $::env(ECO_OBJECTS)/eco_markers_$::env(ECO_ROUND).txt w]
 puts $handle $found

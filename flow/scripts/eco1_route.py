@@ -16,6 +16,56 @@ def fail(message):
     sys.exit(1)
 
 
+# The decoder gives no patch rectangle to Python, so the patches are read from the raw wire: a rectangle is its
+# opcode entry (14) with the first delta and three operand entries (11) with the others.
+def patches(wire):
+    found = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == 14:
+            operands = [wire.getOpcode(index + step) & 0x1F for step in (1, 2, 3)]
+            if operands != [11, 11, 11]:
+                fail(f"{wire.getNet().getName()}: a patch without its three operands")
+            found.append(tuple(wire.getData(index + step) for step in range(4)))
+    return found
+
+
+
+def patch_boxes(wire):
+    """The patch rectangles of a wire, in place: the path iterator leaves them out."""
+    rectangles = patches(wire)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = {}
+    point = None
+    layer = None
+    boxes = []
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            point = None
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            layer = decoder.getLayer()
+            point = points[decoder.getJunctionValue()]
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = tuple(decoder.getPoint())
+            points[decoder.getJunctionId()] = point
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            points[decoder.getJunctionId()] = point
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            layer = via.getTopLayer() if via.getBottomLayer().getName() == layer.getName() else via.getBottomLayer()
+        elif opcode == odb.dbWireDecoder.RECT:
+            if point is None or not rectangles:
+                fail(f"{wire.getNet().getName()}: a patch without a point")
+            x1, y1, x2, y2 = rectangles.pop(0)
+            boxes.append((layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    if rectangles:
+        fail(f"{wire.getNet().getName()}: patches left over")
+    return boxes
+
+
 with open(os.path.join(objects, "eco_nets.txt")) as handle:
     eco_names = [line.strip() for line in handle if line.strip()]
 
@@ -64,6 +114,8 @@ if step == "hold":
                     else:
                         odb.dbSBox.create(special, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(),
                                           "NONE")
+            for layer, x1, y1, x2, y2 in patch_boxes(wire):
+                odb.dbSBox.create(special, layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), "NONE")
             odb.dbWire.destroy(wire)
         net.setSpecial()
         held += 1
@@ -82,19 +134,6 @@ odb.read_db(target, os.path.join(objects, "eco_rewired.odb"))
 target_block = target.getChip().getBlock()
 target_tech = target.getTech()
 opcodes = odb.dbWireDecoder
-
-
-# The decoder gives no patch rectangle to Python, so the patches are read from the raw wire: a rectangle is its
-# opcode entry (14) with the first delta and three operand entries (11) with the others.
-def patches(wire):
-    found = []
-    for index in range(wire.length()):
-        if wire.getOpcode(index) & 0x1F == 14:
-            operands = [wire.getOpcode(index + step) & 0x1F for step in (1, 2, 3)]
-            if operands != [11, 11, 11]:
-                fail(f"{wire.getNet().getName()}: a patch without its three operands")
-            found.append(tuple(wire.getData(index + step) for step in range(4)))
-    return found
 
 
 def copy_wire(source_wire, target_net):
