@@ -344,7 +344,7 @@ Metal-only drop_miss (release 1.3)
 
 The plan for ``drop_miss`` as a metal-only change of release 1.2's routed top was read against the sign-off's
 notes on ECOs, frozen layouts and equivalence, and against the flow's scripts, before it was built. Rows E1 to E5
-are the cases found then. E6 and E7 were found while the change was built.
+are the cases found then. E6 and E7 were found while the change was built, and E7 is open.
 
 .. list-table::
    :header-rows: 1
@@ -391,12 +391,12 @@ are the cases found then. E6 and E7 were found while the change was built.
      - The hit is a NOR2 of the OR2's two inputs, and the push's OA21 stands beside it and drives the wire
      - ``make eco-paths`` at both corners in both modes
    * - E7
-     - The router leaves out corner and end-of-line spacing against special wiring, so routes that it finds
-       clean break those rules next to held nets once spliced (17 markers on the first try)
+     - The router keeps no corner or end-of-line spacing against special wiring, so routes that it finds clean
+       break those rules next to held nets once spliced (17 markers)
      - serious
-     - Rounds of routing with the router's checker on the spliced database: keep-outs at the markers, and
-       another spare where a marker sits on a used spare's pins
-     - ``routing`` of ``rsch_top_eco1``
+     - Open. Keep-outs at the markers left the router stuck near pins, and neighbours kept as regular nets were
+       moved and shorted against their held wiring; routing only new branches is the remaining fix
+     - ``routing`` of ``rsch_top_eco1``; ``eco1_check.tcl`` lists the markers
 
 Reset cases
 -----------

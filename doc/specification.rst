@@ -1327,7 +1327,7 @@ A spare flop has only QN and no reset pin, so the reset is logic on its data inp
 Bit 10 of the answer enters the existing AO22 of that bit, whose write-echo pair now takes the two nets above in
 place of the written bit and the write select of address 0. The hit is taken from the two halves of the miss
 because the lookup's result arrives late from the flow table's read, and an inverter after the OR2 cost the
-admit buffer's entry clock gates all but 29 ps of setup at SS (trial eco-route-1).
+admit buffer's entry clock gates all but 29 ps of setup at SS (trial eco-paths-1).
 
 **Picking and rewiring.** ``flow/scripts/eco1_rewire.py`` finds each tapped signal from the registers that the
 RTL names (the bridge's access registers, ``default_queue``, ``lookup_valid``, ``miss``, ``register_result[10]``)
@@ -1337,12 +1337,16 @@ net, moves its inputs from the tie net to their signals, and marks the tie net a
 loses its wiring.
 
 **Routing.** Only those nets are routed. In a scratch layout read from the rewired DEF, every other net becomes
-special wiring with its own shapes, so the router treats it as fixed (``flow/scripts/eco1_route.py``,
-``eco1_route.tcl``), and the routed nets' wiring is copied path by path into the rewired database. The router
-leaves out corner and end-of-line spacing against special wiring, so the spliced database is checked with the
-router's own checker, as sign-off does (``eco1_check.tcl``). Each marker beside an ECO net becomes a keep-out on
-its layer for the next round, and one on a used spare's pins makes the next round pick another spare. Every
-other net, the clock tree and the supply keep their wiring exactly.
+special wiring with its own shapes, patch rectangles included, so the router treats it as fixed
+(``flow/scripts/eco1_route.py``, ``eco1_route.tcl``), and the routed nets' wiring is copied path by path into the
+rewired database. Every other net, the clock tree and the supply keep their wiring exactly. The router keeps no
+corner or end-of-line spacing against special wiring, however, so routes that it finds clean break those rules
+beside held nets once spliced. The spliced database is checked with the router's own checker, as sign-off does,
+and the markers on the ECO's nets are listed (``eco1_check.tcl``). They are open in release 1.3 (section
+Verification and the README): rounds of keep-outs at the markers left the router stuck near pins, and keeping the
+marked neighbours as regular nets let the router move them, which shorted against their held wiring. Routing
+only the new branches, with the tapped nets' old wiring kept and the lost pins' branches cut, is the fix that
+remains.
 
 Clocking
 --------

@@ -53,12 +53,10 @@ $(ECO_RESULTS)/1_synth.odb: $(call stamp,$(ECO_SOURCES)/patched.txt flow/rsch_to
 # Spares are picked, their tied inputs freed and the new logic connected on release 1.2's routed top, and every net
 # whose pins changed loses its wiring (eco1_rewire.py). Only those nets are then routed, in a scratch layout where
 # every other net is fixed special wiring, and their wiring is copied into the rewired database (eco1_route.py,
-# eco1_route.tcl). The scratch router leaves out corner and end-of-line spacing to special wiring, so each round
-# checks the spliced database with the router's checker (eco1_check.tcl): a marker beside an ECO net becomes a
-# keep-out for the next round, and one on a used spare's pins makes the next round pick another spare. At most
-# ECO_ROUNDS rounds run. The router's thread count is pinned.
+# eco1_route.tcl). The router keeps no corner or end-of-line spacing against special wiring, so the spliced
+# database is checked with the router's own checker and the markers on the ECO's nets are listed (eco1_check.tcl);
+# sign-off's routing check judges them. The router's thread count is pinned.
 ECO_OBJECTS := $(ECO_BUILD)/objects
-ECO_ROUNDS := 5
 ECO_ROUTE_THREADS := 8
 eco_route_step = $(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG_NAME_STEM=eco_$(2) ECO_STEP=$(2) \
   ECO_OBJECTS=$(ECO_OBJECTS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
@@ -66,18 +64,13 @@ eco_route_step = $(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG
 $(ECO_RESULTS)/6_1_fill.odb: $(call stamp,$(TOP_RESULTS)/6_final.gds flow/scripts/eco1_rewire.py \
     flow/scripts/eco1_route.py flow/scripts/eco1_route.tcl flow/scripts/eco1_check.tcl) $(ECO_MACROS)
 	mkdir -p $(ECO_OBJECTS)
-	rm -f $(ECO_OBJECTS)/eco_keepouts.txt $(ECO_OBJECTS)/eco_avoid.txt $(ECO_OBJECTS)/eco_markers_*.txt $@
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  $(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/eco1_rewire.py) RUN_LOG_NAME_STEM=eco_rewire \
-	    ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_OBJECTS=$(ECO_OBJECTS) || exit 1; \
-	  $(call eco_route_step,eco1_route.py,hold) || exit 1; \
-	  $(call eco_route_step,eco1_route.tcl,route) || exit 1; \
-	  test -s $(ECO_OBJECTS)/eco_routed.def || exit 1; \
-	  $(call eco_route_step,eco1_route.py,splice) || exit 1; \
-	  $(call eco_route_step,eco1_check.tcl,check) ECO_ROUND=$$round || exit 1; \
-	  if [ "$$(cat $(ECO_OBJECTS)/eco_markers_$$round.txt)" = 0 ]; then exit 0; fi; \
-	done; \
-	rm -f $@; echo "eco route: markers on the ECO's nets after $(ECO_ROUNDS) rounds"; exit 1
+	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/eco1_rewire.py) RUN_LOG_NAME_STEM=eco_rewire \
+	  ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_OBJECTS=$(ECO_OBJECTS)
+	$(call eco_route_step,eco1_route.py,hold)
+	$(call eco_route_step,eco1_route.tcl,route)
+	test -s $(ECO_OBJECTS)/eco_routed.def
+	$(call eco_route_step,eco1_route.py,splice)
+	$(call eco_route_step,eco1_check.tcl,check)
 
 # FINISHING
 # The final report and the GDS of the ORFS flow, with the base top's constraints. The final report's hook only
@@ -158,7 +151,7 @@ eco-mutants-bad: $(ECO_MUTANT_BUILD)/patched/result $(addprefix $(ECO_MUTANT_BUI
 # Our own checks on release 1.3's top: the sign-off's netlist and extracted SPEF of rsch_top_eco1 in place of the
 # base top's, each in a folder of its own under ECO_CHECKS.
 ECO_CHECKS := build/checks/eco1
-ECO_SIGNOFF := $(SIGNOFF_OUT)/rsch_top_eco1
+ECO_SIGNOFF = $(SIGNOFF_OUT)/rsch_top_eco1
 eco_views = CHECKS=$(ECO_CHECKS) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
   TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef \
   TOP_DATABASE=$(ECO_RESULTS)/6_final.odb
@@ -182,7 +175,7 @@ eco-check-targets:
 # NEW PATHS
 # Every path through a net that the ECO made keeps 5% of the core clock's period, 62.5 ps, of setup and meets hold,
 # in both modes at both corners, timed flat across both levels.
-ECO_PATH_RUNS := $(FLAT_RUNS)
+ECO_PATH_RUNS := func-slow func-fast shift-slow shift-fast
 eco_paths_env = $(call flat_env,$(1),$(2)) TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
   TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef ECO_NETS=$(ECO_OBJECTS)/eco_nets.txt \
   SETUP_MIN_PS=62.5 HOLD_MIN_PS=0

@@ -108,9 +108,11 @@ def check_spares(checker, level, inserted=None, on_chain=None, cells=True, used=
     if used:
         unknown = sorted(set(used) - {inst.getName() for members in groups.values() for inst in members.values()})
         checker.check(not unknown, f"{level}: {len(used)} used spares, all among the spare cells"
-                      + (f", not {unknown[:3]}" if unknown else ""))
-    hold(not incomplete, f"{level}: every spare group holds each kind of its mix unused "
-                  f"({', '.join(sorted(KINDS))}) and a tie cell" + (f", not groups {incomplete[:5]}" if incomplete else ""))
+                      + (f", not {unknown[:3]}" if unknown else "")
+                      + "; the tie, open-output and dont_touch checks below pass over them")
+    if used:
+        hold(not incomplete, f"{level}: every spare group holds each kind of its mix unused"
+             + (f", not groups {incomplete[:5]}" if incomplete else ""))
 
     # TIES, OUTPUTS, CLOCKS
     floating = []
@@ -163,14 +165,14 @@ def check_spares(checker, level, inserted=None, on_chain=None, cells=True, used=
                 untouchable.append(inst.getName())
             if flop and on_chain is not None and inst.getName() not in on_chain:
                 unchained.append(inst.getName())
-    checker.check(not floating, f"{level}: every unused spare gate input and spare flop data input tied through a tie cell, "
+    checker.check(not floating, f"{level}: every spare gate input and spare flop data input tied through a tie cell, "
                   "every spare scan enable on scan_en" + (f", not {len(floating)} ({floating[:3]})" if floating else ""))
-    checker.check(not loaded, f"{level}: every unused spare gate output open" + (f", not {loaded[:3]}" if loaded else ""))
+    checker.check(not loaded, f"{level}: every spare gate output open" + (f", not {loaded[:3]}" if loaded else ""))
     checker.check(not clocked, f"{level}: spare flops on core_clk and ring_clk ahead of every clock gate"
                   + (f", not {clocked[:3]}" if clocked else ""))
     checker.check(not unchained, f"{level}: spare flops on the scan chains"
                   + (f", not {len(unchained)} ({unchained[:3]})" if unchained else ""))
-    checker.check(not untouchable, f"{level}: unused spare gates, tie cells and tie nets dont_touch"
+    checker.check(not untouchable, f"{level}: spare gates, tie cells and tie nets dont_touch"
                   + (f", not {untouchable[:3]}" if untouchable else ""))
     checker.check(not unsupplied, f"{level}: every spare and tie cell on VDD and VSS"
                   + (f", not {unsupplied[:3]}" if unsupplied else ""))

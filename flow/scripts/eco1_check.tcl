@@ -1,6 +1,6 @@
 # Design rules around the ECO's nets in the spliced database, with the router's own checker, as sign-off reads
-# them. The scratch router sees the held nets only as special wiring, for which it leaves out corner and
-# end-of-line spacing, so each marker that names an ECO net becomes a keep-out on its layer for the next round.
+# them. The scratch router sees the held nets only as special wiring, against which it keeps no corner or
+# end-of-line spacing, so every marker that names an ECO net is listed.
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,26 +49,12 @@ set step [expr {int(13.1 * [$block getDbUnitsPerMicron] / 7)}]
 $grid resetGrid
 $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
 $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
-set report $::env(ECO_OBJECTS)/eco_drc_$::env(ECO_ROUND).rpt
+set report $::env(ECO_OBJECTS)/eco_drc.rpt
 drt::check_drc -box $box -output_file $report -marker_name eco
 
-# KEEP-OUTS AND AVOIDED SPARES
-# A marker that names an ECO net, bloated by one M2 pitch, becomes a keep-out on its layer. One on a used spare's
-# own pins would close their access, so that spare is avoided in the next round's picking instead.
-set spares {}
-set handle [open $::env(ECO_OBJECTS)/eco_spares.csv]
-gets $handle
-while {[gets $handle line] >= 0} {
-  set name [lindex [split $line ,] 0]
-  set box [[$block findInst $name] getBBox]
-  lappend spares $name [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-close $handle
-set avoid [open $::env(ECO_OBJECTS)/eco_avoid.txt a]
-set bloat 0.036
-set keepouts [open $::env(ECO_OBJECTS)/eco_keepouts.txt a]
+# MARKERS ON THE ECO'S NETS
 set found 0
+set listing [open $::env(ECO_OBJECTS)/eco_markers.txt w]
 set handle [open $report]
 set type ""
 set sources {}
@@ -81,31 +67,13 @@ while {[gets $handle line] >= 0} {
     continue
   }
   if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-    set ours [llength [lmap source $sources { if {$source in $eco_names} { set source } else { continue } }]]
-    if {$ours} {
+    if {[llength [lmap source $sources { if {$source in $eco_names} { set source } else { continue } }]]} {
       incr found
-      set on_spare ""
-      foreach {name box} $spares {
-        lassign $box sx1 sy1 sx2 sy2
-        if {$x2 >= $sx1 && $x1 <= $sx2 && $y2 >= $sy1 && $y1 <= $sy2} {
-          set on_spare $name
-        }
-      }
-      if {$on_spare ne ""} {
-        puts "eco check: $type on $layer at $x1 $y1 between $sources, on $on_spare, avoided next round"
-        puts $avoid $on_spare
-      } else {
-        puts "eco check: $type on $layer at $x1 $y1 between $sources"
-        puts $keepouts [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] \
-          [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]]
-      }
+      puts $listing "$type on $layer at $x1 $y1 between $sources"
+      puts "eco check: $type on $layer at $x1 $y1 between $sources"
     }
   }
 }
 close $handle
-close $keepouts
-close $avoid
-puts "eco check: round $::env(ECO_ROUND), $found markers on the ECO's nets"
-set handle [open $::env(ECO_OBJECTS)/eco_markers_$::env(ECO_ROUND).txt w]
-puts $handle $found
-close $handle
+close $listing
+puts "eco check: $found markers on the ECO's nets"

@@ -191,18 +191,11 @@ def free(group, part, inst):
 
 used = []
 
-# Spares whose pins a routing round found crowded by a neighbour's wiring (eco1_check.tcl).
-avoid_file = os.path.join(out_dir, "eco_avoid.txt")
-avoided = set()
-if os.path.exists(avoid_file):
-    with open(avoid_file) as handle:
-        avoided = {line.strip() for line in handle if line.strip()}
-
 
 def pick(kind, target):
     best = None
     for name, (group, part, inst) in sorted(spares.items()):
-        if not part.startswith(kind) or part == "ring_flop" or name in avoided or any(inst is u[2] for u in used):
+        if not part.startswith(kind) or part == "ring_flop" or any(inst is u[2] for u in used):
             continue
         if not free(group, part, inst):
             continue

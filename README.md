@@ -14,6 +14,17 @@ The routed top of release 1.2 (release-1.2-run-2, 291.60 x 162.00 um): the four 
 between them with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the
 channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
+**Release 1.3** is in work and **not signed off**. It adds `drop_miss`, bit 10 of node 0's register 0x000, which
+drops events that miss the flow table, as a metal-only change (ECO) of release 1.2's routed top: nine spare cells
+(one scan flip-flop, one NAND2, three NOR2, three OA21 and one AO21) rewired, no cell added, removed,
+moved or resized (specification, section Release 1.3: drop_miss by ECO; `runs/2026-12-23-eco1.rst`). The frozen
+RTL, bench and reference model stay as they are, and their changes are the patches in `eco/`. Its sign-off
+configuration `rsch_top_eco1` passes equivalence with the patched RTL, the frozen checks (ports, clock tree,
+placement, base layers, pins, outline, M8, M9 and V8 unchanged), setup and hold at every corner, LVS and the
+new-path check (at least 62.5 ps of setup at SS), but its routing check finds 17 corner-spacing and end-of-line
+markers between the rerouted nets and held neighbours. That item is open in `signoff/pending`, and no release run
+of 1.3 has been made.
+
 Both levels of **release 1.2** are **signed off**. Release 1.2 is commit 7467729. It adds spare cells to both
 levels, so that a later change of function can be made in metal only: 20 groups in the slice (188 spare gates
 and flip-flops, 30.3 um2, 0.95% of its placed cells) and 26 in the top's spine (242, 38.5 um2, 0.92%), each
@@ -118,6 +129,11 @@ bench, seven are proved unobservable and two uncovered branches unreachable (`ma
 
 Open (the records in `runs/` give the figures):
 
+- release 1.3's ECO routing: the router keeps no corner or end-of-line spacing against the held nets' special
+  wiring, and 17 markers remain beside held neighbours (`signoff/pending`); keep-outs at the markers and
+  neighbours kept as regular nets both failed (`runs/2026-12-23-eco1.rst`), and routing only the new branches of
+  the tapped nets is the fix that remains; release 1.3 has no release run yet;
+
 - a one-hot read select in the shared buffer module would take the top from 24,059 to 20,124 cells after
   synthesis and the slice from 17,492 to 15,039; it is measured but not built, since it rebuilds and reshapes
   both levels (`runs/2026-12-23-top-area.rst`);
@@ -149,22 +165,25 @@ The test command, which CI (`.ci/run`) calls on a clean clone, is
 
 It takes 11 to 26 minutes, as the build machine and its load vary (11 min 41 s at ab775fb, alone). A stage is redone when the content of one of its inputs
 changes (sources, settings, scripts or the previous stage's database), as SHA-1 stamps in `build/stamps`
-record, not when a file is only touched. It runs the reference model's tests, a four-state Icarus
+record, not when a file is only touched. It runs the reference model's tests and those of its ECO patch (`make eco-model-test`), a four-state Icarus
 simulation in which no control output may be unknown after reset (`make xcheck`), `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, `make router-class-bad`, the slice flow through global placement with
+lock,design,bench,coverage,mutants` at both levels and on the ECO's configuration `rsch_top_eco1` (its patched
+copy of the RTL and bench), the hand mutants of the ECO's new logic (`make eco-mutants-bad`), `make router-class-bad`, the slice flow through global placement with
 `flow/check_floorplan.py` (floorplan and scan chains) and `flow/scripts/check_supplies.tcl` on it, and `signoff
 run --early` at both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each, our own checks with the damaged inputs that each must reject, then the hand-off views; takes hours |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, the sensor's views and the flat timing and budget reports, in `build/handoff` |
+| `make signoff` | both levels from a clean checkout to GDS, the ECO of release 1.3 on the routed top, `signoff run` at the three configurations, our own checks with the damaged inputs that each must reject, then the hand-off views; takes hours |
+| `make eco-final`, `make eco-synth` | the ECO on release 1.2's routed top to GDS (`build/rsch_top_eco1`), and the patched RTL synthesized as equivalence's reference |
+| `make eco-flat-timing`, `make eco-check-budgets`, `make eco-check-targets`, `make eco-paths`, `make eco-scan-shift`, `make eco-xcheck` | our checks on the ECO's top; `eco-paths` holds every path through a new net to 62.5 ps of setup and to hold |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, the top's from the ECO's database (release 1.3), the sensor's views, the spare lists with the used spares marked, and the flat timing and budget reports, in `build/handoff` |
 | `make slice-final`, `make top-final` | each level to GDS; databases per stage in `build/<level>/results` |
 | `make scan-shift-slice`, `make scan-shift-top` | our scan shift simulation through every chain of the final netlists |
 | `make flat-timing`, `make check-budgets`, `make check-targets` | flat timing across both levels, the slice's port budgets in all four placements, and the layout targets |
 | `make area-table` | the top's cells after synthesis by unit and kind, in `build/rsch_top/area_table.rst` |
 | `make model` | the Murphi models of the message protocol and the slice pipeline (needs the Debian package `rumur`; outside CI) |
-| `make router-class-bad`, `make area-table-bad`, `make xcheck-bad`, `make check-floorplan-cut-chain`, `make check-floorplan-moved-sensor`, `make scan-shift-bad`, `make flat-timing-bad`, `make check-budgets-bad`, `make check-targets-bad` | each of our checks failing on a damaged input from `tests/cases/` |
+| `make router-class-bad`, `make area-table-bad`, `make xcheck-bad`, `make check-floorplan-cut-chain`, `make check-floorplan-moved-sensor`, `make scan-shift-bad`, `make flat-timing-bad`, `make check-budgets-bad`, `make check-targets-bad`, `make eco-paths-bad`, `make eco-mutants-bad` | each of our checks failing on a damaged input from `tests/cases/` |
 
 Tools the project needs, all installed on the build machine: the sign-off command `signoff` (the project's
 sign-off: only its SIGNOFF PASS counts), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
@@ -179,7 +198,8 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.11 with pytest (install
 | `tb/` | the top-level testbench (twelve runs), the four-state check and the scan shift simulation |
 | `model/` | the Python reference model and the Murphi models |
 | `flow/` | constraints, ORFS configurations, floorplan, scan and Tcl hooks, our own checks |
-| `signoff/` | sign-off configurations, the locked limits, pending items |
+| `signoff/` | sign-off configurations (`rsch_slice`, `rsch_top`, and `rsch_top_eco1` for release 1.3), the locked limits, pending items |
+| `eco/` | release 1.3's patches of the RTL, bench and reference model, and the patched model's tests |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records and layout pictures |
 | `tests/` | the reference model's tests, and the damaged inputs of our checks in `cases/` |
