@@ -84,8 +84,13 @@ tapped net (the reset branch ``net2090``, ``table_access_write``, ``table_access
    * - eco-route-4
      - patch rectangles of the held wiring added to the special wiring, eco-paths-3 picks
      - 17 (eco1_check.tcl; sign-off's routing check in dev run so2: 6 on M2 and 11 on M3, all corner spacing)
+   * - eco-route-5
+     - the router on the whole rewired database, every net regular
+     - stopped with DRT-1231
 
-The keep-out and neighbour rounds were taken out again. The stage now routes once and lists the markers
+A fifth trial (eco-route-5) ran the router on the whole rewired database with every net regular: it stopped with
+DRT-1231, a pin without an access point, after 592 violations in its first pass. The keep-out and neighbour rounds
+were taken out again. The stage now routes once and lists the markers
 (``eco1_check.tcl``), and sign-off's routing check judges them. The item is open in ``signoff/pending``. The fix
 that remains is to route only the new branches: keep each tapped net's wiring, cut the branch to a pin that it
 loses, and route a branch from the net to each new pin.

@@ -660,6 +660,56 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - sign-off DRC and LVS passed
      - 4,110 um2 of cells, 82.4%
      - 7467729
+   * - eco-paths-1
+     - rsch_top_eco1
+     - ECO rewired and routed on a copy of release-1.2-run-2's top, dev sign-off so1; the hit by an inverter
+     - +29.0 (admit buffer's push, a new path)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 17 routing markers
+     - 4,110 um2 of cells, 82.4%
+     - uncommitted, before c00147f
+   * - eco-route-2
+     - rsch_top_eco1
+     - rounds of keep-outs at the routing markers
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 15, then 3; the third round's router stalled
+     - 4,110 um2 of cells
+     - uncommitted, before 0a40b2c
+   * - eco-route-3
+     - rsch_top_eco1
+     - marked neighbours kept as regular nets in the scratch layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 19, then 7 with a short
+     - 4,110 um2 of cells
+     - uncommitted, before 0a40b2c
+   * - eco-route-4 (so2)
+     - rsch_top_eco1
+     - ECO to GDS, held wiring with its patches, NOR2 hit and OA21 beside it; dev sign-off so2 without drc
+     - +123.3 (new paths at least +164.6)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 17 routing markers (corner spacing)
+     - 4,110 um2 of cells, 82.4%; 22 nets rerouted
+     - 5c7d4f1
+   * - eco-route-5
+     - rsch_top_eco1
+     - the router on the whole rewired database, every net regular
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - stopped with DRT-1231 (a pin without access point), 592 violations in its first pass
+     - 4,110 um2 of cells
+     - scratch script, on the rewiring of 0a40b2c
 
 Records:
 
@@ -703,3 +753,5 @@ Records:
   timing and one slice budget short at SS, and two trials that cost too much setup
 - ``2026-12-23-release-1.2.rst``: the fixes for those two misses (top-guard-1, top-hold-1, top-hold-2) and the
   release 1.2 run at 7467729
+- ``2026-12-23-eco1.rst``: release 1.3's ``drop_miss`` in metal on release 1.2's top, the new paths' timing, the
+  routing trials and the dev sign-off of the ECO's database
