@@ -344,7 +344,7 @@ Metal-only drop_miss (release 1.3)
 
 The plan for ``drop_miss`` as a metal-only change of release 1.2's routed top was read against the sign-off's
 notes on ECOs, frozen layouts and equivalence, and against the flow's scripts, before it was built. Rows E1 to E5
-are the cases found then. E6 and E7 were found while the change was built, and E7 is open.
+are the cases found then. E6 and E7 were found while the change was built.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +394,9 @@ are the cases found then. E6 and E7 were found while the change was built, and E
      - The router keeps no corner or end-of-line spacing against special wiring, so routes that it finds clean
        break those rules next to held nets once spliced (17 markers)
      - serious
-     - Open. Keep-outs at the markers left the router stuck near pins, and neighbours kept as regular nets were
-       moved and shorted against their held wiring; routing only new branches is the remaining fix
-     - ``routing`` of ``rsch_top_eco1``; ``eco1_check.tcl`` lists the markers
+     - The held nets' wiring becomes obstructions in the scratch layout, against which the router keeps every
+       rule; keep-outs at the markers and neighbours kept as regular nets had failed
+     - ``routing`` of ``rsch_top_eco1``; ``eco1_check.tcl`` lists any marker
 
 Reset cases
 -----------

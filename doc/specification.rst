@@ -1337,16 +1337,13 @@ net, moves its inputs from the tie net to their signals, and marks the tie net a
 loses its wiring.
 
 **Routing.** Only those nets are routed. In a scratch layout read from the rewired DEF, every other net becomes
-special wiring with its own shapes, patch rectangles included, so the router treats it as fixed
-(``flow/scripts/eco1_route.py``, ``eco1_route.tcl``), and the routed nets' wiring is copied path by path into the
-rewired database. Every other net, the clock tree and the supply keep their wiring exactly. The router keeps no
-corner or end-of-line spacing against special wiring, however, so routes that it finds clean break those rules
-beside held nets once spliced. The spliced database is checked with the router's own checker, as sign-off does,
-and the markers on the ECO's nets are listed (``eco1_check.tcl``). They are open in release 1.3 (section
-Verification and the README): rounds of keep-outs at the markers left the router stuck near pins, and keeping the
-marked neighbours as regular nets let the router move them, which shorted against their held wiring. Routing
-only the new branches, with the tapped nets' old wiring kept and the lost pins' branches cut, is the fix that
-remains.
+special and its wiring, patch rectangles included, becomes obstructions on its layers, so the router moves
+nothing of it and keeps every spacing rule to it (``flow/scripts/eco1_route.py``, ``eco1_route.tcl``). The routed
+nets' wiring is then copied path by path into the rewired database, so every other net, the clock tree and the
+supply keep their wiring exactly. Held as special wiring instead, the other nets got no corner or end-of-line
+spacing from the router, and the spliced layout broke those rules beside them (``runs/2026-12-23-eco1.rst``). The
+spliced database is checked with the router's own checker, as sign-off does, and any marker on the ECO's nets is
+listed (``eco1_check.tcl``).
 
 Clocking
 --------

@@ -52,10 +52,9 @@ $(ECO_RESULTS)/1_synth.odb: $(call stamp,$(ECO_SOURCES)/patched.txt flow/rsch_to
 # REWIRING AND ROUTING
 # Spares are picked, their tied inputs freed and the new logic connected on release 1.2's routed top, and every net
 # whose pins changed loses its wiring (eco1_rewire.py). Only those nets are then routed, in a scratch layout where
-# every other net is fixed special wiring, and their wiring is copied into the rewired database (eco1_route.py,
-# eco1_route.tcl). The router keeps no corner or end-of-line spacing against special wiring, so the spliced
-# database is checked with the router's own checker and the markers on the ECO's nets are listed (eco1_check.tcl);
-# sign-off's routing check judges them. The router's thread count is pinned.
+# every other net's wiring is obstructions, and their wiring is copied into the rewired database (eco1_route.py,
+# eco1_route.tcl). The spliced database is checked with the router's own checker, as sign-off's routing check
+# does, and any marker on the ECO's nets is listed (eco1_check.tcl). The router's thread count is pinned.
 ECO_OBJECTS := $(ECO_BUILD)/objects
 ECO_ROUTE_THREADS := 8
 eco_route_step = $(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG_NAME_STEM=eco_$(2) ECO_STEP=$(2) \

@@ -87,13 +87,16 @@ tapped net (the reset branch ``net2090``, ``table_access_write``, ``table_access
    * - eco-route-5
      - the router on the whole rewired database, every net regular
      - stopped with DRT-1231
+   * - eco-route-6
+     - held nets' wiring and patches as obstructions, not special wiring
+     - 0 (eco1_check.tcl; sign-off's routing check in dev run so3)
 
 A fifth trial (eco-route-5) ran the router on the whole rewired database with every net regular: it stopped with
 DRT-1231, a pin without an access point, after 592 violations in its first pass. The keep-out and neighbour rounds
-were taken out again. The stage now routes once and lists the markers
-(``eco1_check.tcl``), and sign-off's routing check judges them. The item is open in ``signoff/pending``. The fix
-that remains is to route only the new branches: keep each tapped net's wiring, cut the branch to a pin that it
-loses, and route a branch from the net to each new pin.
+were taken out again. The sixth (eco-route-6) turns the held nets' wiring, patches included, into obstructions on
+their layers instead of special wiring. The router keeps every rule against obstructions, and the spliced
+database has no marker on the ECO's nets, in one round of 2.5 minutes. The stage routes once this way and lists
+any marker (``eco1_check.tcl``).
 
 Sign-off of the ECO's database (dev run so2)
 --------------------------------------------
@@ -139,7 +142,13 @@ drc, levels and the record (``--out`` of its own, so no slice run was beside it)
      - FAIL: 17 corner-spacing markers
      - PASS
 
-``make eco-check-targets`` passes on this database: the six used spare gates and the flop are left out of the tie
+Dev run so3 repeated this on eco-route-6 (commit of this record): the routing check passes with no marker, and
+every other check of so2 passes again with the same figures (setup +123.2 ps at SS, hold +8.1 ps at FF, port
+skew 52.4 ps, drop 0.685%, 22 nets rerouted). A frozen check with every layer listed showed M1 to M6 and V1 to V5
+changed by the ECO's nets and M7 to M9 and V6 to V8 unchanged, which the configuration now names. drc was not
+run on this database before the record was written.
+
+``make eco-check-targets`` passes on the eco-route-4 database: the six used spare gates and the flop are left out of the tie
 and open-output checks, every unused spare is still tied, open and marked, and the reach of what is left is
 reported (2,263 of 26,251 cells now lack a complete group within 25 um, around groups 06, 08 and 11). ``make
 eco-paths-bad`` (the used OA21s' nets fifty times longer) fails as it must, with ``eco_admit_push`` at -29,228 ps.

@@ -711,6 +711,16 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 4,110 um2 of cells
      - scratch script, on the rewiring of 0a40b2c
 
+   * - eco-route-6 (so3)
+     - rsch_top_eco1
+     - ECO to GDS with the held wiring as obstructions; dev sign-off so3 without drc
+     - +123.2 (new paths at least +164.6)
+     - 0
+     - +8.1 at FF
+     - 0
+     - routing check passed, 0 markers; drc not run
+     - 4,110 um2 of cells, 82.4%; 22 nets rerouted
+     - this record's commit
 Records:
 
 - ``2026-12-20-slice-place.rst``: the first placed slice and the move to the clock tree

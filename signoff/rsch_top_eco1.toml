@@ -9,11 +9,12 @@ odb = "build/rsch_top_eco1/results/6_final.odb"
 gds = "build/rsch_top_eco1/results/6_final.gds"
 
 # FROZEN
-# Everything below the changed wiring stays as release 1.2 built it.
+# Everything below the changed wiring stays as release 1.2 built it. The ECO's nets are routed on M1 to M6 with
+# the vias between them, so M7 to M9 and V6 to V8 are unchanged.
 [frozen]
 start = "build/rsch_top/results/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V8"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 reason = "a metal-only change: spare cells rewired, no cell added, removed, moved or resized"
 
 [[goal]]

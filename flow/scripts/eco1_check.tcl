@@ -1,6 +1,5 @@
 # Design rules around the ECO's nets in the spliced database, with the router's own checker, as sign-off reads
-# them. The scratch router sees the held nets only as special wiring, against which it keeps no corner or
-# end-of-line spacing, so every marker that names an ECO net is listed.
+# them. Every marker that names an ECO net is listed; sign-off's routing check judges them.
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -71,8 +71,9 @@ with open(os.path.join(objects, "eco_nets.txt")) as handle:
 
 # SCRATCH SESSION
 # The rewired layout is read from its DEF, since held nets made special in a session from the database stop the
-# router. Every net but the ECO's becomes special with its wiring as fixed special wires, so the router sees it as
-# an obstruction and moves nothing of it.
+# router. Every net but the ECO's becomes special, and its wiring, patches included, becomes obstructions on its
+# layers, so that the router moves nothing of it. As special wiring it kept no corner or end-of-line spacing to
+# it (eco-route-1 to 4); against obstructions it keeps every rule.
 tech = Tech()
 tech.readLef(os.environ["TECH_LEF"])
 for lef in [os.environ["SC_LEF"]] + os.environ.get("ADDITIONAL_LEFS", "").split():
@@ -99,7 +100,6 @@ if step == "hold":
             continue
         wire = net.getWire()
         if wire is not None:
-            special = odb.dbSWire.create(net, "ROUTED")
             paths = odb.dbWirePathItr()
             paths.begin(wire)
             path = odb.dbWirePath()
@@ -110,17 +110,18 @@ if step == "hold":
                     if box.isVia():
                         x, y = box.getViaXY()
                         via = box.getTechVia() if box.getTechVia() is not None else box.getVia()
-                        odb.dbSBox.create(special, via, x, y, "NONE")
+                        for part in via.getBoxes():
+                            odb.dbObstruction.create(block, part.getTechLayer(), x + part.xMin(), y + part.yMin(),
+                                                     x + part.xMax(), y + part.yMax())
                     else:
-                        odb.dbSBox.create(special, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(),
-                                          "NONE")
+                        odb.dbObstruction.create(block, shape.layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
             for layer, x1, y1, x2, y2 in patch_boxes(wire):
-                odb.dbSBox.create(special, layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), "NONE")
+                odb.dbObstruction.create(block, layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
             odb.dbWire.destroy(wire)
         net.setSpecial()
         held += 1
     odb.write_def(block, os.path.join(objects, "eco_held.def"))
-    print(f"eco route: {held} nets held as special wiring, {len(eco_nets)} nets to route")
+    print(f"eco route: {held} nets held as obstructions, {len(eco_nets)} nets to route")
     sys.exit(0)
 
 # The router runs in a Tcl session of its own (eco1_route.tcl), since it stopped on a segmentation fault after

@@ -1,4 +1,4 @@
-# Routes only the ECO's nets in the scratch layout, where every other net is special wiring.
+# Routes only the ECO's nets in the scratch layout, where every other net's wiring is obstructions.
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef

@@ -14,16 +14,16 @@ The routed top of release 1.2 (release-1.2-run-2, 291.60 x 162.00 um): the four 
 between them with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the
 channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
 
-**Release 1.3** is in work and **not signed off**. It adds `drop_miss`, bit 10 of node 0's register 0x000, which
-drops events that miss the flow table, as a metal-only change (ECO) of release 1.2's routed top: nine spare cells
-(one scan flip-flop, one NAND2, three NOR2, three OA21 and one AO21) rewired, no cell added, removed,
-moved or resized (specification, section Release 1.3: drop_miss by ECO; `runs/2026-12-23-eco1.rst`). The frozen
-RTL, bench and reference model stay as they are, and their changes are the patches in `eco/`. Its sign-off
-configuration `rsch_top_eco1` passes equivalence with the patched RTL, the frozen checks (ports, clock tree,
-placement, base layers, pins, outline, M8, M9 and V8 unchanged), setup and hold at every corner, LVS and the
-new-path check (at least 62.5 ps of setup at SS), but its routing check finds 17 corner-spacing and end-of-line
-markers between the rerouted nets and held neighbours. That item is open in `signoff/pending`, and no release run
-of 1.3 has been made.
+**Release 1.3** is in work and **not signed off**: no release run has been made at the commit that holds its
+present ECO stage. It adds `drop_miss`, bit 10 of node 0's register 0x000, which drops events that miss the flow
+table, as a metal-only change (ECO) of release 1.2's routed top: nine spare cells (one scan flip-flop, one NAND2,
+three NOR2, three OA21 and one AO21) rewired, no cell added, removed, moved or resized (specification, section
+Release 1.3: drop_miss by ECO; `runs/2026-12-23-eco1.rst`). The frozen RTL, bench and reference model stay as they
+are, and their changes are the patches in `eco/`. On a copy of release 1.2's build, its sign-off configuration
+`rsch_top_eco1` passed every check that was run (dev run so3: all but drc, bench, coverage, mutants, levels and
+the record): equivalence with the patched RTL, the frozen layout with M7 to M9 unchanged, 22 nets rerouted (the
+22 that the ECO connects), setup +123.2 ps at SS and hold +8.1 ps at FF, port skew 52.4 ps, gate-level simulation,
+LVS and routing. The new paths keep at least 164.6 ps of setup at SS. Its bench, coverage and mutants pass in CI.
 
 Both levels of **release 1.2** are **signed off**. Release 1.2 is commit 7467729. It adds spare cells to both
 levels, so that a later change of function can be made in metal only: 20 groups in the slice (188 spare gates
@@ -129,10 +129,10 @@ bench, seven are proved unobservable and two uncovered branches unreachable (`ma
 
 Open (the records in `runs/` give the figures):
 
-- release 1.3's ECO routing: the router keeps no corner or end-of-line spacing against the held nets' special
-  wiring, and 17 markers remain beside held neighbours (`signoff/pending`); keep-outs at the markers and
-  neighbours kept as regular nets both failed (`runs/2026-12-23-eco1.rst`), and routing only the new branches of
-  the tapped nets is the fix that remains; release 1.3 has no release run yet;
+- release 1.3: no release run at the commit of its present ECO stage, so no SIGNOFF PASS of `rsch_top_eco1` with
+  drc, the hand-off of release 1.3 and the ECO's flat timing and budgets are not yet recorded; the reach of the
+  spares left is 2,263 of 26,251 cells short of a complete group around the three used groups (reported, not
+  held);
 
 - a one-hot read select in the shared buffer module would take the top from 24,059 to 20,124 cells after
   synthesis and the slice from 17,492 to 15,039; it is measured but not built, since it rebuilds and reshapes
