@@ -718,9 +718,9 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - 0
      - +8.1 at FF
      - 0
-     - routing check passed, 0 markers; drc not run
+     - routing and drc (a run of its own) passed, 0 markers
      - 4,110 um2 of cells, 82.4%; 22 nets rerouted
-     - this record's commit
+     - 93cd236
 Records:
 
 - ``2026-12-20-slice-place.rst``: the first placed slice and the move to the clock tree

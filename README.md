@@ -23,7 +23,8 @@ are, and their changes are the patches in `eco/`. On a copy of release 1.2's bui
 `rsch_top_eco1` passed every check that was run (dev run so3: all but drc, bench, coverage, mutants, levels and
 the record): equivalence with the patched RTL, the frozen layout with M7 to M9 unchanged, 22 nets rerouted (the
 22 that the ECO connects), setup +123.2 ps at SS and hold +8.1 ps at FF, port skew 52.4 ps, gate-level simulation,
-LVS and routing. The new paths keep at least 164.6 ps of setup at SS. Its bench, coverage and mutants pass in CI.
+LVS and routing, and a drc run of its own passed too. Flat timing and the slice budgets with the ECO's top pass
+as in release 1.2. The new paths keep at least 164.6 ps of setup at SS. Its bench, coverage and mutants pass in CI.
 
 Both levels of **release 1.2** are **signed off**. Release 1.2 is commit 7467729. It adds spare cells to both
 levels, so that a later change of function can be made in metal only: 20 groups in the slice (188 spare gates
@@ -129,8 +130,8 @@ bench, seven are proved unobservable and two uncovered branches unreachable (`ma
 
 Open (the records in `runs/` give the figures):
 
-- release 1.3: no release run at the commit of its present ECO stage, so no SIGNOFF PASS of `rsch_top_eco1` with
-  drc, the hand-off of release 1.3 and the ECO's flat timing and budgets are not yet recorded; the reach of the
+- release 1.3: no release run at the commit of its present ECO stage, so no SIGNOFF PASS of `rsch_top_eco1` in
+  one run, no `--release` of it and no hand-off of release 1.3 are recorded; the reach of the
   spares left is 2,263 of 26,251 cells short of a complete group around the three used groups (reported, not
   held);
 
