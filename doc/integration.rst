@@ -102,6 +102,65 @@ A change uses them as follows:
   places alone. The change is routed with the other wires held, re-extracted and signed off as an ECO with its
   own configuration.
 
+Release 1.3: the spares used
+----------------------------
+
+Release 1.3 adds ``drop_miss`` (*Rectorite-SCH interface*, node 0, register 0x000) by a metal-only change of the
+top. It uses nine spares of the top's groups 06, 08 and 11, and the hand-off's ``spares.csv`` of the top names each
+in its column ``used by``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
+
+   * - Spare
+     - Cell
+     - Role
+     - Place (um)
+   * - ``spare_06_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - lookup hit
+     - 146.50, 31.45
+   * - ``spare_06_oa21``
+     - ``OA21x2_ASAP7_75t_R``
+     - admit push
+     - 146.53, 31.73
+   * - ``spare_08_flop_0``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``drop_miss`` register
+     - 145.34, 59.53
+   * - ``spare_08_nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - ``drop_miss`` hold
+     - 146.18, 59.53
+   * - ``spare_08_oa21``
+     - ``OA21x2_ASAP7_75t_R``
+     - ``drop_miss`` write
+     - 146.53, 59.80
+   * - ``spare_11_oa21``
+     - ``OA21x2_ASAP7_75t_R``
+     - ``drop_miss`` reset
+     - 146.53, 66.28
+   * - ``spare_08_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - answer read
+     - 146.50, 59.53
+   * - ``spare_08_ao21``
+     - ``AO21x1_ASAP7_75t_R``
+     - answer source
+     - 146.18, 59.80
+   * - ``spare_11_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - answer select
+     - 146.50, 66.02
+
+The change reroutes 22 nets, the ones that it connects, on M1 to M6 and the vias V1 to V5. Every other net keeps its
+wiring, so the masks of M7 to M9 and V6 to V8 and all base layers (cells, fill and wells) are those of release
+1.2. The slice is not touched. The used group's other spares stay tied, open and ``dont_touch``. The reach of what
+is left is reported, not held: 2,263 of the top's 26,251 cells no longer have a complete group within 25 um.
+Release 1.3's top views (GDS, netlist, SPEF, SDC, LEF and Liberty) and the flat timing and budget reports come
+from the ECO's database. Release 1.3 has no release run yet (Status).
+
 Outline and pins
 ----------------
 
