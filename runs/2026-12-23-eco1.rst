@@ -157,5 +157,8 @@ The bench of the ECO (``eco/tb.patch``) keeps every check of the locked bench an
 twelve runs, 4.24 s of simulation in all. On the patched RTL: lines 99.71%, branches 99.07%, mutants 29 of 30 and
 18 of 20, with no drawn mutant on the new logic and the three survivors of release 1.2. The seven hand mutants of
 the new logic (``make eco-mutants-bad``) each fail at least one run. Gate-level simulation of the patched bench
-passes on the synthesized netlist and on the ECO's netlist (so2, 24 items). The locked bench unchanged was not run
-on the ECO's netlist.
+passes on the synthesized netlist and on the ECO's netlist (so2, 24 items). The locked bench unchanged passes on the ECO's netlist too: a one-off configuration, ``signoff/rsch_top.toml``
+with its files pointed at the ECO's synthesis and database and not committed, gave gatesim PASS (24 of 24 items,
+the twelve locked runs on both netlists from random and all-ones starts). On the eco-route-6 database ``make
+eco-scan-shift`` passes through all 16 chains, ``spare_08_flop_0`` on its chain, and ``make eco-xcheck`` passes
+on the patched RTL.
