@@ -148,6 +148,11 @@ skew 52.4 ps, drop 0.685%, 22 nets rerouted). A frozen check with every layer li
 changed by the ECO's nets and M7 to M9 and V6 to V8 unchanged, which the configuration now names. drc was not
 run on this database before the record was written.
 
+A whole ``signoff run signoff/rsch_top_eco1.toml`` on the same build (dev run so4, 10 min 8 s, with the slice's
+run of release-1.2-run-2 beside it) passed 30 checks, drc, bench, coverage, mutants and levels among them, and
+failed only ``record``, since ``runs/signoff.csv`` has no row for the configuration until a release run records
+one.
+
 ``make eco-check-targets`` passes on the eco-route-4 database: the six used spare gates and the flop are left out of the tie
 and open-output checks, every unused spare is still tied, open and marked, and the reach of what is left is
 reported (2,263 of 26,251 cells now lack a complete group within 25 um, around groups 06, 08 and 11). ``make

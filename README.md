@@ -23,7 +23,8 @@ are, and their changes are the patches in `eco/`. On a copy of release 1.2's bui
 `rsch_top_eco1` passed every check that was run (dev run so3: all but drc, bench, coverage, mutants, levels and
 the record): equivalence with the patched RTL, the frozen layout with M7 to M9 unchanged, 22 nets rerouted (the
 22 that the ECO connects), setup +123.2 ps at SS and hold +8.1 ps at FF, port skew 52.4 ps, gate-level simulation,
-LVS and routing, and a drc run of its own passed too. Flat timing and the slice budgets with the ECO's top pass
+LVS and routing, and a drc run of its own passed too. A whole sign-off run there (so4) passed 30 checks and
+failed only `record`, which needs the release run's row in `runs/signoff.csv`. Flat timing and the slice budgets with the ECO's top pass
 as in release 1.2. The new paths keep at least 164.6 ps of setup at SS. Its bench, coverage and mutants pass in CI.
 
 Both levels of **release 1.2** are **signed off**. Release 1.2 is commit 7467729. It adds spare cells to both
@@ -164,7 +165,7 @@ The test command, which CI (`.ci/run`) calls on a clean clone, is
 
     make ci
 
-It takes 11 to 26 minutes, as the build machine and its load vary (11 min 41 s at ab775fb, alone; 20 min 50 s at 5c7d4f1 with the ECO's configuration, beside a release run's slice flow). The ECO's configuration adds about 4 minutes of bench, coverage and mutants, most of it the mutants (229 s), and its hand mutants took 2 min 48 s with four jobs when timed alone from a fresh clone. A stage is redone when the content of one of its inputs
+It takes 11 to 26 minutes, as the build machine and its load vary (11 min 41 s at ab775fb, alone; 20 min 50 s at 5c7d4f1 and 19 min 20 s at 93cd236 with the ECO's configuration, beside other runs). The ECO's configuration adds about 4 minutes of bench, coverage and mutants, most of it the mutants (229 s), and its hand mutants took 2 min 48 s with four jobs when timed alone from a fresh clone. A stage is redone when the content of one of its inputs
 changes (sources, settings, scripts or the previous stage's database), as SHA-1 stamps in `build/stamps`
 record, not when a file is only touched. It runs the reference model's tests and those of its ECO patch (`make eco-model-test`), a four-state Icarus
 simulation in which no control output may be unknown after reset (`make xcheck`), `signoff run --only
