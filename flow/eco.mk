@@ -91,6 +91,16 @@ $(ECO_RESULTS)/rsch_top.lef: $(call stamp,$(ECO_RESULTS)/6_final.gds flow/script
 	$(eco_orfs) run RUN_SCRIPT=$(abspath flow/scripts/timing_view.tcl) CORNERS=typical VIEW_STAGE=6_final \
 	  RUN_LOG_NAME_STEM=timing_view_typical
 
+# PICTURE
+# The top around the used spares, with the ECO's nets drawn over the placement.
+.PHONY: eco-picture
+eco-picture: runs/rsch_top_eco1_nets.png
+
+runs/rsch_top_eco1_nets.png: $(call stamp,$(ECO_RESULTS)/6_final.gds flow/eco1_picture_shapes.py flow/eco1_picture.py)
+	$(OPENROAD_PYTHON) flow/eco1_picture_shapes.py $(ECO_RESULTS)/6_final.odb $(ECO_OBJECTS)/eco_nets.txt \
+	  $(ECO_OBJECTS)/eco_spares.csv $(ECO_BUILD)/eco_picture.json
+	$(KLAYOUT_PYTHON) flow/eco1_picture.py $(ECO_BUILD)/eco_picture.json $@
+
 # MODEL
 .PHONY: eco-model-test
 eco-model-test: eco-sources
