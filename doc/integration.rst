@@ -7,8 +7,8 @@ Rectorite-SCH is the ordered event scheduler of the DPU, one instance per chip. 
 files and the thermal group's sensor ``tv_sensor``. The ports and registers are specified in *Rectorite-SCH
 interface*, and the design and its budgets in *Rectorite-SCH specification*.
 
-Both levels are signed off in release 1.1: the slice and the top, built against the slice's views, each give
-SIGNOFF PASS (see Status).
+Both levels are signed off in release 1.3: the slice, release 1.2's top built against the slice's views, and the
+ECO of that top that release 1.3 ships each give SIGNOFF PASS (see Status).
 
 Hand-off views
 --------------
@@ -159,7 +159,17 @@ wiring, so the masks of M7 to M9 and V6 to V8 and all base layers (cells, fill a
 1.2. The slice is not touched. The used group's other spares stay tied, open and ``dont_touch``. The reach of what
 is left is reported, not held: 2,263 of the top's 26,251 cells no longer have a complete group within 25 um.
 Release 1.3's top views (GDS, netlist, SPEF, SDC, LEF and Liberty) and the flat timing and budget reports come
-from the ECO's database. Release 1.3 has no release run yet (Status).
+from the ECO's database.
+
+The picture below (``runs/rsch_top_eco1_nets.png``, written by ``make eco-picture`` from release-1.3-run-1's
+database) shows where the new wiring runs: the 22 nets over the placement around groups 06, 08 and 11, with the
+registers block's and the admit buffer's cells marked and the used spares ringed. Most of the wiring near groups
+08 and 11 belongs to nets that the change taps and that were routed again whole: a branch of the core reset's
+buffer tree and the register bridge's access nets (data bit 10, write and address bits 0 and 1). The two long wires
+to the west on M5 and M6 carry the admit push and ``lookup_valid`` to the admit buffer's entry clock gates.
+
+.. image:: ../runs/rsch_top_eco1_nets.png
+   :width: 60%
 
 Outline and pins
 ----------------
@@ -535,11 +545,12 @@ figures.
 Status
 ------
 
-The design is signed off. Release 1.1 is commit e93f72f: one ``make signoff SIGNOFF_ARGS=--record`` from a clean
-clone rebuilt both levels, gave SIGNOFF PASS at both and passed every check of ours, and ``signoff run
---release`` passed at both levels (``runs/2026-12-23-release-1.1.rst``). The views in ``build/handoff`` that
-``make handoff`` writes from that commit are the release's views, and ``MANIFEST`` names the commit. Release 1.0
-is commit b447097 (``runs/2026-12-22-release-1.0.rst``).
+The design is signed off. Release 1.3 is commit 75005e0: one ``make signoff SIGNOFF_ARGS=--record`` from a clean
+clone rebuilt the slice and release 1.2's top, applied the ECO, gave SIGNOFF PASS at ``rsch_slice``, ``rsch_top``
+and ``rsch_top_eco1`` and passed every check of ours, and ``signoff run --release`` passed at all three
+(``runs/2026-12-24-release-1.3.rst``). The views in ``build/handoff`` that ``make handoff`` writes from that commit
+are the release's views, and ``MANIFEST`` names the commit. Release 1.2 is commit 7467729
+(``runs/2026-12-23-release-1.2.rst``), release 1.1 commit e93f72f and release 1.0 commit b447097.
 
 .. list-table::
    :header-rows: 1
@@ -550,28 +561,29 @@ is commit b447097 (``runs/2026-12-22-release-1.0.rst``).
      - Run
    * - slice sign-off
      - SIGNOFF PASS, 28 checks
-     - release-1.1, slice
+     - release-1.3-run-1
    * - slice outline, cells
-     - 102.708 x 73.992 um, 19,455 placed cells, 58.9% utilization
-     - release-1.1, slice
+     - 102.708 x 73.992 um, 19,860 placed cells, 59.8% utilization
+     - release-1.3-run-1
    * - slice timing
-     - setup +19.3 ps at SS, hold +2.6 ps at FF
-     - release-1.1, slice
-   * - top sign-off
-     - SIGNOFF PASS, 29 checks (setup, hold, clocks, slew, drop, power, DRC, LVS, levels and goals among them)
-     - release-1.1, top
+     - setup +22.4 ps at SS, hold +5.5 ps at FF
+     - release-1.3-run-1
+   * - top sign-off (``rsch_top_eco1``)
+     - SIGNOFF PASS, 30 checks (setup, hold, clocks, slew, drop, power, DRC, LVS, frozen, levels and goals among
+       them)
+     - release-1.3-run-1
    * - top outline, cells
-     - 291.600 x 162.000 um, 24,059 cells after synthesis, 25,612 placed
-     - release-1.1, top
+     - 291.600 x 162.000 um, 26,251 placed cells, none added, removed, moved or resized by the ECO
+     - release-1.3-run-1
    * - top timing
-     - setup +130.2 ps at SS; hold +5.4 ps at FF, +16.4 ps at TT, +30.7 ps at SS
-     - release-1.1, top
+     - setup +123.2 ps at SS; hold +8.1 ps at FF, +14.8 ps at TT, +27.3 ps at SS; port skew 52.4 ps at SS
+     - release-1.3-run-1
    * - flat timing across both levels
-     - met at SS and FF in both modes; setup +24.1 ps at SS, hold +5.4 ps at FF
-     - release-1.1
+     - met at SS and FF in both modes; setup +32.2 ps at SS, hold +5.5 ps at FF
+     - release-1.3-run-1
    * - slice budgets in four placements
-     - met in both modes at SS and FF; hold side at least 30.7 ps at FF, 22.9 ps at SS
-     - release-1.1
+     - met in both modes at SS and FF; hold side at least 33.2 ps at FF, 19.3 ps at SS
+     - release-1.3-run-1
    * - release latency
      - 11 cycles (limit 16)
      - sign-off bench
@@ -579,6 +591,4 @@ is commit b447097 (``runs/2026-12-22-release-1.0.rst``).
      - 1,000 per 1,000 cycles each, home slice in turn
      - sign-off bench
 
-``runs/2026-12-23-release-1.1.rst`` records the release 1.1 run, and ``runs/2026-12-22-release-1.0.rst`` release
-1.0's.
 ``signoff/pending`` is empty.

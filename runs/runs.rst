@@ -710,7 +710,6 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - stopped with DRT-1231 (a pin without access point), 592 violations in its first pass
      - 4,110 um2 of cells
      - scratch script, on the rewiring of 0a40b2c
-
    * - eco-route-6 (so3)
      - rsch_top_eco1
      - ECO to GDS with the held wiring as obstructions; dev sign-off so3 without drc
@@ -721,6 +720,38 @@ files, as the flow reports them. The commit is the one whose files gave the run.
      - routing and drc (a run of its own) passed, 0 markers
      - 4,110 um2 of cells, 82.4%; 22 nets rerouted
      - 93cd236
+   * - release-1.3-run-1, slice
+     - rsch_slice
+     - GDS from a clean clone; sign-off PASS (28), --release PASS (29); identical to release-1.2-run-2
+     - +22.4
+     - 0
+     - +5.5 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 3,153 um2 of cells, 59.8%
+     - 75005e0
+   * - release-1.3-run-1, top
+     - rsch_top
+     - GDS from a clean clone; sign-off PASS (29), --release PASS (30); identical to release-1.2-run-2
+     - +123.1
+     - 0
+     - +8.1 at FF
+     - 0
+     - sign-off DRC and LVS passed
+     - 4,110 um2 of cells, 82.4%
+     - 75005e0
+   * - release-1.3-run-1, ECO
+     - rsch_top_eco1
+     - ECO to GDS on that top; sign-off PASS (30), --release PASS (31); make signoff passed every check
+       (release 1.3)
+     - +123.2 (new paths at least +164.1)
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0 routing markers; sign-off DRC and LVS passed
+     - 4,110 um2 of cells, 82.4%; 22 nets rerouted
+     - 75005e0
+
 Records:
 
 - ``2026-12-20-slice-place.rst``: the first placed slice and the move to the clock tree
@@ -765,3 +796,5 @@ Records:
   release 1.2 run at 7467729
 - ``2026-12-23-eco1.rst``: release 1.3's ``drop_miss`` in metal on release 1.2's top, the new paths' timing, the
   routing trials and the dev sign-off of the ECO's database
+- ``2026-12-24-release-1.3.rst``: release 1.3 at 75005e0, one clean ``make signoff`` and ``--release`` at the three
+  configurations, before and after against release 1.2, and the picture of the ECO's wiring

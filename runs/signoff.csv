@@ -33,3 +33,20 @@ rsch_top,setup_slack_ns,0.123123
 rsch_top,synth_cells,24059
 rsch_top,timed_endpoints,26348
 rsch_top,wire_length_um,242918
+rsch_top_eco1,bench_admit_per_kcycle,1000
+rsch_top_eco1,bench_complete_per_kcycle,1000
+rsch_top_eco1,bench_release_latency_cycles,11
+rsch_top_eco1,bench_release_per_kcycle,1000
+rsch_top_eco1,cell_area_um2,4110.38
+rsch_top_eco1,core_area_um2,46264.1
+rsch_top_eco1,die_area_um2,47239.2
+rsch_top_eco1,excepted_endpoints,1670
+rsch_top_eco1,exceptions,8
+rsch_top_eco1,hold_slack_ns,0.008097
+rsch_top_eco1,max_delays_ns,1.25
+rsch_top_eco1,period_ns,1.25
+rsch_top_eco1,power_mw,55.0498
+rsch_top_eco1,setup_slack_ns,0.123239
+rsch_top_eco1,synth_cells,24054
+rsch_top_eco1,timed_endpoints,26350
+rsch_top_eco1,wire_length_um,243186

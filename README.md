@@ -12,20 +12,19 @@ and the thermal sensor.
 
 The routed top of release 1.2 (release-1.2-run-2, 291.60 x 162.00 um): the four slices as their abstracts in the corners, the spine
 between them with the ingress, flow-table banks, mesh routers and egress, the sensor above the banks, and the
-channels to the west and east edge ports. The routed slice is in `runs/rsch_slice_routed.png`.
+channels to the west and east edge ports. Release 1.3 changes only 22 of its nets (`runs/rsch_top_eco1_nets.png`).
+The routed slice is in `runs/rsch_slice_routed.png`.
 
-**Release 1.3** is in work and **not signed off**: no release run has been made at the commit that holds its
-present ECO stage. It adds `drop_miss`, bit 10 of node 0's register 0x000, which drops events that miss the flow
-table, as a metal-only change (ECO) of release 1.2's routed top: nine spare cells (one scan flip-flop, one NAND2,
-three NOR2, three OA21 and one AO21) rewired, no cell added, removed, moved or resized (specification, section
-Release 1.3: drop_miss by ECO; `runs/2026-12-23-eco1.rst`). The frozen RTL, bench and reference model stay as they
-are, and their changes are the patches in `eco/`. On a copy of release 1.2's build, its sign-off configuration
-`rsch_top_eco1` passed every check that was run (dev run so3: all but drc, bench, coverage, mutants, levels and
-the record): equivalence with the patched RTL, the frozen layout with M7 to M9 unchanged, 22 nets rerouted (the
-22 that the ECO connects), setup +123.2 ps at SS and hold +8.1 ps at FF, port skew 52.4 ps, gate-level simulation,
-LVS and routing, and a drc run of its own passed too. A whole sign-off run there (so4) passed 30 checks and
-failed only `record`, which needs the release run's row in `runs/signoff.csv`. Flat timing and the slice budgets with the ECO's top pass
-as in release 1.2. The new paths keep at least 164.6 ps of setup at SS. Its bench, coverage and mutants pass in CI.
+**Release 1.3** is **signed off**. Release 1.3 is commit 75005e0. It adds `drop_miss`, bit 10 of node 0's
+register 0x000, which drops events that miss the flow table, as a metal-only change (ECO) of release 1.2's routed
+top: nine spare cells (one scan flip-flop, one NAND2, three NOR2, three OA21 and one AO21) rewired and 22 nets
+routed again, with no cell added, removed, moved or resized (specification, section Release 1.3: drop_miss by
+ECO). The frozen RTL, bench and reference model stay as they are, and their changes are the patches in `eco/`. One
+`make signoff` from a clean clone with an empty build folder rebuilt the slice and release 1.2's top to GDS,
+applied the ECO, gave SIGNOFF PASS at `rsch_slice`, `rsch_top` and `rsch_top_eco1`, and passed every check of ours
+in 2 h 34 min. `signoff run --release` then passed at all three (`runs/2026-12-24-release-1.3.rst`). The trials
+that led to the ECO's routing method are in `runs/2026-12-23-eco1.rst`, and `runs/rsch_top_eco1_nets.png` shows
+where the new wiring runs.
 
 Both levels of **release 1.2** are **signed off**. Release 1.2 is commit 7467729. It adds spare cells to both
 levels, so that a later change of function can be made in metal only: 20 groups in the slice (188 spare gates
@@ -57,44 +56,57 @@ top and +1.7 ps and +2.5 ps in the slice, and 124.15 mW and 1.34% of drop at the
 
 ## Targets
 
-The figures are release 1.2's (runs release-1.2-run-2, slice and top, commit 7467729), with release 1.1's (commit
-e93f72f) beside them; `runs/runs.rst` names the commit of every run.
+The figures are release 1.3's (run release-1.3-run-1, commit 75005e0, the ECO's top `rsch_top_eco1`) beside
+release 1.2's (run release-1.2-run-2, commit 7467729); release 1.1's are in `runs/2026-12-23-release-1.2.rst`, and
+`runs/runs.rst` names the commit of every run.
 
-| target | specification | release 1.2 | release 1.1 |
+| target | specification | release 1.3 | release 1.2 |
 |---|---|---|---|
-| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF (release 1.2: setup at least +16 ps) | setup +22.4 ps at SS; hold +5.5 ps at FF; shift met | setup +19.3 ps, hold +2.6 ps |
-| core clock, top | as above (release 1.2: setup at least +120 ps) | setup +123.1 ps at SS, +248.4 ps at TT, +311.7 ps at FF; hold +8.1 ps at FF, +14.8 ps at TT, +27.3 ps at SS; no threshold swap needed for setup | setup +130.2 ps, hold +5.4 ps |
-| flat timing, budgets | both levels signed off | flat: setup +32.2 ps at SS, hold +5.5 ps at FF and +26.8 ps at SS, both modes; slice budgets met in all four placements, both modes and corners, least margin 33.0 ps at FF and 19.3 ps at SS | flat +24.1 and +5.4 ps; budgets 30.7 and 22.9 ps |
-| ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | met |
-| admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle, events spread evenly over the slices; with the home slice at random, seeds 1 to 3 give 967, 982 and 974 admissions (specification, Throughput) | same |
-| release latency | 16 cycles or fewer | 11 cycles | 11 |
-| slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | 53.8% at the start, 59.8% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) | 58.9% routed, same outline |
-| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 (release 1.1: at most 1.82:1 and 47,700 um2) | 291.60 x 162.00 um (1.80:1, 47,239 um2), channels 11.83 um | same |
-| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it | same |
-| SLVT share | at most 32% at each level | 0% at the slice (19,860 cells) and at the top (26,251 cells) | 0% |
-| clock slew | 60 ps at TT | slice 27.1 ps, top 28.5 ps | 33.4 and 24.7 ps |
-| data slew | 0.32 ns | top 0.2998 ns at SS at worst | 0.2944 ns |
-| cells | 26,000 a slice and 16,000 top (estimates); release 1.1: top at most 28,000 after synthesis | slice 17,492 after synthesis, 19,860 placed; top 24,059 after synthesis, 26,251 placed; the specification's planned sizes are corrected | 19,455 and 25,612 placed |
-| spare cells (release 1.2) | about 1% of each level's placed cells, every cell within 25 um of each gate of a group | slice 188 (30.3 um2, 0.95%), top 242 (38.5 um2, 0.92%); reach, ties, open outputs, chains and fixed places met at both levels | none |
-| static IR drop | 2% (0.5% slice, 1.5% top) | slice 0.207% VDD, 0.265% VSS; top 0.690% VDD, 0.676% VSS, 0.05% on VDDA and VSSA; both levels 0.90% VDD, 0.94% VSS | slice 0.231% and 0.233%, top 0.654% and 0.603% |
-| power (not a target) | memories at 1.5 and 3.0 mW, sensor 0.4 mW | slice 10.05 mW, block 55.05 mW at TT over the traffic window | 9.90 and 54.13 mW |
-| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | met |
-| scan | full scan, chains balanced per clock | slice 3 x 1,330 or 1,331 on `core_clk`, 193 on `ring_clk`; top 16 chains, 12 of 1,799 to 1,801 flops on `core_clk` and 4 of 299 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists | 1,317 and 185; 1,782 or 1,783 and 289 |
-| coverage, mutants | 90% of lines and branches | slice 99.4% and 99.0%, top 99.7% and 99.1%; mutants slice 28 of 30 and 16 of 20, top 29 of 30 and 18 of 20 | same |
+| core clock, slice | 800 MHz at SS, 5% OCV, 40 ps setup uncertainty; hold at FF (release 1.2: setup at least +16 ps) | slice of release 1.2, unchanged | setup +22.4 ps at SS; hold +5.5 ps at FF; shift met |
+| core clock, top | as above (release 1.2: setup at least +120 ps) | setup +123.2 ps at SS, +248.6 ps at TT, +311.7 ps at FF; hold +8.1 ps at FF, +14.8 ps at TT, +27.3 ps at SS; port skew 52.4 ps at SS | setup +123.1 ps at SS, +248.4 ps at TT, +311.7 ps at FF; hold +8.1 ps at FF, +14.8 ps at TT, +27.3 ps at SS; no threshold swap needed for setup |
+| flat timing, budgets | both levels signed off | flat: setup +32.2 ps at SS (the top's registers +145.4 ps), hold +5.5 ps at FF and +26.8 ps at SS, both modes; slice budgets met in all four placements, both modes and corners, least margin 33.2 ps at FF and 19.3 ps at SS | flat: setup +32.2 ps at SS, hold +5.5 ps at FF and +26.8 ps at SS, both modes; slice budgets met in all four placements, both modes and corners, least margin 33.0 ps at FF and 19.3 ps at SS |
+| ring clock | 200 MHz, 150 ps setup uncertainty | met at both levels in both modes at every corner | met at both levels in both modes at every corner |
+| admissions, completions, releases | one each per cycle | 1000, 1000, 1000 per kcycle; the random-home rates were not measured again | 1000, 1000, 1000 per kcycle, events spread evenly over the slices; with the home slice at random, seeds 1 to 3 give 967, 982 and 974 admissions (specification, Throughput) |
+| release latency | 16 cycles or fewer | 11 cycles | 11 cycles |
+| slice utilization | 54% at the start, outline about 1.4:1, die at most 7,600 um2 | slice unchanged | 53.8% at the start, 59.8% routed; 102.708 x 73.992 um (1.39:1, 7,599.6 um2) |
+| top outline | about 1.8:1, plain channels at most 12 um, die at most 49,300 um2 (release 1.1: at most 1.82:1 and 47,700 um2) | unchanged | 291.60 x 162.00 um (1.80:1, 47,239 um2), channels 11.83 um |
+| sensor | within 20 um of the centre, 6 um keep-out, nothing below M6 | unchanged; no new wire or via below M6 over it | 16.3 um from the centre, no cell in the keep-out, no wire or via below M6 over it |
+| SLVT share | at most 32% at each level | 0%, no cell changed | 0% at the slice (19,860 cells) and at the top (26,251 cells) |
+| clock slew | 60 ps at TT | top 28.5 ps | slice 27.1 ps, top 28.5 ps |
+| data slew | 0.32 ns | top 0.2998 ns at SS at worst | top 0.2998 ns at SS at worst |
+| cells | 26,000 a slice and 16,000 top (estimates); release 1.1: top at most 28,000 after synthesis | placed cells unchanged (26,251 at the top); the patched RTL synthesizes to 24,054, as equivalence's reference only | slice 17,492 after synthesis, 19,860 placed; top 24,059 after synthesis, 26,251 placed; the specification's planned sizes are corrected |
+| spare cells (release 1.2) | about 1% of each level's placed cells, every cell within 25 um of each gate of a group | 9 of the top's 242 used (groups 06, 08 and 11); the rest tied, open and fixed as before; 2,263 cells now lack a complete group within 25 um (reported, not held) | slice 188 (30.3 um2, 0.95%), top 242 (38.5 um2, 0.92%); reach, ties, open outputs, chains and fixed places met at both levels |
+| static IR drop | 2% (0.5% slice, 1.5% top) | top 0.691% VDD, 0.676% VSS, 0.05% on VDDA and VSSA; both levels 0.90% VDD, 0.94% VSS | slice 0.207% VDD, 0.265% VSS; top 0.690% VDD, 0.676% VSS, 0.05% on VDDA and VSSA; both levels 0.90% VDD, 0.94% VSS |
+| power (not a target) | memories at 1.5 and 3.0 mW, sensor 0.4 mW | block 55.05 mW at TT over the traffic window | slice 10.05 mW, block 55.05 mW at TT over the traffic window |
+| sensor interface timing | 0.5 ns setup, 0.1 ns hold, 1.5 ns output | met at the top at every corner | met at the top at every corner |
+| scan | full scan, chains balanced per clock | the top's chains unchanged, the used spare flop on its chain; shift simulation passes on the ECO's netlist | slice 3 x 1,330 or 1,331 on `core_clk`, 193 on `ring_clk`; top 16 chains, 12 of 1,799 to 1,801 flops on `core_clk` and 4 of 299 on `ring_clk` with the slices' chains; shift simulation passes on both routed netlists |
+| coverage, mutants | 90% of lines and branches | top 99.7% and 99.1% on the patched RTL and bench; mutants 29 of 30 and 18 of 20 | slice 99.4% and 99.0%, top 99.7% and 99.1%; mutants slice 28 of 30 and 16 of 20, top 29 of 30 and 18 of 20 |
+| metal-only change (release 1.3) | no cell added, removed, moved or resized | 0, 0, 0 and 0 | no ECO |
+| nets rerouted (release 1.3) | at most 22, the nets that the change connects | 22 | no ECO |
+| new paths (release 1.3) | 62.5 ps of setup at SS, hold met at FF, both modes | least setup 164.1 ps at SS, least hold 71.0 ps at FF | no ECO |
 
 ## Sign-off status
 
-`signoff run --record` has been made in full at both levels in the release 1.2 run, and `runs/signoff.csv` holds
-their figures.
+`signoff run --record` has been made in full at the three configurations in the release 1.3 run, and
+`runs/signoff.csv` holds their figures.
 
 - The slice gives SIGNOFF PASS: 28 checks pass, setup, hold, static drop, DRC and LVS among them.
-- The top gives SIGNOFF PASS: 29 checks pass, among them setup and hold at every corner in both modes, clocks
-  (slew, port skew), data slew, static drop on all four rails, power with each slice at its own run's figure,
-  levels, goals (the built outline's die area), DRC, LVS, routing, equivalence, gate-level simulation, bench,
-  coverage and mutants.
-- `signoff run --release` passes at both levels (29 and 30 checks).
+- The base top `rsch_top` (release 1.2's layout, rebuilt) gives SIGNOFF PASS: 29 checks pass, among them setup
+  and hold at every corner in both modes, clocks (slew, port skew), data slew, static drop on all four rails,
+  power with each slice at its own run's figure, levels, goals (the built outline's die area), DRC, LVS, routing,
+  equivalence, gate-level simulation, bench, coverage and mutants.
+- The ECO's top `rsch_top_eco1` (release 1.3) gives SIGNOFF PASS: 30 checks pass, the same as the base top's and
+  `frozen` (ports, clock tree, placement, base layers, pins, outline and the layers M7 to M9 and V6 to V8 against
+  release 1.2's database), with the goals of a metal-only change.
+- `signoff run --release` passes at all three (29, 30 and 31 checks, the recorded figures compared).
 
 ## Closed and open
+
+Closed in release 1.3: `drop_miss` as a metal-only ECO of release 1.2's top, signed off in one clean run with its
+own configuration (`frozen` and the metal-only goals among its checks), and our checks of the ECO (new paths, flat
+timing, slice budgets, layout targets with the used spares, scan shift and the four-state check on the patched
+RTL), each with a damaged input that it rejects (`make eco-paths-bad`, `make eco-mutants-bad`). The hand-off takes
+the top's views from the ECO's database, and the integration notes list the spares used and the masks changed.
 
 Closed in release 1.2: the spare cells at both levels with their checks (make-up, ties, open outputs,
 clocks, chains, fixed places against the inserting stage, count and reach) in the floorplan and layout target
@@ -131,11 +143,9 @@ bench, seven are proved unobservable and two uncovered branches unreachable (`ma
 
 Open (the records in `runs/` give the figures):
 
-- release 1.3: no release run at the commit of its present ECO stage, so no SIGNOFF PASS of `rsch_top_eco1` in
-  one run, no `--release` of it and no hand-off of release 1.3 are recorded; the reach of the
-  spares left is 2,263 of 26,251 cells short of a complete group around the three used groups (reported, not
-  held);
-
+- release 1.3: the reach of the spares left is 2,263 of 26,251 cells short of a complete group around the three
+  used groups (reported, not held); no drawn mutant falls on the ECO's new logic, and the seven hand mutants of
+  `make eco-mutants-bad` stand in for them;
 - a one-hot read select in the shared buffer module would take the top from 24,059 to 20,124 cells after
   synthesis and the slice from 17,492 to 15,039; it is measured but not built, since it rebuilds and reshapes
   both levels (`runs/2026-12-23-top-area.rst`);
@@ -143,8 +153,9 @@ Open (the records in `runs/` give the figures):
   1.5%;
 - the slice budgets' least hold-side margin is 19.3 ps at SS (release 1.1: 22.9 ps), at `u_slice0`'s dispatch
   outputs;
-- the top's setup at SS is +123.1 ps, 3.1 ps over the release target: the hold buffers at the west inputs take
-  about three times as much delay at SS as at FF, and those paths now set it;
+- the top's setup at SS is +123.2 ps in release 1.3 (+123.1 ps in release 1.2), only 3.2 ps over release 1.2's
+  +120 ps aim: the hold buffers at the west inputs take about three times as much delay at SS as at FF, and those
+  paths, which the ECO does not touch, set it;
 - the specification's earlier 975 to 983 per kcycle with the home slice at random came from an older bench whose
   seeds were not recorded; the specification now gives seeds 1 to 3 (967, 982 and 974 admissions a kcycle);
 - mutant survivor top 109 (release 1.0's 110): a proof shows its core domain equal to the original's, and its
@@ -179,6 +190,7 @@ run --early` at both levels. Other targets:
 | `make signoff` | both levels from a clean checkout to GDS, the ECO of release 1.3 on the routed top, `signoff run` at the three configurations, our own checks with the damaged inputs that each must reject, then the hand-off views; takes hours |
 | `make eco-final`, `make eco-synth` | the ECO on release 1.2's routed top to GDS (`build/rsch_top_eco1`), and the patched RTL synthesized as equivalence's reference |
 | `make eco-flat-timing`, `make eco-check-budgets`, `make eco-check-targets`, `make eco-paths`, `make eco-scan-shift`, `make eco-xcheck` | our checks on the ECO's top; `eco-paths` holds every path through a new net to 62.5 ps of setup and to hold |
+| `make eco-picture` | `runs/rsch_top_eco1_nets.png`, the ECO's 22 nets over the placement around the used spares, from the ECO's database |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, the top's from the ECO's database (release 1.3), the sensor's views, the spare lists with the used spares marked, and the flat timing and budget reports, in `build/handoff` |
 | `make slice-final`, `make top-final` | each level to GDS; databases per stage in `build/<level>/results` |
 | `make scan-shift-slice`, `make scan-shift-top` | our scan shift simulation through every chain of the final netlists |
