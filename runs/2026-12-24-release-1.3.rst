@@ -158,6 +158,12 @@ which were routed again whole with every load they had: ``net2090``, a branch of
 ``u_ingress/lookup_valid`` (99 um) to the admit buffer's entry clock gates. The router's small patch rectangles are not
 drawn.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of 75005e0 with an empty HOME, alone on the build machine after the release
+runs, passed (rc 0) in 19 min 47 s.
+
 Not run or open
 ---------------
 

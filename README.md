@@ -176,7 +176,7 @@ The test command, which CI (`.ci/run`) calls on a clean clone, is
 
     make ci
 
-It takes 11 to 26 minutes, as the build machine and its load vary (11 min 41 s at ab775fb, alone; 20 min 50 s at 5c7d4f1 and 19 min 20 s at 93cd236 with the ECO's configuration, beside other runs). The ECO's configuration adds about 4 minutes of bench, coverage and mutants, most of it the mutants (229 s), and its hand mutants took 2 min 48 s with four jobs when timed alone from a fresh clone. A stage is redone when the content of one of its inputs
+It takes 11 to 26 minutes, as the build machine and its load vary (11 min 41 s at ab775fb, alone; 20 min 50 s at 5c7d4f1 and 19 min 20 s at 93cd236 with the ECO's configuration, beside other runs; 19 min 47 s at 75005e0, the release 1.3 commit, alone on a clean clone with an empty HOME). The ECO's configuration adds about 4 minutes of bench, coverage and mutants, most of it the mutants (229 s), and its hand mutants took 2 min 48 s with four jobs when timed alone from a fresh clone. A stage is redone when the content of one of its inputs
 changes (sources, settings, scripts or the previous stage's database), as SHA-1 stamps in `build/stamps`
 record, not when a file is only touched. It runs the reference model's tests and those of its ECO patch (`make eco-model-test`), a four-state Icarus
 simulation in which no control output may be unknown after reset (`make xcheck`), `signoff run --only
