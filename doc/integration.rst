@@ -470,8 +470,9 @@ answers it in its place, with kind 2 and the data, or kind 3 and an error code.
 The host must keep these rules:
 
 - It keeps one request outstanding and waits for its answer on ``ring_out`` before it sends the next. It must not
-  rely on a fixed latency. An access to a top or slice node is answered about 17 ``ring_clk`` cycles after it is
-  sent in simulation (``ring_gap`` run), more when answers meet passing words.
+  rely on a fixed latency. An access to nodes 0 to 5 is answered within 20 ``ring_clk`` cycles of its word at
+  ``ring_in``, and one to node 6 within 9, plus one cycle for each passing word that the answer meets. Only an
+  access that meets a reset, or the next one to a node at which a reset cut one, can take longer.
 - It repeats an access that got error 1 (not ready), which comes while the core side is in reset or initializing.
 - After a ring reset it assumes that a cut access may have been carried out once, and reads back any register
   whose write was cut.
@@ -490,11 +491,18 @@ Link partners' obligations
   events and all pending completions before they accept new dispatches. Their completion credit count starts at
   zero and their dispatch buffer holds 16 free entries.
 - The cores send one completion for each dispatched event, with the queue and sequence of its dispatch, and one
-  ``dsp_credit`` pulse for each dispatch entry they free.
+  ``dsp_credit`` pulse for each dispatch entry they free. To receive one dispatch per cycle they return each pulse
+  within 13 cycles of the dispatch (the block samples it at most 13 ``core_clk`` edges after the edge at which
+  the cores sampled ``dsp_valid`` high). The block's own registers take the other 3 cycles of the 16-entry loop,
+  and a slower return only lowers the dispatch rate.
 - The completion partner sends only with a credit.
 - The event source and the release consumer follow the valid/ready rule and are not reset with the block.
   ``evt_ready`` and ``rel_valid`` fall as soon as ``core_rst_n`` falls, so nothing is transferred during a reset.
   Events already taken and releases not yet taken are lost.
+- While the event source and the release consumer keep running, ``core_rst_n`` must be asserted in step with
+  ``core_clk``, so that the fall of ``evt_ready`` and ``rel_valid`` reaches them on a path timed within one
+  ``core_clk`` cycle (1.25 ns). Otherwise both partners must be reset with the block at a core reset, or
+  synchronize these two signals.
 
 *Rectorite-SCH interface*, section Obligations of the link partners, shows what happens when the cores break the
 first two rules. The block cannot detect it.

@@ -204,7 +204,8 @@ Clocks, resets and modes
 ------------------------
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. In mode ``func`` they run at 800 MHz and 200 MHz,
-with ``scan_en`` and ``test_mode`` low. In mode ``shift`` both carry the 100 MHz scan clock, ``scan_en`` is high
+with ``scan_en`` and ``test_mode`` low. ``ring_clk`` may run at any frequency from 40 MHz up to 200 MHz, and every
+rule below holds across that range. In mode ``shift`` both carry the 100 MHz scan clock, ``scan_en`` is high
 and ``test_mode`` hands each reset straight to its port.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each may be asserted asynchronously and is released through a
@@ -320,7 +321,9 @@ Event link (valid/ready)
 Each rising edge of ``core_clk`` at which ``evt_valid`` and ``evt_ready`` are both high transfers one event. The
 block places no other rule on the source. ``evt_ready`` comes from a register through the AND with the core reset
 synchronizer. It falls as soon as ``core_rst_n`` falls, stays low until initialization ends (see
-Initialization), and falls whenever the block cannot take more events.
+Initialization), and falls whenever the block cannot take more events. When a slice's parking buffer is full,
+events for every slice wait behind that slice's ADMIT flits, and ``evt_ready`` stays low until one of its
+parked events is sequenced.
 
 The events of one queue are dispatched in the order in which they crossed this port, with consecutive sequence
 numbers.
@@ -342,6 +345,11 @@ one credit. The block holds 16 credits after a core reset and sends only with a 
 free entries after a core reset and return one pulse for each entry it frees, never more pulses than dispatches
 it has received. Pulses while ``core_rst_n`` is low are ignored.
 
+To receive one dispatch per cycle, the partner must return each pulse so that the block samples it at most 13
+``core_clk`` edges after the edge at which the partner sampled ``dsp_valid`` high for that dispatch. The other 3
+cycles of the 16-cycle credit loop are the block's own. A slower return lowers the dispatch rate and loses
+nothing.
+
 Release link (valid/ready)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -361,17 +369,21 @@ next. The node that owns the request absorbs it and answers in its place:
 - A write is answered with kind 2 and the data as written.
 - A refused access is answered with kind 3 and the error code in the data.
 
-The answer carries the node and address of the request, and a write's answer carries the full data of the
-request. Words of kind 2 or 3 sent by the host pass through unchanged. A request for node 7 belongs to no node
-and comes back on ``ring_out`` unchanged. A word passes the top's input register and six node registers, so it
-takes at least seven ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. An access to core-domain state adds
-the crossing of the handshake, and an answer that meets a passing word waits for a free cycle. The host must not
-rely on a fixed latency.
+The answer carries the node and address of the request, and a write's answer carries the full data of the request.
+Words of kind 2 or 3 sent by the host pass through unchanged. A request for node 7 belongs to no node and comes
+back on ``ring_out`` unchanged. A word passes the top's input register and six node registers, so it takes at
+least seven ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. An access to core-domain state adds the crossing
+of the handshake. Counted in the same way, an access to nodes 0 to 5 is answered within 20 ``ring_clk`` cycles of
+its word at ``ring_in``, and one to node 6 within 9, plus one cycle for each passing word that the answer meets.
+Nodes 0 and 1 answer within 16, and so does a slice whose pipeline starts the access at once. The bounds do not
+cover an access that meets a reset, nor the next access to a node at which a reset cut one, which waits for the
+cut access to finish. The host must not rely on a fixed latency below the bounds.
 
-A node holds a request from the cycle it absorbs it until it issues the answer. Nodes 0 to 5 issue the answer
-only when the handshake of the access is complete and the acknowledge has been seen low, so the node and its
-crossing are idle again when the answer leaves. Node 6 holds a request for two ring cycles. Nodes 0 and 1 are
-served by one ring node, so each counts as holding a request while the other does.
+A node holds a request from the cycle it absorbs it up to and including the cycle in which it issues the answer. A
+second request that reaches the node in that last cycle is also refused, and the answer leaves one cycle after the
+refusal. Nodes 0 to 5 issue the answer only when the handshake of the access is complete and the acknowledge has
+been seen low, so the node and its crossing are idle again when the answer leaves. Node 6 holds a request for two
+ring cycles. Nodes 0 and 1 are served by one ring node, so each counts as holding a request while the other does.
 
 A host that sends a second request before the first answer is back, against the rule above, still gets an
 answer to each. If the second request reaches its node while that node still holds a request, the node replaces
@@ -441,9 +453,10 @@ The first access after a reset behaves as follows:
 - After a core reset, a ring access to nodes 0 to 5 in the first ``ring_clk`` cycle after ``core_rst_n`` rises
   gets error 1, because initialization is still running. Once the node answers, accesses behave as usual.
 - The ring logic leaves reset at the third ``ring_clk`` rising edge after ``ring_rst_n`` rises (its reset
-  synchronizer has three stages). A word that arrives before that edge is dropped, as the ring has no
-  back-pressure. A ring access in the first cycle after that edge is carried out once. If the reset cut an access to core-domain state, the new access is carried out after the cut one has
-  finished, and it is answered with its own result.
+  synchronizer has three stages). A word sampled at or before that edge is dropped, as the ring has no
+  back-pressure, and one sampled at the next edge is carried. A ring access in the first cycle after that edge
+  is carried out once. If the reset cut an access to core-domain state, the new access is carried out after the
+  cut one has finished, and it is answered with its own result.
 - An access cut by a ring reset was carried out at most once. Its effect, if any, stays. The host reads
   the register back to find out.
 
@@ -598,7 +611,7 @@ Node 6, sensor
      - ``sensor``
      - RW
      - Write: [0] selects temperature (0) or voltage (1) and starts a conversion. Read: [11:0] ``VALUE``, [12]
-       selection of the last start, [16] ``DONE``.
+       selection of the last start, [16] ``DONE``. Other bits read as 0.
      - 0
 
 Other addresses get error 3, for reads and writes. ``DONE`` falls when a conversion starts and rises when
@@ -704,8 +717,14 @@ and counted, and is harmless.
 
 The event source and the release consumer are not reset with the block. ``evt_ready`` and ``rel_valid`` fall with
 ``core_rst_n``, so no transfer happens while the block is in reset. Events taken and releases not yet taken
-before the reset are lost. The ring host must assume after a ring reset that a cut access may have been carried
-out, and after error 1 it repeats the access later.
+before the reset are lost. Because the fall passes straight through to both ports, it can come anywhere in the
+partners' setup and hold window. While the event source and the release consumer keep running, ``core_rst_n``
+must therefore be asserted in step with ``core_clk``, so that the fall reaches the partners on a path timed
+within one ``core_clk`` cycle (1.25 ns). Otherwise both partners must be reset with the block at a core reset,
+or synchronize ``evt_ready`` and ``rel_valid``.
+
+The ring host must assume after a ring reset that a cut access may have been carried out, and after error 1 it
+repeats the access later.
 
 Slice boundary
 --------------

@@ -238,6 +238,11 @@ A held port stops only the traffic behind it:
 - A CREDIT flit exists only for a release that has left, and its class has its own links and buffers, so it can
   always be delivered. No cycle of waits runs through the three classes.
 
+A full parking buffer holds up more than its own slice. When a slice's parking buffer is full, its ADMIT flits
+back up through the mesh to R0 and the ingress, events for every slice wait behind them, and ``evt_ready`` stays
+low until one of its parked events is sequenced. Queues of other slices wait even below their limits, because all
+events enter by one port and all ADMIT flits by R0 (*Design review*, row R2).
+
 Slice pipeline
 --------------
 
@@ -402,9 +407,11 @@ Buffers
   egress against four credits.
 - Release buffer: a FIFO of eight 23-bit runs, then an output register, sent to the egress against four credits.
 
-The output links send when they hold a credit or when a credit returns in the same cycle. The returning pulse
-is registered at the slice's input. The output data registers are cleared in reset, so the slice's ports never
-show unknown values.
+The output register holds an entry only in the cycle in which it is sent. A held dispatch link therefore stops the
+slice's ADMIT after 24 + 4 dispatches, and a held release link stops COMPLETE after 8 + 4 releases. The output
+links send when they hold a credit or when a credit returns in the same cycle. The returning pulse is registered
+at the slice's input. The output data registers are cleared in reset, so the slice's ports never show unknown
+values.
 
 Initialization and resets
 -------------------------
@@ -540,18 +547,40 @@ last was added after a testbench probe found a node that stopped answering:
   acknowledge and the drain state waited for the node's request to be low. A request absorbed during the drain
   kept it high, and the node never answered again.
 
-The rules rely on three timing facts, and the RTL keeps them:
+The rules rely on three timing facts, and the RTL keeps them for any ``ring_clk`` from 12 MHz up to 200 MHz:
 
-- Every level of the request lasts at least one ring cycle (four core cycles), so the core side's synchronizer
-  and edge detector see every level. The request changes only at a ring clock edge, also at a ring reset,
-  because its flip-flop has a synchronous reset.
-- "Core ready" stays low from a core reset through initialization, 128 core cycles (32 ring cycles) in a slice
-  and 257 at the top. This is long enough for the ring side to sample it low.
+- Every level of the request lasts at least one ring cycle, which is four core cycles or more at 200 MHz and
+  below, so the core side's synchronizer and edge detector see every level. The request changes only at a ring
+  clock edge, also at a ring reset, because its flip-flop has a synchronous reset.
+- "Core ready" stays low from a core reset through initialization. In a slice that is at least 134 core cycles
+  (167.5 ns), counting the shortest reset of four cycles, the synchronizer and the 128 rows of initialization. The
+  top's flag stays low longer. A ring period of at most half of that (83.75 ns) keeps two ring edges inside the
+  low level, so the ring side samples it low at least once even when one edge falls in the synchronizer's setup
+  and hold window. ``ring_clk`` must therefore run at 12 MHz (83.3 ns) or faster.
 - An acknowledge pulse can be shorter than a ring cycle, for example when a core reset drops it. The ring side
   may miss it, and the rules do not depend on seeing it.
 
 A reset of either domain alone thus returns both sides to idle, with no access made twice or made from reset
 data.
+
+The interface gives ``ring_clk`` a range of 40 to 200 MHz, narrower than these facts need, so that a ring access
+in the first ring cycle after a core reset is refused with error 1 at nodes 0 to 5, as the interface states. Such
+a word is taken in from ``ring_in`` at most two ring cycles after ``core_rst_n`` rises, and slice 1's node, the
+last of nodes 2 to 5, reads its synchronized "core ready" as sampled four ring cycles later. A slice's flag rises
+at least 130 core cycles (162.5 ns) after ``core_rst_n`` rises, so six ring cycles must be shorter than that,
+which holds from 37 MHz up.
+
+The answer latency follows from the handshake. A node of core-domain state raises its request one ring cycle after
+it absorbs the word, and the core side starts the access within three core cycles, because the request's two-stage
+synchronizer may miss one edge. The access then takes 2 core cycles to the acknowledge at node 0, 4 at node 1 and
+in a slice whose pipeline takes the CONFIG at once, and 19 when the CONFIG waits its full 15 cycles for a slot.
+The ring side drops its request within three ring cycles of the acknowledge. The acknowledge falls within three
+core cycles of that, the ring side gives done three ring cycles after dropping the request, and the node's output
+register takes the answer at the next edge. At 200 MHz, with four core cycles to a ring cycle and both clocks in
+their worst phase, an answer leaves its node 9 ring cycles later than a passing word would, or 13 cycles when the
+CONFIG waits 15. On top of the ring's seven cycles that gives 16 and 20 ring cycles from ``ring_in`` to
+``ring_out``. The sensor node answers two cycles after it absorbs a word, 9 cycles in all. A slower ``ring_clk``
+takes fewer ring cycles. An answer that meets a passing word waits one cycle for each.
 
 Sensor
 ------
@@ -726,8 +755,9 @@ the cycles for which a credit is away. Each depth below follows from its loop.
        dispatch entry holds 78 bits (see Egress), which leaves the loop unchanged.
    * - cores' dispatch entries
      - 16
-     - ``DSP_CREDITS``. The cores may take up to 16 cycles between receiving a dispatch and returning its credit
-       pulse and still receive one dispatch per cycle.
+     - ``DSP_CREDITS``. At one dispatch per cycle each credit may be away for 16 cycles. The block's output
+       register, its ``dsp_credit`` register and the counter update take 3 of them, so the cores must return
+       each credit pulse within 13 cycles of receiving the dispatch to receive one dispatch per cycle.
    * - parking buffer
      - 8
      - Not a rate buffer. It sets how many events of queues held at their limit a slice keeps before its ADMIT
